@@ -9,6 +9,9 @@ package icp_pkg;
   localparam int PIXEL_W = 117;
   localparam int ENTRIES = 28;
 
+  // slot context carried alongside the band read
+  localparam int CTX_W = 512;
+
   // configuration as copied into the core at START
   typedef struct packed {
     logic signed [8:0][17:0] rot;
