@@ -10,7 +10,7 @@ package icp_pkg;
   localparam int ENTRIES = 28;
 
   // slot context carried alongside the band read
-  localparam int CTX_W = 512;
+  localparam int CTX_W = 225;
 
   // configuration as copied into the core at START
   typedef struct packed {
