@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working concrete cases through it. A second
+reading of the plan added cases R15 and R16. Each finding is listed with its failing case, the fix that the design
+carries and the test or run that covers it. Bench runs are those of the top-level testbench (``+test=NAME``); cases
+are the reference model's, in tests/cases/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 30 8 22 14
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The kit's SRAM model ORs a write into the old word.
+     - Target row 24 written into slot 0 reads back as row 0 OR row 24. From an X start every zero bit stays X.
+     - serious
+     - The project's own macro model (overwrite, old word in a write cycle, X while not enabled) in every RTL and
+       netlist simulation, named as the macro's model in the sign-off configuration.
+     - unit test ``sram_model`` (one word written twice with complementary data); every bench run
+   * - R2
+     - Row and frame ends were carried only by points.
+     - The last point of row 0 is rejected, row 0 never counts as read and the band deadlocks. A rejected last point
+       of the frame leaves ``iter_done`` low.
+     - serious
+     - End of row and end of frame are markers with their own valid bits that survive a reject.
+     - case ``markers``; bench run ``edges``
+   * - R3
+     - A reset of one domain alone broke the START and done toggles.
+     - ``rst_ring_n`` alone clears START and the core starts with defaults. ``rst_core_n`` alone in mid-iteration
+       lets the ring serve cleared accumulators as results.
+     - serious
+     - Each reset is synchronized into the other domain. While either is in reset both receivers follow their
+       toggle and ignore edges, the core ends any iteration, and a core reset clears ``BUSY`` and
+       ``RESULTS_VALID``.
+     - bench runs ``reset_core``, ``reset_ring``, ``reset_both``
+   * - R4
+     - Ring packets were framed by position only.
+     - ``rst_ring_n`` released between a header and its data word misframes every later packet.
+     - serious
+     - ``sop`` marks headers. A packet is a header and a data word in consecutive cycles, and anything else is
+       passed on unchanged and ignored.
+     - bench run ``ring``
+   * - R5
+     - Stream lengths that disagree hung the block or corrupted the next iteration.
+     - The target stream ends after row 199 with H = 240 and source row 189 waits forever. The next target frame
+       overwrites rows still in use.
+     - serious
+     - A source row starts when its rows are complete or the target frame has ended, missing rows count as no data,
+       target words after the source end of frame are discarded up to the target end of frame, and no word of the
+       next frame is taken before START. ``FRAME_STATUS`` records the mismatch.
+     - cases ``short`` and ``long``
+   * - R6
+     - The throughput figure could not reach 250.
+     - Counting accepted points only gives 245. The band fill inside the window gives 247.
+     - serious
+     - The workload sends LEAD + 1 target rows before the first source word, and the figure counts every source
+       transfer.
+     - bench run ``workload`` (``FIGURE points_per_kcycle``)
+   * - R7
+     - A two-stage multiplier does not close at SS.
+     - Booth, compression and the 48-bit add were estimated at 1.62 to 1.67 ns against 1.428 ns.
+     - serious
+     - ``icp_mac_cell`` has three multiplier stages, with the final carry-propagate add in its own stage.
+     - placed timing at SS (runs/)
+   * - R8
+     - 64-bit accumulators can wrap on a legal frame.
+     - Saturated rows at weight 65535 reach 1.08e19 over a full frame.
+     - moderate
+     - Wrap modulo 2^64 in model and RTL, a sticky overflow bit per entry, and the wrap-free bound in
+       :doc:`arithmetic`.
+     - case ``wrap``; unit test ``mac_cell``
+   * - R9
+     - Gates enabled by input valid kept synchronous reset from valid flops.
+     - A valid flop that powers up at 1 behind a closed gate feeds phantom points.
+     - moderate
+     - Valid, marker and control flops are on an ungated clock or behind a gate whose enable includes reset.
+     - four-state reset simulation; gate-level simulation from random starts
+   * - R10
+     - Gating the port registers by the port's valid fails the input budget.
+     - 714 - 320 - 217 - 140 - 45 - 21 leaves -29 ps.
+     - moderate
+     - Port registers are on an ungated clock.
+     - port timing at SS (runs/)
+   * - R11
+     - The 380 ps insertion delay was at risk.
+     - SRAM clock pins at the top of the macros at the platform's wire estimate give 410 to 435 ps.
+     - moderate
+     - Macros are flipped so that clock pins sit at the bottom of the row, and the trunk runs on M6 and M7 under a
+       double-width rule.
+     - clock tree measurement on the routed database
+   * - R12
+     - The logic strip was overfilled east of the sampler.
+     - 58 to 84% local density in the strip with the west column near 5%.
+     - moderate
+     - The front end moves into the west column, and the floorplan script prints each region's density.
+     - floorplan run (runs/)
+   * - R13
+     - Ready stayed high during the reset synchronizer's delay.
+     - ``src_ready`` stays high for up to three cycles after ``rst_core_n`` falls.
+     - minor
+     - One more synchronizer stage for the ports.
+     - bench run ``reset_core``
+   * - R14
+     - LEAD at 0 or 22 rejects a static scene.
+     - At LEAD = 0 the window's second row is never resident.
+     - minor
+     - LEAD is limited to 1 to 21 and other writes are refused.
+     - cases ``lead1``, ``lead21``; bench run ``ring``
+   * - R15
+     - One narrowing shift per row leaves the translation entries with about two bits.
+     - A point at 1 m with normals (0.6, 0, -0.8) needs a shift of 14 for its rotation entry, which turns the
+       translation entries into 1 and -2, about 10 degrees off.
+     - serious
+     - Translation entries of both rows are multiplied by 2^13 before the common shift, and the translation unit is
+       stated in :doc:`arithmetic`.
+     - model test of the solved pose against a floating-point solution
+   * - R16
+     - A START written around a core reset hangs the block or runs unseen.
+     - START accepted while the core is in reset sets ``BUSY`` and never completes. If ``BUSY`` is held clear
+       instead, a START just after the release runs while the ring accepts a second START.
+     - serious
+     - START is refused while the ring's synchronized copy of the core reset is active, shown as
+       ``STATUS.CORE_RESET``.
+     - bench run ``reset_core`` (START in every cycle around the release)
