@@ -28,6 +28,7 @@ class Case:
     source: list
     target: list
     writes: list = None
+    expect: dict = None
 
 
 CASES = {}
@@ -190,6 +191,337 @@ def case_edges():
                 config, flagged, target)
 
 
+
+def band_limits(config, row, complete=None):
+    """Lowest and highest v0 that the band rules accept on source row `row`."""
+    complete = config.height if complete is None else complete
+    return row + config.lead - 22, min(row + config.lead, config.height - 1, complete - 1) - 1
+
+
+def band_case(lead, rows=44, writes_after=()):
+    height = 40
+    config = directed_config(height=height, lead=lead)
+    target = flat_target(height)
+    source = []
+    for s in range(rows):
+        low, high = band_limits(config, s)
+        row = []
+        for k, v0 in enumerate((low - 1, low, (low + high) // 2, high, high + 1)):
+            if -2 <= v0 <= height + 1:
+                fraction = (0, 255, 77, 128, 3)[(s + k) % 5]
+                row.append(aim(config, pixel(20 + 7 * k + s, (41 * s) % 256), pixel(v0, fraction), 65536 + s - k,
+                               intensity=1000 + 13 * s + 29 * k))
+        if not row:
+            row.append(aim(config, pixel(5, 0), pixel(height + 3, 0), 65536))
+        source.append(row)
+    source[-1].append(aim(config, pixel(319, 1), pixel(height - 1, 0), 65536))
+    writes = config.writes() + list(writes_after)
+    return config, end_rows(source), target, writes
+
+
+@case
+def case_lead1():
+    # refused writes must leave LEAD and HEIGHT alone, and bits above a field are dropped
+    refused = [(0x14, 0), (0x14, 22), (0x13, 0), (0x13, 481), (0x1C, 5), (0x20, 7), (0x00, 1)]
+    config, source, target, writes = band_case(1, writes_after=refused + [(0x14, 0xFFFFFFE1)])
+    return Case("Band rejects with LEAD 1: on every source row, windows one row above the resident band, at "
+                "its first row, in the middle, at its last row and one row below it. The last word is a "
+                "rejected point. After the full configuration, writes that the ring refuses (LEAD 0 and 22, "
+                "HEIGHT 0 and 481, an unlisted index, read-only indices) and LEAD written as 0xFFFFFFE1, which "
+                "stores 1.", config, source, target, writes)
+
+
+@case
+def case_lead11():
+    config, source, target, writes = band_case(11)
+    return Case("Band rejects with LEAD 11 (default): windows at and just beyond both ends of the resident "
+                "band on every source row. The last word is a rejected point.", config, source, target, writes)
+
+
+@case
+def case_lead21():
+    config, source, target, writes = band_case(21)
+    return Case("Band rejects with LEAD 21: windows at and just beyond both ends of the resident band on every "
+                "source row. The last word is a rejected point.", config, source, target, writes)
+
+
+@case
+def case_markers():
+    config = directed_config(height=24, lead=3)
+    target = flat_target(24)
+
+    # accepted at the top of the band, rejected above it, and an invalid copy of an accepted point
+    def good(s, k=0):
+        return aim(config, pixel(30 + 11 * s + k, 5 * k), pixel(s + config.lead - 1, 200), 65536 - 9 * s)
+
+    def above(s):
+        return aim(config, pixel(60 + 9 * s, 9), pixel(s + config.lead, 0), 65536)
+
+    def invalid(s):
+        return good(s)._replace(pvalid=0)
+
+    def off(s):
+        return aim(config, pixel(319, 9 * s), pixel(s, 0), 65536)
+
+    kinds = [
+        "ga.r", "g.i", "i", "r", "iii", "rr", "a", "gi.gr", "r", "i", "g", "ri", "ir", "g", "ii", "gag", "i", "r",
+        "ga", "g.i",
+    ]
+    rows = []
+    for s, kind in enumerate(kinds):
+        row = []
+        for k, letter in enumerate(kind.replace(".", "")):
+            row.append({"g": lambda: good(s, k), "a": lambda: above(s), "i": lambda: invalid(s),
+                        "r": lambda: off(s)}[letter]())
+        rows.append(row)
+    source = end_rows(rows)
+    source[-1] = source[-1]._replace(eor=1, eof=1)
+    return Case("End of row and end of frame carried by rejected and by invalid points: rows that end on a "
+                "rejected or an invalid point, rows made only of invalid or only of rejected points, and a "
+                "frame whose last word is invalid with both eor and eof set. Accepted points sit on the top "
+                "row of the band and rejected ones one row above it, so a miscounted row changes the result. "
+                "Invalid points carry the data of an acceptable point.", config, source, target)
+
+
+def truncated_target(rows, last_word):
+    target = flat_target(rows, end=False)[:last_word + 1]
+    target[-1] = target[-1]._replace(eof=1)
+    return target
+
+
+def frame_length_case(height, complete, target, purpose):
+    config = directed_config(height=height, lead=11)
+    source = []
+    for s in range(height + 2):
+        low, high = band_limits(config, s, complete)
+        row = [aim(config, pixel(40 + 3 * s, 17), pixel(max(low, 0), 31), 65536 + s)]
+        for v0 in (high, high + 1, high + 2, complete - 1, complete, height - 1):
+            if 0 <= v0 <= height + 4:
+                row.append(aim(config, pixel(100 + 5 * s + v0, 3 * v0), pixel(v0, 255 - v0), 65536 - v0))
+        source.append(row)
+    status = (int(len(target) < COLS * height) | int(len(target) > COLS * height) << 1)
+    return Case(purpose, config, end_rows(source), target, expect={"frame_status": status, "complete_rows": complete})
+
+
+@case
+def case_short():
+    return frame_length_case(
+        40, 25, truncated_target(26, 25 * 320 + 99),
+        "Target frame that ends early, in the middle of row 25 of 40 (word 8099), so 25 rows are complete "
+        "and FRAME_STATUS.SHORT is set. Windows that need row 24 are accepted, windows that need the "
+        "partial row 25 or later are rejected.")
+
+
+@case
+def case_short_row():
+    return frame_length_case(
+        40, 30, truncated_target(30, 30 * 320 - 1),
+        "Target frame that ends early on a row boundary, after 30 rows of 40 (word 9599), so "
+        "FRAME_STATUS.SHORT is set and rows 0 to 29 are complete.")
+
+
+@case
+def case_long():
+    return frame_length_case(
+        20, 20, truncated_target(27, 26 * 320 + 16),
+        "Target frame that runs on past H = 20 rows to word 8336 (row 26), so FRAME_STATUS.LONG is set. "
+        "Rows from 20 on are discarded and windows that need them are rejected.")
+
+
+def gate_target(height, depth, zero_pixels=(), intensity=2000, gradient=(160, -96), normal=FLAT):
+    pixels = []
+    for r in range(height):
+        for c in range(COLS):
+            pixels.append(TargetPixel(0 if (c, r) in zero_pixels else depth, *normal, intensity, *gradient))
+    pixels[-1] = pixels[-1]._replace(eof=1)
+    return pixels
+
+
+@case
+def case_gates():
+    depth = 65536
+    config = directed_config(height=8, lead=11, depth_gate=800, normal_gate=12000, intensity_gate=100,
+                             cy=4 * 256)
+    zeros = {(100, 3), (200, 5)}
+    target = gate_target(8, depth, zeros)
+    rows = []
+
+    # depth gate
+    rows.append([aim(config, pixel(20 + 9 * k, 50 * k), pixel(1, 30 * k), depth + d, exact=False)
+                 for k, d in enumerate((-801, -800, -799, 0, 799, 800, 801))])
+
+    # normal gate: the dot product is 16384 c against 12000 x 16384
+    rows.append([aim(config, pixel(20 + 9 * k, 7), pixel(2, 99), depth, normal=(x, y, -c))
+                 for k, (x, y, c) in enumerate(((0, 0, 11999), (0, 0, 12000), (0, 0, 12001),
+                                                (9000, -4000, 12000), (9000, -4000, 11999),
+                                                (0, 0, -16384), (16383, 16383, 0)))])
+
+    # intensity gate
+    rows.append([aim(config, pixel(30 + 9 * k, 128), pixel(3, 255), depth, intensity=2000 + i)
+                 for k, i in enumerate((-101, -100, -99, 0, 99, 100, 101))])
+
+    # zero depths in the window, with and without weight
+    rows.append([aim(config, pixel(u0, fu), pixel(v0, fv), depth)
+                 for u0, fu, v0, fv in ((100, 0, 3, 0), (99, 0, 3, 0), (99, 0, 2, 0), (99, 128, 2, 128),
+                                        (101, 0, 3, 0), (100, 0, 4, 0), (199, 255, 4, 255), (199, 255, 5, 0),
+                                        (201, 0, 5, 0), (198, 255, 4, 255))])
+    return Case("Gating thresholds: depth difference at -801, -800, -799, 0, 799, 800 and 801 against a gate of "
+                "800; normal products just below, at and above NORMAL_GATE = 12000; intensity differences "
+                "around a gate of 100; windows that hold a zero-depth pixel with full, partial and zero weight, "
+                "and windows beside them.", config, end_rows(rows), target)
+
+
+@case
+def case_gates_exact():
+    depth = 65536
+    config = directed_config(height=6, lead=11, depth_gate=0, normal_gate=-8192, intensity_gate=0,
+                             weight_pho=0, cy=3 * 256)
+    target = gate_target(6, depth, intensity=1500)
+    rows = [
+        [aim(config, pixel(50 + 20 * k, 0), pixel(2, 0), depth + d, intensity=1500 + i)
+         for k, (d, i) in enumerate(((0, 0), (1, 0), (-1, 0), (0, 1), (0, -1)))],
+        [aim(config, pixel(50 + 20 * k, 64), pixel(2, 64), depth, normal=(0, 0, c))
+         for k, c in enumerate((8191, 8192, 8193, 16384, -16384))],
+    ]
+    return Case("Gates at zero and a negative normal gate: DEPTH_GATE = 0 and INTENSITY_GATE = 0 pass only exact "
+                "matches, NORMAL_GATE = -8192 passes normals up to 120 degrees apart, and WEIGHT_PHO = 0 leaves "
+                "the photometric row out while INLIERS_PHO still counts.", config, end_rows(rows), target)
+
+
+
+def block_case(name_shifts, entries, purpose, fx=4096):
+    """Points at the principal column, each reading one constant 2 x 2 block of its own."""
+    height = 48
+    shift_geo, shift_pho = name_shifts
+    config = directed_config(height=height, lead=21, fx=fx, cx=160 * 256, cy=24 * 256,
+                             depth_gate=(1 << 20) - 1, normal_gate=-32768, intensity_gate=4095,
+                             shift_geo=shift_geo, shift_pho=shift_pho, weight_geo=65535, weight_pho=65535)
+    target = flat_target(height)
+    rows = []
+    for k, (block, point) in enumerate(entries):
+        top = 2 + 2 * k
+        for r in (top, top + 1):
+            for c in (160, 161):
+                target[r * COLS + c] = block
+        z = point.pz
+        py = aim_axis(config, top * 256 + 64, z, config.fy, config.cy)
+        rows.append([point._replace(px=0, py=py)])
+
+        # an invalid word in a row of its own keeps source row 2k + 2 on block row 2k + 2
+        rows.append([SourcePoint(0, 0, 0, 0, 0, 0, 0, pvalid=0)])
+    target[-1] = target[-1]._replace(eof=1)
+    return Case(purpose, config, end_rows(rows), target)
+
+
+def block(depth=65536, normal=FLAT, intensity=2000, gx=0, gy=0):
+    return TargetPixel(depth, *normal, intensity, gx, gy)
+
+
+def probe(depth=65536, normal=(0, 0, 0), intensity=2000):
+    return SourcePoint(0, 0, depth, *normal, intensity)
+
+
+@case
+def case_saturate():
+    entries = []
+
+    # geometric row at shift 0: n_x 2^13 and (p'_z - z_t) n_z on both sides of the limits
+    for nx in (3, 4, -4, -5):
+        entries.append((block(normal=(0, 0, -16384)), probe(normal=(nx, 0, 0))))
+    for delta in (-32767, -32768, 32768, 32769):
+        entries.append((block(normal=(0, 0, -16384)), probe(65536 + delta, normal=(0, 0, 16383))))
+
+    # photometric row at shift 24: gx FX = (2k + 1) 2^23 is a tie
+    for gx in (2048, 6144, 10240, -2048, -6144, -10240):
+        entries.append((block(gx=gx), probe(normal=(0, 0, -16384))))
+    return block_case((0, 24), entries,
+                      "Narrowing with SHIFT_GEO = 0 and SHIFT_PHO = 24. Geometric entries land at 24576, 32768, "
+                      "-32768 and -40960 and the residual at 32767, 32768, -32768 and -32769, so both limits "
+                      "are hit exactly and passed by one. Photometric entries land on exact ties at 0.5, 1.5, "
+                      "2.5 and their negatives after the shift. Every point reads its own constant 2 x 2 block "
+                      "at the principal column.")
+
+
+@case
+def case_saturate_swap():
+    entries = []
+
+    # geometric row at shift 24: n_x 2^13 = (2k + 1) 2^23 is a tie
+    for nx in (1024, 3072, 5120, -1024, -3072, -5120):
+        entries.append((block(normal=(0, 0, -16384)), probe(normal=(nx, 0, 0))))
+
+    # photometric row at shift 0: gx FX and (I_t - I_src) 2^8 on both sides of the limits
+    for gx in (7, 8, -8, -9):
+        entries.append((block(gx=gx), probe(normal=(0, 0, -16384))))
+    for difference in (127, 128, -128, -129):
+        entries.append((block(intensity=2000), probe(normal=(0, 0, -16384), intensity=2000 - difference)))
+    return block_case((24, 0), entries,
+                      "Narrowing with SHIFT_GEO = 24 and SHIFT_PHO = 0: geometric ties at 0.5, 1.5 and 2.5 and "
+                      "their negatives, photometric gradient and residual entries at and one past both limits.")
+
+
+@case
+def case_ties():
+    entries = []
+
+    # n_x / 2 and (z_t - p'_z) / 2^14 at shift 14
+    for nx in (1, 3, 5, -1, -3, -5, 2):
+        entries.append((block(normal=(0, 0, -16384)), probe(normal=(nx, 0, 0))))
+    for delta in (-8192, -24576, 8192, 24576):
+        entries.append((block(normal=(0, 0, -16384)), probe(65536 + delta, normal=(0, 0, 16383))))
+
+    # (I_t - I_src) / 2 and gx 4160 / 512 at shift 9
+    for difference in (1, 3, -1, -3, 5):
+        entries.append((block(intensity=2000), probe(normal=(0, 0, -16384), intensity=2000 - difference)))
+    for gx in (4, 12, -4, -12):
+        entries.append((block(gx=gx), probe(normal=(0, 0, -16384))))
+    return block_case((14, 9), entries,
+                      "Round half to even at SHIFT_GEO = 14 and SHIFT_PHO = 9 (FX = 4160): translation entries "
+                      "n_x / 2 with odd n_x, residuals of +-0.5 and +-1.5, photometric residuals and gradient "
+                      "entries that end in exactly one half.", fx=4160)
+
+
+@case
+def case_wrap():
+    height = 210
+    rows = 208
+    config = Config(fx=16000, fy=64000, cx=0, cy=height * 256, height=height, lead=11,
+                    depth_gate=(1 << 20) - 1, normal_gate=-32768, intensity_gate=4095,
+                    shift_geo=0, shift_pho=0, weight_geo=65535, weight_pho=65535).check()
+    depth = 40000
+    pixel_value = TargetPixel(depth + 100, 4000, 4000, -8000, 3000, 16000, 1000)
+    target = [pixel_value] * (height * COLS)
+    target[-1] = target[-1]._replace(eof=1)
+    source = []
+    for s in range(rows):
+        row = []
+        for k in range(COLS):
+            u = 20 * 256 + (k * 76415) // 320
+            v = max(s - 3, 0) * 256 + (k * 37) % 256
+            row.append(aim(config, u, v, depth, normal=(4000, 4000, -8000), intensity=2800, exact=False))
+        source.append(row)
+    return Case(f"Accumulator wrap: {rows} source rows of 320 points on a constant target, every row entry "
+                f"saturated with the same sign pattern and both weights at 65535, so every entry wraps and "
+                f"OVERFLOW reads 0xFFFFFFF. {rows * COLS} source words and {height * COLS} target words.",
+                config, end_rows(source), target, expect={"overflow": (1 << 28) - 1})
+
+
+
+@case
+def case_range():
+    config = directed_config(height=16, lead=11, rot=(-131072, 0, 0, 0, 131071, 0, 0, 0, 65536),
+                             trans=(0, 0, (1 << 23) - 1), depth_gate=(1 << 20) - 1)
+    target = flat_target(16, depth=(1 << 20) - 1)
+    rows = [
+        [SourcePoint(0, 0, pz, *FLAT, 2000) for pz in (-1, 0, 1, 2)],
+        [SourcePoint(px, py, pz, 32767, -32768, -16384, 2000)
+         for px, py, pz in ((1000, -700, -(1 << 19)), (-1000, 700, (1 << 19) - 1), (250000, 0, -3), (0, 60000, -1))],
+    ]
+    return Case("Far end of the depth range with an extreme rotation (r_00 = -2, r_11 = 2 - 2^-16) and "
+                "t_z = 2^23 - 1: p'_z of 2^23 - 2 and 2^23 - 1 is accepted, 2^23 and above is rejected, and the "
+                "accepted points are gated out by depth.", config, end_rows(rows), target)
+
+
 # Output
 
 def hex_lines(values, digits):
@@ -202,6 +534,9 @@ def write_case(root, name, built):
     if config != built.config:
         raise ValueError(f"{name}: configuration writes do not give the intended configuration")
     results = run_frame(config, built.source, built.target, keep_points=True)
+    for key, value in (built.expect or {}).items():
+        if getattr(results, key) != value:
+            raise ValueError(f"{name}: {key} is {getattr(results, key)}, the case needs {value}")
     image = result_image(results)
     source_words = [pack_source(p) for p in built.source]
     target_words = [pack_target(p) for p in built.target]
