@@ -1,0 +1,244 @@
+// Pipelined signed sum of products
+
+module icp_mul_sum #(
+  parameter int TERMS = 1,
+  parameter int A_W = 16,
+  parameter int B_W = 16,
+  parameter int OUT_W = 32,
+  parameter int STAGES = 2,
+  parameter logic [OUT_W-1:0] BIAS = '0
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        scan_en,
+  input  logic                        in_valid,
+  input  logic [TERMS-1:0][A_W-1:0]   in_a,
+  input  logic [TERMS-1:0][B_W-1:0]   in_b,
+  input  logic [TERMS-1:0]            in_negate,
+  input  logic [OUT_W-1:0]            in_addend,
+  output logic [OUT_W-1:0]            out_sum
+);
+
+  // Booth digits and row counts
+  localparam int B_EVEN = B_W + (B_W % 2);
+  localparam int DIGITS = B_EVEN / 2;
+  localparam int PP_W = A_W + 1;
+  localparam int ROWS = TERMS * DIGITS + TERMS + 2;
+  localparam int LO_W = OUT_W / 2;
+  localparam int HI_W = OUT_W - LO_W;
+
+  function automatic int rows_after(input int rows, input int levels);
+    int count;
+    count = rows;
+    for (int level = 0; level < levels; level++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int level_count(input int rows);
+    int count;
+    int levels;
+    count = rows;
+    levels = 0;
+    while (count > 2) begin
+      count = 2 * (count / 3) + count % 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = level_count(ROWS);
+  localparam int FIRST_LEVELS = (LEVELS - STAGES + 1 < 3) ? LEVELS - STAGES + 1 : 3;
+  localparam int LATER_LEVELS = LEVELS - FIRST_LEVELS;
+
+  // Booth selection shares the first stage, so it takes at most three adder levels
+  function automatic int stage_end(input int stage);
+    if (STAGES == 1) begin
+      return LEVELS;
+    end
+    return FIRST_LEVELS + (stage * LATER_LEVELS + STAGES - 2) / (STAGES - 1);
+  endfunction
+
+  function automatic bit register_before(input int level);
+    bit found;
+    found = 1'b0;
+    for (int stage = 0; stage < STAGES; stage++) begin
+      if (stage_end(stage) == level) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic int stage_of(input int level);
+    int stage;
+    stage = 0;
+    for (int index = 0; index < STAGES; index++) begin
+      if (stage_end(index) < level) begin
+        stage = index + 1;
+      end
+    end
+    return stage;
+  endfunction
+
+  // Sign constants of the rows, folded with the bias
+  function automatic logic [OUT_W-1:0] row_constant();
+    logic [OUT_W-1:0] constant;
+    constant = BIAS;
+    for (int term = 0; term < TERMS; term++) begin
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        if (PP_W - 1 + 2 * digit < OUT_W) begin
+          constant = constant - (OUT_W'(1) << (PP_W - 1 + 2 * digit));
+        end
+      end
+    end
+    return constant;
+  endfunction
+
+  // Stage valid bits
+  logic [STAGES:0] stage_valid;
+
+  assign stage_valid[0] = in_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid[STAGES:1] <= '0;
+    end else begin
+      stage_valid[STAGES:1] <= stage_valid[STAGES-1:0];
+    end
+  end
+
+  logic [STAGES:0] stage_clk;
+
+  for (genvar stage = 0; stage <= STAGES; stage++) begin : gate
+    icp_clock_gate u_gate (
+      .clk     (clk),
+      .en      (stage_valid[stage]),
+      .scan_en (scan_en),
+      .gclk    (stage_clk[stage])
+    );
+  end
+
+  // Booth partial products
+  logic [OUT_W-1:0] booth_rows [ROWS];
+
+  for (genvar term = 0; term < TERMS; term++) begin : term_rows
+    logic [B_EVEN:0] b_bits;
+    logic [PP_W-1:0] a_ext;
+    logic [DIGITS-1:0] neg;
+    logic [DIGITS-1:0][PP_W-1:0] pp;
+    logic [OUT_W-1:0] last_increment;
+
+    assign b_bits = {{(B_EVEN - B_W){in_b[term][B_W-1]}}, in_b[term], 1'b0};
+    assign a_ext = {in_a[term][A_W-1], in_a[term]};
+
+    for (genvar digit = 0; digit < DIGITS; digit++) begin : digit_rows
+      logic one;
+      logic two;
+      logic [PP_W-1:0] select;
+      logic [OUT_W-1:0] row;
+
+      // Encode one radix-4 digit
+      assign one = b_bits[2 * digit + 1] ^ b_bits[2 * digit];
+      assign two = (b_bits[2 * digit + 2] & ~b_bits[2 * digit + 1] & ~b_bits[2 * digit])
+                 | (~b_bits[2 * digit + 2] & b_bits[2 * digit + 1] & b_bits[2 * digit]);
+      assign neg[digit] = b_bits[2 * digit + 2] ^ in_negate[term];
+      assign select = one ? a_ext : (two ? {a_ext[PP_W-2:0], 1'b0} : '0);
+      assign pp[digit] = select ^ {PP_W{neg[digit]}};
+
+      logic [OUT_W-1:0] placed;
+
+      // Place the row with its sign bit inverted
+      always_comb begin
+        placed = '0;
+        for (int bit_index = 0; bit_index < PP_W; bit_index++) begin
+          if (2 * digit + bit_index < OUT_W) begin
+            placed[2 * digit + bit_index] = (bit_index == PP_W - 1) ? ~pp[digit][bit_index] : pp[digit][bit_index];
+          end
+        end
+      end
+
+      // Put the previous digit's increment below it
+      if (digit == 0) begin : first_row
+        assign row = placed;
+      end else begin : later_row
+        always_comb begin
+          row = placed;
+          row[2 * digit - 2] = neg[digit-1];
+        end
+      end
+
+      assign booth_rows[term * DIGITS + digit] = row;
+    end
+
+    // Add the last digit's increment in a row of its own
+    always_comb begin
+      last_increment = '0;
+      last_increment[2 * DIGITS - 2] = neg[DIGITS-1];
+    end
+
+    assign booth_rows[TERMS * DIGITS + term] = last_increment;
+  end
+
+  assign booth_rows[ROWS-2] = row_constant();
+  assign booth_rows[ROWS-1] = in_addend;
+
+  // Carry-save tree with registers at the stage ends
+  for (genvar level = 0; level <= LEVELS; level++) begin : level_rows
+    localparam int COUNT = rows_after(ROWS, level);
+    logic [OUT_W-1:0] level_in [COUNT];
+    logic [OUT_W-1:0] level_out [COUNT];
+
+    if (level == 0) begin : from_booth
+      for (genvar row = 0; row < COUNT; row++) begin : copy
+        assign level_in[row] = booth_rows[row];
+      end
+    end else begin : from_adders
+      localparam int PREVIOUS = rows_after(ROWS, level - 1);
+      for (genvar group = 0; group < PREVIOUS / 3; group++) begin : adder
+        logic [OUT_W-1:0] x;
+        logic [OUT_W-1:0] y;
+        logic [OUT_W-1:0] z;
+        logic [OUT_W-1:0] carry;
+        assign x = level_rows[level-1].level_out[3 * group];
+        assign y = level_rows[level-1].level_out[3 * group + 1];
+        assign z = level_rows[level-1].level_out[3 * group + 2];
+        assign carry = (x & y) | (x & z) | (y & z);
+        assign level_in[2 * group] = x ^ y ^ z;
+        assign level_in[2 * group + 1] = {carry[OUT_W-2:0], 1'b0};
+      end
+      for (genvar row = 0; row < PREVIOUS % 3; row++) begin : pass
+        assign level_in[2 * (PREVIOUS / 3) + row] = level_rows[level-1].level_out[3 * (PREVIOUS / 3) + row];
+      end
+    end
+
+    if (register_before(level)) begin : stage_register
+      always_ff @(posedge stage_clk[stage_of(level)]) begin
+        level_out <= level_in;
+      end
+    end else begin : wire_rows
+      assign level_out = level_in;
+    end
+  end
+
+  logic [OUT_W-1:0] final_x;
+  logic [OUT_W-1:0] final_y;
+
+  assign final_x = level_rows[LEVELS].level_out[0];
+  assign final_y = level_rows[LEVELS].level_out[1];
+
+  // Carry-propagate add, low half in its own stage
+  logic [LO_W:0] low_sum;
+  logic [HI_W-1:0] high_x;
+  logic [HI_W-1:0] high_y;
+
+  always_ff @(posedge stage_clk[STAGES]) begin
+    low_sum <= {1'b0, final_x[LO_W-1:0]} + {1'b0, final_y[LO_W-1:0]};
+    high_x <= final_x[OUT_W-1:LO_W];
+    high_y <= final_y[OUT_W-1:LO_W];
+  end
+
+  assign out_sum = {high_x + high_y + HI_W'(low_sum[LO_W]), low_sum[LO_W-1:0]};
+
+endmodule

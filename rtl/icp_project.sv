@@ -1,0 +1,658 @@
+// Reciprocal of depth, projection and band test
+
+module icp_project #(
+  parameter int MAC_CELLS = 14
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      scan_en,
+  input  icp_pkg::icp_cfg_t         cfg,
+  input  logic                      in_stb,
+  input  icp_pkg::icp_slot_t        in_slot,
+  input  logic [2:0][24:0]          in_pp,
+  input  logic [2:0][15:0]          in_np,
+  input  logic                      rows_ended,
+  input  logic [9:0]                rows_complete,
+  output logic                      rd_stb,
+  output logic                      rd_accept,
+  output logic [8:0]                rd_u0,
+  output logic [8:0]                rd_v0,
+  output logic                      rd_eor,
+  output logic                      rd_eof,
+  output logic [icp_pkg::CTX_W-1:0] rd_ctx
+);
+
+  localparam int P = 56 / MAC_CELLS;
+
+  // Schedule, in cycles after in_stb; each multiplier takes LATENCY cycles from operand to sum
+  localparam int LATENCY = 3;
+  localparam int RANGE_CYCLE = 1;
+  localparam int SHIFT_CYCLE = 2;
+  localparam int SEED_CYCLE = 3;
+  localparam int NEWTON_CYCLE = 4;
+  localparam int STEP = LATENCY + 1;
+  localparam int RECIPROCAL_CYCLE = NEWTON_CYCLE + 4 * STEP - 1;
+  localparam int SCALE_CYCLE = RECIPROCAL_CYCLE + 1;
+  localparam int SCALE_SUM_CYCLE = SCALE_CYCLE + 1 + LATENCY;
+  localparam int SCALE_DONE_CYCLE = SCALE_SUM_CYCLE + 2;
+  localparam int PIXEL_CYCLE = SCALE_DONE_CYCLE + 1;
+  localparam int PIXEL_SUM_CYCLE = PIXEL_CYCLE + 1 + LATENCY;
+  localparam int OUTPUT_CYCLE = PIXEL_SUM_CYCLE + 3;
+  localparam int LAST = OUTPUT_CYCLE + 1;
+
+  // Slot timeline
+  logic [LAST:0] timeline;
+
+  assign timeline[0] = in_stb;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      timeline[LAST:1] <= '0;
+    end else begin
+      timeline[LAST:1] <= timeline[LAST-1:0];
+    end
+  end
+
+  // Seed table
+  function automatic logic [64*24-1:0] seed_table();
+    logic [64*24-1:0] table_bits;
+    longint unsigned quotient;
+    for (int index = 0; index < 64; index++) begin
+      quotient = ((64'd1 << 32) / longint'(129 + 2 * index) + 64'd1) / 64'd2;
+      table_bits[24 * index +: 24] = quotient[23:0];
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [64*24-1:0] SEED = seed_table();
+
+  // Capture the point
+  logic capture_clk;
+  logic [2:0][24:0] point;
+  logic [15:0] row;
+  logic point_valid;
+
+  icp_clock_gate u_capture_gate (
+    .clk     (clk),
+    .en      (timeline[0]),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    point <= in_pp;
+    row <= in_slot.row;
+    point_valid <= in_slot.pvalid;
+  end
+
+  // Check the depth range and find the leading one
+  logic range_clk;
+  logic [22:0] depth;
+  logic [4:0] exponent;
+  logic in_range;
+  logic [4:0] leading;
+
+  always_comb begin
+    leading = 5'd8;
+    for (int position = 9; position <= 22; position++) begin
+      if (point[2][position]) begin
+        leading = 5'(position);
+      end
+    end
+  end
+
+  icp_clock_gate u_range_gate (
+    .clk     (clk),
+    .en      (timeline[RANGE_CYCLE]),
+    .scan_en (scan_en),
+    .gclk    (range_clk)
+  );
+
+  always_ff @(posedge range_clk) begin
+    depth <= point[2][22:0];
+    exponent <= leading;
+    in_range <= !point[2][24] && !point[2][23] && point[2][22:8] != '0;
+  end
+
+  // Band limits of the slot's source row
+  logic signed [17:0] band_low;
+  logic signed [17:0] band_high;
+
+  assign band_low = signed'({2'b00, row}) + signed'({13'd0, cfg.lead}) - 18'sd22;
+  assign band_high = signed'({2'b00, row}) + signed'({13'd0, cfg.lead}) - 18'sd1;
+
+  // Normalize the depth
+  logic shift_clk;
+  logic [23:0] mantissa;
+
+  icp_clock_gate u_shift_gate (
+    .clk     (clk),
+    .en      (timeline[SHIFT_CYCLE]),
+    .scan_en (scan_en),
+    .gclk    (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    mantissa <= {1'b0, depth} << (5'd23 - exponent);
+  end
+
+  // Look up the seed
+  logic seed_clk;
+  logic [23:0] seed;
+
+  icp_clock_gate u_seed_gate (
+    .clk     (clk),
+    .en      (timeline[SEED_CYCLE]),
+    .scan_en (scan_en),
+    .gclk    (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    seed <= SEED[24 * mantissa[22:17] +: 24];
+  end
+
+  // Newton steps: c = 2^25 - asr(m Y, 23), computed as ceil((2^48 - m Y) / 2^23), then Y = asr(Y c, 24)
+  logic [23:0] mantissa_late;
+  logic [23:0] seed_late;
+  logic [23:0] estimate_late;
+  logic [24:0] correction [2];
+  logic [23:0] estimate [2];
+
+  icp_slot_delay #(
+    .WIDTH (24),
+    .P     (P),
+    .FROM  (SEED_CYCLE),
+    .TO    (NEWTON_CYCLE + 2 * STEP),
+    .HOLD  (1'b0),
+    .LAST  (LAST)
+  ) u_mantissa_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  (mantissa),
+    .out_data (mantissa_late)
+  );
+
+  icp_slot_delay #(
+    .WIDTH (24),
+    .P     (P),
+    .FROM  (NEWTON_CYCLE),
+    .TO    (NEWTON_CYCLE + STEP),
+    .HOLD  (1'b0),
+    .LAST  (LAST)
+  ) u_seed_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  (seed),
+    .out_data (seed_late)
+  );
+
+  icp_slot_delay #(
+    .WIDTH (24),
+    .P     (P),
+    .FROM  (NEWTON_CYCLE + 2 * STEP),
+    .TO    (NEWTON_CYCLE + 3 * STEP),
+    .HOLD  (1'b0),
+    .LAST  (LAST)
+  ) u_estimate_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  (estimate[0]),
+    .out_data (estimate_late)
+  );
+
+  for (genvar step = 0; step < 2; step++) begin : newton
+    localparam int START = NEWTON_CYCLE + 2 * step * STEP;
+    logic [23:0] start_mantissa;
+    logic [23:0] start_estimate;
+    logic [23:0] late_estimate;
+    logic [49:0] error_sum;
+    logic [49:0] product;
+    logic error_clk;
+    logic product_clk;
+
+    if (step == 0) begin : first
+      assign start_mantissa = mantissa;
+      assign start_estimate = seed;
+      assign late_estimate = seed_late;
+    end else begin : second
+      assign start_mantissa = mantissa_late;
+      assign start_estimate = estimate[0];
+      assign late_estimate = estimate_late;
+    end
+
+    icp_mul_sum #(
+      .TERMS  (1),
+      .A_W    (25),
+      .B_W    (25),
+      .OUT_W  (50),
+      .STAGES (LATENCY - 1),
+      .BIAS   ((50'd1 << 48) + (50'd1 << 23) - 50'd1)
+    ) u_error (
+      .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .in_valid  (timeline[START]),
+      .in_a      (~{1'b0, start_mantissa}),
+      .in_b      ({1'b0, start_estimate}),
+      .in_negate (1'b0),
+      .in_addend ({26'd0, start_estimate}),
+      .out_sum   (error_sum)
+    );
+
+    icp_clock_gate u_error_gate (
+      .clk     (clk),
+      .en      (timeline[START + LATENCY]),
+      .scan_en (scan_en),
+      .gclk    (error_clk)
+    );
+
+    always_ff @(posedge error_clk) begin
+      correction[step] <= error_sum[47:23];
+    end
+
+    icp_mul_sum #(
+      .TERMS  (1),
+      .A_W    (26),
+      .B_W    (25),
+      .OUT_W  (50),
+      .STAGES (LATENCY - 1)
+    ) u_update (
+      .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .in_valid  (timeline[START + STEP]),
+      .in_a      ({1'b0, correction[step]}),
+      .in_b      ({1'b0, late_estimate}),
+      .in_negate (1'b0),
+      .in_addend ('0),
+      .out_sum   (product)
+    );
+
+    icp_clock_gate u_product_gate (
+      .clk     (clk),
+      .en      (timeline[START + STEP + LATENCY]),
+      .scan_en (scan_en),
+      .gclk    (product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+      estimate[step] <= product[47:24];
+    end
+  end
+
+  // Carry the exponent and the point to the scaling
+  logic [4:0] exponent_late;
+  logic [1:0][24:0] point_late;
+  logic [4:0] scale_exponent;
+  logic [23:0] scale_reciprocal;
+
+  icp_slot_delay #(
+    .WIDTH (5),
+    .P     (P),
+    .FROM  (SHIFT_CYCLE),
+    .TO    (SCALE_CYCLE),
+    .HOLD  (1'b1),
+    .LAST  (LAST)
+  ) u_exponent_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  (exponent),
+    .out_data (exponent_late)
+  );
+
+  icp_slot_delay #(
+    .WIDTH (50),
+    .P     (P),
+    .FROM  (RANGE_CYCLE),
+    .TO    (SCALE_CYCLE),
+    .HOLD  (1'b1),
+    .LAST  (LAST)
+  ) u_point_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  (point[1:0]),
+    .out_data (point_late)
+  );
+
+  icp_slot_delay #(
+    .WIDTH (29),
+    .P     (P),
+    .FROM  (SCALE_CYCLE),
+    .TO    (SCALE_SUM_CYCLE + 1),
+    .HOLD  (1'b1),
+    .LAST  (LAST)
+  ) u_scale_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  ({exponent_late, estimate[1]}),
+    .out_data ({scale_exponent, scale_reciprocal})
+  );
+
+  // Scale by the reciprocal, x in phase 0 and y in phase 1
+  logic scale_operand_clk;
+  logic scale_operand_valid;
+  logic [24:0] scale_operand;
+  logic [23:0] scale_factor;
+  logic [49:0] scale_sum;
+  logic scale_product_clk;
+  logic [49:0] scale_product;
+  logic scale_shift_clk;
+  logic [33:0] scale_shifted;
+  logic [19:0] normalized [2];
+
+  icp_clock_gate u_scale_operand_gate (
+    .clk     (clk),
+    .en      (timeline[SCALE_CYCLE] | timeline[SCALE_CYCLE + 1]),
+    .scan_en (scan_en),
+    .gclk    (scale_operand_clk)
+  );
+
+  always_ff @(posedge scale_operand_clk) begin
+    scale_operand <= timeline[SCALE_CYCLE] ? point_late[0] : point_late[1];
+    scale_factor <= estimate[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scale_operand_valid <= 1'b0;
+    end else begin
+      scale_operand_valid <= timeline[SCALE_CYCLE] | timeline[SCALE_CYCLE + 1];
+    end
+  end
+
+  icp_mul_sum #(
+    .TERMS  (1),
+    .A_W    (25),
+    .B_W    (25),
+    .OUT_W  (50),
+    .STAGES (LATENCY - 1)
+  ) u_scale (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .in_valid  (scale_operand_valid),
+    .in_a      (scale_operand),
+    .in_b      ({1'b0, scale_factor}),
+    .in_negate (1'b0),
+    .in_addend ('0),
+    .out_sum   (scale_sum)
+  );
+
+  icp_clock_gate u_scale_product_gate (
+    .clk     (clk),
+    .en      (timeline[SCALE_SUM_CYCLE] | timeline[SCALE_SUM_CYCLE + 1]),
+    .scan_en (scan_en),
+    .gclk    (scale_product_clk)
+  );
+
+  always_ff @(posedge scale_product_clk) begin
+    scale_product <= scale_sum;
+  end
+
+  icp_clock_gate u_scale_shift_gate (
+    .clk     (clk),
+    .en      (timeline[SCALE_SUM_CYCLE + 1] | timeline[SCALE_SUM_CYCLE + 2]),
+    .scan_en (scan_en),
+    .gclk    (scale_shift_clk)
+  );
+
+  always_ff @(posedge scale_shift_clk) begin
+    scale_shifted <= 34'(signed'(scale_product) >>> (6'd8 + 6'(scale_exponent)));
+  end
+
+  function automatic logic [19:0] saturate20(input logic [33:0] value);
+    if (!value[33] && value[32:19] != '0) begin
+      return 20'h7ffff;
+    end
+    if (value[33] && value[32:19] != '1) begin
+      return 20'h80000;
+    end
+    return value[19:0];
+  endfunction
+
+  for (genvar axis = 0; axis < 2; axis++) begin : normalize
+    logic normalized_clk;
+
+    icp_clock_gate u_normalized_gate (
+      .clk     (clk),
+      .en      (timeline[SCALE_DONE_CYCLE + axis]),
+      .scan_en (scan_en),
+      .gclk    (normalized_clk)
+    );
+
+    always_ff @(posedge normalized_clk) begin
+      normalized[axis] <= saturate20(scale_shifted);
+    end
+  end
+
+  // Pixel coordinates, u in phase 0 and v in phase 1
+  logic pixel_operand_clk;
+  logic pixel_operand_valid;
+  logic [19:0] pixel_operand;
+  logic [16:0] pixel_focal;
+  logic [36:0] pixel_addend;
+  logic [36:0] pixel_sum;
+  logic [24:0] pixel [2];
+
+  icp_clock_gate u_pixel_operand_gate (
+    .clk     (clk),
+    .en      (timeline[PIXEL_CYCLE] | timeline[PIXEL_CYCLE + 1]),
+    .scan_en (scan_en),
+    .gclk    (pixel_operand_clk)
+  );
+
+  always_ff @(posedge pixel_operand_clk) begin
+    if (timeline[PIXEL_CYCLE]) begin
+      pixel_operand <= normalized[0];
+      pixel_focal <= {1'b0, cfg.fx};
+      pixel_addend <= {7'd0, cfg.cx, 12'd0};
+    end else begin
+      pixel_operand <= normalized[1];
+      pixel_focal <= {1'b0, cfg.fy};
+      pixel_addend <= {7'd0, cfg.cy, 12'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pixel_operand_valid <= 1'b0;
+    end else begin
+      pixel_operand_valid <= timeline[PIXEL_CYCLE] | timeline[PIXEL_CYCLE + 1];
+    end
+  end
+
+  icp_mul_sum #(
+    .TERMS  (1),
+    .A_W    (20),
+    .B_W    (17),
+    .OUT_W  (37),
+    .STAGES (LATENCY - 1)
+  ) u_pixel (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .in_valid  (pixel_operand_valid),
+    .in_a      (pixel_operand),
+    .in_b      (pixel_focal),
+    .in_negate (1'b0),
+    .in_addend (pixel_addend),
+    .out_sum   (pixel_sum)
+  );
+
+  for (genvar axis = 0; axis < 2; axis++) begin : coordinate
+    logic pixel_clk;
+
+    icp_clock_gate u_pixel_gate (
+      .clk     (clk),
+      .en      (timeline[PIXEL_SUM_CYCLE + axis]),
+      .scan_en (scan_en),
+      .gclk    (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk) begin
+      pixel[axis] <= pixel_sum[36:12];
+    end
+  end
+
+  // Carry the band limits and flags to the band test
+  logic signed [17:0] test_low;
+  logic signed [17:0] test_high;
+  logic test_valid;
+  logic test_range;
+
+  icp_slot_delay #(
+    .WIDTH (38),
+    .P     (P),
+    .FROM  (SHIFT_CYCLE),
+    .TO    (PIXEL_SUM_CYCLE + 2),
+    .HOLD  (1'b0),
+    .LAST  (LAST)
+  ) u_band_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  ({band_low, band_high, point_valid, in_range}),
+    .out_data ({test_low, test_high, test_valid, test_range})
+  );
+
+  // Test the columns
+  logic column_clk;
+  logic column_ok;
+  logic [8:0] column;
+  logic [7:0] column_fraction;
+  logic signed [16:0] column_whole;
+
+  assign column_whole = signed'(pixel[0][24:8]);
+
+  icp_clock_gate u_column_gate (
+    .clk     (clk),
+    .en      (timeline[PIXEL_SUM_CYCLE + 1]),
+    .scan_en (scan_en),
+    .gclk    (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    column_ok <= column_whole >= 17'sd0 && column_whole <= 17'sd318;
+    column <= pixel[0][16:8];
+    column_fraction <= pixel[0][7:0];
+  end
+
+  // Test the rows against the band, the frame and the rows received
+  logic line_clk;
+  logic line_ok;
+  logic line_valid;
+  logic [8:0] line;
+  logic [7:0] line_fraction;
+  logic signed [17:0] line_whole;
+  logic signed [17:0] frame_last;
+  logic signed [17:0] received_last;
+
+  assign line_whole = 18'(signed'(pixel[1][24:8]));
+  assign frame_last = signed'({9'd0, cfg.height}) - 18'sd2;
+  assign received_last = signed'({8'd0, rows_complete}) - 18'sd2;
+
+  icp_clock_gate u_line_gate (
+    .clk     (clk),
+    .en      (timeline[PIXEL_SUM_CYCLE + 2]),
+    .scan_en (scan_en),
+    .gclk    (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_ok <= test_range
+            && line_whole >= 18'sd0
+            && line_whole >= test_low
+            && line_whole <= test_high
+            && line_whole <= frame_last
+            && (!rows_ended || line_whole <= received_last);
+    line_valid <= test_valid;
+    line <= pixel[1][16:8];
+    line_fraction <= pixel[1][7:0];
+  end
+
+  // Context for the sampler and the Jacobian
+  logic [136:0] early_context;
+  logic [136:0] early_late;
+  logic [28:0] reciprocal_late;
+  logic [39:0] normalized_late;
+
+  assign early_context = {in_np, in_pp, in_slot.intensity, in_slot.eof, in_slot.eor};
+
+  icp_slot_delay #(
+    .WIDTH (137),
+    .P     (P),
+    .FROM  (0),
+    .TO    (OUTPUT_CYCLE),
+    .HOLD  (1'b0),
+    .LAST  (LAST)
+  ) u_context_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  (early_context),
+    .out_data (early_late)
+  );
+
+  icp_slot_delay #(
+    .WIDTH (29),
+    .P     (P),
+    .FROM  (SCALE_SUM_CYCLE + 1),
+    .TO    (OUTPUT_CYCLE),
+    .HOLD  (1'b0),
+    .LAST  (LAST)
+  ) u_reciprocal_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  ({scale_exponent, scale_reciprocal}),
+    .out_data (reciprocal_late)
+  );
+
+  icp_slot_delay #(
+    .WIDTH (40),
+    .P     (P),
+    .FROM  (SCALE_DONE_CYCLE + 2),
+    .TO    (OUTPUT_CYCLE),
+    .HOLD  (1'b0),
+    .LAST  (LAST)
+  ) u_normalized_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  ({normalized[1], normalized[0]}),
+    .out_data (normalized_late)
+  );
+
+  // Band read request
+  logic output_clk;
+  logic accept;
+
+  assign accept = line_valid && line_ok && column_ok;
+
+  icp_clock_gate u_output_gate (
+    .clk     (clk),
+    .en      (timeline[OUTPUT_CYCLE]),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    rd_accept <= accept;
+    rd_u0 <= column;
+    rd_v0 <= line;
+    rd_eor <= early_late[0];
+    rd_eof <= early_late[1];
+    rd_ctx <= {reciprocal_late[23:0], normalized_late, early_late[136:14], early_late[13:2], line_fraction,
+               column_fraction, reciprocal_late[28:24], early_late[1:0], line_valid && !accept, accept,
+               line_valid};
+  end
+
+  assign rd_stb = timeline[OUTPUT_CYCLE + 1];
+
+endmodule

@@ -1,0 +1,56 @@
+// Slot-rate hold chain
+
+module icp_slot_delay #(
+  parameter int WIDTH = 8,
+  parameter int P = 4,
+  parameter int FROM = 0,
+  parameter int TO = 1,
+  parameter bit HOLD = 1'b1,
+  parameter int LAST = 1
+) (
+  input  logic             clk,
+  input  logic             scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [LAST:0]    timeline,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [WIDTH-1:0] in_data,
+  output logic [WIDTH-1:0] out_data
+);
+
+  // Hops every P cycles from FROM, and with HOLD a last one in cycle TO - 1
+  localparam int SPAN = TO - 1 - FROM;
+  localparam int STEPS = HOLD ? (SPAN + P - 1) / P : SPAN / P;
+  localparam int HOPS = STEPS + 1;
+
+  function automatic int hop_cycle(input int hop);
+    if (HOLD && hop == HOPS - 1) begin
+      return TO - 1;
+    end
+    return FROM + hop * P;
+  endfunction
+
+  for (genvar hop = 0; hop < HOPS; hop++) begin : chain
+    logic gclk;
+    logic [WIDTH-1:0] value;
+
+    icp_clock_gate u_gate (
+      .clk     (clk),
+      .en      (timeline[hop_cycle(hop)]),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    if (hop == 0) begin : first
+      always_ff @(posedge gclk) begin
+        value <= in_data;
+      end
+    end else begin : later
+      always_ff @(posedge gclk) begin
+        value <= chain[hop-1].value;
+      end
+    end
+  end
+
+  assign out_data = chain[HOPS-1].value;
+
+endmodule

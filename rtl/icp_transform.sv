@@ -1,0 +1,223 @@
+// Rigid transform of point and normal
+
+module icp_transform #(
+  parameter int MAC_CELLS = 14
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  icp_pkg::icp_cfg_t   cfg,
+  input  logic                in_stb,
+  input  icp_pkg::icp_slot_t  in_slot,
+  output logic                out_stb,
+  output icp_pkg::icp_slot_t  out_slot,
+  output logic [2:0][24:0]    out_pp,
+  output logic [2:0][15:0]    out_np
+);
+
+  // Time sharing
+  localparam int P = 56 / MAC_CELLS;
+  localparam int OPS = 6;
+  localparam int UNITS = (OPS + P - 1) / P;
+  localparam int PHASES = (OPS + UNITS - 1) / UNITS;
+  localparam int STAGES = 3;
+  localparam int SUM_W = 41;
+
+  // Schedule, in cycles after in_stb
+  localparam int OPERAND_CYCLE = 1;
+  localparam int RESULT_CYCLE = OPERAND_CYCLE + 1 + STAGES + 1;
+  localparam int OUTPUT_CYCLE = RESULT_CYCLE + PHASES;
+  localparam int LAST = OUTPUT_CYCLE + 1;
+
+  // Slot timeline
+  logic [LAST:0] timeline;
+
+  assign timeline[0] = in_stb;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      timeline[LAST:1] <= '0;
+    end else begin
+      timeline[LAST:1] <= timeline[LAST-1:0];
+    end
+  end
+
+  // Capture the point and normal
+  logic capture_clk;
+  logic [2:0][19:0] point;
+  logic [2:0][15:0] normal;
+
+  icp_clock_gate u_capture_gate (
+    .clk     (clk),
+    .en      (in_stb),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    point <= in_slot.p;
+    normal <= in_slot.n;
+  end
+
+  // Operands of the six dot products
+  logic [OPS-1:0][2:0][19:0] op_a;
+  logic [OPS-1:0][2:0][17:0] op_b;
+  logic [OPS-1:0][SUM_W-1:0] op_addend;
+
+  for (genvar row = 0; row < 3; row++) begin : operands
+    for (genvar column = 0; column < 3; column++) begin : terms
+      assign op_a[row][column] = point[column];
+      assign op_a[3 + row][column] = {{4{normal[column][15]}}, normal[column]};
+      assign op_b[row][column] = cfg.rot[3 * row + column];
+      assign op_b[3 + row][column] = cfg.rot[3 * row + column];
+    end
+    assign op_addend[row] = {{(SUM_W - 40){cfg.trans[row][23]}}, cfg.trans[row], 16'd0};
+    assign op_addend[3 + row] = '0;
+  end
+
+  // Time-shared dot-product units
+  logic [OPS-1:0][SUM_W-1:0] op_sum;
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : dot
+    logic operand_en;
+    logic operand_valid;
+    logic operand_clk;
+    logic [2:0][19:0] select_a;
+    logic [2:0][17:0] select_b;
+    logic [SUM_W-1:0] select_addend;
+    logic [2:0][19:0] unit_a;
+    logic [2:0][17:0] unit_b;
+    logic [SUM_W-1:0] unit_addend;
+    logic [SUM_W-1:0] unit_sum;
+
+    // Select this phase's operands
+    always_comb begin
+      operand_en = 1'b0;
+      select_a = '0;
+      select_b = '0;
+      select_addend = '0;
+      for (int phase = 0; phase < PHASES; phase++) begin
+        if (phase * UNITS + unit < OPS) begin
+          operand_en = operand_en | timeline[OPERAND_CYCLE + phase];
+          select_a = select_a | ({60{timeline[OPERAND_CYCLE + phase]}} & op_a[phase * UNITS + unit]);
+          select_b = select_b | ({54{timeline[OPERAND_CYCLE + phase]}} & op_b[phase * UNITS + unit]);
+          select_addend = select_addend
+                        | ({SUM_W{timeline[OPERAND_CYCLE + phase]}} & op_addend[phase * UNITS + unit]);
+        end
+      end
+    end
+
+    icp_clock_gate u_operand_gate (
+      .clk     (clk),
+      .en      (operand_en),
+      .scan_en (scan_en),
+      .gclk    (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      unit_a <= select_a;
+      unit_b <= select_b;
+      unit_addend <= select_addend;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        operand_valid <= 1'b0;
+      end else begin
+        operand_valid <= operand_en;
+      end
+    end
+
+    icp_mul_sum #(
+      .TERMS  (3),
+      .A_W    (20),
+      .B_W    (18),
+      .OUT_W  (SUM_W),
+      .STAGES (STAGES),
+      .BIAS   (SUM_W'(1) << 15)
+    ) u_dot (
+      .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .in_valid  (operand_valid),
+      .in_a      (unit_a),
+      .in_b      (unit_b),
+      .in_negate (3'b000),
+      .in_addend (unit_addend),
+      .out_sum   (unit_sum)
+    );
+  end
+
+  // Register each sum in its phase
+  logic [OPS-1:0][24:0] result;
+
+  for (genvar op = 0; op < OPS; op++) begin : results
+    localparam int PHASE = op / UNITS;
+    logic result_clk;
+
+    icp_clock_gate u_result_gate (
+      .clk     (clk),
+      .en      (timeline[RESULT_CYCLE + PHASE]),
+      .scan_en (scan_en),
+      .gclk    (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      result[op] <= dot[op % UNITS].unit_sum[SUM_W-1:16];
+    end
+  end
+
+  // Carry the rest of the slot
+  logic [30:0] slot_fields;
+  logic [30:0] slot_delayed;
+
+  assign slot_fields = {in_slot.intensity, in_slot.pvalid, in_slot.eor, in_slot.eof, in_slot.row};
+
+  icp_slot_delay #(
+    .WIDTH (31),
+    .P     (P),
+    .FROM  (0),
+    .TO    (OUTPUT_CYCLE),
+    .HOLD  (1'b0),
+    .LAST  (LAST)
+  ) u_slot_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  (slot_fields),
+    .out_data (slot_delayed)
+  );
+
+  // Output registers
+  logic output_clk;
+
+  icp_clock_gate u_output_gate (
+    .clk     (clk),
+    .en      (timeline[OUTPUT_CYCLE]),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  function automatic logic [15:0] saturate16(input logic [24:0] value);
+    if (!value[24] && value[23:15] != '0) begin
+      return 16'h7fff;
+    end
+    if (value[24] && value[23:15] != '1) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  always_ff @(posedge output_clk) begin
+    for (int axis = 0; axis < 3; axis++) begin
+      out_pp[axis] <= result[axis];
+      out_np[axis] <= saturate16(result[3 + axis]);
+    end
+    out_slot.p <= '0;
+    out_slot.n <= '0;
+    {out_slot.intensity, out_slot.pvalid, out_slot.eor, out_slot.eof, out_slot.row} <= slot_delayed;
+  end
+
+  assign out_stb = timeline[OUTPUT_CYCLE + 1];
+
+endmodule

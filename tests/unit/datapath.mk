@@ -1,0 +1,46 @@
+# Datapath unit tests: make -f tests/unit/datapath.mk unit-datapath
+
+DATAPATH_BUILD ?= build/rtl_datapath
+DATAPATH_SLOTS ?= 3000
+DATAPATH_CELLS ?= 7 14 28
+DATAPATH_UNITS := transform project sampler jacobian
+DATAPATH_RTL := rtl/icp_pkg.sv rtl/icp_mul_sum.sv rtl/icp_slot_delay.sv
+DATAPATH_GATE := tests/unit/icp_clock_gate_model.sv
+VERILATOR ?= verilator
+PYTHON ?= python3
+
+.PHONY: unit-datapath lint-datapath elab-datapath $(addprefix unit-,$(DATAPATH_UNITS))
+
+unit-datapath: $(addprefix unit-,$(DATAPATH_UNITS))
+
+# Build and run one unit at every size, then a run that must fail on a corrupted expected value
+define datapath_unit
+unit-$(1):
+	$(PYTHON) tests/unit/gen_datapath_cases.py $(1) $(DATAPATH_BUILD)/$(1)/cases --slots $(DATAPATH_SLOTS)
+	$(PYTHON) tests/unit/gen_datapath_cases.py $(1) $(DATAPATH_BUILD)/$(1)/wrong --slots 400 --wrong
+	set -e; for cells in $(DATAPATH_CELLS); do \
+	  $(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Itests/unit \
+	    -GMAC_CELLS=$$$$cells --top-module tb_$(1) -Mdir $(DATAPATH_BUILD)/$(1)/obj_$$$$cells \
+	    $(DATAPATH_RTL) $(DATAPATH_GATE) rtl/icp_$(1).sv tests/unit/tb_$(1).sv > $(DATAPATH_BUILD)/$(1)/build_$$$$cells.log; \
+	  $(DATAPATH_BUILD)/$(1)/obj_$$$$cells/Vtb_$(1) +cases=$(DATAPATH_BUILD)/$(1)/cases | tee $(DATAPATH_BUILD)/$(1)/run_$$$$cells.log; \
+	  grep -q '^PASS' $(DATAPATH_BUILD)/$(1)/run_$$$$cells.log; \
+	  $(DATAPATH_BUILD)/$(1)/obj_$$$$cells/Vtb_$(1) +cases=$(DATAPATH_BUILD)/$(1)/wrong > $(DATAPATH_BUILD)/$(1)/wrong_$$$$cells.log; \
+	  grep -q '^FAIL' $(DATAPATH_BUILD)/$(1)/wrong_$$$$cells.log || { echo "corrupted case passed at MAC_CELLS $$$$cells"; exit 1; }; \
+	  echo "unit $(1) at MAC_CELLS $$$$cells: pass, corrupted case caught"; \
+	done
+endef
+
+$(foreach unit,$(DATAPATH_UNITS),$(eval $(call datapath_unit,$(unit))))
+
+lint-datapath:
+	set -e; for cells in $(DATAPATH_CELLS); do for unit in $(DATAPATH_UNITS); do \
+	  $(VERILATOR) --lint-only -Wall -GMAC_CELLS=$$cells --top-module icp_$$unit \
+	    $(DATAPATH_RTL) $(DATAPATH_GATE) rtl/icp_$$unit.sv; \
+	done; done; echo "lint clean"
+
+elab-datapath:
+	set -e; for cells in $(DATAPATH_CELLS); do for unit in $(DATAPATH_UNITS); do \
+	  yosys -q -p "read_slang -G MAC_CELLS=$$cells --top icp_$$unit $(DATAPATH_RTL) $(DATAPATH_GATE) rtl/icp_$$unit.sv; hierarchy -top icp_$$unit; stat" \
+	    > $(DATAPATH_BUILD)/elab_$${unit}_$$cells.log; \
+	  echo "icp_$$unit elaborates at MAC_CELLS $$cells"; \
+	done; done
