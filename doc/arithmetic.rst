@@ -45,7 +45,9 @@ Let z = p'_z. The point is outside the depth range, and rejected, unless 256 <= 
        c = 2^25 - d
        Y = asr(Y c, 24)
 
-The result Yr is the Y after the second step. It approximates 2^47 / m, so 1/z is about Yr 2^-(24 + e).
+The result Yr is the Y after the second step. It approximates 2^47 / m, so 1/z is about Yr 2^-(24 + e). Over the
+whole range Yr lies within 1.04 of 2^47 / m and below 2^24, and c lies within 2^17 of 2^24 in both steps, so Y needs
+24 bits and c 25 bits.
 
 Projection
 ----------
@@ -153,10 +155,11 @@ Each product is exact (48 bits signed). A_e is read as a signed 64-bit number. `
 addition to entry e overflowed as a signed 64-bit addition (both operands of one sign, the sum of the other), and
 stays set until the next START.
 
-No entry can wrap in a frame of at most 65,536 accepted points, at any weight and shift: each addition is at most
-65,535 x 2^30 in size, and 2 x 65,536 of them stay below 2^63. A full 320 x 240 frame can wrap.
+No entry can wrap in a frame of at most 65,537 geometric inliers, at any weight and shift: each addition is at most
+65,535 x 2^30 in size, and 2 x 65,537 of them stay below 2^63. With 65,538 inliers whose rows all narrow to -32768
+at both weights 65,535, every entry wraps, and a full 320 x 240 frame can wrap.
 
-Counters, each 32 bits and cleared at START::
+Counters, each 32 bits, cleared at START and wrapping modulo 2^32::
 
     INLIERS_GEO  += geo_in
     INLIERS_PHO  += pho_in

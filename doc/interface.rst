@@ -74,7 +74,8 @@ bits       field        format
 =========  ===========  ===================================================
 
 A word with ``pvalid`` = 0 still occupies a slot and still carries ``eor`` and ``eof``. The source row index ``s`` of a
-word is the number of earlier words of the frame that had ``eor`` or ``eof`` set.
+word is the number of earlier words of the frame that had ``eor`` or ``eof`` set. A source row can hold any number of
+words, one or more, and need not match the target's 320 columns. A word with both ``eor`` and ``eof`` set ends one row.
 
 Target word, one pixel each, in raster order with 320 pixels to a row:
 
@@ -223,6 +224,7 @@ Write rules:
 
 * A write to a configuration register (0x03 to 0x1B) is refused while ``BUSY`` is 1.
 * A write to ``HEIGHT`` outside 1 to 480 or to ``LEAD`` outside 1 to 21 is refused, and the register keeps its value.
+  The range is checked on the listed bits only, so a write of 0xFFFFFFE1 to ``LEAD`` stores 1.
 * A write of 1 to ``CONTROL.START`` is refused while ``BUSY`` is 1 or ``CORE_RESET`` is 1. Otherwise it sets
   ``BUSY``, clears ``RESULTS_VALID`` and starts an iteration. A write of 0 is accepted and does nothing.
 * A write to a read-only register is refused.
