@@ -1,6 +1,4 @@
 # Synthetic scenes for test frames
-#
-# Only +, -, *, /, sqrt and floor are used, so the frames are the same on every IEEE machine.
 
 import math
 from dataclasses import dataclass
@@ -34,6 +32,7 @@ def apply_transposed(matrix, vector):
     return tuple(sum(matrix[3 * j + i] * vector[j] for j in range(3)) for i in range(3))
 
 
+# Texture and rotations use only +, -, *, /, sqrt and floor, so every IEEE machine renders the same frames.
 def bump(t):
     f = t - math.floor(t)
     return 64.0 * f ** 3 * (1.0 - f) ** 3
