@@ -1,0 +1,53 @@
+# Tool calls
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
+POPPY ?= poppy
+PYTHON ?= python3
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SYNTH_EFFORT ?= medium
+
+# Versions that the stamps take in, so that a new tool redoes the stage
+TOOL_VERSIONS = $(GATESYN) --version; $(EQCHECK) --version
+
+# Slow-corner libraries of the synthesis, for the equivalence job
+SLOW_LIBS = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+
+# Synthesize into folder $(1) at MAC_CELLS = $(2), from the sources $(3) and include folders $(4).
+# An SDC line that synthesis could not run is only a warning there (SDC-002), so the log is searched for it.
+define synthesize
+mkdir -p $(1)
+rm -f $(1)/montargis_icp.v
+SYNTH_DIR=$(1) MAC_CELLS=$(2) THREADS=$(THREADS) EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(GATESYN) tools/synth.tcl $(3) $(addprefix -I ,$(4)) > $(1)/synth.log 2>&1 \
+  || { tail -40 $(1)/synth.log; exit 1; }
+if grep -n 'SDC-00[0-9]\|^ERROR' $(1)/synth.log; then rm -f $(1)/montargis_icp.v; exit 1; fi
+grep 'FLOW-040\|PROOF-001' $(1)/synth.log
+endef
+
+# Count the cells of the netlist in folder $(1)
+define count_cells
+$(PYTHON) tools/counts.py $(1)
+endef
+
+# Prove the netlist $(2) equal to the sources $(3) in folder $(1), a real folder since the checker refuses links.
+# The reference is the RTL as synthesis reads it, with the stages of the same synthesis run as hints.
+define prove_equal
+rm -rf $(1) && mkdir -p $(1)/in
+cp $(2) $(1)/in/net.v
+$(GATESYN) ref --top montargis_icp -G MAC_CELLS=$(MAC_CELLS) $(addprefix -I ,$(4)) \
+  $(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS) --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) \
+  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+cp -r $(dir $(2))stages $(1)/in/stages
+{ cat tools/eqcheck.yaml; echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; \
+  echo "threads: $(THREADS)"; } > $(1)/job.yaml
+cd $(1) && $(EQCHECK) --config job.yaml > check.log 2>&1; status=$$?; tail -15 check.log; \
+  echo "equivalence exit $$status"; exit $$status
+endef
+empty :=
+space := $(empty) $(empty)
+comma := ,
