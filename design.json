@@ -1,0 +1,47 @@
+{
+  "top": "montargis_icp",
+  "files": [
+    "rtl/icp_pkg.sv",
+    "rtl/icp_sync.sv",
+    "rtl/icp_clock_gate.sv",
+    "rtl/icp_sram_2048x39.sv",
+    "rtl/icp_prefix_adder.sv",
+    "rtl/icp_csa_tree.sv",
+    "rtl/icp_mul_sum.sv",
+    "rtl/icp_slot_delay.sv",
+    "rtl/icp_skid_buffer.sv",
+    "rtl/icp_stream_in.sv",
+    "rtl/icp_transform.sv",
+    "rtl/icp_project.sv",
+    "rtl/icp_band_buffer.sv",
+    "rtl/icp_sampler.sv",
+    "rtl/icp_jacobian.sv",
+    "rtl/icp_mac_cell.sv",
+    "rtl/icp_accumulator.sv",
+    "rtl/icp_control.sv",
+    "rtl/icp_ring_node.sv",
+    "rtl/montargis_icp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.714, "target_ns": 0.714},
+    {"port": "clk_ring", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_ring_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "montargis_icp_tb",
+    "files": ["tb/models/fakeram7_2048x39.sv", "tb/montargis_icp_tb.sv"],
+    "inc": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/",
+  "macros": ["fakeram7_2048x39"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_points_per_kcycle", "claimed": 250},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,77 @@
+# Montargis-ICP sign-off, flat at one level
+
+include = "signoff/montargis_icp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/montargis_icp.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Band buffer SRAM, simulated by the project's own model, which overwrites on a write
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# Reset pins, each synchronized in its own domain before it acts synchronously
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_control.u_reset_sync.*"]
+modes = ["func"]
+reason = "the core reset is asynchronous at the pin and enters through a two-flop synchronizer on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_ring_n"]
+to = ["u_ring_node.u_reset_sync.*"]
+modes = ["func"]
+reason = "the ring reset is asynchronous at the pin and enters through a two-flop synchronizer on clk_ring"
+
+# Single-bit events
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.*"]
+to = ["u_control.u_ring_reset_sync.*", "u_control.u_start_sync.*"]
+reason = "the synchronized ring reset and the START toggle reach the core through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.*"]
+to = ["u_ring_node.u_core_reset_sync.*", "u_ring_node.u_done_sync.*"]
+reason = "the synchronized core reset and the done toggle reach the ring through two-flop synchronizers"
+
+# Words held stable while the other side copies them
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.*"]
+to = ["u_control.*"]
+reason = "the configuration is copied into the core shadow on the synchronized START edge, while the ring refuses configuration writes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_accumulator.*", "u_control.*", "u_band_buffer.*"]
+to = ["u_ring_node.*"]
+reason = "results are read over the ring only after the synchronized done edge and while no iteration runs"
+
+# Power at full load, measured over the window that the workload prints
+[power]
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
