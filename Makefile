@@ -1,0 +1,92 @@
+# Montargis-ICP
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+THREADS ?= 4
+MAC_CELLS ?= 14
+PYTHON ?= python3
+
+# Sources, in the order of design.json
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+
+# The planned size builds into build/synth, other sizes beside it
+SYNTH_DIR := $(if $(filter 14,$(MAC_CELLS)),build/synth,build/synth/mac$(MAC_CELLS))
+NETLIST := $(SYNTH_DIR)/montargis_icp.v
+
+include tools/tools.mk
+
+# Fragments of the testbench, the model, the unit tests and the layout flow
+-include tb/bench.mk
+-include model/model.mk
+-include $(wildcard tests/unit/*.mk)
+-include flow/flow.mk
+
+.PHONY: help synth counts eqcheck signoff-bench signoff-validate clean-synth FORCE
+
+help:
+	@echo "make synth [MAC_CELLS=n]    synthesized netlist in $(SYNTH_DIR)"
+	@echo "make counts [MAC_CELLS=n]   cells by module, in total, flops and flavours"
+	@echo "make eqcheck                the netlist proved equal to the RTL"
+	@echo "make signoff-bench          sign-off's lock, design and bench checks"
+	@echo "make signoff-validate       sign-off reads the configuration and the limits"
+
+# Rewrite a stamp only when its content changes, so that make follows content and not dates
+define stamp
+@mkdir -p $(dir $@)
+@{ $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# Synthesis
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,sha256sum design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk; \
+	  echo MAC_CELLS=$(MAC_CELLS) EFFORT=$(SYNTH_EFFORT); $(TOOL_VERSIONS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(SYNTH_DIR),$(MAC_CELLS),$(RTL_FILES),$(RTL_INCLUDES))
+
+synth: $(NETLIST)
+
+counts: $(NETLIST)
+	$(call count_cells,$(SYNTH_DIR))
+
+# Equivalence of the synthesized netlist with the RTL
+EQCHECK_DIR := $(shell readlink -f build)/eqcheck$(if $(filter 14,$(MAC_CELLS)),,_mac$(MAC_CELLS))
+
+$(EQCHECK_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call stamp,sha256sum $(NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/tools.mk; $(TOOL_VERSIONS))
+
+$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
+	$(call prove_equal,$(EQCHECK_DIR),$(NETLIST),$(RTL_FILES),$(RTL_INCLUDES))
+	touch $@
+
+eqcheck: $(EQCHECK_DIR)/passed
+
+# Sign-off
+signoff-validate:
+	signoff validate signoff/montargis_icp.limits.toml
+	signoff validate signoff/montargis_icp.toml
+
+signoff-bench:
+	signoff run signoff/montargis_icp.toml -j $(THREADS) --only lock,design,bench --out build/signoff_bench
+
+clean-synth:
+	rm -rf build/synth
+
+# Targets of fragments that are not there yet fail with a note
+define missing
+$(1):
+	@echo "$(1): $(2) is not there yet" >&2; exit 1
+endef
+ifeq ($(wildcard tb/bench.mk),)
+$(eval $(call missing,bench,tb/bench.mk))
+endif
+ifeq ($(wildcard model/model.mk),)
+$(eval $(call missing,model,model/model.mk))
+endif
+ifeq ($(wildcard flow/flow.mk),)
+$(foreach target,floorplan place cts route final views signoff,$(eval $(call missing,$(target),flow/flow.mk)))
+endif
