@@ -252,6 +252,46 @@ def gen_sampler(rng, writer, slots, wrong):
     return in_bits, out_bits
 
 
+def gen_jacobian(rng, writer, slots, wrong):
+    cfg = None
+    cfg_index = 0
+    for index in range(slots):
+        if index % 150 == 0:
+            cfg = random_cfg(rng)
+            cfg["shift_geo"] = rng.choice([14, 13, 15, 0, 31, rng.randint(0, 31)])
+            cfg["shift_pho"] = rng.choice([8, 9, 24, 0, 31, rng.randint(0, 31)])
+            cfg_index = writer.add_cfg(cfg)
+        small = rng.random() < 0.5
+        pp = [rng.randint(-(1 << 24), (1 << 24) - 1) if not small else rng.randint(-9000, 9000) for _ in range(3)]
+        np_ = [s16(rng) for _ in range(3)]
+        nt = [s16(rng) for _ in range(3)]
+        xn = rng.choice([-(1 << 19), (1 << 19) - 1, 0, rng.randint(-(1 << 19), (1 << 19) - 1),
+                         rng.randint(-30000, 30000)])
+        yn = rng.choice([-(1 << 19), (1 << 19) - 1, 0, rng.randint(-(1 << 19), (1 << 19) - 1),
+                         rng.randint(-30000, 30000)])
+        yr = rng.choice([1 << 23, (1 << 24) - 1, rng.randint(1 << 23, (1 << 24) - 1)])
+        e = rng.randint(8, 22)
+        dz = rng.choice([-(1 << 25), (1 << 25) - 1, 0, rng.randint(-(1 << 25), (1 << 25) - 1), rng.randint(-99, 99)])
+        di = rng.randint(-4095, 4095)
+        gx, gy = s16(rng), s16(rng)
+        geo_in = int(rng.random() < 0.8)
+        pho_in = int(geo_in and rng.random() < 0.8)
+        pvalid = int(geo_in or rng.random() < 0.5)
+        reject = int(pvalid and not geo_in and rng.random() < 0.5)
+        eor, eof = rng.randint(0, 1), rng.randint(0, 1)
+        rows_a, rows_b, w_geo, w_pho = ref.jacobian(cfg, pp, np_, nt, xn, yn, yr, e, dz, di, gx, gy, geo_in, pho_in)
+        if wrong and index == slots // 2:
+            rows_b[5] = rows_b[5] + 1 if pho_in else 1
+        inputs, in_bits = ref.pack([(v, 25) for v in pp] + [(v, 16) for v in np_] + [(v, 16) for v in nt]
+                                   + [(xn, 20), (yn, 20), (yr, 24), (e, 5), (dz, 26), (di, 13), (gx, 16), (gy, 16),
+                                      (geo_in, 1), (pho_in, 1), (pvalid, 1), (reject, 1), (eor, 1), (eof, 1)])
+        outputs, out_bits = ref.pack([(v, 16) for v in rows_a] + [(v, 16) for v in rows_b]
+                                     + [(w_geo, 16), (w_pho, 16), (geo_in, 1), (pho_in, 1), (reject, 1), (eor, 1),
+                                        (eof, 1), (pvalid, 1)])
+        writer.add(cfg_index, gap(rng), inputs, outputs, (1 << out_bits) - 1)
+    return in_bits, out_bits
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("unit")
@@ -263,7 +303,7 @@ def main():
     rng = random.Random(args.seed)
     writer = Writer(args.folder, args.unit)
     generator, static_bits = {"transform": (gen_transform, 0), "project": (gen_project, 11),
-                              "sampler": (gen_sampler, 0)}[args.unit]
+                              "sampler": (gen_sampler, 0), "jacobian": (gen_jacobian, 0)}[args.unit]
     in_bits, out_bits = generator(rng, writer, args.slots, args.wrong)
     writer.write(in_bits, out_bits, static_bits)
 

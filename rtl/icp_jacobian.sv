@@ -1,0 +1,975 @@
+// Geometric and photometric rows
+
+module icp_jacobian #(
+  parameter int MAC_CELLS = 14
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  icp_pkg::icp_cfg_t   cfg,
+  input  logic                in_stb,
+  input  logic [2:0][24:0]    in_pp,
+  input  logic [2:0][15:0]    in_np,
+  input  logic [2:0][15:0]    in_nt,
+  input  logic [19:0]         in_xn,
+  input  logic [19:0]         in_yn,
+  input  logic [23:0]         in_yr,
+  input  logic [4:0]          in_e,
+  input  logic [25:0]         in_dz,
+  input  logic [12:0]         in_di,
+  input  logic [15:0]         in_gx,
+  input  logic [15:0]         in_gy,
+  input  logic                in_geo_in,
+  input  logic                in_pho_in,
+  input  logic                in_pvalid,
+  input  logic                in_reject,
+  input  logic                in_eor,
+  input  logic                in_eof,
+  output logic                out_stb,
+  output logic [6:0][15:0]    out_a,
+  output logic [6:0][15:0]    out_b,
+  output logic [15:0]         out_w_geo,
+  output logic [15:0]         out_w_pho,
+  output logic                out_geo_in,
+  output logic                out_pho_in,
+  output logic                out_reject,
+  output logic                out_eor,
+  output logic                out_eof,
+  output logic                out_pvalid
+);
+
+  localparam int P = 56 / MAC_CELLS;
+
+  // Operations: F = gradient scale and projection products, G = cross products, H = photometric sums
+  localparam int F_OPS = 5;
+  localparam int F_UNITS = (F_OPS + P - 1) / P;
+  localparam int F_PHASES = (F_OPS + F_UNITS - 1) / F_UNITS;
+  localparam int G_OPS = 3;
+  localparam int G_UNITS = (G_OPS + P - 1) / P;
+  localparam int G_PHASES = (G_OPS + G_UNITS - 1) / G_UNITS;
+  localparam int H_OPS = 7;
+  localparam int H_UNITS = (H_OPS + P - 1) / P;
+  localparam int H_PHASES = (H_OPS + H_UNITS - 1) / H_UNITS;
+  localparam int LATE_PHASES = (G_PHASES > H_PHASES) ? G_PHASES : H_PHASES;
+  localparam int LATENCY = 3;
+  localparam int WIDE_LATENCY = 4;
+
+  // H operation numbers; t5 goes first so that h5 can start early
+  localparam int OP_T5 = 0;
+  localparam int OP_H0 = 1;
+  localparam int OP_H1 = 2;
+  localparam int OP_H2 = 3;
+  localparam int OP_H3 = 4;
+  localparam int OP_H4 = 5;
+  localparam int OP_G6 = 6;
+
+  // Schedule, in cycles after in_stb
+  localparam int SUM_CYCLE = 1;
+  localparam int F_OPERAND_CYCLE = 1;
+  localparam int F_RESULT_CYCLE = F_OPERAND_CYCLE + 1 + LATENCY;
+  localparam int DISTANCE_CYCLE = SUM_CYCLE + 1 + LATENCY;
+  localparam int BANK_CYCLE = F_RESULT_CYCLE + F_PHASES;
+  localparam int LATE_OPERAND_CYCLE = BANK_CYCLE + 1;
+  localparam int PRODUCT_CYCLE = LATE_OPERAND_CYCLE + 1 + WIDE_LATENCY;
+  localparam int NARROW_CYCLE = PRODUCT_CYCLE + 2;
+  localparam int H5_CYCLE = PRODUCT_CYCLE + 2 + OP_T5 / H_UNITS;
+  localparam int H5_PRODUCT_CYCLE = H5_CYCLE + LATENCY;
+  localparam int H5_NARROW_CYCLE = H5_PRODUCT_CYCLE + 2;
+  localparam int COLLECT_CYCLE = NARROW_CYCLE + LATE_PHASES;
+  localparam int OUTPUT_CYCLE = ((COLLECT_CYCLE > H5_NARROW_CYCLE) ? COLLECT_CYCLE : H5_NARROW_CYCLE) + 1;
+  localparam int SIMPLE_CYCLE = OUTPUT_CYCLE - 2;
+  localparam int LAST = OUTPUT_CYCLE + 1;
+
+  // Slot timeline
+  logic [LAST:0] timeline;
+
+  assign timeline[0] = in_stb;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      timeline[LAST:1] <= '0;
+    end else begin
+      timeline[LAST:1] <= timeline[LAST-1:0];
+    end
+  end
+
+  // Narrowing, first step: shift by the floor and the ring-set shift, and find the rounding bits
+  function automatic logic [63:0] sticky_mask(input logic [6:0] total, input logic [5:0] floor_bits);
+    logic [63:0] mask;
+    for (int index = 0; index < 64; index++) begin
+      mask[index] = (7'(index) >= {1'b0, floor_bits}) && (7'(index) + 7'd2 <= total);
+    end
+    return mask;
+  endfunction
+
+  // Narrowing, second step: round half to even and saturate to 16 bits
+  function automatic logic [15:0] narrow_finish(input logic [63:0] quotient, input logic guard,
+                                                input logic sticky);
+    logic round_up;
+    round_up = guard && (sticky || quotient[0]);
+    if (!quotient[63] && quotient[62:15] != '0) begin
+      return 16'h7fff;
+    end
+    if (quotient[63] && quotient[62:15] != '1) begin
+      return 16'h8000;
+    end
+    if (!quotient[63] && quotient[14:0] == 15'h7fff && round_up) begin
+      return 16'h7fff;
+    end
+    return quotient[15:0] + 16'(round_up);
+  endfunction
+
+  // Capture the slot
+  logic capture_clk;
+  logic [2:0][24:0] point;
+  logic [2:0][15:0] source_normal;
+  logic [2:0][15:0] target_normal;
+  logic [19:0] x_norm;
+  logic [19:0] y_norm;
+  logic [23:0] reciprocal;
+  logic [4:0] exponent;
+  logic [25:0] depth_step;
+  logic [12:0] intensity_step;
+  logic [15:0] gradient_x;
+  logic [15:0] gradient_y;
+  logic [5:0] flags;
+
+  icp_clock_gate u_capture_gate (
+    .clk     (clk),
+    .en      (in_stb),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    point <= in_pp;
+    source_normal <= in_np;
+    target_normal <= in_nt;
+    x_norm <= in_xn;
+    y_norm <= in_yn;
+    reciprocal <= in_yr;
+    exponent <= in_e;
+    depth_step <= in_dz;
+    intensity_step <= in_di;
+    gradient_x <= in_gx;
+    gradient_y <= in_gy;
+    flags <= {in_geo_in, in_pho_in, in_pvalid, in_reject, in_eor, in_eof};
+  end
+
+  // Summed normal n = n' + n_t
+  logic sum_clk;
+  logic [2:0][16:0] normal;
+
+  icp_clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (timeline[SUM_CYCLE]),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    for (int axis = 0; axis < 3; axis++) begin
+      normal[axis] <= 17'(signed'(source_normal[axis])) + 17'(signed'(target_normal[axis]));
+    end
+  end
+
+  // Distance along the normal: md = asr(xn nx + yn ny + nz 2^16, 16)
+  logic [37:0] distance_sum;
+  logic distance_clk;
+  logic [21:0] distance;
+
+  icp_mul_sum #(
+    .TERMS  (2),
+    .A_W    (20),
+    .B_W    (17),
+    .OUT_W  (38),
+    .STAGES (LATENCY - 1)
+  ) u_distance (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .in_valid  (timeline[SUM_CYCLE + 1]),
+    .in_a      ({y_norm, x_norm}),
+    .in_b      ({normal[1], normal[0]}),
+    .in_negate (2'b00),
+    .in_addend ({{5{normal[2][16]}}, normal[2], 16'd0}),
+    .out_sum   (distance_sum)
+  );
+
+  icp_clock_gate u_distance_gate (
+    .clk     (clk),
+    .en      (timeline[DISTANCE_CYCLE]),
+    .scan_en (scan_en),
+    .gclk    (distance_clk)
+  );
+
+  always_ff @(posedge distance_clk) begin
+    distance <= distance_sum[37:16];
+  end
+
+  // F operations: Gx, Gy, xn yn, xn xn + 2^32, yn yn + 2^32
+  logic [F_OPS-1:0][19:0] f_a;
+  logic [F_OPS-1:0][19:0] f_b;
+  logic [F_OPS-1:0][40:0] f_addend;
+  logic [F_OPS-1:0][40:0] f_result;
+
+  assign f_a = {y_norm, x_norm, x_norm, 20'(signed'(gradient_y)), 20'(signed'(gradient_x))};
+  assign f_b = {y_norm, x_norm, y_norm, {4'd0, cfg.fy}, {4'd0, cfg.fx}};
+  assign f_addend = {41'd1 << 32, 41'd1 << 32, 41'd0, 41'd0, 41'd0};
+
+  for (genvar unit = 0; unit < F_UNITS; unit++) begin : f_unit
+    logic operand_en;
+    logic operand_clk;
+    logic operand_valid;
+    logic [19:0] select_a;
+    logic [19:0] select_b;
+    logic [40:0] select_addend;
+    logic [19:0] unit_a;
+    logic [19:0] unit_b;
+    logic [40:0] unit_addend;
+    logic [40:0] unit_sum;
+
+    always_comb begin
+      operand_en = 1'b0;
+      select_a = '0;
+      select_b = '0;
+      select_addend = '0;
+      for (int phase = 0; phase < F_PHASES; phase++) begin
+        if (phase * F_UNITS + unit < F_OPS) begin
+          operand_en = operand_en | timeline[F_OPERAND_CYCLE + phase];
+          select_a = select_a | ({20{timeline[F_OPERAND_CYCLE + phase]}} & f_a[phase * F_UNITS + unit]);
+          select_b = select_b | ({20{timeline[F_OPERAND_CYCLE + phase]}} & f_b[phase * F_UNITS + unit]);
+          select_addend = select_addend
+                        | ({41{timeline[F_OPERAND_CYCLE + phase]}} & f_addend[phase * F_UNITS + unit]);
+        end
+      end
+    end
+
+    icp_clock_gate u_operand_gate (
+      .clk     (clk),
+      .en      (operand_en),
+      .scan_en (scan_en),
+      .gclk    (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      unit_a <= select_a;
+      unit_b <= select_b;
+      unit_addend <= select_addend;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        operand_valid <= 1'b0;
+      end else begin
+        operand_valid <= operand_en;
+      end
+    end
+
+    icp_mul_sum #(
+      .TERMS  (1),
+      .A_W    (20),
+      .B_W    (20),
+      .OUT_W  (41),
+      .STAGES (LATENCY - 1)
+    ) u_product (
+      .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .in_valid  (operand_valid),
+      .in_a      (unit_a),
+      .in_b      (unit_b),
+      .in_negate (1'b0),
+      .in_addend (unit_addend),
+      .out_sum   (unit_sum)
+    );
+  end
+
+  for (genvar op = 0; op < F_OPS; op++) begin : f_results
+    logic result_clk;
+
+    icp_clock_gate u_result_gate (
+      .clk     (clk),
+      .en      (timeline[F_RESULT_CYCLE + op / F_UNITS]),
+      .scan_en (scan_en),
+      .gclk    (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      f_result[op] <= f_unit[op % F_UNITS].unit_sum;
+    end
+  end
+
+  // Carry the slot to the second bank
+  logic [2:0][24:0] bank_point_in;
+  logic [2:0][16:0] bank_normal_in;
+  logic [19:0] bank_x_in;
+  logic [19:0] bank_y_in;
+  logic [23:0] bank_reciprocal_in;
+  logic [4:0] bank_exponent_in;
+  logic [25:0] bank_depth_in;
+
+  icp_slot_delay #(
+    .WIDTH (75 + 51 + 20 + 20 + 24 + 5 + 26),
+    .P     (P),
+    .FROM  (SUM_CYCLE + 1),
+    .TO    (BANK_CYCLE),
+    .HOLD  (1'b0),
+    .LAST  (LAST)
+  ) u_bank_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  ({point, normal, x_norm, y_norm, reciprocal, exponent, depth_step}),
+    .out_data ({bank_point_in, bank_normal_in, bank_x_in, bank_y_in, bank_reciprocal_in, bank_exponent_in,
+                bank_depth_in})
+  );
+
+  // Second bank: operands of the G and H operations
+  logic bank_clk;
+  logic [2:0][24:0] bank_point;
+  logic [2:0][16:0] bank_normal;
+  logic [19:0] bank_x;
+  logic [19:0] bank_y;
+  logic [23:0] bank_reciprocal;
+  logic [4:0] bank_exponent;
+  logic [25:0] bank_depth;
+  logic [21:0] bank_distance;
+  logic [31:0] big_gx;
+  logic [31:0] big_gy;
+  logic [23:0] cross_term;
+  logic [24:0] x_square;
+  logic [24:0] y_square;
+
+  icp_clock_gate u_bank_gate (
+    .clk     (clk),
+    .en      (timeline[BANK_CYCLE]),
+    .scan_en (scan_en),
+    .gclk    (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
+    bank_point <= bank_point_in;
+    bank_normal <= bank_normal_in;
+    bank_x <= bank_x_in;
+    bank_y <= bank_y_in;
+    bank_reciprocal <= bank_reciprocal_in;
+    bank_exponent <= bank_exponent_in;
+    bank_depth <= bank_depth_in;
+    bank_distance <= distance;
+    big_gx <= f_result[0][31:0];
+    big_gy <= f_result[1][31:0];
+    cross_term <= f_result[2][39:16];
+    x_square <= {1'b0, f_result[3][39:16]};
+    y_square <= {1'b0, f_result[4][39:16]};
+  end
+
+  // G operations: g0, g1, g2 as two products each, the second negated
+  logic [G_OPS-1:0][1:0][24:0] g_a;
+  logic [G_OPS-1:0][1:0][16:0] g_b;
+
+  assign g_a[0] = {bank_point[2], bank_point[1]};
+  assign g_b[0] = {bank_normal[1], bank_normal[2]};
+  assign g_a[1] = {bank_point[0], bank_point[2]};
+  assign g_b[1] = {bank_normal[2], bank_normal[0]};
+  assign g_a[2] = {bank_point[1], bank_point[0]};
+  assign g_b[2] = {bank_normal[0], bank_normal[1]};
+
+  // H operations
+  logic [H_OPS-1:0][1:0][31:0] h_a;
+  logic [H_OPS-1:0][1:0][24:0] h_b;
+  logic [H_OPS-1:0][1:0] h_negate;
+  logic [H_OPS-1:0][57:0] h_addend;
+
+  always_comb begin
+    h_a = '0;
+    h_b = '0;
+    h_negate = '0;
+    h_addend = '0;
+    h_a[OP_T5] = {big_gy, big_gx};
+    h_b[OP_T5] = {25'(signed'(bank_y)), 25'(signed'(bank_x))};
+    h_a[OP_H0] = {big_gy, big_gx};
+    h_b[OP_H0] = {y_square, 25'(signed'(cross_term))};
+    h_negate[OP_H0] = 2'b11;
+    h_addend[OP_H0] = 58'd65535;
+    h_a[OP_H1] = {big_gy, big_gx};
+    h_b[OP_H1] = {25'(signed'(cross_term)), x_square};
+    h_a[OP_H2] = {big_gx, big_gy};
+    h_b[OP_H2] = {25'(signed'(bank_y)), 25'(signed'(bank_x))};
+    h_negate[OP_H2] = 2'b10;
+    h_a[OP_H3] = {32'd0, big_gx};
+    h_b[OP_H3] = {25'd0, {1'b0, bank_reciprocal}};
+    h_a[OP_H4] = {32'd0, big_gy};
+    h_b[OP_H4] = {25'd0, {1'b0, bank_reciprocal}};
+    h_a[OP_G6] = {32'd0, 32'(signed'(bank_depth))};
+    h_b[OP_G6] = {25'd0, 25'(signed'(bank_distance))};
+  end
+
+  // Exponent at the product stage
+  logic [4:0] product_exponent;
+
+  icp_slot_delay #(
+    .WIDTH (5),
+    .P     (P),
+    .FROM  (LATE_OPERAND_CYCLE),
+    .TO    (PRODUCT_CYCLE),
+    .HOLD  (1'b1),
+    .LAST  (LAST)
+  ) u_exponent_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  (bank_exponent),
+    .out_data (product_exponent)
+  );
+
+  // Floor and narrowing shift of each H operation
+  function automatic logic [5:0] h_floor(input int op, input logic [4:0] e);
+    case (op)
+      OP_H3, OP_H4: return 6'd11 + 6'(e);
+      OP_G6: return 6'd0;
+      default: return 6'd16;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] h_shift(input int op);
+    return (op == OP_G6) ? cfg.shift_geo : cfg.shift_pho;
+  endfunction
+
+  logic [H_OPS-1:0][15:0] h_narrow;
+  logic [G_OPS-1:0][15:0] g_narrow;
+  logic [36:0] t5_value;
+
+  for (genvar unit = 0; unit < H_UNITS; unit++) begin : h_unit
+    logic operand_en;
+    logic operand_clk;
+    logic operand_valid;
+    logic [1:0][31:0] select_a;
+    logic [1:0][24:0] select_b;
+    logic [1:0] select_negate;
+    logic [57:0] select_addend;
+    logic [1:0][31:0] unit_a;
+    logic [1:0][24:0] unit_b;
+    logic [1:0] unit_negate;
+    logic [57:0] unit_addend;
+    logic [57:0] unit_sum;
+    logic product_en;
+    logic product_clk;
+    logic [63:0] product;
+    logic [6:0] product_total;
+    logic [63:0] product_mask;
+    logic product_rounds;
+    logic [5:0] select_floor;
+    logic [4:0] select_shift;
+    logic round_clk;
+    logic [63:0] quotient;
+    logic guard;
+    logic sticky;
+
+    always_comb begin
+      operand_en = 1'b0;
+      select_a = '0;
+      select_b = '0;
+      select_negate = '0;
+      select_addend = '0;
+      for (int phase = 0; phase < H_PHASES; phase++) begin
+        if (phase * H_UNITS + unit < H_OPS) begin
+          operand_en = operand_en | timeline[LATE_OPERAND_CYCLE + phase];
+          select_a = select_a | ({64{timeline[LATE_OPERAND_CYCLE + phase]}} & h_a[phase * H_UNITS + unit]);
+          select_b = select_b | ({50{timeline[LATE_OPERAND_CYCLE + phase]}} & h_b[phase * H_UNITS + unit]);
+          select_negate = select_negate
+                        | ({2{timeline[LATE_OPERAND_CYCLE + phase]}} & h_negate[phase * H_UNITS + unit]);
+          select_addend = select_addend
+                        | ({58{timeline[LATE_OPERAND_CYCLE + phase]}} & h_addend[phase * H_UNITS + unit]);
+        end
+      end
+    end
+
+    icp_clock_gate u_operand_gate (
+      .clk     (clk),
+      .en      (operand_en),
+      .scan_en (scan_en),
+      .gclk    (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      unit_a <= select_a;
+      unit_b <= select_b;
+      unit_negate <= select_negate;
+      unit_addend <= select_addend;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        operand_valid <= 1'b0;
+      end else begin
+        operand_valid <= operand_en;
+      end
+    end
+
+    icp_mul_sum #(
+      .TERMS  (2),
+      .A_W    (32),
+      .B_W    (25),
+      .OUT_W  (58),
+      .STAGES (WIDE_LATENCY - 1)
+    ) u_product (
+      .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .in_valid  (operand_valid),
+      .in_a      (unit_a),
+      .in_b      (unit_b),
+      .in_negate (unit_negate),
+      .in_addend (unit_addend),
+      .out_sum   (unit_sum)
+    );
+
+    // Pick this phase's floor and shift
+    always_comb begin
+      product_en = 1'b0;
+      select_floor = '0;
+      select_shift = '0;
+      for (int phase = 0; phase < H_PHASES; phase++) begin
+        if (phase * H_UNITS + unit < H_OPS) begin
+          product_en = product_en | timeline[PRODUCT_CYCLE + phase];
+          select_floor = select_floor
+                       | ({6{timeline[PRODUCT_CYCLE + phase]}} & h_floor(phase * H_UNITS + unit, product_exponent));
+          select_shift = select_shift
+                       | ({5{timeline[PRODUCT_CYCLE + phase]}} & h_shift(phase * H_UNITS + unit));
+        end
+      end
+    end
+
+    icp_clock_gate u_product_gate (
+      .clk     (clk),
+      .en      (product_en),
+      .scan_en (scan_en),
+      .gclk    (product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+      product <= 64'(signed'(unit_sum));
+      product_total <= {1'b0, select_floor} + {2'b00, select_shift};
+      product_mask <= sticky_mask({1'b0, select_floor} + {2'b00, select_shift}, select_floor);
+      product_rounds <= select_shift != '0;
+    end
+
+    // Shift and find the rounding bits
+    logic round_en;
+    logic [64:0] shifted;
+
+    assign shifted = 65'(signed'({product, 1'b0}) >>> product_total);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        round_en <= 1'b0;
+      end else begin
+        round_en <= product_en;
+      end
+    end
+
+    icp_clock_gate u_round_gate (
+      .clk     (clk),
+      .en      (round_en),
+      .scan_en (scan_en),
+      .gclk    (round_clk)
+    );
+
+    always_ff @(posedge round_clk) begin
+      quotient <= shifted[64:1];
+      guard <= shifted[0] && product_rounds;
+      sticky <= (product & product_mask) != '0;
+    end
+  end
+
+  // The t5 sum for h5, taken from its product register
+  logic t5_clk;
+
+  icp_clock_gate u_t5_gate (
+    .clk     (clk),
+    .en      (timeline[PRODUCT_CYCLE + 1 + OP_T5 / H_UNITS]),
+    .scan_en (scan_en),
+    .gclk    (t5_clk)
+  );
+
+  always_ff @(posedge t5_clk) begin
+    t5_value <= h_unit[OP_T5 % H_UNITS].product[52:16];
+  end
+
+  for (genvar op = 0; op < H_OPS; op++) begin : h_results
+    logic result_clk;
+
+    icp_clock_gate u_result_gate (
+      .clk     (clk),
+      .en      (timeline[NARROW_CYCLE + op / H_UNITS]),
+      .scan_en (scan_en),
+      .gclk    (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      h_narrow[op] <= narrow_finish(h_unit[op % H_UNITS].quotient, h_unit[op % H_UNITS].guard,
+                                    h_unit[op % H_UNITS].sticky);
+    end
+  end
+
+  // G units, timed like the H units
+  for (genvar unit = 0; unit < G_UNITS; unit++) begin : g_unit
+    logic operand_en;
+    logic operand_clk;
+    logic operand_valid;
+    logic [1:0][24:0] select_a;
+    logic [1:0][16:0] select_b;
+    logic [1:0][24:0] unit_a;
+    logic [1:0][16:0] unit_b;
+    logic [43:0] unit_sum;
+    logic product_en;
+    logic product_clk;
+    logic [63:0] product;
+    logic [6:0] product_total;
+    logic [63:0] product_mask;
+    logic round_en;
+    logic round_clk;
+    logic [64:0] shifted;
+    logic [63:0] quotient;
+    logic guard;
+    logic sticky;
+
+    always_comb begin
+      operand_en = 1'b0;
+      product_en = 1'b0;
+      select_a = '0;
+      select_b = '0;
+      for (int phase = 0; phase < G_PHASES; phase++) begin
+        if (phase * G_UNITS + unit < G_OPS) begin
+          operand_en = operand_en | timeline[LATE_OPERAND_CYCLE + phase];
+          product_en = product_en | timeline[PRODUCT_CYCLE + phase];
+          select_a = select_a | ({50{timeline[LATE_OPERAND_CYCLE + phase]}} & g_a[phase * G_UNITS + unit]);
+          select_b = select_b | ({34{timeline[LATE_OPERAND_CYCLE + phase]}} & g_b[phase * G_UNITS + unit]);
+        end
+      end
+    end
+
+    icp_clock_gate u_operand_gate (
+      .clk     (clk),
+      .en      (operand_en),
+      .scan_en (scan_en),
+      .gclk    (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      unit_a <= select_a;
+      unit_b <= select_b;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        operand_valid <= 1'b0;
+        round_en <= 1'b0;
+      end else begin
+        operand_valid <= operand_en;
+        round_en <= product_en;
+      end
+    end
+
+    icp_mul_sum #(
+      .TERMS  (2),
+      .A_W    (25),
+      .B_W    (17),
+      .OUT_W  (44),
+      .STAGES (WIDE_LATENCY - 1)
+    ) u_product (
+      .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .in_valid  (operand_valid),
+      .in_a      (unit_a),
+      .in_b      (unit_b),
+      .in_negate (2'b10),
+      .in_addend ('0),
+      .out_sum   (unit_sum)
+    );
+
+    icp_clock_gate u_product_gate (
+      .clk     (clk),
+      .en      (product_en),
+      .scan_en (scan_en),
+      .gclk    (product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+      product <= 64'(signed'(unit_sum));
+      product_total <= {2'b00, cfg.shift_geo};
+      product_mask <= sticky_mask({2'b00, cfg.shift_geo}, 6'd0);
+    end
+
+    assign shifted = 65'(signed'({product, 1'b0}) >>> product_total);
+
+    icp_clock_gate u_round_gate (
+      .clk     (clk),
+      .en      (round_en),
+      .scan_en (scan_en),
+      .gclk    (round_clk)
+    );
+
+    always_ff @(posedge round_clk) begin
+      quotient <= shifted[64:1];
+      guard <= shifted[0];
+      sticky <= (product & product_mask) != '0;
+    end
+  end
+
+  for (genvar op = 0; op < G_OPS; op++) begin : g_results
+    logic result_clk;
+
+    icp_clock_gate u_result_gate (
+      .clk     (clk),
+      .en      (timeline[NARROW_CYCLE + op / G_UNITS]),
+      .scan_en (scan_en),
+      .gclk    (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      g_narrow[op] <= narrow_finish(g_unit[op % G_UNITS].quotient, g_unit[op % G_UNITS].guard,
+                                    g_unit[op % G_UNITS].sticky);
+    end
+  end
+
+  // h5 = -asr(t5 Yr, 11 + e)
+  logic [23:0] h5_reciprocal;
+  logic [4:0] h5_exponent;
+  logic [4:0] h5_late_exponent;
+  logic [61:0] h5_sum;
+  logic h5_product_clk;
+  logic [63:0] h5_product;
+  logic [6:0] h5_total;
+  logic [63:0] h5_mask;
+  logic h5_rounds;
+  logic h5_round_clk;
+  logic [64:0] h5_shifted;
+  logic [63:0] h5_quotient;
+  logic h5_guard;
+  logic h5_sticky;
+  logic h5_result_clk;
+  logic [15:0] h5_narrow;
+  logic [61:0] h5_floor_mask;
+
+  icp_slot_delay #(
+    .WIDTH (29),
+    .P     (P),
+    .FROM  (LATE_OPERAND_CYCLE),
+    .TO    (H5_CYCLE),
+    .HOLD  (1'b0),
+    .LAST  (LAST)
+  ) u_h5_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  ({bank_reciprocal, bank_exponent}),
+    .out_data ({h5_reciprocal, h5_exponent})
+  );
+
+  icp_slot_delay #(
+    .WIDTH (5),
+    .P     (P),
+    .FROM  (LATE_OPERAND_CYCLE),
+    .TO    (H5_PRODUCT_CYCLE),
+    .HOLD  (1'b0),
+    .LAST  (LAST)
+  ) u_h5_exponent_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  (bank_exponent),
+    .out_data (h5_late_exponent)
+  );
+
+  assign h5_floor_mask = (62'd1 << (6'd11 + 6'(h5_exponent))) - 62'd1;
+
+  icp_mul_sum #(
+    .TERMS  (1),
+    .A_W    (37),
+    .B_W    (25),
+    .OUT_W  (62),
+    .STAGES (LATENCY - 1)
+  ) u_h5 (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .in_valid  (timeline[H5_CYCLE]),
+    .in_a      (t5_value),
+    .in_b      ({1'b0, h5_reciprocal}),
+    .in_negate (1'b1),
+    .in_addend (h5_floor_mask),
+    .out_sum   (h5_sum)
+  );
+
+  icp_clock_gate u_h5_product_gate (
+    .clk     (clk),
+    .en      (timeline[H5_PRODUCT_CYCLE]),
+    .scan_en (scan_en),
+    .gclk    (h5_product_clk)
+  );
+
+  always_ff @(posedge h5_product_clk) begin
+    h5_product <= 64'(signed'(h5_sum));
+    h5_total <= 7'd11 + 7'(h5_late_exponent) + 7'(cfg.shift_pho);
+    h5_mask <= sticky_mask(7'd11 + 7'(h5_late_exponent) + 7'(cfg.shift_pho), 6'd11 + 6'(h5_late_exponent));
+    h5_rounds <= cfg.shift_pho != '0;
+  end
+
+  assign h5_shifted = 65'(signed'({h5_product, 1'b0}) >>> h5_total);
+
+  icp_clock_gate u_h5_round_gate (
+    .clk     (clk),
+    .en      (timeline[H5_PRODUCT_CYCLE + 1]),
+    .scan_en (scan_en),
+    .gclk    (h5_round_clk)
+  );
+
+  always_ff @(posedge h5_round_clk) begin
+    h5_quotient <= h5_shifted[64:1];
+    h5_guard <= h5_shifted[0] && h5_rounds;
+    h5_sticky <= (h5_product & h5_mask) != '0;
+  end
+
+  icp_clock_gate u_h5_result_gate (
+    .clk     (clk),
+    .en      (timeline[H5_NARROW_CYCLE]),
+    .scan_en (scan_en),
+    .gclk    (h5_result_clk)
+  );
+
+  always_ff @(posedge h5_result_clk) begin
+    h5_narrow <= narrow_finish(h5_quotient, h5_guard, h5_sticky);
+  end
+
+  // Translation entries g3 to g5 and the intensity residual h6, shifted by constants
+  logic [2:0][16:0] simple_normal;
+  logic [12:0] simple_intensity;
+  logic simple_clk;
+  logic [3:0][63:0] simple_quotient;
+  logic [3:0] simple_guard;
+  logic [3:0] simple_sticky;
+  logic simple_result_clk;
+  logic [3:0][15:0] simple_narrow;
+
+  icp_slot_delay #(
+    .WIDTH (51 + 13),
+    .P     (P),
+    .FROM  (SUM_CYCLE + 1),
+    .TO    (SIMPLE_CYCLE),
+    .HOLD  (1'b0),
+    .LAST  (LAST)
+  ) u_simple_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  ({normal, intensity_step}),
+    .out_data ({simple_normal, simple_intensity})
+  );
+
+  icp_clock_gate u_simple_gate (
+    .clk     (clk),
+    .en      (timeline[SIMPLE_CYCLE]),
+    .scan_en (scan_en),
+    .gclk    (simple_clk)
+  );
+
+  always_ff @(posedge simple_clk) begin
+    for (int index = 0; index < 4; index++) begin
+      logic [63:0] value;
+      logic [4:0] shift;
+      logic [64:0] shifted;
+      if (index < 3) begin
+        value = {{34{simple_normal[index][16]}}, simple_normal[index], 13'd0};
+        shift = cfg.shift_geo;
+      end else begin
+        value = {{43{simple_intensity[12]}}, simple_intensity, 8'd0};
+        shift = cfg.shift_pho;
+      end
+      shifted = 65'(signed'({value, 1'b0}) >>> shift);
+      simple_quotient[index] <= shifted[64:1];
+      simple_guard[index] <= shifted[0];
+      simple_sticky[index] <= (value & sticky_mask({2'b00, shift}, 6'd0)) != '0;
+    end
+  end
+
+  icp_clock_gate u_simple_result_gate (
+    .clk     (clk),
+    .en      (timeline[SIMPLE_CYCLE + 1]),
+    .scan_en (scan_en),
+    .gclk    (simple_result_clk)
+  );
+
+  always_ff @(posedge simple_result_clk) begin
+    for (int index = 0; index < 4; index++) begin
+      simple_narrow[index] <= narrow_finish(simple_quotient[index], simple_guard[index], simple_sticky[index]);
+    end
+  end
+
+  // Collect the narrowed entries and carry the flags
+  logic [9:0][15:0] late_narrow;
+  logic [5:0] late_flags;
+
+  icp_slot_delay #(
+    .WIDTH (160),
+    .P     (P),
+    .FROM  (COLLECT_CYCLE),
+    .TO    (OUTPUT_CYCLE),
+    .HOLD  (1'b0),
+    .LAST  (LAST)
+  ) u_narrow_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  ({g_narrow, h_narrow}),
+    .out_data (late_narrow)
+  );
+
+  icp_slot_delay #(
+    .WIDTH (6),
+    .P     (P),
+    .FROM  (1),
+    .TO    (OUTPUT_CYCLE),
+    .HOLD  (1'b0),
+    .LAST  (LAST)
+  ) u_flag_delay (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  (flags),
+    .out_data (late_flags)
+  );
+
+  // Output rows, zero where the weight is zero
+  logic output_clk;
+  logic geo_in;
+  logic pho_in;
+  logic [6:0][15:0] row_a;
+  logic [6:0][15:0] row_b;
+
+  assign geo_in = late_flags[5];
+  assign pho_in = late_flags[4];
+  assign row_a = {late_narrow[OP_G6], simple_narrow[2:0], late_narrow[H_OPS +: G_OPS]};
+  assign row_b = {simple_narrow[3], h5_narrow, late_narrow[OP_H4], late_narrow[OP_H3], late_narrow[OP_H2],
+                  late_narrow[OP_H1], late_narrow[OP_H0]};
+
+  icp_clock_gate u_output_gate (
+    .clk     (clk),
+    .en      (timeline[OUTPUT_CYCLE]),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    out_a <= geo_in ? row_a : '0;
+    out_b <= pho_in ? row_b : '0;
+    out_w_geo <= geo_in ? cfg.weight_geo : 16'd0;
+    out_w_pho <= pho_in ? cfg.weight_pho : 16'd0;
+    {out_geo_in, out_pho_in, out_pvalid, out_reject, out_eor, out_eof} <= late_flags;
+  end
+
+  assign out_stb = timeline[OUTPUT_CYCLE + 1];
+
+endmodule
