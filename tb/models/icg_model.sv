@@ -1,0 +1,25 @@
+// Integrated clock gate, simulation model
+
+/* verilator lint_off DECLFILENAME */
+
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // Hold the enable while the clock is high
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
+/* verilator lint_on DECLFILENAME */
