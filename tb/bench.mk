@@ -1,0 +1,56 @@
+# Testbench build and runs
+
+BENCH_DIR     ?= build/tb
+BENCH_PERIOD  ?= 0.714
+BENCH_JOBS    ?= 2
+BENCH_TOP     := montargis_icp_tb
+BENCH_BIN     := $(BENCH_DIR)/obj/$(BENCH_TOP)
+
+BENCH_RTL     ?= rtl/icp_pkg.sv $(filter-out rtl/icp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS  := $(sort $(wildcard tb/models/*.sv))
+BENCH_SOURCES := tb/icp_tb_ring_agent.sv tb/icp_tb_stream_agent.sv tb/montargis_icp_tb.sv
+
+# One entry for each run, as given to the simulator
+BENCH_RUNS := \
+	"+test=workload" \
+	"+test=stalls +seed=1" \
+	"+test=stalls +seed=2 +list=gates,short,long,lead1" \
+	"+test=cases +list=edges,lead1,lead11,lead21,markers" \
+	"+test=cases +list=gates,gates_exact,saturate,saturate_swap,ties,range" \
+	"+test=cases +list=short,short_row,long" \
+	"+test=ring +seed=3" \
+	"+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4" \
+	"+test=reset_start +seed=5" \
+	"+test=reset_done +seed=6"
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(BENCH_JOBS) \
+		--top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
+		$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+# Run every entry from the project root and fail on any run that does not end in BENCH PASS
+bench: $(BENCH_BIN)
+	@failed=0; \
+	for args in $(BENCH_RUNS); do \
+		name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
+		log=$(BENCH_DIR)/$$(echo $$name | tr '=,' '-_').log; \
+		start=$$(date +%s.%N); \
+		$(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		last=$$(grep -v '^- ' $$log | tail -1); \
+		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+			printf '%-70s FAIL  %6.2f s  %s\n' "$$name" $$seconds "$$log"; \
+			grep -m 5 'ERROR\|BENCH FAIL' $$log; \
+			failed=1; \
+		else \
+			printf '%-70s pass  %6.2f s\n' "$$name" $$seconds; \
+		fi; \
+	done; \
+	exit $$failed
