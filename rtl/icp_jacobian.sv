@@ -6,7 +6,9 @@ module icp_jacobian #(
   input  logic                clk,
   input  logic                rst,
   input  logic                scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  icp_pkg::icp_cfg_t   cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                in_stb,
   input  logic [2:0][24:0]    in_pp,
   input  logic [2:0][15:0]    in_np,
@@ -174,7 +176,9 @@ module icp_jacobian #(
   end
 
   // Distance along the normal: md = asr(xn nx + yn ny + nz 2^16, 16)
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [37:0] distance_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic distance_clk;
   logic [21:0] distance;
 
@@ -287,6 +291,7 @@ module icp_jacobian #(
 
   for (genvar op = 0; op < F_OPS; op++) begin : f_results
     logic result_clk;
+    logic [40:0] stored;
 
     icp_clock_gate u_result_gate (
       .clk     (clk),
@@ -296,8 +301,10 @@ module icp_jacobian #(
     );
 
     always_ff @(posedge result_clk) begin
-      f_result[op] <= f_unit[op % F_UNITS].unit_sum;
+      stored <= f_unit[op % F_UNITS].unit_sum;
     end
+
+    assign f_result[op] = stored;
   end
 
   // Carry the slot to the second bank
@@ -599,6 +606,7 @@ module icp_jacobian #(
 
   for (genvar op = 0; op < H_OPS; op++) begin : h_results
     logic result_clk;
+    logic [15:0] stored;
 
     icp_clock_gate u_result_gate (
       .clk     (clk),
@@ -608,9 +616,11 @@ module icp_jacobian #(
     );
 
     always_ff @(posedge result_clk) begin
-      h_narrow[op] <= narrow_finish(h_unit[op % H_UNITS].quotient, h_unit[op % H_UNITS].guard,
-                                    h_unit[op % H_UNITS].sticky);
+      stored <= narrow_finish(h_unit[op % H_UNITS].quotient, h_unit[op % H_UNITS].guard,
+                              h_unit[op % H_UNITS].sticky);
     end
+
+    assign h_narrow[op] = stored;
   end
 
   // G units, timed like the H units
@@ -721,6 +731,7 @@ module icp_jacobian #(
 
   for (genvar op = 0; op < G_OPS; op++) begin : g_results
     logic result_clk;
+    logic [15:0] stored;
 
     icp_clock_gate u_result_gate (
       .clk     (clk),
@@ -730,9 +741,11 @@ module icp_jacobian #(
     );
 
     always_ff @(posedge result_clk) begin
-      g_narrow[op] <= narrow_finish(g_unit[op % G_UNITS].quotient, g_unit[op % G_UNITS].guard,
-                                    g_unit[op % G_UNITS].sticky);
+      stored <= narrow_finish(g_unit[op % G_UNITS].quotient, g_unit[op % G_UNITS].guard,
+                              g_unit[op % G_UNITS].sticky);
     end
+
+    assign g_narrow[op] = stored;
   end
 
   // h5 = -asr(t5 Yr, 11 + e)

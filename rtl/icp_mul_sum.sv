@@ -200,13 +200,13 @@ module icp_mul_sum #(
         logic [OUT_W-1:0] x;
         logic [OUT_W-1:0] y;
         logic [OUT_W-1:0] z;
-        logic [OUT_W-1:0] carry;
+        logic [OUT_W-2:0] carry;
         assign x = level_rows[level-1].level_out[3 * group];
         assign y = level_rows[level-1].level_out[3 * group + 1];
         assign z = level_rows[level-1].level_out[3 * group + 2];
-        assign carry = (x & y) | (x & z) | (y & z);
+        assign carry = (x[OUT_W-2:0] & y[OUT_W-2:0]) | (x[OUT_W-2:0] & z[OUT_W-2:0]) | (y[OUT_W-2:0] & z[OUT_W-2:0]);
         assign level_in[2 * group] = x ^ y ^ z;
-        assign level_in[2 * group + 1] = {carry[OUT_W-2:0], 1'b0};
+        assign level_in[2 * group + 1] = {carry, 1'b0};
       end
       for (genvar row = 0; row < PREVIOUS % 3; row++) begin : pass
         assign level_in[2 * (PREVIOUS / 3) + row] = level_rows[level-1].level_out[3 * (PREVIOUS / 3) + row];

@@ -6,9 +6,13 @@ module icp_project #(
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  icp_pkg::icp_cfg_t         cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      in_stb,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  icp_pkg::icp_slot_t        in_slot,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0][24:0]          in_pp,
   input  logic [2:0][15:0]          in_np,
   input  logic                      rows_ended,
@@ -56,10 +60,8 @@ module icp_project #(
   // Seed table
   function automatic logic [64*24-1:0] seed_table();
     logic [64*24-1:0] table_bits;
-    longint unsigned quotient;
     for (int index = 0; index < 64; index++) begin
-      quotient = ((64'd1 << 32) / longint'(129 + 2 * index) + 64'd1) / 64'd2;
-      table_bits[24 * index +: 24] = quotient[23:0];
+      table_bits[24 * index +: 24] = 24'(((64'd1 << 32) / 64'(129 + 2 * index) + 64'd1) / 64'd2);
     end
     return table_bits;
   endfunction
@@ -208,10 +210,14 @@ module icp_project #(
     logic [23:0] start_mantissa;
     logic [23:0] start_estimate;
     logic [23:0] late_estimate;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [49:0] error_sum;
     logic [49:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic error_clk;
     logic product_clk;
+    logic [24:0] stored_correction;
+    logic [23:0] stored_estimate;
 
     if (step == 0) begin : first
       assign start_mantissa = mantissa;
@@ -250,8 +256,10 @@ module icp_project #(
     );
 
     always_ff @(posedge error_clk) begin
-      correction[step] <= error_sum[47:23];
+      stored_correction <= error_sum[47:23];
     end
+
+    assign correction[step] = stored_correction;
 
     icp_mul_sum #(
       .TERMS  (1),
@@ -279,8 +287,10 @@ module icp_project #(
     );
 
     always_ff @(posedge product_clk) begin
-      estimate[step] <= product[47:24];
+      stored_estimate <= product[47:24];
     end
+
+    assign estimate[step] = stored_estimate;
   end
 
   // Carry the exponent and the point to the scaling
@@ -418,6 +428,7 @@ module icp_project #(
 
   for (genvar axis = 0; axis < 2; axis++) begin : normalize
     logic normalized_clk;
+    logic [19:0] stored;
 
     icp_clock_gate u_normalized_gate (
       .clk     (clk),
@@ -427,8 +438,10 @@ module icp_project #(
     );
 
     always_ff @(posedge normalized_clk) begin
-      normalized[axis] <= saturate20(scale_shifted);
+      stored <= saturate20(scale_shifted);
     end
+
+    assign normalized[axis] = stored;
   end
 
   // Pixel coordinates, u in phase 0 and v in phase 1
@@ -437,7 +450,9 @@ module icp_project #(
   logic [19:0] pixel_operand;
   logic [16:0] pixel_focal;
   logic [36:0] pixel_addend;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [36:0] pixel_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [24:0] pixel [2];
 
   icp_clock_gate u_pixel_operand_gate (
@@ -487,6 +502,7 @@ module icp_project #(
 
   for (genvar axis = 0; axis < 2; axis++) begin : coordinate
     logic pixel_clk;
+    logic [24:0] stored;
 
     icp_clock_gate u_pixel_gate (
       .clk     (clk),
@@ -496,8 +512,10 @@ module icp_project #(
     );
 
     always_ff @(posedge pixel_clk) begin
-      pixel[axis] <= pixel_sum[36:12];
+      stored <= pixel_sum[36:12];
     end
+
+    assign pixel[axis] = stored;
   end
 
   // Carry the band limits and flags to the band test

@@ -6,14 +6,16 @@ module icp_sampler #(
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  icp_pkg::icp_cfg_t         cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      in_stb,
   input  logic                      in_accept,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [116:0]              in_pix00,
   input  logic [116:0]              in_pix10,
   input  logic [116:0]              in_pix01,
   input  logic [116:0]              in_pix11,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [icp_pkg::CTX_W-1:0] in_ctx,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                      out_stb,
@@ -189,7 +191,9 @@ module icp_sampler #(
     logic row_valid;
     logic [30:0] top_row;
     logic [30:0] bottom_row;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [38:0] column_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Select this phase's channel
     always_comb begin
@@ -312,6 +316,7 @@ module icp_sampler #(
   // Register each channel in its phase
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : channel_value_register
     logic value_clk;
+    logic [20:0] stored;
 
     icp_clock_gate u_value_gate (
       .clk     (clk),
@@ -321,8 +326,10 @@ module icp_sampler #(
     );
 
     always_ff @(posedge value_clk) begin
-      value[channel] <= interpolator[channel % UNITS].column_sum[36:16];
+      stored <= interpolator[channel % UNITS].column_sum[36:16];
     end
+
+    assign value[channel] = stored;
   end
 
   // Carry the slot to the collection and to the output
@@ -414,7 +421,9 @@ module icp_sampler #(
 
   // Normal gate: n' . n_t - NORMAL_GATE 2^14 >= 0
   logic normal_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [34:0] normal_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic normal_clk;
   logic normal_ok;
 

@@ -6,7 +6,9 @@ module icp_transform #(
   input  logic                clk,
   input  logic                rst,
   input  logic                scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  icp_pkg::icp_cfg_t   cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                in_stb,
   input  icp_pkg::icp_slot_t  in_slot,
   output logic                out_stb,
@@ -76,8 +78,6 @@ module icp_transform #(
   end
 
   // Time-shared dot-product units
-  logic [OPS-1:0][SUM_W-1:0] op_sum;
-
   for (genvar unit = 0; unit < UNITS; unit++) begin : dot
     logic operand_en;
     logic operand_valid;
@@ -88,7 +88,9 @@ module icp_transform #(
     logic [2:0][19:0] unit_a;
     logic [2:0][17:0] unit_b;
     logic [SUM_W-1:0] unit_addend;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [SUM_W-1:0] unit_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Select this phase's operands
     always_comb begin
@@ -154,6 +156,7 @@ module icp_transform #(
   for (genvar op = 0; op < OPS; op++) begin : results
     localparam int PHASE = op / UNITS;
     logic result_clk;
+    logic [24:0] stored;
 
     icp_clock_gate u_result_gate (
       .clk     (clk),
@@ -163,8 +166,10 @@ module icp_transform #(
     );
 
     always_ff @(posedge result_clk) begin
-      result[op] <= dot[op % UNITS].unit_sum[SUM_W-1:16];
+      stored <= dot[op % UNITS].unit_sum[SUM_W-1:16];
     end
+
+    assign result[op] = stored;
   end
 
   // Carry the rest of the slot

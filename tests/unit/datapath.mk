@@ -8,6 +8,7 @@ DATAPATH_RTL := rtl/icp_pkg.sv rtl/icp_mul_sum.sv rtl/icp_slot_delay.sv
 DATAPATH_GATE := tests/unit/icp_clock_gate_model.sv
 VERILATOR ?= verilator
 PYTHON ?= python3
+export PYTHONDONTWRITEBYTECODE := 1
 
 .PHONY: unit-datapath lint-datapath elab-datapath $(addprefix unit-,$(DATAPATH_UNITS))
 
@@ -16,9 +17,9 @@ unit-datapath: $(addprefix unit-,$(DATAPATH_UNITS))
 # Build and run one unit at every size, then a run that must fail on a corrupted expected value
 define datapath_unit
 unit-$(1):
-	$(PYTHON) tests/unit/gen_datapath_cases.py $(1) $(DATAPATH_BUILD)/$(1)/cases --slots $(DATAPATH_SLOTS)
-	$(PYTHON) tests/unit/gen_datapath_cases.py $(1) $(DATAPATH_BUILD)/$(1)/wrong --slots 400 --wrong
-	set -e; for cells in $(DATAPATH_CELLS); do \
+	@$(PYTHON) tests/unit/gen_datapath_cases.py $(1) $(DATAPATH_BUILD)/$(1)/cases --slots $(DATAPATH_SLOTS)
+	@$(PYTHON) tests/unit/gen_datapath_cases.py $(1) $(DATAPATH_BUILD)/$(1)/wrong --slots 400 --wrong
+	@set -e; for cells in $(DATAPATH_CELLS); do \
 	  $(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Itests/unit \
 	    -GMAC_CELLS=$$$$cells --top-module tb_$(1) -Mdir $(DATAPATH_BUILD)/$(1)/obj_$$$$cells \
 	    $(DATAPATH_RTL) $(DATAPATH_GATE) rtl/icp_$(1).sv tests/unit/tb_$(1).sv > $(DATAPATH_BUILD)/$(1)/build_$$$$cells.log; \
@@ -33,13 +34,13 @@ endef
 $(foreach unit,$(DATAPATH_UNITS),$(eval $(call datapath_unit,$(unit))))
 
 lint-datapath:
-	set -e; for cells in $(DATAPATH_CELLS); do for unit in $(DATAPATH_UNITS); do \
-	  $(VERILATOR) --lint-only -Wall -GMAC_CELLS=$$cells --top-module icp_$$unit \
+	@set -e; for cells in $(DATAPATH_CELLS); do for unit in $(DATAPATH_UNITS); do \
+	  $(VERILATOR) --lint-only -Wall -GMAC_CELLS=$$cells --top-module icp_$$unit tests/unit/datapath_lint.vlt \
 	    $(DATAPATH_RTL) $(DATAPATH_GATE) rtl/icp_$$unit.sv; \
 	done; done; echo "lint clean"
 
 elab-datapath:
-	set -e; for cells in $(DATAPATH_CELLS); do for unit in $(DATAPATH_UNITS); do \
+	@set -e; for cells in $(DATAPATH_CELLS); do for unit in $(DATAPATH_UNITS); do \
 	  yosys -q -p "read_slang -G MAC_CELLS=$$cells --top icp_$$unit $(DATAPATH_RTL) $(DATAPATH_GATE) rtl/icp_$$unit.sv; hierarchy -top icp_$$unit; stat" \
 	    > $(DATAPATH_BUILD)/elab_$${unit}_$$cells.log; \
 	  echo "icp_$$unit elaborates at MAC_CELLS $$cells"; \
