@@ -64,6 +64,10 @@ read_rtl {*}$read_options {*}$sources
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# Port budgets count from the mean clock arrival at the registers, so the clocks arrive at the registers as at
+# the ports, and the tree's depth is not charged to the port paths.
+set_clock_latency 0 [all_clocks]
+
 # Build at the functional clock
 synthesize -effort $::env(EFFORT) -stages $out/stages
 write_netlist -flat -paths $out/$top.v

@@ -9,6 +9,10 @@ PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_EFFORT ?= medium
 
+# Scripts that the stamps take in
+SYNTH_SCRIPTS = tools/synth.tcl tools/paths.tcl tools/tools.mk
+EQCHECK_SCRIPTS = tools/eqcheck.yaml tools/tools.mk
+
 # Versions that the stamps take in, so that a new tool redoes the stage
 TOOL_VERSIONS = $(GATESYN) --version; $(EQCHECK) --version
 
@@ -27,6 +31,8 @@ SYNTH_DIR=$(1) MAC_CELLS=$(2) THREADS=$(THREADS) EFFORT=$(SYNTH_EFFORT) PLATFORM
   || { tail -40 $(1)/synth.log; exit 1; }
 if grep -n 'SDC-00[0-9]\|^ERROR' $(1)/synth.log; then rm -f $(1)/montargis_icp.v; exit 1; fi
 grep 'FLOW-040\|PROOF-001' $(1)/synth.log
+PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/paths.tcl $(1) > $(1)/paths_by_unit.txt 2>&1 \
+  || { rm -f $(1)/montargis_icp.v; tail -20 $(1)/paths_by_unit.txt; exit 1; }
 endef
 
 # Count the cells of the netlist in folder $(1)
