@@ -42,7 +42,7 @@ endef
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,sha256sum design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk; \
+	$(call stamp,sha256sum design.json $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPTS); \
 	  echo MAC_CELLS=$(MAC_CELLS) EFFORT=$(SYNTH_EFFORT); $(TOOL_VERSIONS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -57,7 +57,7 @@ counts: $(NETLIST)
 EQCHECK_DIR := $(shell readlink -f build)/eqcheck$(if $(filter 14,$(MAC_CELLS)),,_mac$(MAC_CELLS))
 
 $(EQCHECK_DIR)/inputs.sha256: $(NETLIST) FORCE
-	$(call stamp,sha256sum $(NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/tools.mk; $(TOOL_VERSIONS))
+	$(call stamp,sha256sum $(NETLIST) $(RTL_FILES) $(EQCHECK_SCRIPTS); $(TOOL_VERSIONS))
 
 $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
 	$(call prove_equal,$(EQCHECK_DIR),$(NETLIST),$(RTL_FILES),$(RTL_INCLUDES))
