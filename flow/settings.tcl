@@ -1,0 +1,21 @@
+# Layout settings for montargis_icp
+
+# Outline
+set fp_utilization 0.63
+set fp_aspect 1.5
+set fp_core_margin 2.16
+
+# Macro row
+set macro_master fakeram7_2048x39
+set macro_channel 10.8
+set macro_halo 2.16
+set macro_pairs 6
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+
+# Scan
+set scan_chains 16
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
