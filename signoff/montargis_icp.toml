@@ -5,7 +5,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/montargis_icp.v"
-def = "build/flow/final.def"
+def = "build/flow/6_placed.def"
 gds = "build/flow/final.gds"
 
 # Modes
