@@ -22,17 +22,20 @@ SLOW_LIBS = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMP
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 
 # Synthesize into folder $(1) at MAC_CELLS = $(2), from the sources $(3) and include folders $(4).
-# An SDC line that synthesis could not run is only a warning there (SDC-002), so the log is searched for it.
+# The run builds in $(1)/next and replaces the folder's files only once it has passed, so that a failed run
+# leaves the last good netlist to the layout flow. An SDC line that synthesis could not run is only a warning
+# there (SDC-002), so the log is searched for it.
 define synthesize
-mkdir -p $(1)
-rm -f $(1)/montargis_icp.v
-SYNTH_DIR=$(1) MAC_CELLS=$(2) THREADS=$(THREADS) EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR=$(PLATFORM_DIR) \
-  $(GATESYN) tools/synth.tcl $(3) $(addprefix -I ,$(4)) > $(1)/synth.log 2>&1 \
-  || { tail -40 $(1)/synth.log; exit 1; }
-if grep -n 'SDC-00[0-9]\|^ERROR' $(1)/synth.log; then rm -f $(1)/montargis_icp.v; exit 1; fi
-grep 'FLOW-040\|PROOF-001' $(1)/synth.log
-PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/paths.tcl $(1) > $(1)/paths_by_unit.txt 2>&1 \
-  || { rm -f $(1)/montargis_icp.v; tail -20 $(1)/paths_by_unit.txt; exit 1; }
+rm -rf $(1)/next && mkdir -p $(1)/next
+SYNTH_DIR=$(1)/next MAC_CELLS=$(2) THREADS=$(THREADS) EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(GATESYN) tools/synth.tcl $(3) $(addprefix -I ,$(4)) > $(1)/next/synth.log 2>&1 \
+  || { tail -40 $(1)/next/synth.log; exit 1; }
+if grep -n 'SDC-00[0-9]\|^ERROR' $(1)/next/synth.log; then exit 1; fi
+grep 'FLOW-040\|PROOF-001' $(1)/next/synth.log
+PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/paths.tcl $(1)/next > $(1)/next/paths_by_unit.txt 2>&1 \
+  || { tail -20 $(1)/next/paths_by_unit.txt; exit 1; }
+cd $(1)/next && for file in *; do rm -rf ../$$file; mv $$file ../; done
+rmdir $(1)/next
 endef
 
 # Count the cells of the netlist in folder $(1)
