@@ -79,6 +79,19 @@ module icp_band_buffer #(
     a_v_odd <= rd_v0[0];
   end
 
+  // Reduce a row pair index modulo 12 as 4 (q mod 3) + r, with q mod 3 from the base-4 digits of q
+  function automatic logic [3:0] slot_of_half(input logic [7:0] half);
+    logic [3:0] digit_sum;
+    logic [1:0] residue;
+    digit_sum = 4'(half[3:2]) + 4'(half[5:4]) + 4'(half[7:6]);
+    case (digit_sum)
+      4'd0, 4'd3, 4'd6, 4'd9: residue = 2'd0;
+      4'd1, 4'd4, 4'd7: residue = 2'd1;
+      default: residue = 2'd2;
+    endcase
+    return {residue, half[1:0]};
+  endfunction
+
   // Reduce the bank rows to their slot pair
   logic       b_valid;
   logic       b_read;
@@ -109,8 +122,8 @@ module icp_band_buffer #(
   icp_clock_gate u_b_gate (.clk(clk), .en(a_valid), .scan_en(scan_en), .gclk(b_clock));
 
   always_ff @(posedge b_clock) begin
-    b_slot_even <= 4'(a_half_even % 8'(BANK_HALF_ROWS));
-    b_slot_odd <= 4'(a_half_odd % 8'(BANK_HALF_ROWS));
+    b_slot_even <= slot_of_half(a_half_even);
+    b_slot_odd <= slot_of_half(a_half_odd);
     b_column_even <= a_column_even;
     b_column_odd <= a_column_odd;
     b_u_odd <= a_u_odd;
@@ -344,14 +357,28 @@ module icp_band_buffer #(
   logic column_odd;
   logic take;
 
+  // Judge the row one cycle late, and hold the first word of each row until its judgement is fresh
+  logic row_fresh;
+
+  always_ff @(posedge clk) begin
+    row_beyond <= write_row >= 10'(height);
+    permitted <= 17'(write_row) <= write_limit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      row_fresh <= 1'b0;
+    end else begin
+      row_fresh <= !(take && 32'(write_column) == icp_pkg::COLS - 1);
+    end
+  end
+
   assign pixel_last = tgt_head[117];
-  assign row_beyond = write_row >= 10'(height);
-  assign permitted = 17'(write_row) <= write_limit;
   assign column_odd = write_column[0];
 
   always_comb begin
     take = 1'b0;
-    if (tgt_head_valid && !tgt_done) begin
+    if (tgt_head_valid && !tgt_done && row_fresh) begin
       if (discard_mode || row_beyond) begin
         take = 1'b1;
       end else if (permitted) begin

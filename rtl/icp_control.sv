@@ -92,7 +92,16 @@ module icp_control #(
   logic                 eof_done_seen;
 
   assign last_row = cfg.height - 1'b1;
-  assign admitted = rows_ended || rows_complete > 10'(need_row);
+
+  // Judge admission one cycle late, which is safe because the next row's need changes at least two cycles
+  // before its first slot and complete rows only grow
+  always_ff @(posedge clk) begin
+    if (rst || begin_frame) begin
+      admitted <= 1'b0;
+    end else begin
+      admitted <= rows_ended || rows_complete > 10'(need_row);
+    end
+  end
   assign issue = state == RUN && cooldown == '0 && src_head_valid && admitted;
   assign slot_ends_row = src_head.eor | src_head.eof;
   assign src_pop = issue;

@@ -49,8 +49,9 @@ module icp_mac_cell #(
     w_0 <= in_w;
   end
 
-  // Booth partial products of x * y
+  // Booth partial products of x * y, each negation carried in the next row's empty low bits
   logic [8:0][31:0] xy_rows;
+  logic [7:0]       xy_negate;
   logic [31:0]      xy_sum;
   logic [31:0]      xy_carry;
 
@@ -73,11 +74,16 @@ module icp_mac_cell #(
     assign two = (bit_high & ~bit_mid & ~bit_low) | (~bit_high & bit_mid & bit_low);
     assign magnitude = one ? {x_0[15], x_0} : (two ? {x_0, 1'b0} : 17'd0);
     assign extended = {{15{magnitude[16] ^ bit_high}}, magnitude ^ {17{bit_high}}};
-    assign xy_rows[k] = extended << (2 * k);
-    assign xy_rows[8][2*k] = bit_high;
-    assign xy_rows[8][2*k+1] = 1'b0;
+    assign xy_negate[k] = bit_high;
+    if (k == 0) begin : g_first_row
+      assign xy_rows[k] = extended;
+    end else begin : g_next_row
+      assign xy_rows[k] = (extended << (2 * k)) | (32'(xy_negate[k-1]) << (2 * k - 2));
+    end
   end
-  assign xy_rows[8][31:16] = '0;
+
+  // Add the last digit's negation on a row of its own
+  assign xy_rows[8] = 32'(xy_negate[7]) << 14;
 
   icp_csa_tree #(.ROWS(9), .WIDTH(32)) u_xy_tree (
     .rows(xy_rows),
@@ -147,9 +153,10 @@ module icp_mac_cell #(
     w_2 <= w_1;
   end
 
-  // Booth partial products of xy * w, with w as an unsigned multiplier
+  // Booth partial products of xy * w, with w as an unsigned multiplier whose top digit is never negative
   logic [17:0]       w_digits;
-  logic [9:0][47:0]  product_rows;
+  logic [8:0][47:0]  product_rows;
+  logic [7:0]        product_negate;
   logic [47:0]       product_sum;
   logic [47:0]       product_carry;
 
@@ -174,13 +181,17 @@ module icp_mac_cell #(
     assign two = (bit_high & ~bit_mid & ~bit_low) | (~bit_high & bit_mid & bit_low);
     assign magnitude = one ? {xy_2[31], xy_2} : (two ? {xy_2, 1'b0} : 33'd0);
     assign extended = {{15{magnitude[32] ^ bit_high}}, magnitude ^ {33{bit_high}}};
-    assign product_rows[k] = extended << (2 * k);
-    assign product_rows[9][2*k] = bit_high;
-    assign product_rows[9][2*k+1] = 1'b0;
+    if (k < 8) begin : g_negate
+      assign product_negate[k] = bit_high;
+    end
+    if (k == 0) begin : g_first_row
+      assign product_rows[k] = extended;
+    end else begin : g_next_row
+      assign product_rows[k] = (extended << (2 * k)) | (48'(product_negate[k-1]) << (2 * k - 2));
+    end
   end
-  assign product_rows[9][47:18] = '0;
 
-  icp_csa_tree #(.ROWS(10), .WIDTH(48)) u_product_tree (
+  icp_csa_tree #(.ROWS(9), .WIDTH(48)) u_product_tree (
     .rows(product_rows),
     .sum(product_sum),
     .carry(product_carry)
