@@ -146,7 +146,6 @@ module icp_band_buffer #(
   logic [PIXEL_W-1:0]  pair_odd;
   logic                pair_clock;
   logic                discard_mode;
-  logic [15:0]         rows_read;
   logic [16:0]         write_limit;
   logic                pair_issue;
 
@@ -331,23 +330,19 @@ module icp_band_buffer #(
     out_ctx <= ctx_store[ctx_read_pointer];
   end
 
-  // Count source rows whose end has passed the band read
+  // Raise the last writable row as source row ends pass the band read
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      rows_read <= '0;
+      write_limit <= 17'(lead) + 17'd1;
       discard_mode <= 1'b0;
     end else begin
       if (c_valid && c_eor) begin
-        rows_read <= rows_read + 1'b1;
+        write_limit <= write_limit + 1'b1;
       end
       if (c_valid && c_eof) begin
         discard_mode <= 1'b1;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    write_limit <= 17'(rows_read) + 17'(lead) + 17'd1;
   end
 
   // Decide on the target word at the head of the stream

@@ -17,6 +17,7 @@ module icp_control #(
   output logic                begin_frame,
   input  logic                src_head_valid,
   input  icp_pkg::icp_slot_t  src_head,
+  input  logic                src_head_ends_row,
   output logic                src_pop,
   input  logic [9:0]          rows_complete,
   input  logic                rows_ended,
@@ -103,7 +104,7 @@ module icp_control #(
     end
   end
   assign issue = state == RUN && cooldown == '0 && src_head_valid && admitted;
-  assign slot_ends_row = src_head.eor | src_head.eof;
+  assign slot_ends_row = src_head_ends_row;
   assign src_pop = issue;
 
   always_ff @(posedge clk) begin

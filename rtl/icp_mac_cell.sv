@@ -243,17 +243,20 @@ module icp_mac_cell #(
   logic                   clock_4;
   logic [ENTRY_COUNT-1:0] select_4;
   logic [47:0]            product_4;
+  logic                   clear_3;
   logic                   clear_4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       select_4 <= '0;
       mark_4 <= 1'b0;
+      clear_3 <= 1'b0;
       clear_4 <= 1'b0;
     end else begin
       select_4 <= select_3;
       mark_4 <= mark_3;
-      clear_4 <= clear;
+      clear_3 <= clear;
+      clear_4 <= clear_3;
     end
   end
 
@@ -272,6 +275,16 @@ module icp_mac_cell #(
     logic [63:0] total;
     logic [63:0] entry;
     logic        entry_clock;
+    logic        entry_clear;
+
+    // Give each entry its own clear register to keep the clear's fan-out off the adder's path
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_clear <= 1'b0;
+      end else begin
+        entry_clear <= clear_3;
+      end
+    end
 
     icp_prefix_adder #(.WIDTH(64)) u_adder (
       .a(entry),
@@ -279,10 +292,10 @@ module icp_mac_cell #(
       .sum(total)
     );
 
-    icp_clock_gate u_gate (.clk(clk), .en(select_4[j] | clear_4), .scan_en(scan_en), .gclk(entry_clock));
+    icp_clock_gate u_gate (.clk(clk), .en(select_4[j] | entry_clear), .scan_en(scan_en), .gclk(entry_clock));
 
     always_ff @(posedge entry_clock) begin
-      entry <= total & {64{~clear_4}};
+      entry <= total & {64{~entry_clear}};
     end
 
     assign out_acc[j] = entry;

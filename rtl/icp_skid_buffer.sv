@@ -2,7 +2,9 @@
 
 module icp_skid_buffer #(
   parameter int WIDTH = 128,
-  parameter int LAST_BIT = 122
+  parameter int LAST_BIT = 122,
+  parameter int FLAG_LOW = 121,
+  parameter int FLAGS = 2
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -14,12 +16,14 @@ module icp_skid_buffer #(
   output logic             in_ready,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
+  output logic [FLAGS-1:0] out_flags,
   input  logic             out_pop
 );
 
   logic             port_valid;
   logic [WIDTH-1:0] port_data;
   logic             skid_valid;
+  logic             skid_valid_copy;
   logic [WIDTH-1:0] skid_data;
   logic             skid_clock;
   logic             stream_open;
@@ -34,6 +38,9 @@ module icp_skid_buffer #(
   // Present the older entry first
   assign out_valid = skid_valid | port_valid;
   assign out_data = skid_valid ? skid_data : port_data;
+
+  // Select the head's flags with a copy of the select, away from the wide data mux
+  assign out_flags = skid_valid_copy ? skid_data[FLAG_LOW +: FLAGS] : port_data[FLAG_LOW +: FLAGS];
 
   // Move the port word aside when the port register must take the next one
   always_comb begin
@@ -79,10 +86,12 @@ module icp_skid_buffer #(
       stream_open <= 1'b0;
       port_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_valid_copy <= 1'b0;
     end else begin
       stream_open <= open_next;
       port_valid <= port_valid_next;
       skid_valid <= skid_valid_next;
+      skid_valid_copy <= skid_valid_next;
     end
   end
 

@@ -14,6 +14,7 @@ module icp_stream_in (
   output logic                tgt_ready,
   output logic                src_head_valid,
   output icp_pkg::icp_slot_t  src_head,
+  output logic                src_head_ends_row,
   input  logic                src_pop,
   output logic                tgt_head_valid,
   output logic [117:0]        tgt_head,
@@ -21,9 +22,10 @@ module icp_stream_in (
 );
 
   logic [122:0] src_word;
+  logic [1:0]   src_flags;
   logic [15:0]  src_row;
 
-  icp_skid_buffer #(.WIDTH(123), .LAST_BIT(122)) u_src_buffer (
+  icp_skid_buffer #(.WIDTH(123), .LAST_BIT(122), .FLAG_LOW(121), .FLAGS(2)) u_src_buffer (
     .clk(clk),
     .rst(rst),
     .rst_port(rst_port),
@@ -34,10 +36,14 @@ module icp_stream_in (
     .in_ready(src_ready),
     .out_valid(src_head_valid),
     .out_data(src_word),
+    .out_flags(src_flags),
     .out_pop(src_pop)
   );
 
-  icp_skid_buffer #(.WIDTH(118), .LAST_BIT(117)) u_tgt_buffer (
+  // The target's flag output is left to synthesis to remove
+  logic unused_tgt_flags;
+
+  icp_skid_buffer #(.WIDTH(118), .LAST_BIT(117), .FLAG_LOW(117), .FLAGS(1)) u_tgt_buffer (
     .clk(clk),
     .rst(rst),
     .rst_port(rst_port),
@@ -48,6 +54,7 @@ module icp_stream_in (
     .in_ready(tgt_ready),
     .out_valid(tgt_head_valid),
     .out_data(tgt_head),
+    .out_flags(unused_tgt_flags),
     .out_pop(tgt_pop)
   );
 
@@ -55,10 +62,12 @@ module icp_stream_in (
   always_ff @(posedge clk) begin
     if (rst || open) begin
       src_row <= '0;
-    end else if (src_pop && (src_word[121] || src_word[122])) begin
+    end else if (src_pop && src_head_ends_row) begin
       src_row <= src_row + 1'b1;
     end
   end
+
+  assign src_head_ends_row = |src_flags;
 
   // Unpack the source word
   assign src_head.p = src_word[59:0];

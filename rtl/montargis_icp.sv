@@ -71,6 +71,7 @@ module montargis_icp #(
   // Stream inputs
   logic           src_head_valid;
   icp_slot_t      src_head;
+  logic           src_head_ends_row;
   logic           src_pop;
   logic           tgt_head_valid;
   logic [117:0]   tgt_head;
@@ -90,6 +91,7 @@ module montargis_icp #(
     .tgt_ready(tgt_ready),
     .src_head_valid(src_head_valid),
     .src_head(src_head),
+    .src_head_ends_row(src_head_ends_row),
     .src_pop(src_pop),
     .tgt_head_valid(tgt_head_valid),
     .tgt_head(tgt_head),
@@ -119,6 +121,7 @@ module montargis_icp #(
     .begin_frame(begin_frame),
     .src_head_valid(src_head_valid),
     .src_head(src_head),
+    .src_head_ends_row(src_head_ends_row),
     .src_pop(src_pop),
     .rows_complete(rows_complete),
     .rows_ended(rows_ended),
