@@ -20,8 +20,9 @@ BENCH_RUNS := \
 	"+test=cases +list=short,short_row,long" \
 	"+test=ring +seed=3" \
 	"+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4" \
-	"+test=reset_start +seed=5" \
-	"+test=reset_done +seed=6"
+	"+test=reset_start +seed=5 +points=36" \
+	"+test=reset_done +seed=6 +points=30" \
+	"+test=cases +list=wrap"
 
 .PHONY: bench bench-build
 

@@ -37,6 +37,11 @@ module icp_tb_ring_agent #(
   int    tx_tags[$];
   int    next_tag = 1;
   int    driven_tag = 0;
+  int    last_write_tag = 0;
+
+  // edge that took the newest tagged word
+  int      captured_tag = 0;
+  realtime captured_time = 0.0;
 
   // driven words, newest first
   word_t driven[4];
@@ -93,6 +98,10 @@ module icp_tb_ring_agent #(
   // Count edges and note ring reset episodes
   always @(posedge clk) begin
     edge_count = edge_count + 1;
+    if (driven_tags[0] != 0) begin
+      captured_tag = driven_tags[0];
+      captured_time = $realtime;
+    end
     if (!rst_n) begin
       if (!low_at_edge)
         first_low_edge = edge_count;
@@ -245,7 +254,15 @@ module icp_tb_ring_agent #(
     tag = next_tag++;
     push(1'b1, 1'b1, header(1'b1, node, addr, reserved), 0);
     push(1'b1, 1'b0, value, tag);
+    last_write_tag = tag;
     wait_driven(tag);
+  endtask
+
+  // Wait for the edge that takes a word and return its time
+  task automatic wait_captured(input int tag, output realtime time_taken);
+    while (captured_tag < tag)
+      @(posedge clk);
+    time_taken = captured_time;
   endtask
 
   // Read a register of this node

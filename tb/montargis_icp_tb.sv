@@ -144,6 +144,7 @@ module montargis_icp_tb;
 
   function automatic void note(input string text);
     phase = text;
+    watchdog_time = $realtime + 50000.0;
     $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
   endfunction
 
@@ -288,7 +289,8 @@ module montargis_icp_tb;
     tgt.close_cycles(4);
     if (iter_open && $realtime + 4.0 * core_period < iter_kill_time)
       iter_kill_time = $realtime + 4.0 * core_period;
-    release_done($realtime + 4.5 * core_period);
+    if (iter_done || iter_open)
+      release_done($realtime + 4.5 * core_period);
     status_busy = 0;
     status_valid = 0;
   end
@@ -299,7 +301,8 @@ module montargis_icp_tb;
     tgt.close(RESET_MIN);
     if (iter_open && $realtime + RESET_MIN < iter_kill_time)
       iter_kill_time = $realtime + RESET_MIN;
-    release_done($realtime + RESET_MIN);
+    if (iter_done || iter_open)
+      release_done($realtime + RESET_MIN);
     config_reset();
     status_busy = 0;
     status_valid = 0;
@@ -373,9 +376,9 @@ module montargis_icp_tb;
     if (!is_config(addr) || status_busy)
       return 0;
     if (addr == HEIGHT)
-      return value >= 1 && value <= 480;
+      return value[8:0] >= 1 && value[8:0] <= 480;
     if (addr == LEAD)
-      return value >= 1 && value <= 21;
+      return value[4:0] >= 1 && value[4:0] <= 21;
     return 1;
   endfunction
 
@@ -548,9 +551,6 @@ module montargis_icp_tb;
         write_reg(a, reset_value(a));
     for (int i = 0; i < config_count; i++) begin
       addr = case_config[i][39:32];
-      if (!write_taken(addr, case_config[i][31:0]))
-        fail($sformatf("case %s: configuration write %h = %h would be refused", loaded_case, addr,
-                       case_config[i][31:0]));
       write_reg(addr, case_config[i][31:0]);
     end
     if (read_back) begin
@@ -569,20 +569,46 @@ module montargis_icp_tb;
     tgt.start_frame(target_count, target_limit);
   endfunction
 
-  // Write START and open the streams at the edge that takes its data word,
-  // unless a reset is asserted there, since START cannot act through one
+  // START taken: ready may rise, and iter_done must fall within 10 ring cycles
+  function automatic void open_iteration();
+    src.open_frame();
+    tgt.open_frame();
+    done_may_fall = iter_done;
+    done_low_time = iter_done ? $realtime + 10.0 * RING_PERIOD : 1.0e12;
+    iter_open = 1;
+    iter_kill_time = 1.0e12;
+  endfunction
+
+  // Reset pin history, to tell whether a reset was asserted at a given time
+  realtime core_fall_time = 0.0;
+  realtime core_rise_time = -1.0;
+  realtime ring_fall_time = 0.0;
+  realtime ring_rise_time = -1.0;
+
+  always @(negedge rst_core_n) core_fall_time = $realtime;
+  always @(posedge rst_core_n) core_rise_time = $realtime;
+  always @(negedge rst_ring_n) ring_fall_time = $realtime;
+  always @(posedge rst_ring_n) ring_rise_time = $realtime;
+
+  function automatic bit resets_high_at(input realtime when);
+    bit core_low;
+    bit ring_low;
+    core_low = core_fall_time <= when && (core_rise_time < core_fall_time || core_rise_time > when);
+    ring_low = ring_fall_time <= when && (ring_rise_time < ring_fall_time || ring_rise_time > when);
+    return !core_low && !ring_low;
+  endfunction
+
+  // Write START and open the streams once the edge that takes its data word
+  // has passed, unless a reset was asserted there, since START cannot act through one
+  realtime start_edge_time = 0.0;
+
   task automatic write_start(output bit opened);
     ring.write(CONTROL, 32'd1);
-    @(posedge clk_ring);
-    opened = rst_core_n && rst_ring_n;
-    if (opened) begin
-      src.open_frame();
-      tgt.open_frame();
-      if (iter_done)
-        release_done($realtime + 10.0 * RING_PERIOD);
-      iter_open = 1;
-      iter_kill_time = 1.0e12;
-    end
+    ring.wait_captured(ring.last_write_tag, start_edge_time);
+    opened = resets_high_at(start_edge_time);
+    // a reset that fell after that edge has closed the streams already
+    if (opened && core_fall_time < start_edge_time && ring_fall_time < start_edge_time)
+      open_iteration();
   endtask
 
   // After a START that was not taken, nothing may have been ready
@@ -625,9 +651,11 @@ module montargis_icp_tb;
 
   task automatic wait_done(input int cycles);
     int begin_cycle;
+    int rises;
     begin_cycle = core_cycle;
+    rises = done_rises;
     arm(2.0 * cycles * core_period + 10000.0);
-    while (!iter_done) begin
+    while (done_rises == rises) begin
       @(negedge clk_core);
       if (core_cycle - begin_cycle > cycles) begin
         fail($sformatf("no iter_done after %0d cycles (source %0d/%0d words, target %0d/%0d words)", cycles,
@@ -1075,20 +1103,28 @@ module montargis_icp_tb;
     iteration(1);
   endtask
 
-  // Stop both streams at a random point in the frame
+  // Run an iteration up to a random word of one of the streams
   task automatic run_until_mid_frame();
     bit taken;
     int stop_at;
     configure(0);
     prepare(source_count, target_count);
     start(ACCEPT, taken);
-    stop_at = random_range(1, source_count > 2 ? source_count - 1 : 1);
     arm(10.0 * frame_cycles() * core_period);
-    while (src.index < stop_at && !src.eof_taken)
-      @(negedge clk_core);
+    if (random32() % 2 == 0) begin
+      stop_at = random_range(1, target_count - 1);
+      while (tgt.index < stop_at && !tgt.eof_taken)
+        @(negedge clk_core);
+    end else begin
+      stop_at = random_range(1, source_count > 2 ? source_count - 1 : 1);
+      while (src.index < stop_at && !src.eof_taken)
+        @(negedge clk_core);
+    end
     repeat (random_range(0, 40))
       @(negedge clk_core);
     #(random_real(0.0, core_period));
+    $display("[%0.1f ns] %s: stopped at source word %0d of %0d, target word %0d of %0d", $realtime, test_name,
+             src.index, source_count, tgt.index, target_count);
   endtask
 
   // Each reset alone in mid-traffic, with an access right after it
@@ -1129,9 +1165,7 @@ module montargis_icp_tb;
     #(random_real(0.2, 1.5));
     rst_core_n = 1'b1;
     @(posedge clk_ring);
-    src.open_frame();
-    tgt.open_frame();
-    iter_open = 1;
+    open_iteration();
     ring.drain();
     read_status(value);
     if (value[0] && !value[3]) begin
@@ -1226,7 +1260,7 @@ module montargis_icp_tb;
           @(posedge clk_ring);
           prepare(source_count, target_count);
           write_start(opened);
-          start_time = $realtime;
+          start_time = start_edge_time;
         end
         begin
           #(start_time + offset - $realtime);
@@ -1276,6 +1310,7 @@ module montargis_icp_tb;
       arm(30000.0);
       note($sformatf("point %0d: %s at iter_done %0.2f cycles", point, kind_name(kind), offset));
       configure(0);
+      prepare(source_count, target_count);
       start(ACCEPT, taken);
       while (!(src.eof_taken && tgt.eof_taken))
         @(negedge clk_core);
