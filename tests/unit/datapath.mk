@@ -10,7 +10,7 @@ VERILATOR ?= verilator
 PYTHON ?= python3
 export PYTHONDONTWRITEBYTECODE := 1
 
-.PHONY: unit-datapath lint-datapath elab-datapath $(addprefix unit-,$(DATAPATH_UNITS))
+.PHONY: unit-datapath lint-datapath elab-datapath check-datapath-ref $(addprefix unit-,$(DATAPATH_UNITS))
 
 unit-datapath: $(addprefix unit-,$(DATAPATH_UNITS))
 
@@ -45,3 +45,9 @@ elab-datapath:
 	    > $(DATAPATH_BUILD)/elab_$${unit}_$$cells.log; \
 	  echo "icp_$$unit elaborates at MAC_CELLS $$cells"; \
 	done; done
+
+# The unit-test arithmetic must agree with the reference model, and the check must catch one corrupted point
+check-datapath-ref:
+	$(PYTHON) tests/unit/check_ref_against_model.py
+	@if $(PYTHON) tests/unit/check_ref_against_model.py --wrong > $(DATAPATH_BUILD)/check_ref_wrong.log; then \
+	  echo "corrupted point passed the model check"; exit 1; fi; echo "corrupted point caught"
