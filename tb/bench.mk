@@ -31,6 +31,7 @@ bench-build: $(BENCH_BIN)
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(BENCH_JOBS) \
+		--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
 		--top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
 		$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }

@@ -743,6 +743,22 @@ module montargis_icp_tb;
       rst_ring_n = 1'b1;
   endtask
 
+  // Reset pulse started by a request, so that a test can run on while it waits
+  realtime scheduled_time = 0.0;
+  int      scheduled_kind = 0;
+  bit      scheduled_done = 0;
+  event    schedule_reset;
+
+  initial begin
+    forever begin
+      @(schedule_reset);
+      if (scheduled_time > $realtime)
+        #(scheduled_time - $realtime);
+      reset_pulse(scheduled_kind, RESET_MIN);
+      scheduled_done = 1;
+    end
+  end
+
   function automatic string kind_name(input int kind);
     case (kind)
       CORE_ONLY: return "rst_core_n";
@@ -1254,19 +1270,17 @@ module montargis_icp_tb;
       ring.drain();
       @(posedge clk_ring);
       start_time = $realtime + 13.0 * RING_PERIOD;
-      fork
-        begin
-          ring.idle(11);
-          @(posedge clk_ring);
-          prepare(source_count, target_count);
-          write_start(opened);
-          start_time = start_edge_time;
-        end
-        begin
-          #(start_time + offset - $realtime);
-          reset_pulse(kind, RESET_MIN);
-        end
-      join
+      scheduled_time = start_time + offset;
+      scheduled_kind = kind;
+      scheduled_done = 0;
+      -> schedule_reset;
+      ring.idle(11);
+      @(posedge clk_ring);
+      prepare(source_count, target_count);
+      write_start(opened);
+      start_time = start_edge_time;
+      while (!scheduled_done)
+        @(negedge clk_ring);
       $display("[%0.1f ns] %s: reset asserted %0.2f ns from the edge that took START", $realtime, test_name,
                reset_fall_time - start_time);
       ring.drain();
@@ -1350,24 +1364,15 @@ module montargis_icp_tb;
     random_state = $test$plusargs("verilator+rand+reset+2") || test_name == "resets";
     first_reset = random_state ? RESET_MIN : RESET_MIN + random_real(5.0, 20.0);
     arm(first_reset + 2000.0);
-    fork
-      begin
-        #(first_reset);
-        rst_core_n = 1'b1;
-      end
-      begin
-        #(first_reset + (random_state ? 0.0 : random_real(0.0, 8.0)));
-        rst_ring_n = 1'b1;
-      end
-      begin
-        // check outputs once the resets have acted
-        #(5.0 * RING_PERIOD);
-        core_check_en = 1;
-        src.check_en = 1;
-        tgt.check_en = 1;
-        ring.check_en = 1;
-      end
-    join
+    #(5.0 * RING_PERIOD);
+    core_check_en = 1;
+    src.check_en = 1;
+    tgt.check_en = 1;
+    ring.check_en = 1;
+    #(first_reset - 5.0 * RING_PERIOD);
+    rst_core_n = 1'b1;
+    #(random_state ? 0.0 : random_real(0.0, 8.0));
+    rst_ring_n = 1'b1;
     ring.idle(6);
     core_x_check_en = 1;
     src.x_check_en = 1;
