@@ -22,7 +22,7 @@ BENCH_RUNS := \
 	"+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4" \
 	"+test=reset_start +seed=5 +points=36" \
 	"+test=reset_done +seed=6 +points=30" \
-	"+test=cases +list=wrap"
+	"+test=cases +list=wrap,small"
 
 .PHONY: bench bench-build
 

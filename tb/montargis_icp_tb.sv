@@ -218,6 +218,12 @@ module montargis_icp_tb;
   // Iteration and done checks
   //--------------------------------------------------------------------------
 
+  // register model state
+  logic [31:0] config_model[256];
+  bit          status_busy = 0;
+  bit          status_valid = 0;
+  bit          status_refused = 0;
+
   bit      iter_open = 0;
   realtime iter_kill_time = 1.0e12;
   bit      done_prev = 0;
@@ -312,11 +318,6 @@ module montargis_icp_tb;
   //--------------------------------------------------------------------------
   // Register model
   //--------------------------------------------------------------------------
-
-  logic [31:0] config_model[256];
-  bit          status_busy = 0;
-  bit          status_valid = 0;
-  bit          status_refused = 0;
 
   function automatic bit is_config(input logic [7:0] addr);
     return addr >= 8'h03 && addr <= 8'h1B;
