@@ -53,8 +53,10 @@ module icp_jacobian #(
   localparam int H_UNITS = (H_OPS + P - 1) / P;
   localparam int H_PHASES = (H_OPS + H_UNITS - 1) / H_UNITS;
   localparam int LATE_PHASES = (G_PHASES > H_PHASES) ? G_PHASES : H_PHASES;
-  localparam int LATENCY = 3;
-  localparam int WIDE_LATENCY = 4;
+  localparam int DISTANCE_LATENCY = 3;
+  localparam int F_LATENCY = 2;
+  localparam int WIDE_LATENCY = 3;
+  localparam int H5_LATENCY = 2;
 
   // H operation numbers; t5 goes first so that h5 can start early
   localparam int OP_T5 = 0;
@@ -68,14 +70,15 @@ module icp_jacobian #(
   // Schedule, in cycles after in_stb
   localparam int SUM_CYCLE = 1;
   localparam int F_OPERAND_CYCLE = 1;
-  localparam int F_RESULT_CYCLE = F_OPERAND_CYCLE + 1 + LATENCY;
-  localparam int DISTANCE_CYCLE = SUM_CYCLE + 1 + LATENCY;
-  localparam int BANK_CYCLE = F_RESULT_CYCLE + F_PHASES;
+  localparam int F_RESULT_CYCLE = F_OPERAND_CYCLE + 1 + F_LATENCY;
+  localparam int DISTANCE_CYCLE = SUM_CYCLE + 1 + DISTANCE_LATENCY;
+  localparam int BANK_CYCLE = (F_RESULT_CYCLE + F_PHASES > DISTANCE_CYCLE) ? F_RESULT_CYCLE + F_PHASES
+                                                                       : DISTANCE_CYCLE + 1;
   localparam int LATE_OPERAND_CYCLE = BANK_CYCLE + 1;
   localparam int PRODUCT_CYCLE = LATE_OPERAND_CYCLE + 1 + WIDE_LATENCY;
   localparam int NARROW_CYCLE = PRODUCT_CYCLE + 2;
   localparam int H5_CYCLE = PRODUCT_CYCLE + 2 + OP_T5 / H_UNITS;
-  localparam int H5_PRODUCT_CYCLE = H5_CYCLE + LATENCY;
+  localparam int H5_PRODUCT_CYCLE = H5_CYCLE + H5_LATENCY;
   localparam int H5_NARROW_CYCLE = H5_PRODUCT_CYCLE + 2;
   localparam int COLLECT_CYCLE = NARROW_CYCLE + LATE_PHASES;
   localparam int OUTPUT_CYCLE = ((COLLECT_CYCLE > H5_NARROW_CYCLE) ? COLLECT_CYCLE : H5_NARROW_CYCLE) + 1;
@@ -187,7 +190,7 @@ module icp_jacobian #(
     .A_W    (20),
     .B_W    (17),
     .OUT_W  (38),
-    .STAGES (LATENCY - 1)
+    .LATENCY (DISTANCE_LATENCY)
   ) u_distance (
     .clk       (clk),
     .rst       (rst),
@@ -275,7 +278,7 @@ module icp_jacobian #(
       .A_W    (20),
       .B_W    (20),
       .OUT_W  (41),
-      .STAGES (LATENCY - 1)
+      .LATENCY (F_LATENCY)
     ) u_product (
       .clk       (clk),
       .rst       (rst),
@@ -519,7 +522,7 @@ module icp_jacobian #(
       .A_W    (32),
       .B_W    (25),
       .OUT_W  (58),
-      .STAGES (WIDE_LATENCY - 1)
+      .LATENCY (WIDE_LATENCY)
     ) u_product (
       .clk       (clk),
       .rst       (rst),
@@ -687,7 +690,7 @@ module icp_jacobian #(
       .A_W    (25),
       .B_W    (17),
       .OUT_W  (44),
-      .STAGES (WIDE_LATENCY - 1)
+      .LATENCY (WIDE_LATENCY)
     ) u_product (
       .clk       (clk),
       .rst       (rst),
@@ -804,7 +807,7 @@ module icp_jacobian #(
     .A_W    (37),
     .B_W    (25),
     .OUT_W  (62),
-    .STAGES (LATENCY - 1)
+    .LATENCY (H5_LATENCY)
   ) u_h5 (
     .clk       (clk),
     .rst       (rst),

@@ -5,11 +5,14 @@ module icp_mul_sum #(
   parameter int A_W = 16,
   parameter int B_W = 16,
   parameter int OUT_W = 32,
-  parameter int STAGES = 2,
+  parameter int LATENCY = 2,
   parameter logic [OUT_W-1:0] BIAS = '0
 ) (
   input  logic                        clk,
+  // A single-stage unit has no valid bits to reset
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                        rst,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                        scan_en,
   input  logic                        in_valid,
   input  logic [TERMS-1:0][A_W-1:0]   in_a,
@@ -49,38 +52,97 @@ module icp_mul_sum #(
   endfunction
 
   localparam int LEVELS = level_count(ROWS);
-  localparam int FIRST_LEVELS = (LEVELS - STAGES + 1 < 3) ? LEVELS - STAGES + 1 : 3;
-  localparam int LATER_LEVELS = LEVELS - FIRST_LEVELS;
 
-  // Booth selection shares the first stage, so it takes at most three adder levels
-  function automatic int stage_end(input int stage);
-    if (STAGES == 1) begin
-      return LEVELS;
+  // Pipeline plan: the Booth step, each adder level and the carry-propagate add are steps with a
+  // depth in gate levels. LATENCY registers are placed after steps so that no stage exceeds
+  // DEPTH_LIMIT and the registered bits are fewest. Adds wider than 32 bits are split in two halves.
+  localparam int DEPTH_LIMIT = 13;
+  localparam bit SPLIT_ADD = OUT_W > 32;
+  localparam int STEPS = 1 + LEVELS + (SPLIT_ADD ? 2 : 1);
+
+  function automatic int log2_ceiling(input int value);
+    int bits;
+    bits = 0;
+    while ((1 << bits) < value) begin
+      bits++;
     end
-    return FIRST_LEVELS + (stage * LATER_LEVELS + STAGES - 2) / (STAGES - 1);
+    return bits;
   endfunction
 
-  function automatic bit register_before(input int level);
-    bit found;
-    found = 1'b0;
-    for (int stage = 0; stage < STAGES; stage++) begin
-      if (stage_end(stage) == level) begin
-        found = 1'b1;
+  function automatic int step_depth(input int step);
+    if (step == 0) begin
+      return 4;
+    end
+    if (step <= LEVELS) begin
+      return 2;
+    end
+    if (!SPLIT_ADD) begin
+      return 3 + log2_ceiling(OUT_W);
+    end
+    if (step == LEVELS + 1) begin
+      return 3 + log2_ceiling(LO_W);
+    end
+    return 4 + log2_ceiling(HI_W);
+  endfunction
+
+  function automatic int step_bits(input int step);
+    if (step <= LEVELS) begin
+      return rows_after(ROWS, step) * OUT_W;
+    end
+    return LO_W + 1 + 2 * HI_W;
+  endfunction
+
+  function automatic logic [31:0] best_plan();
+    logic [31:0] best;
+    int best_bits;
+    for (int plan = 0; plan < (1 << (STEPS - 1)); plan++) begin
+      int count;
+      int depth;
+      int bits;
+      bit fits;
+      count = 0;
+      depth = 0;
+      bits = 0;
+      fits = 1'b1;
+      for (int step = 0; step < STEPS; step++) begin
+        depth = depth + step_depth(step);
+        if (depth > DEPTH_LIMIT) begin
+          fits = 1'b0;
+        end
+        if (step < STEPS - 1 && plan[step]) begin
+          count++;
+          depth = 0;
+          bits = bits + step_bits(step);
+        end
+      end
+      if (fits && count == LATENCY && (best_bits == 0 || bits < best_bits)) begin
+        best = 32'(plan);
+        best_bits = bits;
       end
     end
-    return found;
+    if (best_bits == 0) begin
+      best = '1;
+    end
+    return best;
   endfunction
 
-  function automatic int stage_of(input int level);
+  localparam logic [31:0] PLAN = best_plan();
+
+  function automatic int stage_of(input int step);
     int stage;
     stage = 0;
-    for (int index = 0; index < STAGES; index++) begin
-      if (stage_end(index) < level) begin
-        stage = index + 1;
+    for (int index = 0; index < step; index++) begin
+      if (PLAN[index]) begin
+        stage++;
       end
     end
     return stage;
   endfunction
+
+  // Stop elaboration when LATENCY cannot meet the depth limit
+  if (PLAN == '1) begin : latency_not_feasible
+    icp_mul_sum_latency_not_feasible u_stop ();
+  end
 
   // Sign constants of the rows, folded with the bias
   function automatic logic [OUT_W-1:0] row_constant();
@@ -97,21 +159,23 @@ module icp_mul_sum #(
   endfunction
 
   // Stage valid bits
-  logic [STAGES:0] stage_valid;
+  logic [LATENCY-1:0] stage_valid;
 
   assign stage_valid[0] = in_valid;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid[STAGES:1] <= '0;
-    end else begin
-      stage_valid[STAGES:1] <= stage_valid[STAGES-1:0];
+  if (LATENCY > 1) begin : valid_pipe
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage_valid[LATENCY-1:1] <= '0;
+      end else begin
+        stage_valid[LATENCY-1:1] <= stage_valid[LATENCY-2:0];
+      end
     end
   end
 
-  logic [STAGES:0] stage_clk;
+  logic [LATENCY-1:0] stage_clk;
 
-  for (genvar stage = 0; stage <= STAGES; stage++) begin : gate
+  for (genvar stage = 0; stage < LATENCY; stage++) begin : gate
     icp_clock_gate u_gate (
       .clk     (clk),
       .en      (stage_valid[stage]),
@@ -213,7 +277,7 @@ module icp_mul_sum #(
       end
     end
 
-    if (register_before(level)) begin : stage_register
+    if (PLAN[level]) begin : stage_register
       always_ff @(posedge stage_clk[stage_of(level)]) begin
         level_out <= level_in;
       end
@@ -228,17 +292,30 @@ module icp_mul_sum #(
   assign final_x = level_rows[LEVELS].level_out[0];
   assign final_y = level_rows[LEVELS].level_out[1];
 
-  // Carry-propagate add, low half in its own stage
-  logic [LO_W:0] low_sum;
-  logic [HI_W-1:0] high_x;
-  logic [HI_W-1:0] high_y;
+  // Carry-propagate add, split in halves when wide
+  if (!SPLIT_ADD) begin : single_add
+    assign out_sum = final_x + final_y;
+  end else begin : split_add
+    logic [LO_W:0] low_sum;
+    logic [LO_W:0] low_stage;
+    logic [HI_W-1:0] high_x;
+    logic [HI_W-1:0] high_y;
 
-  always_ff @(posedge stage_clk[STAGES]) begin
-    low_sum <= {1'b0, final_x[LO_W-1:0]} + {1'b0, final_y[LO_W-1:0]};
-    high_x <= final_x[OUT_W-1:LO_W];
-    high_y <= final_y[OUT_W-1:LO_W];
+    assign low_sum = {1'b0, final_x[LO_W-1:0]} + {1'b0, final_y[LO_W-1:0]};
+
+    if (PLAN[LEVELS + 1]) begin : low_register
+      always_ff @(posedge stage_clk[stage_of(LEVELS + 1)]) begin
+        low_stage <= low_sum;
+        high_x <= final_x[OUT_W-1:LO_W];
+        high_y <= final_y[OUT_W-1:LO_W];
+      end
+    end else begin : low_wire
+      assign low_stage = low_sum;
+      assign high_x = final_x[OUT_W-1:LO_W];
+      assign high_y = final_y[OUT_W-1:LO_W];
+    end
+
+    assign out_sum = {high_x + high_y + HI_W'(low_stage[LO_W]), low_stage[LO_W-1:0]};
   end
-
-  assign out_sum = {high_x + high_y + HI_W'(low_sum[LO_W]), low_sum[LO_W-1:0]};
 
 endmodule

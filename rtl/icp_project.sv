@@ -29,7 +29,7 @@ module icp_project #(
   localparam int P = 56 / MAC_CELLS;
 
   // Schedule, in cycles after in_stb; each multiplier takes LATENCY cycles from operand to sum
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 2;
   localparam int RANGE_CYCLE = 1;
   localparam int SHIFT_CYCLE = 2;
   localparam int SEED_CYCLE = 3;
@@ -234,7 +234,7 @@ module icp_project #(
       .A_W    (25),
       .B_W    (25),
       .OUT_W  (50),
-      .STAGES (LATENCY - 1),
+      .LATENCY (LATENCY),
       .BIAS   ((50'd1 << 48) + (50'd1 << 23) - 50'd1)
     ) u_error (
       .clk       (clk),
@@ -266,7 +266,7 @@ module icp_project #(
       .A_W    (26),
       .B_W    (25),
       .OUT_W  (50),
-      .STAGES (LATENCY - 1)
+      .LATENCY (LATENCY)
     ) u_update (
       .clk       (clk),
       .rst       (rst),
@@ -381,7 +381,7 @@ module icp_project #(
     .A_W    (25),
     .B_W    (25),
     .OUT_W  (50),
-    .STAGES (LATENCY - 1)
+    .LATENCY (LATENCY)
   ) u_scale (
     .clk       (clk),
     .rst       (rst),
@@ -487,7 +487,7 @@ module icp_project #(
     .A_W    (20),
     .B_W    (17),
     .OUT_W  (37),
-    .STAGES (LATENCY - 1)
+    .LATENCY (LATENCY)
   ) u_pixel (
     .clk       (clk),
     .rst       (rst),

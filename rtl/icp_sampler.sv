@@ -43,8 +43,9 @@ module icp_sampler #(
   localparam int CHANNELS = 7;
   localparam int UNITS = (CHANNELS + P - 1) / P;
   localparam int PHASES = (CHANNELS + UNITS - 1) / UNITS;
-  localparam int LATENCY = 3;
-  localparam int DOT_LATENCY = 4;
+  localparam int ROW_LATENCY = 1;
+  localparam int COLUMN_LATENCY = 2;
+  localparam int DOT_LATENCY = 3;
 
   // Channel numbers, normals first so that the normal test can start early
   localparam int NX = 0;
@@ -57,8 +58,8 @@ module icp_sampler #(
 
   // Schedule, in cycles after in_stb
   localparam int OPERAND_CYCLE = 1;
-  localparam int ROW_CYCLE = OPERAND_CYCLE + 1 + LATENCY;
-  localparam int VALUE_CYCLE = ROW_CYCLE + 1 + LATENCY;
+  localparam int ROW_CYCLE = OPERAND_CYCLE + 1 + ROW_LATENCY;
+  localparam int VALUE_CYCLE = ROW_CYCLE + 1 + COLUMN_LATENCY;
   localparam int COLLECT_CYCLE = VALUE_CYCLE + PHASES;
   localparam int NORMAL_CYCLE = COLLECT_CYCLE + 1 + DOT_LATENCY;
   localparam int OUTPUT_CYCLE = NORMAL_CYCLE + 1;
@@ -241,7 +242,7 @@ module icp_sampler #(
       .A_W    (22),
       .B_W    (9),
       .OUT_W  (31),
-      .STAGES (LATENCY - 1)
+      .LATENCY (ROW_LATENCY)
     ) u_top (
       .clk       (clk),
       .rst       (rst),
@@ -259,7 +260,7 @@ module icp_sampler #(
       .A_W    (22),
       .B_W    (9),
       .OUT_W  (31),
-      .STAGES (LATENCY - 1)
+      .LATENCY (ROW_LATENCY)
     ) u_bottom (
       .clk       (clk),
       .rst       (rst),
@@ -298,7 +299,7 @@ module icp_sampler #(
       .A_W    (31),
       .B_W    (10),
       .OUT_W  (39),
-      .STAGES (LATENCY - 1),
+      .LATENCY (COLUMN_LATENCY),
       .BIAS   (39'd1 << 15)
     ) u_column (
       .clk       (clk),
@@ -440,7 +441,7 @@ module icp_sampler #(
     .A_W    (16),
     .B_W    (16),
     .OUT_W  (35),
-    .STAGES (DOT_LATENCY - 1),
+    .LATENCY (DOT_LATENCY),
     .BIAS   (35'd1 << 14)
   ) u_normal (
     .clk       (clk),

@@ -22,12 +22,12 @@ module icp_transform #(
   localparam int OPS = 6;
   localparam int UNITS = (OPS + P - 1) / P;
   localparam int PHASES = (OPS + UNITS - 1) / UNITS;
-  localparam int STAGES = 3;
+  localparam int LATENCY = 3;
   localparam int SUM_W = 41;
 
   // Schedule, in cycles after in_stb
   localparam int OPERAND_CYCLE = 1;
-  localparam int RESULT_CYCLE = OPERAND_CYCLE + 1 + STAGES + 1;
+  localparam int RESULT_CYCLE = OPERAND_CYCLE + 1 + LATENCY;
   localparam int OUTPUT_CYCLE = RESULT_CYCLE + PHASES;
   localparam int LAST = OUTPUT_CYCLE + 1;
 
@@ -135,7 +135,7 @@ module icp_transform #(
       .A_W    (20),
       .B_W    (18),
       .OUT_W  (SUM_W),
-      .STAGES (STAGES),
+      .LATENCY (LATENCY),
       .BIAS   (SUM_W'(1) << 15)
     ) u_dot (
       .clk       (clk),

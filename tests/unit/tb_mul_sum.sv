@@ -5,7 +5,7 @@ module tb_mul_sum #(
   parameter int A_W = 25,
   parameter int B_W = 17,
   parameter int OUT_W = 46,
-  parameter int STAGES = 2
+  parameter int LATENCY = 2
 );
 
   localparam logic [OUT_W-1:0] BIAS = OUT_W'(123457);
@@ -28,7 +28,7 @@ module tb_mul_sum #(
     .A_W    (A_W),
     .B_W    (B_W),
     .OUT_W  (OUT_W),
-    .STAGES (STAGES),
+    .LATENCY (LATENCY),
     .BIAS   (BIAS)
   ) u_dut (
     .clk       (clk),
@@ -65,11 +65,11 @@ module tb_mul_sum #(
   endfunction
 
   // Compare each result with the exact sum, LATENCY cycles after its input
-  logic [STAGES+1:0] pipe_valid;
+  logic [LATENCY:0] pipe_valid;
 
   always_ff @(posedge clk) begin
-    pipe_valid <= {pipe_valid[STAGES:0], in_valid};
-    if (pipe_valid[STAGES]) begin
+    pipe_valid <= {pipe_valid[LATENCY-1:0], in_valid};
+    if (pipe_valid[LATENCY - 1]) begin
       if (out_sum !== expected[0]) begin
         errors++;
         if (errors < 10) begin
@@ -108,7 +108,7 @@ module tb_mul_sum #(
     end
     @(negedge clk);
     in_valid = 1'b0;
-    repeat (STAGES + 4) @(negedge clk);
+    repeat (LATENCY + 4) @(negedge clk);
     if (errors == 0 && checked > CASES / 2 && expected.size() == 0) begin
       $display("PASS mul_sum: %0d sums checked", checked);
     end else begin
