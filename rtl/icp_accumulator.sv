@@ -26,6 +26,8 @@ module icp_accumulator #(
   localparam int PHASES = 56 / MAC_CELLS;
   localparam int PHASE_W = $clog2(PHASES);
   localparam int GROUPS = (MAC_CELLS + 3) / 4;
+  localparam int PRODUCTS = 14;
+  localparam int WEIGHERS = (PRODUCTS + PHASES - 1) / PHASES;
 
   // Give the row index i of upper-triangle entry e
   function automatic int entry_row(input int e);
@@ -49,14 +51,55 @@ module icp_accumulator #(
     return i + e;
   endfunction
 
+  // Tell whether a group's cells use row index i (as_row) or column index i
+  function automatic bit group_uses(input int g, input int i, input bit as_row);
+    for (int k = 0; k < MAC_CELLS; k++) begin
+      if (k * GROUPS / MAC_CELLS == g) begin
+        for (int j = 0; j < ENTRY_COUNT; j++) begin
+          if ((as_row ? entry_row(k * ENTRY_COUNT + j) : entry_column(k * ENTRY_COUNT + j)) == i) begin
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Recode both weights into Booth digits on the way into the row register
+  logic [1:0][8:0] weight_one;
+  logic [1:0][8:0] weight_two;
+  logic [1:0][7:0] weight_negate;
+
+  for (genvar r = 0; r < 2; r++) begin : g_weight_recode
+    logic [17:0] weight;
+    assign weight = {2'b00, (r == 0) ? in_w_geo : in_w_pho};
+    for (genvar k = 0; k < 9; k++) begin : g_digit
+      logic bit_high;
+      logic bit_mid;
+      logic bit_low;
+      assign bit_high = weight[2*k+1];
+      assign bit_mid = weight[2*k];
+      if (k == 0) begin : g_first
+        assign bit_low = 1'b0;
+      end else begin : g_next
+        assign bit_low = weight[2*k-1];
+      end
+      assign weight_one[r][k] = bit_mid ^ bit_low;
+      assign weight_two[r][k] = (bit_high & ~bit_mid & ~bit_low) | (~bit_high & bit_mid & bit_low);
+      if (k < 8) begin : g_negate
+        assign weight_negate[r][k] = bit_high;
+      end
+    end
+  end
+
   // Register the narrowed rows
   logic                 row_valid;
   logic                 row_eof;
   logic                 row_clock;
-  logic [6:0][15:0]     row_a;
-  logic [6:0][15:0]     row_b;
-  logic [15:0]          row_w_geo;
-  logic [15:0]          row_w_pho;
+  logic [1:0][6:0][15:0] row_value;
+  logic [1:0][8:0]      row_one;
+  logic [1:0][8:0]      row_two;
+  logic [1:0][7:0]      row_negate;
   logic                 row_geo_in;
   logic                 row_pho_in;
   logic                 row_reject;
@@ -65,11 +108,9 @@ module icp_accumulator #(
   always_ff @(posedge clk) begin
     if (rst) begin
       row_valid <= 1'b0;
-      row_eof <= 1'b0;
       clear_row <= 1'b0;
     end else begin
       row_valid <= in_stb;
-      row_eof <= in_stb & in_eof;
       clear_row <= clear;
     end
   end
@@ -77,13 +118,15 @@ module icp_accumulator #(
   icp_clock_gate u_row_gate (.clk(clk), .en(in_stb), .scan_en(scan_en), .gclk(row_clock));
 
   always_ff @(posedge row_clock) begin
-    row_a <= in_a;
-    row_b <= in_b;
-    row_w_geo <= in_w_geo;
-    row_w_pho <= in_w_pho;
+    row_value[0] <= in_a;
+    row_value[1] <= in_b;
+    row_one <= weight_one;
+    row_two <= weight_two;
+    row_negate <= weight_negate;
     row_geo_in <= in_geo_in;
     row_pho_in <= in_pho_in;
     row_reject <= in_reject;
+    row_eof <= in_eof;
   end
 
   // Count inliers and rejects
@@ -106,22 +149,183 @@ module icp_accumulator #(
     end
   end
 
-  // Fan the row out, one copy for each group of cells
-  logic [GROUPS-1:0]             group_active;
+  // Step through the weighting of the 14 row entries, WEIGHERS of them in each of the PHASES cycles, starting in
+  // the cycle in which the row register is new
+  logic               weigh_now;
+  logic [PHASE_W-1:0] weigh_step;
+  logic [PHASE_W-1:0] weigh_step_next;
+
+  assign weigh_step_next = in_stb ? '0 : weigh_step + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      weigh_now <= 1'b0;
+      weigh_step <= '0;
+    end else begin
+      if (in_stb) begin
+        weigh_now <= 1'b1;
+      end else if (32'(weigh_step) == PHASES - 1) begin
+        weigh_now <= 1'b0;
+      end
+      if (in_stb || weigh_now) begin
+        weigh_step <= weigh_step_next;
+      end
+    end
+  end
+
+  // Weigh each entry: partial products and compression
+  logic                               weigh_valid_1;
+  logic [PHASE_W-1:0]                 weigh_step_1;
+  logic [WEIGHERS-1:0][32:0]          weighed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      weigh_valid_1 <= 1'b0;
+    end else begin
+      weigh_valid_1 <= weigh_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    weigh_step_1 <= weigh_step;
+  end
+
+  for (genvar m = 0; m < WEIGHERS; m++) begin : g_weigher
+    logic [PHASES-1:0][15:0] choice_value;
+    logic [PHASES-1:0]       choice_row;
+    logic [15:0]             choice_first;
+    logic [15:0]             value;
+    logic [8:0]              digit_one;
+    logic [8:0]              digit_two;
+    logic [7:0]              digit_negate;
+    logic                    value_clock;
+    logic [8:0][32:0]        rows;
+    logic [32:0]             row_sum;
+    logic [32:0]             row_carry;
+    logic                    weigher_clock;
+    logic [32:0]             sum_1;
+    logic [32:0]             carry_1;
+
+    for (genvar c = 0; c < PHASES; c++) begin : g_step
+      localparam int Q = c * WEIGHERS + m;
+      if (Q < PRODUCTS) begin : g_used
+        assign choice_value[c] = row_value[Q / 7][Q % 7];
+        assign choice_row[c] = Q / 7 == 1;
+      end else begin : g_idle
+        assign choice_value[c] = '0;
+        assign choice_row[c] = 1'b0;
+      end
+    end
+
+    if (m < 7) begin : g_first_geometric
+      assign choice_first = in_a[m];
+    end else begin : g_first_photometric
+      assign choice_first = in_b[m - 7];
+    end
+
+    // Register the value and weight digits of the next step, taking the first step's straight from the input
+    icp_clock_gate u_value_gate (.clk(clk), .en(in_stb | weigh_now), .scan_en(scan_en), .gclk(value_clock));
+
+    always_ff @(posedge value_clock) begin
+      value <= in_stb ? choice_first : choice_value[weigh_step_next];
+    end
+
+    always_ff @(posedge value_clock) begin
+      if (in_stb) begin
+        digit_one <= weight_one[choice_row[0]];
+        digit_two <= weight_two[choice_row[0]];
+        digit_negate <= weight_negate[choice_row[0]];
+      end else begin
+        digit_one <= row_one[choice_row[weigh_step_next]];
+        digit_two <= row_two[choice_row[weigh_step_next]];
+        digit_negate <= row_negate[choice_row[weigh_step_next]];
+      end
+    end
+
+    // Select the partial products of the weight's digits, negations carried in the next row
+    for (genvar k = 0; k < 9; k++) begin : g_partial
+      logic [16:0] magnitude;
+      logic        negate;
+      logic [32:0] extended;
+      assign magnitude = digit_one[k] ? {value[15], value} : (digit_two[k] ? {value, 1'b0} : 17'd0);
+      if (k < 8) begin : g_signed
+        assign negate = digit_negate[k];
+      end else begin : g_positive
+        assign negate = 1'b0;
+      end
+      assign extended = {{16{magnitude[16] ^ negate}}, magnitude ^ {17{negate}}};
+      if (k == 0) begin : g_first_row
+        assign rows[k] = extended;
+      end else begin : g_next_row
+        assign rows[k] = (extended << (2 * k)) | (33'(digit_negate[k-1]) << (2 * k - 2));
+      end
+    end
+
+    icp_csa_tree #(.ROWS(9), .WIDTH(33)) u_tree (
+      .rows(rows),
+      .sum(row_sum),
+      .carry(row_carry)
+    );
+
+    icp_clock_gate u_gate (.clk(clk), .en(weigh_now), .scan_en(scan_en), .gclk(weigher_clock));
+
+    always_ff @(posedge weigher_clock) begin
+      sum_1 <= row_sum;
+      carry_1 <= row_carry;
+    end
+
+    assign weighed[m] = sum_1 + carry_1;
+  end
+
+  // Store each weighted entry, resolved, in its own register
+  logic [PRODUCTS-1:0][32:0] weight_store;
+
+  for (genvar q = 0; q < PRODUCTS; q++) begin : g_store
+    logic        store_clock;
+    logic [32:0] stored;
+
+    icp_clock_gate u_gate (.clk(clk), .en(weigh_valid_1 && 32'(weigh_step_1) == q / WEIGHERS), .scan_en(scan_en),
+                           .gclk(store_clock));
+
+    always_ff @(posedge store_clock) begin
+      stored <= weighed[q % WEIGHERS];
+    end
+
+    assign weight_store[q] = stored;
+  end
+
+  // Hold the row values for the cells until the weighted entries are stored
+  logic                  hold_load;
+  logic                  hold_clock;
+  logic [1:0][6:0][15:0] hold_value;
+  logic                  hold_eof;
+  logic                  weights_ready;
+
+  assign hold_load = weigh_now && 32'(weigh_step) == PHASES - 1;
+
+  icp_clock_gate u_hold_gate (.clk(clk), .en(hold_load), .scan_en(scan_en), .gclk(hold_clock));
+
+  always_ff @(posedge hold_clock) begin
+    hold_value <= row_value;
+    hold_eof <= row_eof;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      weights_ready <= 1'b0;
+    end else begin
+      weights_ready <= weigh_valid_1 && 32'(weigh_step_1) == PHASES - 1;
+    end
+  end
+
+  // Fan out to the groups, each copy holding only what its cells use
+  logic [GROUPS-1:0]              group_active;
   logic [GROUPS-1:0][PHASE_W-1:0] group_phase;
-  logic [GROUPS-1:0]             group_eof;
-  logic [GROUPS-1:0]             group_clear;
-  logic [GROUPS-1:0][6:0][15:0]  group_a;
-  logic [GROUPS-1:0][6:0][15:0]  group_b;
-  logic [GROUPS-1:0][15:0]       group_w_geo;
-  logic [GROUPS-1:0][15:0]       group_w_pho;
+  logic [GROUPS-1:0]              group_eof;
+  logic [GROUPS-1:0]              group_clear;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic             group_clock;
-    logic [6:0][15:0] copy_a;
-    logic [6:0][15:0] copy_b;
-    logic [15:0]      copy_w_geo;
-    logic [15:0]      copy_w_pho;
+    logic group_clock;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -131,10 +335,10 @@ module icp_accumulator #(
         group_clear[g] <= 1'b0;
       end else begin
         group_clear[g] <= clear_row;
-        if (row_valid) begin
+        if (weights_ready) begin
           group_active[g] <= 1'b1;
           group_phase[g] <= '0;
-          group_eof[g] <= row_eof;
+          group_eof[g] <= hold_eof;
         end else if (group_active[g]) begin
           group_phase[g] <= group_phase[g] + 1'b1;
           if (32'(group_phase[g]) == PHASES - 1) begin
@@ -145,19 +349,24 @@ module icp_accumulator #(
       end
     end
 
-    icp_clock_gate u_gate (.clk(clk), .en(row_valid), .scan_en(scan_en), .gclk(group_clock));
+    icp_clock_gate u_gate (.clk(clk), .en(weights_ready), .scan_en(scan_en), .gclk(group_clock));
 
-    always_ff @(posedge group_clock) begin
-      copy_a <= row_a;
-      copy_b <= row_b;
-      copy_w_geo <= row_w_geo;
-      copy_w_pho <= row_w_pho;
+    for (genvar r = 0; r < 2; r++) begin : g_row
+      for (genvar i = 0; i < 7; i++) begin : g_index
+        if (group_uses(g, i, 1'b1)) begin : g_weighed
+          logic [32:0] copy;
+          always_ff @(posedge group_clock) begin
+            copy <= weight_store[7 * r + i];
+          end
+        end
+        if (group_uses(g, i, 1'b0)) begin : g_plain
+          logic [15:0] copy;
+          always_ff @(posedge group_clock) begin
+            copy <= hold_value[r][i];
+          end
+        end
+      end
     end
-
-    assign group_a[g] = copy_a;
-    assign group_b[g] = copy_b;
-    assign group_w_geo[g] = copy_w_geo;
-    assign group_w_pho[g] = copy_w_pho;
   end
 
   // Pick each cell's operands by phase and accumulate
@@ -167,24 +376,16 @@ module icp_accumulator #(
 
   for (genvar k = 0; k < MAC_CELLS; k++) begin : g_cell
     localparam int G = k * GROUPS / MAC_CELLS;
-    logic [PHASES-1:0][15:0] choice_x;
+    logic [PHASES-1:0][32:0] choice_x;
     logic [PHASES-1:0][15:0] choice_y;
-    logic [PHASES-1:0][15:0] choice_w;
     logic                    last_phase;
 
     for (genvar p = 0; p < PHASES; p++) begin : g_phase
       localparam int E = k * ENTRY_COUNT + p / 2;
       localparam int I = entry_row(E);
       localparam int J = entry_column(E);
-      if (p % 2 == 0) begin : g_geometric
-        assign choice_x[p] = group_a[G][I];
-        assign choice_y[p] = group_a[G][J];
-        assign choice_w[p] = group_w_geo[G];
-      end else begin : g_photometric
-        assign choice_x[p] = group_b[G][I];
-        assign choice_y[p] = group_b[G][J];
-        assign choice_w[p] = group_w_pho[G];
-      end
+      assign choice_x[p] = g_group[G].g_row[p % 2].g_index[I].g_weighed.copy;
+      assign choice_y[p] = g_group[G].g_row[p % 2].g_index[J].g_plain.copy;
     end
 
     assign last_phase = 32'(group_phase[G]) == PHASES - 1;
@@ -199,7 +400,6 @@ module icp_accumulator #(
       .in_mark(group_active[G] & group_eof[G] & last_phase),
       .in_x(choice_x[group_phase[G]]),
       .in_y(choice_y[group_phase[G]]),
-      .in_w(choice_w[group_phase[G]]),
       .out_acc(cell_acc[k]),
       .out_overflow(cell_overflow[k]),
       .out_mark(cell_mark[k])

@@ -13,22 +13,43 @@ module icp_mac_cell #(
   input  logic                     in_valid,
   input  logic [PHASE_W-1:0]       in_phase,
   input  logic                     in_mark,
-  input  logic signed [15:0]       in_x,
-  input  logic signed [15:0]       in_y,
-  input  logic [15:0]              in_w,
+  input  logic [32:0]              in_x,
+  input  logic [15:0]              in_y,
   output logic [ENTRY_COUNT-1:0][63:0] out_acc,
   output logic [ENTRY_COUNT-1:0]   out_overflow,
   output logic                     out_mark
 );
+
+  // Recode y into radix-4 Booth digits before the operand register
+  logic [7:0] digit_one;
+  logic [7:0] digit_two;
+  logic [7:0] digit_negate;
+
+  for (genvar k = 0; k < 8; k++) begin : g_recode
+    logic bit_high;
+    logic bit_mid;
+    logic bit_low;
+    assign bit_high = in_y[2*k+1];
+    assign bit_mid = in_y[2*k];
+    if (k == 0) begin : g_first
+      assign bit_low = 1'b0;
+    end else begin : g_next
+      assign bit_low = in_y[2*k-1];
+    end
+    assign digit_one[k] = bit_mid ^ bit_low;
+    assign digit_two[k] = (bit_high & ~bit_mid & ~bit_low) | (~bit_high & bit_mid & bit_low);
+    assign digit_negate[k] = bit_high;
+  end
 
   // Operand stage
   logic                 valid_0;
   logic [PHASE_W-1:0]   phase_0;
   logic                 mark_0;
   logic                 clock_0;
-  logic signed [15:0]   x_0;
-  logic signed [15:0]   y_0;
-  logic [15:0]          w_0;
+  logic [32:0]          x_0;
+  logic [7:0]           one_0;
+  logic [7:0]           two_0;
+  logic [7:0]           negate_0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -45,60 +66,53 @@ module icp_mac_cell #(
   always_ff @(posedge clock_0) begin
     phase_0 <= in_phase;
     x_0 <= in_x;
-    y_0 <= in_y;
-    w_0 <= in_w;
+    one_0 <= digit_one;
+    two_0 <= digit_two;
+    negate_0 <= digit_negate;
   end
 
-  // Booth partial products of x * y, each negation carried in the next row's empty low bits
-  logic [8:0][31:0] xy_rows;
-  logic [7:0]       xy_negate;
-  logic [31:0]      xy_sum;
-  logic [31:0]      xy_carry;
-
-  for (genvar k = 0; k < 8; k++) begin : g_xy_booth
-    logic        bit_high;
-    logic        bit_mid;
-    logic        bit_low;
-    logic        one;
-    logic        two;
-    logic [16:0] magnitude;
-    logic [31:0] extended;
-    assign bit_high = y_0[2*k+1];
-    assign bit_mid = y_0[2*k];
-    if (k == 0) begin : g_first
-      assign bit_low = 1'b0;
-    end else begin : g_next
-      assign bit_low = y_0[2*k-1];
+  // Sum the rows' sign weights once, so that each row carries its inverted sign bit instead of an extension
+  function automatic logic [47:0] sign_constant();
+    logic [47:0] total;
+    total = '0;
+    for (int k = 0; k < 8; k++) begin
+      total = total - (48'd1 << (33 + 2 * k));
     end
-    assign one = bit_mid ^ bit_low;
-    assign two = (bit_high & ~bit_mid & ~bit_low) | (~bit_high & bit_mid & bit_low);
-    assign magnitude = one ? {x_0[15], x_0} : (two ? {x_0, 1'b0} : 17'd0);
-    assign extended = {{15{magnitude[16] ^ bit_high}}, magnitude ^ {17{bit_high}}};
-    assign xy_negate[k] = bit_high;
+    return total;
+  endfunction
+
+  // Select the partial products, each negation carried in the next row's empty low bits
+  logic [8:0][47:0] rows;
+  logic [47:0]      row_sum;
+  logic [47:0]      row_carry;
+
+  for (genvar k = 0; k < 8; k++) begin : g_partial
+    logic [33:0] magnitude;
+    logic [33:0] partial;
+    assign magnitude = one_0[k] ? {x_0[32], x_0} : (two_0[k] ? {x_0, 1'b0} : 34'd0);
+    assign partial = magnitude ^ {34{negate_0[k]}};
     if (k == 0) begin : g_first_row
-      assign xy_rows[k] = extended;
+      assign rows[k] = 48'({~partial[33], partial[32:0]});
     end else begin : g_next_row
-      assign xy_rows[k] = (extended << (2 * k)) | (32'(xy_negate[k-1]) << (2 * k - 2));
+      assign rows[k] = (48'({~partial[33], partial[32:0]}) << (2 * k)) | (48'(negate_0[k-1]) << (2 * k - 2));
     end
   end
 
-  // Add the last digit's negation on a row of its own
-  assign xy_rows[8] = 32'(xy_negate[7]) << 14;
+  assign rows[8] = sign_constant() | (48'(negate_0[7]) << 14);
 
-  icp_csa_tree #(.ROWS(9), .WIDTH(32)) u_xy_tree (
-    .rows(xy_rows),
-    .sum(xy_sum),
-    .carry(xy_carry)
+  icp_csa_tree #(.ROWS(9), .WIDTH(48)) u_tree (
+    .rows(rows),
+    .sum(row_sum),
+    .carry(row_carry)
   );
 
-  // Carry-save stage of x * y
+  // Carry-save stage
   logic                 valid_1;
   logic [PHASE_W-1:0]   phase_1;
   logic                 mark_1;
   logic                 clock_1;
-  logic [31:0]          xy_sum_1;
-  logic [31:0]          xy_carry_1;
-  logic [15:0]          w_1;
+  logic [47:0]          sum_1;
+  logic [47:0]          carry_1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -114,166 +128,52 @@ module icp_mac_cell #(
 
   always_ff @(posedge clock_1) begin
     phase_1 <= phase_0;
-    xy_sum_1 <= xy_sum;
-    xy_carry_1 <= xy_carry;
-    w_1 <= w_0;
+    sum_1 <= row_sum;
+    carry_1 <= row_carry;
   end
 
-  // Resolve x * y
-  logic [31:0] xy_resolved;
+  // Resolve the product and decode the entry select
+  logic [ENTRY_COUNT-1:0] select_1;
 
-  icp_prefix_adder #(.WIDTH(32)) u_xy_adder (
-    .a(xy_sum_1),
-    .b(xy_carry_1),
-    .sum(xy_resolved)
-  );
+  for (genvar j = 0; j < ENTRY_COUNT; j++) begin : g_select
+    assign select_1[j] = valid_1 && (32'(phase_1) / 2 == j);
+  end
 
-  logic                 valid_2;
-  logic [PHASE_W-1:0]   phase_2;
-  logic                 mark_2;
-  logic                 clock_2;
-  logic signed [31:0]   xy_2;
-  logic [15:0]          w_2;
+  logic                   mark_2;
+  logic                   clock_2;
+  logic [ENTRY_COUNT-1:0] select_2;
+  logic [47:0]            product_2;
+  logic                   clear_1;
+  logic                   clear_2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_2 <= 1'b0;
+      select_2 <= '0;
       mark_2 <= 1'b0;
+      clear_1 <= 1'b0;
+      clear_2 <= 1'b0;
     end else begin
-      valid_2 <= valid_1;
+      select_2 <= select_1;
       mark_2 <= mark_1;
+      clear_1 <= clear;
+      clear_2 <= clear_1;
     end
   end
 
   icp_clock_gate u_gate_2 (.clk(clk), .en(valid_1), .scan_en(scan_en), .gclk(clock_2));
 
   always_ff @(posedge clock_2) begin
-    phase_2 <= phase_1;
-    xy_2 <= xy_resolved;
-    w_2 <= w_1;
+    product_2 <= sum_1 + carry_1;
   end
 
-  // Booth partial products of xy * w, with w as an unsigned multiplier whose top digit is never negative
-  logic [17:0]       w_digits;
-  logic [8:0][47:0]  product_rows;
-  logic [7:0]        product_negate;
-  logic [47:0]       product_sum;
-  logic [47:0]       product_carry;
-
-  assign w_digits = {2'b00, w_2};
-
-  for (genvar k = 0; k < 9; k++) begin : g_w_booth
-    logic        bit_high;
-    logic        bit_mid;
-    logic        bit_low;
-    logic        one;
-    logic        two;
-    logic [32:0] magnitude;
-    logic [47:0] extended;
-    assign bit_high = w_digits[2*k+1];
-    assign bit_mid = w_digits[2*k];
-    if (k == 0) begin : g_first
-      assign bit_low = 1'b0;
-    end else begin : g_next
-      assign bit_low = w_digits[2*k-1];
-    end
-    assign one = bit_mid ^ bit_low;
-    assign two = (bit_high & ~bit_mid & ~bit_low) | (~bit_high & bit_mid & bit_low);
-    assign magnitude = one ? {xy_2[31], xy_2} : (two ? {xy_2, 1'b0} : 33'd0);
-    assign extended = {{15{magnitude[32] ^ bit_high}}, magnitude ^ {33{bit_high}}};
-    if (k < 8) begin : g_negate
-      assign product_negate[k] = bit_high;
-    end
-    if (k == 0) begin : g_first_row
-      assign product_rows[k] = extended;
-    end else begin : g_next_row
-      assign product_rows[k] = (extended << (2 * k)) | (48'(product_negate[k-1]) << (2 * k - 2));
-    end
-  end
-
-  icp_csa_tree #(.ROWS(9), .WIDTH(48)) u_product_tree (
-    .rows(product_rows),
-    .sum(product_sum),
-    .carry(product_carry)
-  );
-
-  // Carry-save stage of the product
-  logic                 valid_3;
-  logic [PHASE_W-1:0]   phase_3;
-  logic                 mark_3;
-  logic                 clock_3;
-  logic [47:0]          product_sum_3;
-  logic [47:0]          product_carry_3;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_3 <= 1'b0;
-      mark_3 <= 1'b0;
-    end else begin
-      valid_3 <= valid_2;
-      mark_3 <= mark_2;
-    end
-  end
-
-  icp_clock_gate u_gate_3 (.clk(clk), .en(valid_2), .scan_en(scan_en), .gclk(clock_3));
-
-  always_ff @(posedge clock_3) begin
-    phase_3 <= phase_2;
-    product_sum_3 <= product_sum;
-    product_carry_3 <= product_carry;
-  end
-
-  // Resolve the product
-  logic [47:0] product_resolved;
-
-  icp_prefix_adder #(.WIDTH(48)) u_product_adder (
-    .a(product_sum_3),
-    .b(product_carry_3),
-    .sum(product_resolved)
-  );
-
-  // Decode the entry select
-  logic [ENTRY_COUNT-1:0] select_3;
-
-  for (genvar j = 0; j < ENTRY_COUNT; j++) begin : g_select
-    assign select_3[j] = valid_3 && (32'(phase_3) / 2 == j);
-  end
-
-  logic                   mark_4;
-  logic                   clock_4;
-  logic [ENTRY_COUNT-1:0] select_4;
-  logic [47:0]            product_4;
-  logic                   clear_3;
-  logic                   clear_4;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      select_4 <= '0;
-      mark_4 <= 1'b0;
-      clear_3 <= 1'b0;
-      clear_4 <= 1'b0;
-    end else begin
-      select_4 <= select_3;
-      mark_4 <= mark_3;
-      clear_3 <= clear;
-      clear_4 <= clear_3;
-    end
-  end
-
-  icp_clock_gate u_gate_4 (.clk(clk), .en(valid_3), .scan_en(scan_en), .gclk(clock_4));
-
-  always_ff @(posedge clock_4) begin
-    product_4 <= product_resolved;
-  end
-
-  // Accumulate into the selected entry
-  logic [63:0] addend;
-
-  assign addend = {{16{product_4[47]}}, product_4};
-
+  // Accumulate into the selected entry: a 48-bit add and a carry-selected increment or decrement above it
   for (genvar j = 0; j < ENTRY_COUNT; j++) begin : g_entry
-    logic [63:0] total;
     logic [63:0] entry;
+    logic [47:0] low_sum;
+    logic        low_carry;
+    logic [15:0] high_up;
+    logic [15:0] high_down;
+    logic [15:0] high_sum;
     logic        entry_clock;
     logic        entry_clear;
 
@@ -282,59 +182,64 @@ module icp_mac_cell #(
       if (rst) begin
         entry_clear <= 1'b0;
       end else begin
-        entry_clear <= clear_3;
+        entry_clear <= clear_1;
       end
     end
 
-    icp_prefix_adder #(.WIDTH(64)) u_adder (
-      .a(entry),
-      .b(addend),
-      .sum(total)
+    icp_prefix_adder #(.WIDTH(48)) u_adder (
+      .a(entry[47:0]),
+      .b(product_2),
+      .sum(low_sum),
+      .carry_out(low_carry)
     );
 
-    icp_clock_gate u_gate (.clk(clk), .en(select_4[j] | entry_clear), .scan_en(scan_en), .gclk(entry_clock));
+    assign high_up = entry[63:48] + 16'd1;
+    assign high_down = entry[63:48] - 16'd1;
+    assign high_sum = (low_carry == product_2[47]) ? entry[63:48] : (low_carry ? high_up : high_down);
+
+    icp_clock_gate u_gate (.clk(clk), .en(select_2[j] | entry_clear), .scan_en(scan_en), .gclk(entry_clock));
 
     always_ff @(posedge entry_clock) begin
-      entry <= total & {64{~entry_clear}};
+      entry <= {high_sum, low_sum} & {64{~entry_clear}};
     end
 
     assign out_acc[j] = entry;
   end
 
   // Check the sign of each sum one cycle later
-  logic                   mark_5;
-  logic [ENTRY_COUNT-1:0] select_5;
-  logic                   clear_5;
-  logic                   old_sign_5;
-  logic                   addend_sign_5;
+  logic                   mark_3;
+  logic [ENTRY_COUNT-1:0] select_3;
+  logic                   clear_3;
+  logic                   old_sign_3;
+  logic                   addend_sign_3;
   logic                   new_sign;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      select_5 <= '0;
-      mark_5 <= 1'b0;
-      clear_5 <= 1'b0;
+      select_3 <= '0;
+      mark_3 <= 1'b0;
+      clear_3 <= 1'b0;
     end else begin
-      select_5 <= select_4;
-      mark_5 <= mark_4;
-      clear_5 <= clear_4;
+      select_3 <= select_2;
+      mark_3 <= mark_2;
+      clear_3 <= clear_2;
     end
   end
 
   always_ff @(posedge clk) begin
-    old_sign_5 <= 1'b0;
+    old_sign_3 <= 1'b0;
     for (int j = 0; j < ENTRY_COUNT; j++) begin
-      if (select_4[j]) begin
-        old_sign_5 <= out_acc[j][63];
+      if (select_2[j]) begin
+        old_sign_3 <= out_acc[j][63];
       end
     end
-    addend_sign_5 <= product_4[47];
+    addend_sign_3 <= product_2[47];
   end
 
   always_comb begin
     new_sign = 1'b0;
     for (int j = 0; j < ENTRY_COUNT; j++) begin
-      if (select_5[j]) begin
+      if (select_3[j]) begin
         new_sign = out_acc[j][63];
       end
     end
@@ -343,9 +248,9 @@ module icp_mac_cell #(
   // Keep the overflow bits sticky until the next clear
   always_ff @(posedge clk) begin
     for (int j = 0; j < ENTRY_COUNT; j++) begin
-      if (clear_5) begin
+      if (clear_3) begin
         out_overflow[j] <= 1'b0;
-      end else if (select_5[j] && old_sign_5 == addend_sign_5 && new_sign != old_sign_5) begin
+      end else if (select_3[j] && old_sign_3 == addend_sign_3 && new_sign != old_sign_3) begin
         out_overflow[j] <= 1'b1;
       end
     end
@@ -356,7 +261,7 @@ module icp_mac_cell #(
     if (rst) begin
       out_mark <= 1'b0;
     end else begin
-      out_mark <= mark_5;
+      out_mark <= mark_3;
     end
   end
 

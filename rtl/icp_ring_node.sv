@@ -243,8 +243,21 @@ module icp_ring_node #(
   logic [17:0] rot_field;
   logic [23:0] trans_field;
 
-  assign rot_field = cfg.rot[4'(header_address - ADDR_ROT)];
-  assign trans_field = cfg.trans[2'(header_address - ADDR_TRANS)];
+  // Pick the rotation and translation fields, reading only listed elements
+  always_comb begin
+    rot_field = '0;
+    for (int k = 0; k < 9; k++) begin
+      if (header_address == ADDR_ROT + 8'(k)) begin
+        rot_field = cfg.rot[k];
+      end
+    end
+    trans_field = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (header_address == ADDR_TRANS + 8'(k)) begin
+        trans_field = cfg.trans[k];
+      end
+    end
+  end
 
   assign is_result = (header_address >= ADDR_RESULT_FIRST && header_address <= ADDR_RESULT_LAST) ||
                      (header_address >= ADDR_ENTRY_FIRST && header_address <= ADDR_ENTRY_LAST);

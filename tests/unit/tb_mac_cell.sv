@@ -15,9 +15,8 @@ module tb_mac_cell #(
   logic                       in_valid = 1'b0;
   logic [PHASE_W-1:0]         in_phase = '0;
   logic                       in_mark = 1'b0;
-  logic signed [15:0]         in_x = '0;
-  logic signed [15:0]         in_y = '0;
-  logic [15:0]                in_w = '0;
+  logic [32:0]                in_x = '0;
+  logic [15:0]                in_y = '0;
   logic [ENTRY_COUNT-1:0][63:0] out_acc;
   logic [ENTRY_COUNT-1:0]     out_overflow;
   logic                       out_mark;
@@ -32,7 +31,6 @@ module tb_mac_cell #(
     .in_mark(in_mark),
     .in_x(in_x),
     .in_y(in_y),
-    .in_w(in_w),
     .out_acc(out_acc),
     .out_overflow(out_overflow),
     .out_mark(out_mark)
@@ -64,14 +62,13 @@ module tb_mac_cell #(
     products++;
   endtask
 
-  // Present one product to the cell for one cycle, driving on the falling edge
+  // Present the weighted operand w x and y to the cell for one cycle, driving on the falling edge
   task automatic issue(input int phase, input logic signed [15:0] x, input logic signed [15:0] y,
                        input logic [15:0] w, input bit mark);
     in_valid = 1'b1;
     in_phase = PHASE_W'(phase);
-    in_x = x;
+    in_x = 33'(signed'({1'b0, w}) * x);
     in_y = y;
-    in_w = w;
     in_mark = mark;
     reference_add(phase / 2, x, y, w);
     @(negedge clk);
