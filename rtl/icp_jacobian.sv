@@ -137,7 +137,6 @@ module icp_jacobian #(
   logic [12:0] intensity_step;
   logic [15:0] gradient_x;
   logic [15:0] gradient_y;
-  logic [5:0] flags;
 
   icp_clock_gate u_capture_gate (
     .clk     (clk),
@@ -158,7 +157,6 @@ module icp_jacobian #(
     intensity_step <= in_di;
     gradient_x <= in_gx;
     gradient_y <= in_gy;
-    flags <= {in_geo_in, in_pho_in, in_pvalid, in_reject, in_eor, in_eof};
   end
 
   // Summed normal n = n' + n_t
@@ -328,6 +326,7 @@ module icp_jacobian #(
     .LAST  (LAST)
   ) u_bank_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  ({point, normal, x_norm, y_norm, reciprocal, exponent, depth_step}),
@@ -427,6 +426,7 @@ module icp_jacobian #(
     .LAST  (LAST)
   ) u_exponent_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  (bank_exponent),
@@ -779,6 +779,7 @@ module icp_jacobian #(
     .LAST  (LAST)
   ) u_h5_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  ({bank_reciprocal, bank_exponent}),
@@ -794,6 +795,7 @@ module icp_jacobian #(
     .LAST  (LAST)
   ) u_h5_exponent_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  (bank_exponent),
@@ -879,6 +881,7 @@ module icp_jacobian #(
     .LAST  (LAST)
   ) u_simple_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  ({normal, intensity_step}),
@@ -937,6 +940,7 @@ module icp_jacobian #(
     .LAST  (LAST)
   ) u_narrow_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  ({g_narrow, h_narrow}),
@@ -946,15 +950,17 @@ module icp_jacobian #(
   icp_slot_delay #(
     .WIDTH (6),
     .P     (P),
-    .FROM  (1),
+    .FROM  (0),
     .TO    (OUTPUT_CYCLE),
     .HOLD  (1'b0),
-    .LAST  (LAST)
+    .LAST  (LAST),
+    .RESET (1'b1)
   ) u_flag_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
-    .in_data  (flags),
+    .in_data  ({in_geo_in, in_pho_in, in_pvalid, in_reject, in_eor, in_eof}),
     .out_data (late_flags)
   );
 
@@ -983,7 +989,14 @@ module icp_jacobian #(
     out_b <= pho_in ? row_b : '0;
     out_w_geo <= geo_in ? cfg.weight_geo : 16'd0;
     out_w_pho <= pho_in ? cfg.weight_pho : 16'd0;
-    {out_geo_in, out_pho_in, out_pvalid, out_reject, out_eor, out_eof} <= late_flags;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      {out_geo_in, out_pho_in, out_pvalid, out_reject, out_eor, out_eof} <= '0;
+    end else if (timeline[OUTPUT_CYCLE]) begin
+      {out_geo_in, out_pho_in, out_pvalid, out_reject, out_eor, out_eof} <= late_flags;
+    end
   end
 
   assign out_stb = timeline[OUTPUT_CYCLE + 1];

@@ -72,7 +72,6 @@ module icp_project #(
   logic capture_clk;
   logic [2:0][24:0] point;
   logic [15:0] row;
-  logic point_valid;
 
   icp_clock_gate u_capture_gate (
     .clk     (clk),
@@ -84,7 +83,6 @@ module icp_project #(
   always_ff @(posedge capture_clk) begin
     point <= in_pp;
     row <= in_slot.row;
-    point_valid <= in_slot.pvalid;
   end
 
   // Check the depth range and find the leading one
@@ -169,6 +167,7 @@ module icp_project #(
     .LAST  (LAST)
   ) u_mantissa_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  (mantissa),
@@ -184,6 +183,7 @@ module icp_project #(
     .LAST  (LAST)
   ) u_seed_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  (seed),
@@ -199,6 +199,7 @@ module icp_project #(
     .LAST  (LAST)
   ) u_estimate_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  (estimate[0]),
@@ -308,6 +309,7 @@ module icp_project #(
     .LAST  (LAST)
   ) u_exponent_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  (exponent),
@@ -323,6 +325,7 @@ module icp_project #(
     .LAST  (LAST)
   ) u_point_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  (point[1:0]),
@@ -338,6 +341,7 @@ module icp_project #(
     .LAST  (LAST)
   ) u_scale_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  ({exponent_late, estimate[1]}),
@@ -518,14 +522,13 @@ module icp_project #(
     assign pixel[axis] = stored;
   end
 
-  // Carry the band limits and flags to the band test
+  // Carry the band limits to the band test
   logic signed [17:0] test_low;
   logic signed [17:0] test_high;
-  logic test_valid;
   logic test_range;
 
   icp_slot_delay #(
-    .WIDTH (38),
+    .WIDTH (37),
     .P     (P),
     .FROM  (SHIFT_CYCLE),
     .TO    (PIXEL_SUM_CYCLE + 2),
@@ -533,10 +536,11 @@ module icp_project #(
     .LAST  (LAST)
   ) u_band_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
-    .in_data  ({band_low, band_high, point_valid, in_range}),
-    .out_data ({test_low, test_high, test_valid, test_range})
+    .in_data  ({band_low, band_high, in_range}),
+    .out_data ({test_low, test_high, test_range})
   );
 
   // Test the columns
@@ -564,7 +568,6 @@ module icp_project #(
   // Test the rows against the band, the frame and the rows received
   logic line_clk;
   logic line_ok;
-  logic line_valid;
   logic [8:0] line;
   logic [7:0] line_fraction;
   logic signed [17:0] line_whole;
@@ -589,21 +592,35 @@ module icp_project #(
             && line_whole <= test_high
             && line_whole <= frame_last
             && (!rows_ended || line_whole <= received_last);
-    line_valid <= test_valid;
     line <= pixel[1][16:8];
     line_fraction <= pixel[1][7:0];
   end
 
-  // Context for the sampler and the Jacobian
-  logic [136:0] early_context;
-  logic [136:0] early_late;
+  // Context for the sampler and the Jacobian, markers apart
+  logic [134:0] early_late;
+  logic [2:0] late_flags;
   logic [28:0] reciprocal_late;
   logic [39:0] normalized_late;
 
-  assign early_context = {in_np, in_pp, in_slot.intensity, in_slot.eof, in_slot.eor};
+  icp_slot_delay #(
+    .WIDTH (3),
+    .P     (P),
+    .FROM  (0),
+    .TO    (OUTPUT_CYCLE),
+    .HOLD  (1'b0),
+    .LAST  (LAST),
+    .RESET (1'b1)
+  ) u_flag_delay (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  ({in_slot.pvalid, in_slot.eof, in_slot.eor}),
+    .out_data (late_flags)
+  );
 
   icp_slot_delay #(
-    .WIDTH (137),
+    .WIDTH (135),
     .P     (P),
     .FROM  (0),
     .TO    (OUTPUT_CYCLE),
@@ -611,9 +628,10 @@ module icp_project #(
     .LAST  (LAST)
   ) u_context_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
-    .in_data  (early_context),
+    .in_data  ({in_np, in_pp, in_slot.intensity}),
     .out_data (early_late)
   );
 
@@ -626,6 +644,7 @@ module icp_project #(
     .LAST  (LAST)
   ) u_reciprocal_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  ({scale_exponent, scale_reciprocal}),
@@ -641,6 +660,7 @@ module icp_project #(
     .LAST  (LAST)
   ) u_normalized_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  ({normalized[1], normalized[0]}),
@@ -650,8 +670,10 @@ module icp_project #(
   // Band read request
   logic output_clk;
   logic accept;
+  logic [4:0] ctx_flags;
+  logic [icp_pkg::CTX_W-1:5] ctx_data;
 
-  assign accept = line_valid && line_ok && column_ok;
+  assign accept = late_flags[2] && line_ok && column_ok;
 
   icp_clock_gate u_output_gate (
     .clk     (clk),
@@ -661,15 +683,27 @@ module icp_project #(
   );
 
   always_ff @(posedge output_clk) begin
-    rd_accept <= accept;
     rd_u0 <= column;
     rd_v0 <= line;
-    rd_eor <= early_late[0];
-    rd_eof <= early_late[1];
-    rd_ctx <= {reciprocal_late[23:0], normalized_late, early_late[136:14], early_late[13:2], line_fraction,
-               column_fraction, reciprocal_late[28:24], early_late[1:0], line_valid && !accept, accept,
-               line_valid};
+    ctx_data <= {reciprocal_late[23:0], normalized_late, early_late[134:12], early_late[11:0], line_fraction,
+                 column_fraction, reciprocal_late[28:24]};
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_accept <= 1'b0;
+      rd_eor <= 1'b0;
+      rd_eof <= 1'b0;
+      ctx_flags <= '0;
+    end else if (timeline[OUTPUT_CYCLE]) begin
+      rd_accept <= accept;
+      rd_eor <= late_flags[0];
+      rd_eof <= late_flags[1];
+      ctx_flags <= {late_flags[1:0], late_flags[2] && !accept, accept, late_flags[2]};
+    end
+  end
+
+  assign rd_ctx = {ctx_data, ctx_flags};
 
   assign rd_stb = timeline[OUTPUT_CYCLE + 1];
 

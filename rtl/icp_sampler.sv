@@ -103,7 +103,6 @@ module icp_sampler #(
   logic [3:0][111:0] window;
   logic [7:0] fraction_u;
   logic [7:0] fraction_v;
-  logic accepted;
 
   icp_clock_gate u_window_gate (
     .clk     (clk),
@@ -126,7 +125,6 @@ module icp_sampler #(
   always_ff @(posedge capture_clk) begin
     fraction_u <= ctx_fu;
     fraction_v <= ctx_fv;
-    accepted <= in_accept;
   end
 
   // One channel of one pixel as a signed 21-bit value
@@ -166,6 +164,7 @@ module icp_sampler #(
     .LAST  (LAST)
   ) u_fraction_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  (fraction_v),
@@ -337,7 +336,7 @@ module icp_sampler #(
   logic [2:0][15:0] collect_np;
   logic [11:0] collect_intensity;
   logic [24:0] collect_depth;
-  logic [1:0] collect_flags;
+  logic collect_data;
 
   icp_slot_delay #(
     .WIDTH (48 + 12 + 25),
@@ -348,6 +347,7 @@ module icp_sampler #(
     .LAST  (LAST)
   ) u_collect_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  ({ctx_np, ctx_intensity, ctx_pp[2]}),
@@ -355,18 +355,19 @@ module icp_sampler #(
   );
 
   icp_slot_delay #(
-    .WIDTH (2),
+    .WIDTH (1),
     .P     (P),
     .FROM  (1),
     .TO    (COLLECT_CYCLE + 1),
     .HOLD  (1'b0),
     .LAST  (LAST)
-  ) u_flag_delay (
+  ) u_depth_data_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
-    .in_data  ({accepted, depth_data}),
-    .out_data (collect_flags)
+    .in_data  (depth_data),
+    .out_data (collect_data)
   );
 
   // Collect the channels, the depth and intensity differences and the normal operands
@@ -398,7 +399,6 @@ module icp_sampler #(
   logic gate_clk;
   logic depth_ok;
   logic intensity_ok;
-  logic window_ok;
   logic signed [25:0] depth_limit;
   logic signed [12:0] intensity_limit;
 
@@ -413,11 +413,10 @@ module icp_sampler #(
   );
 
   always_ff @(posedge gate_clk) begin
-    depth_ok <= collect_flags[0]
+    depth_ok <= collect_data
              && signed'(depth_step) <= depth_limit
              && signed'(depth_step) >= -depth_limit;
     intensity_ok <= signed'(intensity_step) <= intensity_limit && signed'(intensity_step) >= -intensity_limit;
-    window_ok <= collect_flags[1];
   end
 
   // Normal gate: n' . n_t - NORMAL_GATE 2^14 >= 0
@@ -472,14 +471,14 @@ module icp_sampler #(
   logic [15:0] late_gradient_y;
   logic [25:0] late_depth_step;
   logic [12:0] late_intensity_step;
-  logic [2:0] late_gates;
+  logic [1:0] late_gates;
   logic [2:0][24:0] late_pp;
   logic [2:0][15:0] late_np;
   logic [19:0] late_xn;
   logic [19:0] late_yn;
   logic [23:0] late_yr;
   logic [4:0] late_e;
-  logic [3:0] late_flags;
+  logic [4:0] late_flags;
 
   icp_slot_delay #(
     .WIDTH (48 + 32 + 26 + 13),
@@ -490,6 +489,7 @@ module icp_sampler #(
     .LAST  (LAST)
   ) u_value_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
     .in_data  ({target_normal, gradient_x, gradient_y, depth_step, intensity_step}),
@@ -497,7 +497,7 @@ module icp_sampler #(
   );
 
   icp_slot_delay #(
-    .WIDTH (3),
+    .WIDTH (2),
     .P     (P),
     .FROM  (COLLECT_CYCLE + 2),
     .TO    (OUTPUT_CYCLE),
@@ -505,14 +505,15 @@ module icp_sampler #(
     .LAST  (LAST)
   ) u_gates_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
-    .in_data  ({window_ok, depth_ok, intensity_ok}),
+    .in_data  ({depth_ok, intensity_ok}),
     .out_data (late_gates)
   );
 
   icp_slot_delay #(
-    .WIDTH (75 + 48 + 20 + 20 + 24 + 5 + 4),
+    .WIDTH (75 + 48 + 20 + 20 + 24 + 5),
     .P     (P),
     .FROM  (0),
     .TO    (OUTPUT_CYCLE),
@@ -520,17 +521,35 @@ module icp_sampler #(
     .LAST  (LAST)
   ) u_context_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
-    .in_data  ({ctx_pp, ctx_np, ctx_xn, ctx_yn, ctx_yr, ctx_e, ctx_pvalid, ctx_reject, ctx_eor, ctx_eof}),
-    .out_data ({late_pp, late_np, late_xn, late_yn, late_yr, late_e, late_flags})
+    .in_data  ({ctx_pp, ctx_np, ctx_xn, ctx_yn, ctx_yr, ctx_e}),
+    .out_data ({late_pp, late_np, late_xn, late_yn, late_yr, late_e})
+  );
+
+  icp_slot_delay #(
+    .WIDTH (5),
+    .P     (P),
+    .FROM  (0),
+    .TO    (OUTPUT_CYCLE),
+    .HOLD  (1'b0),
+    .LAST  (LAST),
+    .RESET (1'b1)
+  ) u_flag_delay (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  ({in_accept, ctx_pvalid, ctx_reject, ctx_eor, ctx_eof}),
+    .out_data (late_flags)
   );
 
   // Output registers
   logic output_clk;
   logic geo_in;
 
-  assign geo_in = late_gates[2] && late_gates[1] && normal_ok;
+  assign geo_in = late_flags[4] && late_gates[1] && normal_ok;
 
   icp_clock_gate u_output_gate (
     .clk     (clk),
@@ -551,9 +570,18 @@ module icp_sampler #(
     out_di <= late_intensity_step;
     out_gx <= late_gradient_x;
     out_gy <= late_gradient_y;
-    out_geo_in <= geo_in;
-    out_pho_in <= geo_in && late_gates[0];
-    {out_pvalid, out_reject, out_eor, out_eof} <= late_flags;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_geo_in <= 1'b0;
+      out_pho_in <= 1'b0;
+      {out_pvalid, out_reject, out_eor, out_eof} <= '0;
+    end else if (timeline[OUTPUT_CYCLE]) begin
+      out_geo_in <= geo_in;
+      out_pho_in <= geo_in && late_gates[0];
+      {out_pvalid, out_reject, out_eor, out_eof} <= late_flags[3:0];
+    end
   end
 
   assign out_stb = timeline[OUTPUT_CYCLE + 1];

@@ -6,10 +6,14 @@ module icp_slot_delay #(
   parameter int FROM = 0,
   parameter int TO = 1,
   parameter bit HOLD = 1'b1,
-  parameter int LAST = 1
+  parameter int LAST = 1,
+  parameter bit RESET = 1'b0
 ) (
   input  logic             clk,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             rst,
   input  logic             scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LAST:0]    timeline,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -29,24 +33,37 @@ module icp_slot_delay #(
     return FROM + hop * P;
   endfunction
 
+  // Markers are reset and stay on the free-running clock; data hops are gated
   for (genvar hop = 0; hop < HOPS; hop++) begin : chain
-    logic gclk;
     logic [WIDTH-1:0] value;
-
-    icp_clock_gate u_gate (
-      .clk     (clk),
-      .en      (timeline[hop_cycle(hop)]),
-      .scan_en (scan_en),
-      .gclk    (gclk)
-    );
+    logic [WIDTH-1:0] source;
 
     if (hop == 0) begin : first
-      always_ff @(posedge gclk) begin
-        value <= in_data;
-      end
+      assign source = in_data;
     end else begin : later
+      assign source = chain[hop-1].value;
+    end
+
+    if (RESET) begin : marker
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          value <= '0;
+        end else if (timeline[hop_cycle(hop)]) begin
+          value <= source;
+        end
+      end
+    end else begin : data
+      logic gclk;
+
+      icp_clock_gate u_gate (
+        .clk     (clk),
+        .en      (timeline[hop_cycle(hop)]),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
       always_ff @(posedge gclk) begin
-        value <= chain[hop-1].value;
+        value <= source;
       end
     end
   end

@@ -172,14 +172,13 @@ module icp_transform #(
     assign result[op] = stored;
   end
 
-  // Carry the rest of the slot
-  logic [30:0] slot_fields;
-  logic [30:0] slot_delayed;
-
-  assign slot_fields = {in_slot.intensity, in_slot.pvalid, in_slot.eor, in_slot.eof, in_slot.row};
+  // Carry the rest of the slot, markers apart
+  logic [11:0] late_intensity;
+  logic [15:0] late_row;
+  logic [2:0] late_flags;
 
   icp_slot_delay #(
-    .WIDTH (31),
+    .WIDTH (28),
     .P     (P),
     .FROM  (0),
     .TO    (OUTPUT_CYCLE),
@@ -187,10 +186,28 @@ module icp_transform #(
     .LAST  (LAST)
   ) u_slot_delay (
     .clk      (clk),
+    .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
-    .in_data  (slot_fields),
-    .out_data (slot_delayed)
+    .in_data  ({in_slot.intensity, in_slot.row}),
+    .out_data ({late_intensity, late_row})
+  );
+
+  icp_slot_delay #(
+    .WIDTH (3),
+    .P     (P),
+    .FROM  (0),
+    .TO    (OUTPUT_CYCLE),
+    .HOLD  (1'b0),
+    .LAST  (LAST),
+    .RESET (1'b1)
+  ) u_flag_delay (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  ({in_slot.pvalid, in_slot.eor, in_slot.eof}),
+    .out_data (late_flags)
   );
 
   // Output registers
@@ -213,14 +230,32 @@ module icp_transform #(
     return value[15:0];
   endfunction
 
+  logic [11:0] out_intensity;
+  logic [15:0] out_row;
+  logic [2:0] out_flags;
+
   always_ff @(posedge output_clk) begin
     for (int axis = 0; axis < 3; axis++) begin
       out_pp[axis] <= result[axis];
       out_np[axis] <= saturate16(result[3 + axis]);
     end
-    out_slot.p <= '0;
-    out_slot.n <= '0;
-    {out_slot.intensity, out_slot.pvalid, out_slot.eor, out_slot.eof, out_slot.row} <= slot_delayed;
+    out_intensity <= late_intensity;
+    out_row <= late_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_flags <= '0;
+    end else if (timeline[OUTPUT_CYCLE]) begin
+      out_flags <= late_flags;
+    end
+  end
+
+  always_comb begin
+    out_slot = '0;
+    out_slot.intensity = out_intensity;
+    out_slot.row = out_row;
+    {out_slot.pvalid, out_slot.eor, out_slot.eof} = out_flags;
   end
 
   assign out_stb = timeline[OUTPUT_CYCLE + 1];

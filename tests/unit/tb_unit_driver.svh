@@ -25,12 +25,29 @@
   int hold_errors = 0;
   logic [OUT_W-1:0] last_out;
   logic have_last = 1'b0;
+  int reset_errors = 0;
+  int dropped = 0;
+  logic after_reset = 1'b0;
+  logic reset_seen = 1'b0;
 
   always #1 clk = ~clk;
 
   // Check every result in order, and that outputs hold between strobes
   always @(posedge clk) begin
-    if (out_stb) begin
+    if (reset_seen && out_stb) begin
+      reset_errors = reset_errors + 1;
+      $display("ERROR: strobe during reset");
+    end else if (after_reset && !out_stb && (out_vector & MARKERS) != '0) begin
+      reset_errors = reset_errors + 1;
+      if (reset_errors <= 5) begin
+        $display("ERROR: markers not cleared by reset: %h", out_vector & MARKERS);
+      end
+    end
+    if (rst || reset_seen) begin
+      have_last = 1'b0;
+    end
+    if (out_stb && !reset_seen) begin
+      after_reset = 1'b0;
       if (received >= slots) begin
         errors = errors + 1;
         $display("ERROR: unexpected strobe after %0d results", received);
@@ -53,12 +70,14 @@
       end
       last_out = out_vector;
       have_last = 1'b1;
-    end else if (have_last && out_vector !== last_out) begin
+      after_reset = 1'b0;
+    end else if (!out_stb && have_last && out_vector !== last_out) begin
       hold_errors = hold_errors + 1;
       if (hold_errors <= 5) begin
         $display("ERROR: outputs changed between strobes after slot %0d", received);
       end
     end
+    reset_seen = rst;
   end
 
   initial begin
@@ -99,6 +118,9 @@
         static_vector = {1'b0, stim[index][STATIC_W+IN_W+15:IN_W+16]};
         cfg_index = next_cfg;
       end
+      if (index == slots / 3 + 1) begin
+        gap = 0;
+      end
       in_vector = stim[index][IN_W+15:16];
       in_stb = 1'b1;
       sent++;
@@ -107,6 +129,17 @@
       // Inputs need only be valid in the strobe cycle
       in_vector = {(IN_W / 32 + 1){$urandom}};
       repeat (P - 1 + gap) @(negedge clk);
+      // Reset once in mid-traffic, with slots in flight: they are dropped and no strobe may follow
+      if (index == slots / 3 + 1) begin
+        rst = 1'b1;
+        repeat (3) @(negedge clk);
+        dropped = sent - received;
+        received = sent;
+        rst = 1'b0;
+        after_reset = 1'b1;
+        $display("reset with %0d slots in flight", dropped);
+        repeat (60) @(negedge clk);
+      end
     end
     timeout = 0;
     while (received < slots && timeout < 2000) begin
@@ -114,10 +147,12 @@
       timeout++;
     end
     repeat (20) @(negedge clk);
-    if (errors == 0 && hold_errors == 0 && received == slots) begin
-      $display("PASS: %0d slots checked at MAC_CELLS %0d", received, MAC_CELLS);
+    if (errors == 0 && hold_errors == 0 && reset_errors == 0 && received == slots && dropped > 0) begin
+      $display("PASS: %0d slots checked at MAC_CELLS %0d, %0d dropped by a reset", received - dropped, MAC_CELLS,
+               dropped);
     end else begin
-      $display("FAIL: %0d mismatches, %0d hold errors, %0d of %0d results", errors, hold_errors, received, slots);
+      $display("FAIL: %0d mismatches, %0d hold errors, %0d reset errors, %0d of %0d results", errors, hold_errors,
+               reset_errors, received, slots);
     end
     $finish;
   end
