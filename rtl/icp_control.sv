@@ -74,8 +74,9 @@ module icp_control #(
   end
 
   // Sequence the iteration
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    LOAD,
     OPEN,
     RUN,
     DRAIN
@@ -92,7 +93,12 @@ module icp_control #(
   logic                 admitted;
   logic                 eof_done_seen;
 
-  assign last_row = cfg.height - 1'b1;
+  // Derive the frame's last row once the configuration is in
+  always_ff @(posedge clk) begin
+    if (state == LOAD) begin
+      last_row <= cfg.height - 1'b1;
+    end
+  end
 
   // Judge admission one cycle late, which is safe because the next row's need changes at least two cycles
   // before its first slot and complete rows only grow
@@ -119,9 +125,12 @@ module icp_control #(
       case (state)
         IDLE: begin
           if (start_event) begin
-            state <= OPEN;
+            state <= LOAD;
             iter_done <= 1'b0;
           end
+        end
+        LOAD: begin
+          state <= OPEN;
         end
         OPEN: begin
           begin_frame <= 1'b1;
