@@ -158,9 +158,17 @@ def gen_project(rng, writer, slots, wrong):
                 cfg["fy"] = rng.randint(0x400, 0x4000)
             cfg_index = writer.add_cfg(cfg)
             rows_ended = rng.randint(0, 1)
-            rows_complete = rng.choice([0, 1, 2, rng.randint(0, 480), rng.randint(0, 1023)])
-        row = rng.choice([0, 1, rng.randint(0, 40), rng.randint(0, 500), rng.randint(0, 65535)])
+            rows_complete = rng.choice([0, 1, 2, cfg["height"], rng.randint(0, 480), rng.randint(0, 1023)])
+        row = rng.choice([0, 1, rng.randint(0, cfg["height"]), rng.randint(0, cfg["height"]),
+                          rng.randint(0, 500), rng.randint(0, 65535)])
         z = depth(rng)
+        # Sweep the reciprocal over every exponent and seed
+        if index % 3 == 0:
+            sweep = index // 3
+            exponent = 8 + sweep % 15
+            z = (1 << exponent) + ((sweep // 15) % 64) * (1 << exponent) // 64 + rng.choice([0, 1, -1, 5])
+            if sweep % 7 == 0:
+                z = (1 << exponent) - 1 if exponent > 8 else 255
         if rng.random() < 0.7:
             u_target = rng.uniform(-3, 323)
             v_target = rng.uniform(row + cfg["lead"] - 25, row + cfg["lead"] + 2)

@@ -29,11 +29,22 @@
   int dropped = 0;
   logic after_reset = 1'b0;
   logic reset_seen = 1'b0;
+  longint cycle = 0;
+  longint first_in = -1;
+  longint first_out = -1;
 
   always #1 clk = ~clk;
 
   // Check every result in order, and that outputs hold between strobes
   always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (in_stb && first_in < 0) begin
+      first_in = cycle;
+    end
+    if (out_stb && first_out < 0) begin
+      first_out = cycle;
+      $display("latency %0d cycles from in_stb to out_stb", first_out - first_in);
+    end
     if (reset_seen && out_stb) begin
       reset_errors = reset_errors + 1;
       $display("ERROR: strobe during reset");
