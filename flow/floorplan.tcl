@@ -17,6 +17,9 @@ proc master_area {master} {
   return [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
 }
 
+# Drop the buffers of synthesis, which placement and repair put back where the wires need them
+remove_buffers
+
 # Sum the cell area as it will be after the scan swap
 set cell_area 0.0
 set macro_area 0.0
@@ -85,7 +88,9 @@ set banks_per_field [expr {[llength $macros] / 3}]
 set ordered {}
 foreach name $macros {
   set index [lsearch -exact $macros $name]
-  if {![regexp {bank[^0-9]*([0-9]+)} $name -> bank]} {
+  if {[regexp {row_parity[^0-9]*([0-9]+).*column_parity[^0-9]*([0-9]+)} $name -> row_parity column_parity]} {
+    set bank [expr {2 * $row_parity + $column_parity}]
+  } elseif {![regexp {bank[^0-9]*([0-9]+)} $name -> bank]} {
     set bank [expr {$index / 3}]
   }
   if {![regexp {field[^0-9]*([0-9]+)} $name -> field]} {

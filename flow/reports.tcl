@@ -29,6 +29,30 @@ proc report_final {stage} {
   report_worst_slack -max -digits 1 >> $timing
   report_worst_slack -min -digits 1 >> $timing
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+  report_unit_slack $::env(FLOW_DIR)/reports/$stage.units.rpt
   report_design_area > $::env(FLOW_DIR)/reports/$stage.area.rpt
   report_cell_usage >> $::env(FLOW_DIR)/reports/$stage.area.rpt
+}
+
+# Worst setup slack into the registers of each unit, the MAC cells apart
+proc report_unit_slack {file} {
+  set worst {}
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    set name [get_full_name $pin]
+    set unit [lindex [split $name .] 0]
+    if {[regexp {^u_accumulator\.[^.]*\[[0-9]+\]\.} $name]} {
+      set unit mac_cells
+    }
+    if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
+      dict set worst $unit [list $slack $name]
+    }
+  }
+  set out [open $file w]
+  puts $out [format "%-16s %10s  %s" unit "slack (ps)" "worst endpoint"]
+  foreach unit [lsort [dict keys $worst]] {
+    lassign [dict get $worst $unit] slack name
+    puts $out [format "%-16s %10.1f  %s" $unit $slack $name]
+  }
+  close $out
 }

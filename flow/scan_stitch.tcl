@@ -20,7 +20,7 @@ proc net_driver {net} {
 # Return the single data input of a buffer or inverter, or NULL
 proc buffer_input {inst} {
   set master [$inst getMaster]
-  if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+  if {![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$master getName]]} {
     return NULL
   }
   foreach iterm [$inst getITerms] {
@@ -104,9 +104,7 @@ foreach entry $flops {
     dict set sync_first $inst 1
   }
 }
-foreach inst [dict keys $sync_first] {
-  puts "scan stitch: synchronizer first stage [$inst getName]"
-}
+puts "scan stitch: [dict size $sync_first] flops take a reset port or the other clock, and end no chain"
 
 # Share the chains between the clocks by flop count, the largest clock taking the rest
 set total [llength $flops]
@@ -160,8 +158,14 @@ foreach clock $clocks {
   }
 }
 
-# Give the scan ports to the chains from west to east
+# Give the scan ports to the chains from west to east, the largest clock's chains first, so that the other
+# clock's chains keep the highest indices whatever the placement
 set chains [lsort -real -index 0 $chains]
+set ordered {}
+foreach clock [lreverse $clocks] {
+  lappend ordered {*}[lsearch -all -inline -index 1 $chains $clock]
+}
+set chains $ordered
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -194,26 +198,21 @@ foreach chain $chains {
     set previous [$qn getNet]
   }
 
-  # Drop the tie cell that held scan_out low and drive the port from the last flop
+  # Take scan_out off the constant that held it low, and drop that constant once nothing else uses it
   set old_net [$scan_out getNet]
-  if {$old_net ne "NULL"} {
-    foreach iterm [$old_net getITerms] {
-      set tie [$iterm getInst]
-      $iterm disconnect
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        set used 0
-        foreach other [$tie getITerms] {
-          if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"} {
-            set used 1
-          }
-        }
-        if {!$used} {
+  $scan_out disconnect
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set loads [lsearch -all [lmap iterm [$old_net getITerms] {$iterm isInputSignal}] 1]
+    if {[llength $loads] == 0} {
+      foreach iterm [$old_net getITerms] {
+        set tie [$iterm getInst]
+        $iterm disconnect
+        if {[string match TIE* [[$tie getMaster] getName]]} {
           odb::dbInst_destroy $tie
         }
       }
+      odb::dbNet_destroy $old_net
     }
-    $scan_out disconnect
-    odb::dbNet_destroy $old_net
   }
   $scan_out connect $previous
 

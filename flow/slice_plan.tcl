@@ -130,7 +130,6 @@ foreach column [dict keys $columns] {
 
 # Lay the MAC cells side by side across the east half, the distribution and the Jacobian west of them
 set lane_pitch [expr {round(1.62 * $dbu)}]
-set strip_bottom [[[lindex $rows 0] getBBox] yMin]
 set array_lx [expr {([$core xMin] + [$core xMax]) / 2}]
 set array_ux [expr {[$core xMax] - round($macro_halo * $dbu)}]
 set cell_width [expr {($array_ux - $array_lx) / $cell_count}]
@@ -140,20 +139,29 @@ for {set i 0} {$i < $cell_count} {incr i} {
     [list [expr {$array_lx + $i * $cell_width}] [expr {$array_lx + ($i + 1) * $cell_width}]]
 }
 set right $array_lx
+set left_limit [expr {[$core xMin] + round($macro_halo * $dbu)}]
+set strip_height [expr {[llength $rows] * [[[lindex $rows 0] getBBox] dy]}]
 foreach column {distribution jacobian} {
   if {![dict exists $columns $column]} {
     continue
   }
-  set entries [dict get $columns $column]
-  set bits [llength [lsort -unique [lmap entry $entries {lindex $entry 1}]]]
-  set lane_count [llength [lsort -unique [lmap entry $entries {lindex $entry 0}]]]
-  set band_rows [expr {max(1, [llength $rows] / $bits)}]
-  set per_row [expr {int(ceil(double($lane_count) / max(1, $band_rows / 2)))}]
-  set width [expr {round($per_row * $lane_pitch * 1.5)}]
+  set prefix [dict get {distribution u_accumulator. jacobian u_jacobian.} $column]
+  set area 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match $prefix* $name] && ![regexp {^u_accumulator\.[^.]*\[[0-9]+\]\.} $name]} {
+      set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+    }
+  }
+  set count [llength [dict get $columns $column]]
+  set width [expr {max(round($area / $strip_height / 0.55), round(2.0 * $count / [llength $rows] * $lane_pitch))}]
+  set width [expr {min($width, $right - $left_limit)}]
   dict set x_ranges $column [list [expr {$right - $width}] $right]
   set right [expr {$right - $width}]
 }
 
+# Give each register a lane, the widest first, so that each register is one column of its block. Bit i of every
+# register goes into band i, whose height follows the number of registers that reach bit i.
 set plan [open $::env(FLOW_DIR)/reports/slice_plan.csv w]
 puts $plan "instance,column,register,bit,x_um,y_um"
 set unplaced 0
@@ -161,23 +169,56 @@ set placed 0
 foreach column [dict keys $x_ranges] {
   lassign [dict get $x_ranges $column] x0 x1
   set entries [dict get $columns $column]
-  set bits [lsort -integer -unique [lmap entry $entries {lindex $entry 1}]]
-  set stems [lsort -unique [lmap entry $entries {lindex $entry 0}]]
-  set band_rows [expr {max(1, [llength $rows] / [llength $bits])}]
-  set per_row [expr {max(1, min([llength $stems], ($x1 - $x0) / $lane_pitch))}]
-  set lane [expr {($x1 - $x0) / $per_row}]
+  set width_of {}
+  foreach entry $entries {
+    lassign $entry stem bit
+    if {![dict exists $width_of $stem] || [dict get $width_of $stem] <= $bit} {
+      dict set width_of $stem [expr {$bit + 1}]
+    }
+  }
+  set stems [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $width_of]]
+  set lane_of {}
+  set lane 0
+  foreach {stem width} $stems {
+    dict set lane_of $stem $lane
+    incr lane
+  }
+  set lanes $lane
+  set per_row [expr {max(1, min($lanes, ($x1 - $x0) / $lane_pitch))}]
+  set pitch [expr {($x1 - $x0) / $per_row}]
+
+  # Size the bands
+  set top_bit [expr {[lindex $stems 1] - 1}]
+  set needed 0
+  for {set bit 0} {$bit <= $top_bit} {incr bit} {
+    set reach 0
+    foreach {stem width} $stems {
+      if {$width > $bit} {
+        incr reach
+      }
+    }
+    set sub_rows($bit) [expr {max(1, ($reach + $per_row - 1) / $per_row)}]
+    incr needed $sub_rows($bit)
+  }
+  if {$needed > [llength $rows]} {
+    error "slice plan: $column needs $needed rows, the strip has [llength $rows]"
+  }
+  set start 0
+  for {set bit 0} {$bit <= $top_bit} {incr bit} {
+    set band_start($bit) $start
+    set stride($bit) [expr {max(1, [llength $rows] * $sub_rows($bit) / $needed / $sub_rows($bit))}]
+    set start [expr {$start + [llength $rows] * $sub_rows($bit) / $needed}]
+  }
+
   foreach entry $entries {
     lassign $entry stem bit inst
-    set lane_index [lsearch -exact $stems $stem]
-    set row_index [expr {[lsearch -exact $bits $bit] * $band_rows + $lane_index / $per_row}]
-    set x [expr {$x0 + ($lane_index % $per_row) * $lane}]
+    set lane [dict get $lane_of $stem]
+    set row_index [expr {min($band_start($bit) + ($lane / $per_row) * $stride($bit), [llength $rows] - 1)}]
+    set x [expr {$x0 + ($lane % $per_row) * $pitch}]
     set done 0
-    for {set try 0} {$try < $band_rows && !$done} {incr try} {
+    for {set try 0} {$try < $stride($bit) * $sub_rows($bit) && !$done} {incr try} {
       set row [lindex $rows [expr {min($row_index + $try, [llength $rows] - 1)}]]
       set done [place_register $inst $row $x $x1]
-      if {!$done} {
-        set done [place_register $inst $row $x0 $x1]
-      }
     }
     if {!$done} {
       incr unplaced
@@ -189,9 +230,8 @@ foreach column [dict keys $x_ranges] {
     puts $plan [format "%s,%s,%s,%s,%.3f,%.3f" [$inst getName] $column $stem $bit \
                   [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
   }
-  puts [format "slice plan: %-12s x %.2f-%.2f um, %d registers, %d bits, %d lanes, %d per row" $column \
-          [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [llength $entries] [llength $bits] \
-          [llength $stems] $per_row]
+  puts [format "slice plan: %-12s x %.2f-%.2f um, %d registers in %d lanes, %d per row, bits 0-%d on %d flop rows" \
+          $column [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [llength $entries] $lanes $per_row $top_bit $needed]
 }
 close $plan
 puts "slice plan: $placed registers placed, $unplaced without a site"

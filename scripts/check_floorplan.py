@@ -60,21 +60,22 @@ def main():
         "CHECK_TOP_LAYER": limits["routing"]["top_layer"],
     })
     print(f"check_floorplan: {args.stage} checks on {args.def_file}", flush=True)
-    run = subprocess.run(["openroad", "-no_splash", "-exit", "-threads", args.threads,
-                          str(ROOT / "scripts" / "check_floorplan.tcl")],
-                         env=env, capture_output=True, text=True, check=False)
-    output = run.stdout + run.stderr
-    if args.log:
-        Path(args.log).write_text(output)
-    lines = output.splitlines()
-
+    session = subprocess.Popen(["openroad", "-no_splash", "-exit", "-threads", args.threads,
+                                str(ROOT / "scripts" / "check_floorplan.tcl")],
+                               env=env, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    lines = []
     results = {}
-    for line in lines:
+    for line in session.stdout:
+        line = line.rstrip("\n")
+        lines.append(line)
         match = re.match(r"CHECK (\S+) (PASS|FAIL) ?(.*)$", line)
         if match:
             results[match.group(1)] = (match.group(2) == "PASS", match.group(3))
         elif line.startswith("scan: ") or line.startswith("check: "):
             print(line, flush=True)
+    returncode = session.wait()
+    if args.log:
+        Path(args.log).write_text("\n".join(lines) + "\n")
 
     if args.stage == "placed":
         sdc = section(lines, "SDC")
@@ -100,8 +101,8 @@ def main():
         passed, detail = results.get(name, (False, "did not run"))
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         failed += not passed
-    if run.returncode != 0:
-        print(f"FAIL session: openroad ended with {run.returncode}")
+    if returncode != 0:
+        print(f"FAIL session: openroad ended with {returncode}")
         print("\n".join(lines[-10:]))
         failed += 1
     passed = len(CHECKS[args.stage]) - min(failed, len(CHECKS[args.stage]))

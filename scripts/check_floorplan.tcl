@@ -363,8 +363,10 @@ foreach inst [$block getInsts] {
   }
 }
 result supply_pins $ok [expr {$ok ? "every supply pin on VDD or VSS" : [join [lrange $detail 0 5] {; }]}]
+# Judge the grid alone at the floorplan, and every cell's rails once they are placed
+set grid_options [expr {$stage eq "floorplan" ? "-floorplanning" : ""}]
 foreach net {VDD VSS} {
-  set failed [catch {check_power_grid -net $net} message]
+  set failed [catch {check_power_grid -net $net {*}$grid_options} message]
   result grid_$net [expr {!$failed}] [expr {$failed ? $message : "connected"}]
 }
 
@@ -397,7 +399,7 @@ proc clock_root {net} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           set net [$iterm getNet]
@@ -425,7 +427,7 @@ proc sync_first_stage {inst} {
     if {[string match SDFH* $master]} {
       return [expr {[clock_root [[$driver findITerm CLK] getNet]] ne $clock}]
     }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {![regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
       return 0
     }
     foreach iterm [$driver getITerms] {
@@ -456,13 +458,13 @@ proc scan_successor {net chain depth parity} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} $master]} {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
       continue
     }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         set found [scan_successor [$output getNet] $chain [expr {$depth + 1}] \
-                     [expr {$parity + [string match INV* $master]}]]
+                     [expr {$parity + [string match *INV* $master]}]]
         if {$found ne ""} {
           return $found
         }
