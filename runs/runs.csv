@@ -2,3 +2,8 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,are
 synth_mac14_01,2026-12-23,ff928fc,synthesis,-0.055,-189.3,n/a,n/a,n/a,62727,148599
 synth_mac7_01,2026-12-23,ff928fc,synthesis,0.006,-79.4,n/a,n/a,n/a,56992,112553
 synth_mac28_01,2026-12-23,ff928fc,synthesis,-0.068,-371.7,n/a,n/a,n/a,74539,226043
+place_mac14_01,2026-12-23,ab15334,placement,-0.0052,-0.0121,0.0022,n/a,n/a,66286,163373
+place_mac14_02,2026-12-23,ab15334,placement,-0.0251,-0.1749,n/a,0,n/a,66391,164164
+place_mac14_03,2026-12-23,ab15334,placement,-0.0787,-14.7366,n/a,n/a,n/a,66531,167296
+place_mac14_04,2026-12-23,ab15334,placement,-0.0304,-0.1604,n/a,0,n/a,66268,162673
+place_mac14_05,2026-12-23,37b779d,placement,0.0011,0.0000,0.0019,0,n/a,66267,162564
