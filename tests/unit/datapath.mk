@@ -10,7 +10,7 @@ VERILATOR ?= verilator
 PYTHON ?= python3
 export PYTHONDONTWRITEBYTECODE := 1
 
-.PHONY: unit-datapath lint-datapath elab-datapath check-datapath-ref $(addprefix unit-,$(DATAPATH_UNITS))
+.PHONY: unit-datapath lint-datapath elab-datapath gating-datapath check-datapath-ref $(addprefix unit-,$(DATAPATH_UNITS))
 
 unit-datapath: $(addprefix unit-,$(DATAPATH_UNITS))
 
@@ -51,3 +51,12 @@ check-datapath-ref:
 	$(PYTHON) tests/unit/check_ref_against_model.py
 	@if $(PYTHON) tests/unit/check_ref_against_model.py --wrong > $(DATAPATH_BUILD)/check_ref_wrong.log; then \
 	  echo "corrupted point passed the model check"; exit 1; fi; echo "corrupted point caught"
+
+# At least 92% of the flops of every unit sit behind a clock gate; the check must reject a share it cannot meet
+gating-datapath:
+	@set -e; for cells in $(DATAPATH_CELLS); do for unit in $(DATAPATH_UNITS); do \
+	  yosys -q -p "read_slang -G MAC_CELLS=$$cells --top icp_$$unit $(DATAPATH_RTL) $(DATAPATH_GATE) rtl/icp_$$unit.sv; hierarchy -top icp_$$unit; proc; flatten; opt_clean; write_json $(DATAPATH_BUILD)/flops_$${unit}_$$cells.json"; \
+	  $(PYTHON) tests/unit/count_gated_flops.py $(DATAPATH_BUILD)/flops_$${unit}_$$cells.json --name "icp_$$unit at MAC_CELLS $$cells"; \
+	done; done
+	@if $(PYTHON) tests/unit/count_gated_flops.py $(DATAPATH_BUILD)/flops_jacobian_14.json --min 100 > /dev/null; then \
+	  echo "an impossible share passed"; exit 1; fi; echo "impossible share rejected"
