@@ -384,7 +384,8 @@ module icp_jacobian #(
   assign g_a[2] = {bank_point[1], bank_point[0]};
   assign g_b[2] = {bank_normal[0], bank_normal[1]};
 
-  // H operations
+  // H operations. A negated product negates its Booth digits, and -asr(x, s) is formed as
+  // asr(-x + 2^s - 1, s), so no separate negation or rounding adder is needed.
   logic [H_OPS-1:0][1:0][31:0] h_a;
   logic [H_OPS-1:0][1:0][24:0] h_b;
   logic [H_OPS-1:0][1:0] h_negate;

@@ -21,7 +21,8 @@ module icp_slot_delay #(
   output logic [WIDTH-1:0] out_data
 );
 
-  // Hops every P cycles from FROM, and with HOLD a last one in cycle TO - 1
+  // Hops every P cycles from FROM, and with HOLD a last one in cycle TO - 1. Slots come at least P cycles
+  // apart, so each hop keeps its slot's value for P cycles.
   localparam int SPAN = TO - 1 - FROM;
   localparam int STEPS = HOLD ? (SPAN + P - 1) / P : SPAN / P;
   localparam int HOPS = STEPS + 1;
