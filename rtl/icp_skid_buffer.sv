@@ -27,6 +27,7 @@ module icp_skid_buffer #(
   logic [WIDTH-1:0] skid_data;
   logic             skid_clock;
   logic             stream_open;
+  logic             ready_copy;
 
   logic             port_valid_next;
   logic             skid_valid_next;
@@ -47,7 +48,7 @@ module icp_skid_buffer #(
     skid_load = 1'b0;
     skid_valid_next = skid_valid;
     port_valid_next = port_valid;
-    if (in_ready) begin
+    if (ready_copy) begin
       port_valid_next = in_valid;
       if (skid_valid) begin
         skid_valid_next = !out_pop;
@@ -69,15 +70,18 @@ module icp_skid_buffer #(
   // Close the stream in the cycle after its last word is taken.
   // This is the only logic between a port and a register, two gates deep, because a later close would take a
   // word of the next frame.
-  assign last_taken = in_ready & in_valid & in_data[LAST_BIT];
+  assign last_taken = ready_copy & in_valid & in_data[LAST_BIT];
   assign open_next = (stream_open | open) & !last_taken;
-  assign ready_next = open_next & !rst_port & !(skid_valid_next & (in_ready | port_valid_next));
+  assign ready_next = open_next & !rst_port & !(skid_valid_next & (ready_copy | port_valid_next));
 
+  // Drive the port from a register of its own and the 128 capture enables from a copy
   always_ff @(posedge clk) begin
     if (rst_port) begin
       in_ready <= 1'b0;
+      ready_copy <= 1'b0;
     end else begin
       in_ready <= ready_next;
+      ready_copy <= ready_next;
     end
   end
 
@@ -97,7 +101,7 @@ module icp_skid_buffer #(
 
   // Capture at the port on the free-running clock
   always_ff @(posedge clk) begin
-    if (in_ready) begin
+    if (ready_copy) begin
       port_data <= in_data;
     end
   end
