@@ -24,7 +24,7 @@ include tools/tools.mk
 -include $(wildcard tests/unit/*.mk)
 -include flow/flow.mk
 
-.PHONY: help synth counts eqcheck signoff-bench signoff-validate clean-synth FORCE
+.PHONY: help ci synth counts eqcheck signoff-bench signoff-early signoff-validate clean-synth FORCE
 
 help:
 	@echo "make synth [MAC_CELLS=n]    synthesized netlist in $(SYNTH_DIR)"
@@ -32,6 +32,8 @@ help:
 	@echo "make eqcheck                the netlist proved equal to the RTL"
 	@echo "make signoff-bench          sign-off's lock, design and bench checks"
 	@echo "make signoff-validate       sign-off reads the configuration and the limits"
+	@echo "make signoff-early          sign-off's constraint and tap checks on the placed layout"
+	@echo "make ci                     every continuous-integration step, with a summary"
 
 # Rewrite a stamp only when its content changes, so that make follows content and not dates
 define stamp
@@ -72,6 +74,13 @@ signoff-validate:
 
 signoff-bench:
 	signoff run signoff/montargis_icp.toml -j $(THREADS) --only lock,design,bench --out build/signoff_bench
+
+signoff-early: $(FLOW_DIR)/6_placed.def
+	signoff run signoff/montargis_icp.toml --early $(FLOW_DIR)/6_placed.def
+
+# Continuous integration: each step runs even when an earlier one failed
+ci:
+	scripts/ci_steps.sh
 
 clean-synth:
 	rm -rf build/synth

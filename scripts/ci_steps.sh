@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -u
+cd "$(dirname "$0")/.."
+
+steps=("$@")
+if [ ${#steps[@]} -eq 0 ]; then
+  steps=(signoff-validate model-test cases unit-system unit-datapath signoff-bench
+         synth eqcheck place signoff-early check-floorplan)
+fi
+
+passed=0
+failed=0
+failures=()
+for step in "${steps[@]}"; do
+  echo "== step $step"
+  start=$SECONDS
+  if make --no-print-directory "$step"; then
+    passed=$((passed + 1))
+    echo "== step $step passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$step")
+    echo "== step $step FAILED in $((SECONDS - start)) s"
+  fi
+done
+
+# Summarize for the log reader
+if [ $failed -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
