@@ -98,30 +98,45 @@ module icp_jacobian #(
     end
   end
 
-  // Narrowing, first step: shift by the floor and the ring-set shift, and find the rounding bits
-  function automatic logic [63:0] sticky_mask(input logic [6:0] total, input logic [5:0] floor_bits);
-    logic [63:0] mask;
+  // Narrowing, first step: shift by the floor and the ring-set shift, and find the rounding bits. The quotient
+  // asr(value, total) fits 16 bits exactly when every bit of value from total + 15 up equals the sign, so only its
+  // low 16 bits are kept, with an overflow flag.
+  function automatic logic [19:0] narrow_split(input logic [63:0] value, input logic [6:0] total,
+                                               input logic [5:0] floor_bits, input logic rounds);
+    logic [16:0] shifted;
+    logic over;
+    logic sticky;
+    shifted = 17'(signed'({value, 1'b0}) >>> total);
+    over = 1'b0;
+    sticky = 1'b0;
     for (int index = 0; index < 64; index++) begin
-      mask[index] = (7'(index) >= {1'b0, floor_bits}) && (7'(index) + 7'd2 <= total);
+      if (8'(index) >= {1'b0, total} + 8'd15 && value[index] != value[63]) begin
+        over = 1'b1;
+      end
+      if (7'(index) >= {1'b0, floor_bits} && 7'(index) + 7'd2 <= total && value[index]) begin
+        sticky = 1'b1;
+      end
     end
-    return mask;
+    return {over, value[63], shifted[0] && rounds, sticky, shifted[16:1]};
   endfunction
 
   // Narrowing, second step: round half to even and saturate to 16 bits
-  function automatic logic [15:0] narrow_finish(input logic [63:0] quotient, input logic guard,
-                                                input logic sticky);
+  function automatic logic [15:0] narrow_finish(input logic [19:0] split);
+    logic over;
+    logic sign;
+    logic guard;
+    logic sticky;
+    logic [15:0] quotient;
     logic round_up;
+    {over, sign, guard, sticky, quotient} = split;
     round_up = guard && (sticky || quotient[0]);
-    if (!quotient[63] && quotient[62:15] != '0) begin
+    if (over) begin
+      return sign ? 16'h8000 : 16'h7fff;
+    end
+    if (!sign && quotient == 16'h7fff && round_up) begin
       return 16'h7fff;
     end
-    if (quotient[63] && quotient[62:15] != '1) begin
-      return 16'h8000;
-    end
-    if (!quotient[63] && quotient[14:0] == 15'h7fff && round_up) begin
-      return 16'h7fff;
-    end
-    return quotient[15:0] + 16'(round_up);
+    return quotient + 16'(round_up);
   endfunction
 
   // Capture the slot
@@ -466,16 +481,14 @@ module icp_jacobian #(
     logic [57:0] unit_sum;
     logic product_en;
     logic product_clk;
-    logic [63:0] product;
+    logic [57:0] product;
     logic [6:0] product_total;
-    logic [63:0] product_mask;
+    logic [5:0] product_floor;
     logic product_rounds;
     logic [5:0] select_floor;
     logic [4:0] select_shift;
     logic round_clk;
-    logic [63:0] quotient;
-    logic guard;
-    logic sticky;
+    logic [19:0] split;
 
     always_comb begin
       operand_en = 1'b0;
@@ -560,17 +573,14 @@ module icp_jacobian #(
     );
 
     always_ff @(posedge product_clk) begin
-      product <= 64'(signed'(unit_sum));
+      product <= unit_sum;
       product_total <= {1'b0, select_floor} + {2'b00, select_shift};
-      product_mask <= sticky_mask({1'b0, select_floor} + {2'b00, select_shift}, select_floor);
+      product_floor <= select_floor;
       product_rounds <= select_shift != '0;
     end
 
     // Shift and find the rounding bits
     logic round_en;
-    logic [64:0] shifted;
-
-    assign shifted = 65'(signed'({product, 1'b0}) >>> product_total);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -588,9 +598,7 @@ module icp_jacobian #(
     );
 
     always_ff @(posedge round_clk) begin
-      quotient <= shifted[64:1];
-      guard <= shifted[0] && product_rounds;
-      sticky <= (product & product_mask) != '0;
+      split <= narrow_split(64'(signed'(product)), product_total, product_floor, product_rounds);
     end
   end
 
@@ -620,8 +628,7 @@ module icp_jacobian #(
     );
 
     always_ff @(posedge result_clk) begin
-      stored <= narrow_finish(h_unit[op % H_UNITS].quotient, h_unit[op % H_UNITS].guard,
-                              h_unit[op % H_UNITS].sticky);
+      stored <= narrow_finish(h_unit[op % H_UNITS].split);
     end
 
     assign h_narrow[op] = stored;
@@ -639,15 +646,10 @@ module icp_jacobian #(
     logic [43:0] unit_sum;
     logic product_en;
     logic product_clk;
-    logic [63:0] product;
-    logic [6:0] product_total;
-    logic [63:0] product_mask;
+    logic [43:0] product;
     logic round_en;
     logic round_clk;
-    logic [64:0] shifted;
-    logic [63:0] quotient;
-    logic guard;
-    logic sticky;
+    logic [19:0] split;
 
     always_comb begin
       operand_en = 1'b0;
@@ -712,12 +714,8 @@ module icp_jacobian #(
     );
 
     always_ff @(posedge product_clk) begin
-      product <= 64'(signed'(unit_sum));
-      product_total <= {2'b00, cfg.shift_geo};
-      product_mask <= sticky_mask({2'b00, cfg.shift_geo}, 6'd0);
+      product <= unit_sum;
     end
-
-    assign shifted = 65'(signed'({product, 1'b0}) >>> product_total);
 
     icp_clock_gate u_round_gate (
       .clk     (clk),
@@ -727,9 +725,7 @@ module icp_jacobian #(
     );
 
     always_ff @(posedge round_clk) begin
-      quotient <= shifted[64:1];
-      guard <= shifted[0];
-      sticky <= (product & product_mask) != '0;
+      split <= narrow_split(64'(signed'(product)), {2'b00, cfg.shift_geo}, 6'd0, 1'b1);
     end
   end
 
@@ -745,8 +741,7 @@ module icp_jacobian #(
     );
 
     always_ff @(posedge result_clk) begin
-      stored <= narrow_finish(g_unit[op % G_UNITS].quotient, g_unit[op % G_UNITS].guard,
-                              g_unit[op % G_UNITS].sticky);
+      stored <= narrow_finish(g_unit[op % G_UNITS].split);
     end
 
     assign g_narrow[op] = stored;
@@ -758,15 +753,12 @@ module icp_jacobian #(
   logic [4:0] h5_late_exponent;
   logic [61:0] h5_sum;
   logic h5_product_clk;
-  logic [63:0] h5_product;
+  logic [61:0] h5_product;
   logic [6:0] h5_total;
-  logic [63:0] h5_mask;
+  logic [5:0] h5_floor;
   logic h5_rounds;
   logic h5_round_clk;
-  logic [64:0] h5_shifted;
-  logic [63:0] h5_quotient;
-  logic h5_guard;
-  logic h5_sticky;
+  logic [19:0] h5_split;
   logic h5_result_clk;
   logic [15:0] h5_narrow;
   logic [61:0] h5_floor_mask;
@@ -831,13 +823,11 @@ module icp_jacobian #(
   );
 
   always_ff @(posedge h5_product_clk) begin
-    h5_product <= 64'(signed'(h5_sum));
+    h5_product <= h5_sum;
     h5_total <= 7'd11 + 7'(h5_late_exponent) + 7'(cfg.shift_pho);
-    h5_mask <= sticky_mask(7'd11 + 7'(h5_late_exponent) + 7'(cfg.shift_pho), 6'd11 + 6'(h5_late_exponent));
+    h5_floor <= 6'd11 + 6'(h5_late_exponent);
     h5_rounds <= cfg.shift_pho != '0;
   end
-
-  assign h5_shifted = 65'(signed'({h5_product, 1'b0}) >>> h5_total);
 
   icp_clock_gate u_h5_round_gate (
     .clk     (clk),
@@ -847,9 +837,7 @@ module icp_jacobian #(
   );
 
   always_ff @(posedge h5_round_clk) begin
-    h5_quotient <= h5_shifted[64:1];
-    h5_guard <= h5_shifted[0] && h5_rounds;
-    h5_sticky <= (h5_product & h5_mask) != '0;
+    h5_split <= narrow_split(64'(signed'(h5_product)), h5_total, h5_floor, h5_rounds);
   end
 
   icp_clock_gate u_h5_result_gate (
@@ -860,16 +848,14 @@ module icp_jacobian #(
   );
 
   always_ff @(posedge h5_result_clk) begin
-    h5_narrow <= narrow_finish(h5_quotient, h5_guard, h5_sticky);
+    h5_narrow <= narrow_finish(h5_split);
   end
 
   // Translation entries g3 to g5 and the intensity residual h6, shifted by constants
   logic [2:0][16:0] simple_normal;
   logic [12:0] simple_intensity;
   logic simple_clk;
-  logic [3:0][63:0] simple_quotient;
-  logic [3:0] simple_guard;
-  logic [3:0] simple_sticky;
+  logic [3:0][19:0] simple_split;
   logic simple_result_clk;
   logic [3:0][15:0] simple_narrow;
 
@@ -900,7 +886,6 @@ module icp_jacobian #(
     for (int index = 0; index < 4; index++) begin
       logic [63:0] value;
       logic [4:0] shift;
-      logic [64:0] shifted;
       if (index < 3) begin
         value = {{34{simple_normal[index][16]}}, simple_normal[index], 13'd0};
         shift = cfg.shift_geo;
@@ -908,10 +893,7 @@ module icp_jacobian #(
         value = {{43{simple_intensity[12]}}, simple_intensity, 8'd0};
         shift = cfg.shift_pho;
       end
-      shifted = 65'(signed'({value, 1'b0}) >>> shift);
-      simple_quotient[index] <= shifted[64:1];
-      simple_guard[index] <= shifted[0];
-      simple_sticky[index] <= (value & sticky_mask({2'b00, shift}, 6'd0)) != '0;
+      simple_split[index] <= narrow_split(value, {2'b00, shift}, 6'd0, 1'b1);
     end
   end
 
@@ -924,7 +906,7 @@ module icp_jacobian #(
 
   always_ff @(posedge simple_result_clk) begin
     for (int index = 0; index < 4; index++) begin
-      simple_narrow[index] <= narrow_finish(simple_quotient[index], simple_guard[index], simple_sticky[index]);
+      simple_narrow[index] <= narrow_finish(simple_split[index]);
     end
   end
 
