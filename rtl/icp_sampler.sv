@@ -57,7 +57,7 @@ module icp_sampler #(
   localparam int GY = 6;
 
   // Schedule, in cycles after in_stb
-  localparam int OPERAND_CYCLE = 1;
+  localparam int OPERAND_CYCLE = 0;
   localparam int ROW_CYCLE = OPERAND_CYCLE + 1 + ROW_LATENCY;
   localparam int VALUE_CYCLE = ROW_CYCLE + 1 + COLUMN_LATENCY;
   localparam int COLLECT_CYCLE = VALUE_CYCLE + PHASES;
@@ -97,35 +97,15 @@ module icp_sampler #(
           ctx_reject} = in_ctx[icp_pkg::CTX_W-1:2];
   assign ctx_pvalid = in_ctx[0];
 
-  // Capture the window, only for accepted points
-  logic window_clk;
-  logic capture_clk;
+  // Read the window where the band buffer holds it. Its outputs keep their value until the next strobe, at least
+  // P cycles, and every phase of the row step falls in that time, so the window is not registered again.
   logic [3:0][111:0] window;
   logic [7:0] fraction_u;
   logic [7:0] fraction_v;
 
-  icp_clock_gate u_window_gate (
-    .clk     (clk),
-    .en      (in_stb & in_accept),
-    .scan_en (scan_en),
-    .gclk    (window_clk)
-  );
-
-  always_ff @(posedge window_clk) begin
-    window <= {in_pix11[111:0], in_pix01[111:0], in_pix10[111:0], in_pix00[111:0]};
-  end
-
-  icp_clock_gate u_capture_gate (
-    .clk     (clk),
-    .en      (in_stb),
-    .scan_en (scan_en),
-    .gclk    (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    fraction_u <= ctx_fu;
-    fraction_v <= ctx_fv;
-  end
+  assign window = {in_pix11[111:0], in_pix01[111:0], in_pix10[111:0], in_pix00[111:0]};
+  assign fraction_u = ctx_fu;
+  assign fraction_v = ctx_fv;
 
   // One channel of one pixel as a signed 21-bit value
   function automatic logic [20:0] channel_value(input logic [111:0] pixel, input int channel);
@@ -338,8 +318,17 @@ module icp_sampler #(
   logic [24:0] collect_depth;
   logic collect_data;
 
+  logic [2:0][24:0] collect_pp;
+  logic [19:0] collect_xn;
+  logic [19:0] collect_yn;
+  logic [23:0] collect_yr;
+  logic [4:0] collect_e;
+
+  // The context goes in one chain, tapped at the collection, and the intensity leaves it there
+  localparam int COLLECT_HOP = (COLLECT_CYCLE - 1) / P;
+
   icp_slot_delay #(
-    .WIDTH (48 + 12 + 25),
+    .WIDTH (75 + 48 + 20 + 20 + 24 + 5 + 12),
     .P     (P),
     .FROM  (0),
     .TO    (COLLECT_CYCLE),
@@ -350,14 +339,16 @@ module icp_sampler #(
     .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
-    .in_data  ({ctx_np, ctx_intensity, ctx_pp[2]}),
-    .out_data ({collect_np, collect_intensity, collect_depth})
+    .in_data  ({ctx_pp, ctx_np, ctx_xn, ctx_yn, ctx_yr, ctx_e, ctx_intensity}),
+    .out_data ({collect_pp, collect_np, collect_xn, collect_yn, collect_yr, collect_e, collect_intensity})
   );
+
+  assign collect_depth = collect_pp[2];
 
   icp_slot_delay #(
     .WIDTH (1),
     .P     (P),
-    .FROM  (1),
+    .FROM  (0),
     .TO    (COLLECT_CYCLE + 1),
     .HOLD  (1'b0),
     .LAST  (LAST)
@@ -515,7 +506,7 @@ module icp_sampler #(
   icp_slot_delay #(
     .WIDTH (75 + 48 + 20 + 20 + 24 + 5),
     .P     (P),
-    .FROM  (0),
+    .FROM  ((COLLECT_HOP + 1) * P),
     .TO    (OUTPUT_CYCLE),
     .HOLD  (1'b0),
     .LAST  (LAST)
@@ -524,7 +515,7 @@ module icp_sampler #(
     .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
-    .in_data  ({ctx_pp, ctx_np, ctx_xn, ctx_yn, ctx_yr, ctx_e}),
+    .in_data  ({collect_pp, collect_np, collect_xn, collect_yn, collect_yr, collect_e}),
     .out_data ({late_pp, late_np, late_xn, late_yn, late_yr, late_e})
   );
 

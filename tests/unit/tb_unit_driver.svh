@@ -137,8 +137,10 @@
       sent++;
       @(negedge clk);
       in_stb = 1'b0;
-      // Inputs need only be valid in the strobe cycle
-      in_vector = {(IN_W / 32 + 1){$urandom}};
+      // Inputs need only be valid in the strobe cycle, unless the unit reads them where the producer holds them
+      if (!HOLD_INPUTS) begin
+        in_vector = {(IN_W / 32 + 1){$urandom}};
+      end
       repeat (P - 1 + gap) @(negedge clk);
       // Reset once in mid-traffic, with slots in flight: they are dropped and no strobe may follow
       if (index == slots / 3 + 1) begin
