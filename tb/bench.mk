@@ -13,15 +13,15 @@ BENCH_SOURCES := tb/icp_tb_ring_agent.sv tb/icp_tb_stream_agent.sv tb/montargis_
 # One entry for each run, as given to the simulator
 BENCH_RUNS := \
 	"+test=workload" \
-	"+test=stalls +seed=1" \
+	"+test=stalls +seed=1 +list=small,markers,edges,rows" \
 	"+test=stalls +seed=2 +list=gates,short,long,lead1" \
 	"+test=cases +list=edges,lead1,lead11,lead21,markers" \
 	"+test=cases +list=gates,gates_exact,saturate,saturate_swap,ties,range" \
 	"+test=cases +list=short,short_row,long" \
 	"+test=ring +seed=3" \
 	"+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4" \
-	"+test=reset_start +seed=5 +points=36" \
-	"+test=reset_done +seed=6 +points=30" \
+	"+test=reset_start +seed=5 +points=17" \
+	"+test=reset_done +seed=6 +points=20" \
 	"+test=cases +list=wrap,small"
 
 .PHONY: bench bench-build

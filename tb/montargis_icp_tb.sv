@@ -809,7 +809,55 @@ module montargis_icp_tb;
     string names[$];
     split_list(case_list.len() != 0 ? case_list : default_list, names);
     foreach (names[i])
-      run_case(names[i]);
+      if (names[i] == "rows")
+        test_rows();
+      else
+        run_case(names[i]);
+  endtask
+
+  // Extend the small case to 1031 source rows of one word each. Valid copies of its first point sit on rows
+  // where the band rule rejects any window inside its 4 target rows, so only REJECTS may change; a row
+  // number that wrapped or lost a bit would let one through.
+  task automatic test_rows();
+    int rows[7];
+    logic [127:0] first;
+    logic [127:0] invalid;
+    int count;
+    int reject_index;
+    int k;
+
+    note("case small over 1031 source rows");
+    load_case("small");
+    first = src.words[0];
+    invalid = first;
+    invalid[120] = 1'b0;
+    count = source_count;
+    src.words[count - 1][121] = 1'b1;
+    src.words[count - 1][122] = 1'b0;
+    rows = '{23, 64, 128, 256, 512, 1024, 1030};
+    k = 0;
+    for (int row = 3; row <= 1030; row++) begin
+      src.words[count] = invalid;
+      if (k < 7 && row == rows[k]) begin
+        src.words[count] = first;
+        k++;
+      end
+      src.words[count][121] = 1'b1;
+      src.words[count][122] = row == 1030;
+      count++;
+    end
+    source_count = count;
+    reject_index = -1;
+    for (int i = 0; i < expect_count; i++)
+      if (case_expect[i][39:32] == 8'h22)
+        reject_index = i;
+    if (reject_index < 0)
+      fail("case small has no REJECTS result");
+    else
+      case_expect[reject_index][31:0] += 7;
+    loaded_case = "small over 1031 rows";
+    iteration(1);
+    loaded_case = "";
   endtask
 
   // Sustained frame for the throughput figure and the power windows
@@ -1256,14 +1304,16 @@ module montargis_icp_tb;
 
     load_case("small");
     iteration(1);
-    for (int point = 0; point < sweep_points; point++) begin
-      kind = point % 3;
-      // first half near the assertion, second half near the release
-      if (point < sweep_points / 2)
-        offset = -6.0 + 22.0 * point / (sweep_points / 2);
+    for (int point = 0; point < 3 * (sweep_points + sweep_points / 2); point++) begin
+      int step;
+      kind = point / (sweep_points + sweep_points / 2);
+      step = point % (sweep_points + sweep_points / 2);
+      // assertion near the crossing first, then release near it
+      if (step < sweep_points)
+        offset = -10.0 + 24.0 * step / sweep_points;
       else
-        offset = -RESET_MIN - 8.0 + 16.0 * (point - sweep_points / 2) / (sweep_points - sweep_points / 2);
-      offset = offset + random_real(0.0, 0.5);
+        offset = -RESET_MIN - 8.0 + 16.0 * (step - sweep_points) / (sweep_points / 2);
+      offset = offset + random_real(0.0, 0.3);
       arm(30000.0);
       note($sformatf("point %0d: %s at %0.2f ns from the edge that takes START", point, kind_name(kind),
                      offset));
@@ -1312,6 +1362,7 @@ module montargis_icp_tb;
     bit taken;
     int delay;
     int last_eof;
+    int rises;
     real offset;
     int kind;
 
@@ -1319,9 +1370,9 @@ module montargis_icp_tb;
     iteration(1);
     delay = done_rise_cycle - (src.eof_cycle > tgt.eof_cycle ? src.eof_cycle : tgt.eof_cycle);
     $display("[%0.1f ns] %s: iter_done %0d cycles after the last end of frame", $realtime, test_name, delay);
-    for (int point = 0; point < sweep_points; point++) begin
-      kind = point % 3;
-      offset = -4.0 + 30.0 * point / sweep_points + random_real(0.0, 1.0);
+    for (int point = 0; point < 3 * sweep_points; point++) begin
+      kind = point / sweep_points;
+      offset = -4.0 + 30.0 * (point % sweep_points) / sweep_points + random_real(0.0, 0.5);
       arm(30000.0);
       note($sformatf("point %0d: %s at iter_done %0.2f cycles", point, kind_name(kind), offset));
       configure(0);
@@ -1333,7 +1384,13 @@ module montargis_icp_tb;
       while (core_cycle < last_eof + delay - 5)
         @(negedge clk_core);
       #((real'(last_eof + delay - core_cycle) + offset) * core_period);
+      rises = done_rises - (iter_done ? 1 : 0);
       reset_pulse(kind, RESET_MIN);
+      if (done_rises != rises)
+        $display("[%0.1f ns] %s: reset asserted %0.2f ns after iter_done rose", $realtime, test_name,
+                 reset_fall_time - done_rise_time);
+      else
+        $display("[%0.1f ns] %s: reset asserted before iter_done rose", $realtime, test_name);
       after_reset(kind, kind_name(kind));
       iteration(0);
     end
@@ -1388,7 +1445,7 @@ module montargis_icp_tb;
       "stalls": begin
         stalls = 1;
         noisy = 1;
-        test_cases("small,markers,edges");
+        test_cases("small,markers,edges,rows");
       end
       "ring": test_ring();
       "resets": test_resets();
