@@ -65,7 +65,7 @@ module icp_accumulator #(
     return 1'b0;
   endfunction
 
-  // Recode both weights into Booth digits on the way into the row register
+  // Recode both weights into Booth digits
   logic [1:0][8:0] weight_one;
   logic [1:0][8:0] weight_two;
   logic [1:0][7:0] weight_negate;
@@ -92,14 +92,9 @@ module icp_accumulator #(
     end
   end
 
-  // Register the narrowed rows
+  // Register the row flags
   logic                 row_valid;
-  logic                 row_eof;
   logic                 row_clock;
-  logic [1:0][6:0][15:0] row_value;
-  logic [1:0][8:0]      row_one;
-  logic [1:0][8:0]      row_two;
-  logic [1:0][7:0]      row_negate;
   logic                 row_geo_in;
   logic                 row_pho_in;
   logic                 row_reject;
@@ -118,15 +113,9 @@ module icp_accumulator #(
   icp_clock_gate u_row_gate (.clk(clk), .en(in_stb), .scan_en(scan_en), .gclk(row_clock));
 
   always_ff @(posedge row_clock) begin
-    row_value[0] <= in_a;
-    row_value[1] <= in_b;
-    row_one <= weight_one;
-    row_two <= weight_two;
-    row_negate <= weight_negate;
     row_geo_in <= in_geo_in;
     row_pho_in <= in_pho_in;
     row_reject <= in_reject;
-    row_eof <= in_eof;
   end
 
   // Count inliers and rejects
@@ -149,8 +138,8 @@ module icp_accumulator #(
     end
   end
 
-  // Step through the weighting of the 14 row entries, WEIGHERS of them in each of the PHASES cycles, starting in
-  // the cycle in which the row register is new
+  // Step through the weighting of the 14 row entries, WEIGHERS of them in each of the PHASES cycles. The rows
+  // are read straight from the narrowing's output register, which holds them for the slot's PHASES cycles.
   logic               weigh_now;
   logic [PHASE_W-1:0] weigh_step;
   logic [PHASE_W-1:0] weigh_step_next;
@@ -193,7 +182,6 @@ module icp_accumulator #(
   for (genvar m = 0; m < WEIGHERS; m++) begin : g_weigher
     logic [PHASES-1:0][15:0] choice_value;
     logic [PHASES-1:0]       choice_row;
-    logic [15:0]             choice_first;
     logic [15:0]             value;
     logic [8:0]              digit_one;
     logic [8:0]              digit_two;
@@ -209,7 +197,7 @@ module icp_accumulator #(
     for (genvar c = 0; c < PHASES; c++) begin : g_step
       localparam int Q = c * WEIGHERS + m;
       if (Q < PRODUCTS) begin : g_used
-        assign choice_value[c] = row_value[Q / 7][Q % 7];
+        assign choice_value[c] = (Q < 7) ? in_a[Q % 7] : in_b[Q % 7];
         assign choice_row[c] = Q / 7 == 1;
       end else begin : g_idle
         assign choice_value[c] = '0;
@@ -217,29 +205,14 @@ module icp_accumulator #(
       end
     end
 
-    if (m < 7) begin : g_first_geometric
-      assign choice_first = in_a[m];
-    end else begin : g_first_photometric
-      assign choice_first = in_b[m - 7];
-    end
-
-    // Register the value and weight digits of the next step, taking the first step's straight from the input
+    // Register the value and weight digits of the next step
     icp_clock_gate u_value_gate (.clk(clk), .en(in_stb | weigh_now), .scan_en(scan_en), .gclk(value_clock));
 
     always_ff @(posedge value_clock) begin
-      value <= in_stb ? choice_first : choice_value[weigh_step_next];
-    end
-
-    always_ff @(posedge value_clock) begin
-      if (in_stb) begin
-        digit_one <= weight_one[choice_row[0]];
-        digit_two <= weight_two[choice_row[0]];
-        digit_negate <= weight_negate[choice_row[0]];
-      end else begin
-        digit_one <= row_one[choice_row[weigh_step_next]];
-        digit_two <= row_two[choice_row[weigh_step_next]];
-        digit_negate <= row_negate[choice_row[weigh_step_next]];
-      end
+      value <= choice_value[weigh_step_next];
+      digit_one <= weight_one[choice_row[weigh_step_next]];
+      digit_two <= weight_two[choice_row[weigh_step_next]];
+      digit_negate <= weight_negate[choice_row[weigh_step_next]];
     end
 
     // Select the partial products of the weight's digits, negations carried in the next row
@@ -294,20 +267,43 @@ module icp_accumulator #(
     assign weight_store[q] = stored;
   end
 
-  // Hold the row values for the cells until the weighted entries are stored
-  logic                  hold_load;
+  // Hold the row values for the cells until the weighted entries are stored. With four phases or more the hold
+  // takes them in the slot's last cycle; with fewer, the next slot would replace it before the fan-out, so the
+  // row register in front of it keeps them for one slot more.
   logic                  hold_clock;
   logic [1:0][6:0][15:0] hold_value;
   logic                  hold_eof;
   logic                  weights_ready;
 
-  assign hold_load = weigh_now && 32'(weigh_step) == PHASES - 1;
+  if (PHASES >= 4) begin : g_hold_direct
+    logic hold_load;
 
-  icp_clock_gate u_hold_gate (.clk(clk), .en(hold_load), .scan_en(scan_en), .gclk(hold_clock));
+    assign hold_load = (in_stb || weigh_now) && 32'(weigh_step_next) == PHASES - 1;
 
-  always_ff @(posedge hold_clock) begin
-    hold_value <= row_value;
-    hold_eof <= row_eof;
+    icp_clock_gate u_hold_gate (.clk(clk), .en(hold_load), .scan_en(scan_en), .gclk(hold_clock));
+
+    always_ff @(posedge hold_clock) begin
+      hold_value <= {in_b, in_a};
+      hold_eof <= in_eof;
+    end
+  end else begin : g_hold_row
+    logic                  hold_load;
+    logic [1:0][6:0][15:0] row_value;
+    logic                  row_eof;
+
+    always_ff @(posedge row_clock) begin
+      row_value <= {in_b, in_a};
+      row_eof <= in_eof;
+    end
+
+    assign hold_load = weigh_now && 32'(weigh_step) == PHASES - 1;
+
+    icp_clock_gate u_hold_gate (.clk(clk), .en(hold_load), .scan_en(scan_en), .gclk(hold_clock));
+
+    always_ff @(posedge hold_clock) begin
+      hold_value <= row_value;
+      hold_eof <= row_eof;
+    end
   end
 
   always_ff @(posedge clk) begin
