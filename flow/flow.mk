@@ -22,6 +22,7 @@ FLOW_INPUTS_3_global = $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl
 FLOW_INPUTS_4_resize = $(FLOW_COMMON) flow/resize.tcl
 FLOW_INPUTS_5_timing = $(FLOW_COMMON) flow/repair_timing.tcl
 FLOW_INPUTS_6_placed = $(FLOW_COMMON) flow/detail_place.tcl
+FLOW_INPUTS_7_cts = $(FLOW_COMMON) flow/clock.tcl
 
 FLOW_SCRIPT_1_floorplan = flow/floorplan.tcl
 FLOW_SCRIPT_2_slices = flow/slice_plan.tcl
@@ -29,10 +30,11 @@ FLOW_SCRIPT_3_global = flow/global_place.tcl
 FLOW_SCRIPT_4_resize = flow/resize.tcl
 FLOW_SCRIPT_5_timing = flow/repair_timing.tcl
 FLOW_SCRIPT_6_placed = flow/detail_place.tcl
+FLOW_SCRIPT_7_cts = flow/clock.tcl
 
 FLOW_STAGES = 1_floorplan 2_slices 3_global 4_resize 5_timing 6_placed
 
-.PHONY: floorplan place-slices place-global place-resize place-timing place check-floorplan picture flow-clean FORCE
+.PHONY: floorplan place-slices place-global place-resize place-timing place cts check-floorplan picture flow-clean FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place-slices: $(FLOW_DIR)/2_slices.odb
@@ -40,12 +42,13 @@ place-global: $(FLOW_DIR)/3_global.odb
 place-resize: $(FLOW_DIR)/4_resize.odb
 place-timing: $(FLOW_DIR)/5_timing.odb
 place: $(FLOW_DIR)/6_placed.odb
+cts: $(FLOW_DIR)/7_cts.odb
 
 # Rerun a stage only when the content of its inputs changes, so each input's sum is kept in a file
 # whose date moves only with its content.
 $(FLOW_DIR)/sums/%.md5: FORCE
 	@mkdir -p $(@D) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	@md5sum $(FLOW_INPUTS_$*) > $@.new
+	@{ md5sum $(FLOW_INPUTS_$*); echo "$(FLOW_PNR) $(FLOW_CTS_OPTIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/sums/1_floorplan.md5
@@ -61,6 +64,7 @@ $(eval $(call flow_stage,3_global,2_slices))
 $(eval $(call flow_stage,4_resize,3_global))
 $(eval $(call flow_stage,5_timing,4_resize))
 $(eval $(call flow_stage,6_placed,5_timing))
+$(eval $(call flow_stage,7_cts,6_placed))
 
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb
 $(FLOW_DIR)/6_placed.def: $(FLOW_DIR)/6_placed.odb

@@ -82,10 +82,6 @@ def main():
         if sdc is not None:
             problems = [line for line in sdc if re.search(r"WARNING|ERROR|Warning|Error", line)]
             results["constraint_names"] = (not problems, "; ".join(problems[:5]) or "every name in the SDC found")
-        setup = section(lines, "SETUP")
-        if setup is not None:
-            problems = [line for line in setup if line.strip()]
-            results["constraint_setup"] = (not problems, "; ".join(problems[:5]) or "check_setup clean")
         if args.chains and "scan_chains" in results:
             traced = {int(m.group(1)): int(m.group(2))
                       for m in (re.match(r"scan: chain +(\d+) +\S+ +(\d+) flops", line) for line in lines) if m}

@@ -564,6 +564,55 @@ result scan_chains $ok [expr {$ok ? "$target_chains chains, $seen flops, one clo
 puts "CHECK_SDC_BEGIN"
 read_sdc $::env(CHECK_SDC)
 puts "CHECK_SDC_END"
-puts "CHECK_SETUP_BEGIN"
-check_setup -verbose
-puts "CHECK_SETUP_END"
+
+# Take an endpoint or input that check_setup names as bounded when a set_max_delay times it, as for the resets
+tee -quiet -variable setup_report {check_setup -verbose}
+set problems {}
+set bounded {}
+set kind ""
+foreach line [split $setup_report "\n"] {
+  if {[regexp {^Warning: There (is|are) [0-9]+ (.*)\.$} $line -> verb kind]} {
+    if {![string match "*unconstrained endpoint*" $kind] && ![string match "*missing set_input_delay*" $kind]} {
+      lappend problems $line
+    }
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  set timed 0
+  if {[string match "*unconstrained endpoint*" $kind]} {
+    set objects [get_pins -quiet $name]
+    if {[llength $objects] == 0} {
+      set objects [get_ports -quiet $name]
+    }
+    foreach object $objects {
+      set slack [get_property $object slack_max]
+      set timed [expr {[string is double -strict $slack] && abs($slack) < 1e20}]
+    }
+  } elseif {[string match "*missing set_input_delay*" $kind]} {
+    foreach path [find_timing_paths -from [get_ports $name] -path_delay max] {
+      set slack [get_property $path slack]
+      if {[string is double -strict $slack] && abs($slack) < 1e20} {
+        set timed 1
+      }
+    }
+  } else {
+    lappend problems "$kind: $name"
+    continue
+  }
+  if {$timed} {
+    lappend bounded $name
+  } else {
+    lappend problems "$kind: $name"
+  }
+}
+foreach port [all_outputs] {
+  set slack [get_property $port slack_max]
+  if {![string is double -strict $slack] || abs($slack) >= 1e20} {
+    lappend problems "no setup check at output [get_full_name $port]"
+  }
+}
+result constraint_setup [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 5] {; }] : \
+  "check_setup clean but for [llength $bounded] bounded by set_max_delay alone ([join $bounded {, }])"}]
