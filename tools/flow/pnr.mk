@@ -3,3 +3,7 @@
 # laypnr takes OpenROAD's command line and Tcl; the flow's scripts keep to OpenROAD's commands.
 
 FLOW_PNR = laypnr -threads $(FLOW_THREADS) -no_splash -exit
+
+# Bound the tree's skew, which the tool would otherwise spend on timing: 60 ps is the specification's limit, and
+# 10 ps are kept for routing.
+export FLOW_CTS_OPTIONS = -max_skew 50
