@@ -58,5 +58,9 @@ Not checked
 -----------
 
 Routing, extraction and the fast-corner setup were not run. Which definition of insertion delay and skew the
-specification's limits use (with or without derates) is not settled here. Most hold buffers are expected on the
-scan chains, where each QN drives the next SI directly, but that was not counted.
+specification's limits use (with or without derates) is not settled here.
+
+Of the 8,917 hold buffers, 6,578 drive a scan input directly, and more stand behind them in chains of several, so
+nearly all pad the scan chains, where each QN drives the next SI with no logic between. Stitching by location
+alone puts neighbours on different clock-gate branches; ordering each chain by clock branch first would cut both
+the skew between neighbours and these buffers.
