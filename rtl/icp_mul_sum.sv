@@ -6,6 +6,7 @@ module icp_mul_sum #(
   parameter int B_W = 16,
   parameter int OUT_W = 32,
   parameter int LATENCY = 2,
+  parameter int IN_DEPTH = 0,
   parameter logic [OUT_W-1:0] BIAS = '0
 ) (
   input  logic                        clk,
@@ -69,9 +70,10 @@ module icp_mul_sum #(
     return bits;
   endfunction
 
+  // IN_DEPTH counts the gate levels of an operand select ahead of the Booth step
   function automatic int step_depth(input int step);
     if (step == 0) begin
-      return 4;
+      return 4 + IN_DEPTH;
     end
     if (step <= LEVELS) begin
       return 2;
@@ -278,7 +280,9 @@ module icp_mul_sum #(
     end
 
     if (PLAN[level]) begin : stage_register
-      always_ff @(posedge stage_clk[stage_of(level)]) begin
+      localparam int STAGE = stage_of(level);
+
+      always_ff @(posedge stage_clk[STAGE]) begin
         level_out <= level_in;
       end
     end else begin : wire_rows
@@ -304,7 +308,9 @@ module icp_mul_sum #(
     assign low_sum = {1'b0, final_x[LO_W-1:0]} + {1'b0, final_y[LO_W-1:0]};
 
     if (PLAN[LEVELS + 1]) begin : low_register
-      always_ff @(posedge stage_clk[stage_of(LEVELS + 1)]) begin
+      localparam int STAGE = stage_of(LEVELS + 1);
+
+      always_ff @(posedge stage_clk[STAGE]) begin
         low_stage <= low_sum;
         high_x <= final_x[OUT_W-1:LO_W];
         high_y <= final_y[OUT_W-1:LO_W];
