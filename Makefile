@@ -73,7 +73,7 @@ signoff-validate:
 	signoff validate signoff/montargis_icp.toml
 
 signoff-bench:
-	signoff run signoff/montargis_icp.toml -j $(THREADS) --only lock,design,bench --out build/signoff_bench
+	signoff run signoff/montargis_icp.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 signoff-early: $(FLOW_DIR)/6_placed.def
 	signoff run signoff/montargis_icp.toml --early $(FLOW_DIR)/6_placed.def
