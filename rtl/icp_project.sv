@@ -152,9 +152,9 @@ module icp_project #(
   end
 
   // Newton steps: c = 2^25 - asr(m Y, 23), computed as ceil((2^48 - m Y) / 2^23), then Y = asr(Y c, 24)
+  localparam logic [49:0] ERROR_BIAS = (50'd1 << 48) + (50'd1 << 23) - 50'd1;
+
   logic [23:0] mantissa_late;
-  logic [23:0] seed_late;
-  logic [23:0] estimate_late;
   logic [24:0] correction [2];
   logic [23:0] estimate [2];
 
@@ -174,80 +174,118 @@ module icp_project #(
     .out_data (mantissa_late)
   );
 
-  icp_slot_delay #(
-    .WIDTH (24),
-    .P     (P),
-    .FROM  (NEWTON_CYCLE),
-    .TO    (NEWTON_CYCLE + STEP),
-    .HOLD  (1'b0),
-    .LAST  (LAST)
-  ) u_seed_delay (
-    .clk      (clk),
-    .rst      (rst),
-    .scan_en  (scan_en),
-    .timeline (timeline),
-    .in_data  (seed),
-    .out_data (seed_late)
-  );
-
-  icp_slot_delay #(
-    .WIDTH (24),
-    .P     (P),
-    .FROM  (NEWTON_CYCLE + 2 * STEP),
-    .TO    (NEWTON_CYCLE + 3 * STEP),
-    .HOLD  (1'b0),
-    .LAST  (LAST)
-  ) u_estimate_delay (
-    .clk      (clk),
-    .rst      (rst),
-    .scan_en  (scan_en),
-    .timeline (timeline),
-    .in_data  (estimate[0]),
-    .out_data (estimate_late)
-  );
-
   for (genvar step = 0; step < 2; step++) begin : newton
     localparam int START = NEWTON_CYCLE + 2 * step * STEP;
     logic [23:0] start_mantissa;
     logic [23:0] start_estimate;
-    logic [23:0] late_estimate;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [49:0] error_sum;
-    logic [49:0] product;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic error_clk;
     logic product_clk;
     logic [24:0] stored_correction;
     logic [23:0] stored_estimate;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [49:0] error_sum;
+    logic [49:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     if (step == 0) begin : first
       assign start_mantissa = mantissa;
       assign start_estimate = seed;
-      assign late_estimate = seed_late;
     end else begin : second
       assign start_mantissa = mantissa_late;
       assign start_estimate = estimate[0];
-      assign late_estimate = estimate_late;
     end
 
-    icp_mul_sum #(
-      .TERMS  (1),
-      .A_W    (25),
-      .B_W    (25),
-      .OUT_W  (50),
-      .LATENCY (LATENCY),
-      .BIAS   ((50'd1 << 48) + (50'd1 << 23) - 50'd1)
-    ) u_error (
-      .clk       (clk),
-      .rst       (rst),
-      .scan_en   (scan_en),
-      .in_valid  (timeline[START]),
-      .in_a      (~{1'b0, start_mantissa}),
-      .in_b      ({1'b0, start_estimate}),
-      .in_negate (1'b0),
-      .in_addend ({26'd0, start_estimate}),
-      .out_sum   (error_sum)
-    );
+    if (P > STEP) begin : shared
+      logic update;
+      logic [25:0] operand;
+      logic [49:0] addend;
+      logic [49:0] sum;
+
+      // One multiplier takes the error and then the update. Y stays in its register for P cycles, so both
+      // products read it there; the update cancels the error's bias through its addend.
+      assign update = timeline[START + STEP];
+      assign operand = update ? {1'b0, correction[step]} : ~{2'b00, start_mantissa};
+      assign addend = update ? -ERROR_BIAS : {26'd0, start_estimate};
+
+      icp_mul_sum #(
+        .TERMS    (1),
+        .A_W      (26),
+        .B_W      (25),
+        .OUT_W    (50),
+        .LATENCY  (LATENCY),
+        .IN_DEPTH (1),
+        .BIAS     (ERROR_BIAS)
+      ) u_newton (
+        .clk       (clk),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .in_valid  (timeline[START] | update),
+        .in_a      (operand),
+        .in_b      ({1'b0, start_estimate}),
+        .in_negate (1'b0),
+        .in_addend (addend),
+        .out_sum   (sum)
+      );
+
+      assign error_sum = sum;
+      assign product = sum;
+    end else begin : separate
+      logic [23:0] late_estimate;
+
+      // Slots may come closer than a step, so the update gets its own multiplier and a copy of Y
+      icp_slot_delay #(
+        .WIDTH (24),
+        .P     (P),
+        .FROM  (START),
+        .TO    (START + STEP),
+        .HOLD  (1'b0),
+        .LAST  (LAST)
+      ) u_estimate_delay (
+        .clk      (clk),
+        .rst      (rst),
+        .scan_en  (scan_en),
+        .timeline (timeline),
+        .in_data  (start_estimate),
+        .out_data (late_estimate)
+      );
+
+      icp_mul_sum #(
+        .TERMS  (1),
+        .A_W    (25),
+        .B_W    (25),
+        .OUT_W  (50),
+        .LATENCY (LATENCY),
+        .BIAS   (ERROR_BIAS)
+      ) u_error (
+        .clk       (clk),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .in_valid  (timeline[START]),
+        .in_a      (~{1'b0, start_mantissa}),
+        .in_b      ({1'b0, start_estimate}),
+        .in_negate (1'b0),
+        .in_addend ({26'd0, start_estimate}),
+        .out_sum   (error_sum)
+      );
+
+      icp_mul_sum #(
+        .TERMS  (1),
+        .A_W    (26),
+        .B_W    (25),
+        .OUT_W  (50),
+        .LATENCY (LATENCY)
+      ) u_update (
+        .clk       (clk),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .in_valid  (timeline[START + STEP]),
+        .in_a      ({1'b0, correction[step]}),
+        .in_b      ({1'b0, late_estimate}),
+        .in_negate (1'b0),
+        .in_addend ('0),
+        .out_sum   (product)
+      );
+    end
 
     icp_clock_gate u_error_gate (
       .clk     (clk),
@@ -261,24 +299,6 @@ module icp_project #(
     end
 
     assign correction[step] = stored_correction;
-
-    icp_mul_sum #(
-      .TERMS  (1),
-      .A_W    (26),
-      .B_W    (25),
-      .OUT_W  (50),
-      .LATENCY (LATENCY)
-    ) u_update (
-      .clk       (clk),
-      .rst       (rst),
-      .scan_en   (scan_en),
-      .in_valid  (timeline[START + STEP]),
-      .in_a      ({1'b0, correction[step]}),
-      .in_b      ({1'b0, late_estimate}),
-      .in_negate (1'b0),
-      .in_addend ('0),
-      .out_sum   (product)
-    );
 
     icp_clock_gate u_product_gate (
       .clk     (clk),
