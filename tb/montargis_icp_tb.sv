@@ -1192,6 +1192,37 @@ module montargis_icp_tb;
              src.index, source_count, tgt.index, target_count);
   endtask
 
+  // A core reset pulse far below the minimum, placed so that the ring domain samples none of it. The core may
+  // act on it, but the results that the ring still shows as valid must be the iteration's, untouched by whatever
+  // the core's pipeline does as it leaves reset.
+  task automatic short_core_reset();
+    logic [31:0] value;
+
+    note("rst_core_n for 1 ns between two ring edges, results valid");
+    ring.drain();
+    @(posedge clk_ring);
+    #(0.1);
+    rst_core_n = 1'b0;
+    #(1.0);
+    rst_core_n = 1'b1;
+    repeat (60)
+      @(negedge clk_core);
+    read_status(value);
+    status_busy = 0;
+    status_valid = value[1];
+    if (value[0])
+      fail($sformatf("STATUS %h after a short core reset, BUSY set", value));
+    if (value[1]) begin
+      note("short rst_core_n not seen by the ring: results still valid");
+      check_results();
+    end else begin
+      note("short rst_core_n seen by the ring: results hidden");
+      wait_core_seen("after a short rst_core_n");
+      check_results_zero("after a short rst_core_n", 1);
+    end
+    status_refused = value[3];
+  endtask
+
   // Each reset alone in mid-traffic, with an access right after it
   task automatic test_resets();
     bit taken;
@@ -1200,6 +1231,7 @@ module montargis_icp_tb;
     load_case("small");
     noisy = 1;
     iteration(1);
+    short_core_reset();
 
     note("rst_core_n while idle with results valid");
     #(random_real(0.0, 4.0));
