@@ -42,23 +42,34 @@ module icp_jacobian #(
 
   localparam int P = 56 / MAC_CELLS;
 
-  // Operations: F = gradient scale and projection products, G = cross products, H = photometric sums
-  localparam int F_OPS = 5;
-  localparam int F_UNITS = (F_OPS + P - 1) / P;
-  localparam int F_PHASES = (F_OPS + F_UNITS - 1) / F_UNITS;
-  localparam int G_OPS = 3;
-  localparam int G_UNITS = (G_OPS + P - 1) / P;
-  localparam int G_PHASES = (G_OPS + G_UNITS - 1) / G_UNITS;
-  localparam int H_OPS = 7;
-  localparam int H_UNITS = (H_OPS + P - 1) / P;
-  localparam int H_PHASES = (H_OPS + H_UNITS - 1) / H_UNITS;
-  localparam int LATE_PHASES = (G_PHASES > H_PHASES) ? G_PHASES : H_PHASES;
-  localparam int DISTANCE_LATENCY = 3;
-  localparam int F_LATENCY = 2;
-  localparam int WIDE_LATENCY = 3;
+  // Multiplier pools by dependency level: the early pool forms the gradient scale, the projection products and
+  // the distance terms, the late pools the photometric sums and the cross products. The cross products keep a
+  // pool of their own, because their operands are much narrower.
+  localparam int EARLY_OPS = 7;
+  localparam int EARLY_UNITS = (EARLY_OPS + P - 1) / P;
+  localparam int EARLY_PHASES = (EARLY_OPS + EARLY_UNITS - 1) / EARLY_UNITS;
+  localparam int LATE_OPS = 7;
+  localparam int LATE_UNITS = (LATE_OPS + P - 1) / P;
+  localparam int LATE_PHASES = (LATE_OPS + LATE_UNITS - 1) / LATE_UNITS;
+  localparam int CROSS_OPS = 3;
+  localparam int CROSS_UNITS = (CROSS_OPS + P - 1) / P;
+  localparam int CROSS_PHASES = (CROSS_OPS + CROSS_UNITS - 1) / CROSS_UNITS;
+  localparam int COLLECT_PHASES = (LATE_PHASES > CROSS_PHASES) ? LATE_PHASES : CROSS_PHASES;
+  localparam int EARLY_LATENCY = 2;
+  localparam int LATE_LATENCY = 3;
   localparam int H5_LATENCY = 2;
+  localparam int SELECT_DEPTH = 3;
 
-  // H operation numbers; t5 goes first so that h5 can start early
+  // Early operation numbers; the distance terms need the summed normal, so they come after phase 0
+  localparam int OP_GX = 0;
+  localparam int OP_GY = 1;
+  localparam int OP_XY = 2;
+  localparam int OP_XX = 3;
+  localparam int OP_DX = 4;
+  localparam int OP_DY = 5;
+  localparam int OP_YY = 6;
+
+  // Late operation numbers; t5 goes first so that h5 can start early
   localparam int OP_T5 = 0;
   localparam int OP_H0 = 1;
   localparam int OP_H1 = 2;
@@ -67,20 +78,19 @@ module icp_jacobian #(
   localparam int OP_H4 = 5;
   localparam int OP_G6 = 6;
 
-  // Schedule, in cycles after in_stb
-  localparam int SUM_CYCLE = 1;
-  localparam int F_OPERAND_CYCLE = 1;
-  localparam int F_RESULT_CYCLE = F_OPERAND_CYCLE + 1 + F_LATENCY;
-  localparam int DISTANCE_CYCLE = SUM_CYCLE + 1 + DISTANCE_LATENCY;
-  localparam int BANK_CYCLE = (F_RESULT_CYCLE + F_PHASES > DISTANCE_CYCLE) ? F_RESULT_CYCLE + F_PHASES
-                                                                       : DISTANCE_CYCLE + 1;
+  // Schedule, in cycles after in_stb. The inputs hold until the next strobe, so the early pool reads them
+  // directly, and the slot is carried from the last cycle of its hold.
+  localparam int SUM_CYCLE = 0;
+  localparam int HOLD_CYCLE = P - 1;
+  localparam int EARLY_RESULT_CYCLE = EARLY_LATENCY;
+  localparam int BANK_CYCLE = EARLY_RESULT_CYCLE + EARLY_PHASES;
   localparam int LATE_OPERAND_CYCLE = BANK_CYCLE + 1;
-  localparam int PRODUCT_CYCLE = LATE_OPERAND_CYCLE + 1 + WIDE_LATENCY;
+  localparam int PRODUCT_CYCLE = LATE_OPERAND_CYCLE + LATE_LATENCY;
   localparam int NARROW_CYCLE = PRODUCT_CYCLE + 2;
-  localparam int H5_CYCLE = PRODUCT_CYCLE + 2 + OP_T5 / H_UNITS;
+  localparam int H5_CYCLE = PRODUCT_CYCLE + 2 + OP_T5 / LATE_UNITS;
   localparam int H5_PRODUCT_CYCLE = H5_CYCLE + H5_LATENCY;
   localparam int H5_NARROW_CYCLE = H5_PRODUCT_CYCLE + 2;
-  localparam int COLLECT_CYCLE = NARROW_CYCLE + LATE_PHASES;
+  localparam int COLLECT_CYCLE = NARROW_CYCLE + COLLECT_PHASES;
   localparam int OUTPUT_CYCLE = ((COLLECT_CYCLE > H5_NARROW_CYCLE) ? COLLECT_CYCLE : H5_NARROW_CYCLE) + 1;
   localparam int SIMPLE_CYCLE = OUTPUT_CYCLE - 2;
   localparam int LAST = OUTPUT_CYCLE + 1;
@@ -139,41 +149,6 @@ module icp_jacobian #(
     return quotient + 16'(round_up);
   endfunction
 
-  // Capture the slot
-  logic capture_clk;
-  logic [2:0][24:0] point;
-  logic [2:0][15:0] source_normal;
-  logic [2:0][15:0] target_normal;
-  logic [19:0] x_norm;
-  logic [19:0] y_norm;
-  logic [23:0] reciprocal;
-  logic [4:0] exponent;
-  logic [25:0] depth_step;
-  logic [12:0] intensity_step;
-  logic [15:0] gradient_x;
-  logic [15:0] gradient_y;
-
-  icp_clock_gate u_capture_gate (
-    .clk     (clk),
-    .en      (in_stb),
-    .scan_en (scan_en),
-    .gclk    (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    point <= in_pp;
-    source_normal <= in_np;
-    target_normal <= in_nt;
-    x_norm <= in_xn;
-    y_norm <= in_yn;
-    reciprocal <= in_yr;
-    exponent <= in_e;
-    depth_step <= in_dz;
-    intensity_step <= in_di;
-    gradient_x <= in_gx;
-    gradient_y <= in_gy;
-  end
-
   // Summed normal n = n' + n_t
   logic sum_clk;
   logic [2:0][16:0] normal;
@@ -187,170 +162,108 @@ module icp_jacobian #(
 
   always_ff @(posedge sum_clk) begin
     for (int axis = 0; axis < 3; axis++) begin
-      normal[axis] <= 17'(signed'(source_normal[axis])) + 17'(signed'(target_normal[axis]));
+      normal[axis] <= 17'(signed'(in_np[axis])) + 17'(signed'(in_nt[axis]));
     end
   end
 
-  // Distance along the normal: md = asr(xn nx + yn ny + nz 2^16, 16)
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [37:0] distance_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic distance_clk;
-  logic [21:0] distance;
+  // Early operations: Gx, Gy, xn yn, xn xn + 2^32, xn nx + nz 2^16, yn ny, yn yn + 2^32
+  logic [EARLY_OPS-1:0][19:0] early_a;
+  logic [EARLY_OPS-1:0][19:0] early_b;
+  logic [EARLY_OPS-1:0][39:0] early_addend;
 
-  icp_mul_sum #(
-    .TERMS  (2),
-    .A_W    (20),
-    .B_W    (17),
-    .OUT_W  (38),
-    .LATENCY (DISTANCE_LATENCY)
-  ) u_distance (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .in_valid  (timeline[SUM_CYCLE + 1]),
-    .in_a      ({y_norm, x_norm}),
-    .in_b      ({normal[1], normal[0]}),
-    .in_negate (2'b00),
-    .in_addend ({{5{normal[2][16]}}, normal[2], 16'd0}),
-    .out_sum   (distance_sum)
-  );
-
-  icp_clock_gate u_distance_gate (
-    .clk     (clk),
-    .en      (timeline[DISTANCE_CYCLE]),
-    .scan_en (scan_en),
-    .gclk    (distance_clk)
-  );
-
-  always_ff @(posedge distance_clk) begin
-    distance <= distance_sum[37:16];
+  always_comb begin
+    early_a = '0;
+    early_b = '0;
+    early_addend = '0;
+    early_a[OP_GX] = 20'(signed'(in_gx));
+    early_b[OP_GX] = {4'd0, cfg.fx};
+    early_a[OP_GY] = 20'(signed'(in_gy));
+    early_b[OP_GY] = {4'd0, cfg.fy};
+    early_a[OP_XY] = in_xn;
+    early_b[OP_XY] = in_yn;
+    early_a[OP_XX] = in_xn;
+    early_b[OP_XX] = in_xn;
+    early_addend[OP_XX] = 40'd1 << 32;
+    early_a[OP_DX] = in_xn;
+    early_b[OP_DX] = 20'(signed'(normal[0]));
+    early_addend[OP_DX] = {{7{normal[2][16]}}, normal[2], 16'd0};
+    early_a[OP_DY] = in_yn;
+    early_b[OP_DY] = 20'(signed'(normal[1]));
+    early_a[OP_YY] = in_yn;
+    early_b[OP_YY] = in_yn;
+    early_addend[OP_YY] = 40'd1 << 32;
   end
 
-  // F operations: Gx, Gy, xn yn, xn xn + 2^32, yn yn + 2^32
-  logic [F_OPS-1:0][19:0] f_a;
-  logic [F_OPS-1:0][19:0] f_b;
-  logic [F_OPS-1:0][40:0] f_addend;
-  logic [F_OPS-1:0][40:0] f_result;
-
-  assign f_a = {y_norm, x_norm, x_norm, 20'(signed'(gradient_y)), 20'(signed'(gradient_x))};
-  assign f_b = {y_norm, x_norm, y_norm, {4'd0, cfg.fy}, {4'd0, cfg.fx}};
-  assign f_addend = {41'd1 << 32, 41'd1 << 32, 41'd0, 41'd0, 41'd0};
-
-  for (genvar unit = 0; unit < F_UNITS; unit++) begin : f_unit
+  for (genvar unit = 0; unit < EARLY_UNITS; unit++) begin : early_unit
     logic operand_en;
-    logic operand_clk;
-    logic operand_valid;
     logic [19:0] select_a;
     logic [19:0] select_b;
-    logic [40:0] select_addend;
-    logic [19:0] unit_a;
-    logic [19:0] unit_b;
-    logic [40:0] unit_addend;
-    logic [40:0] unit_sum;
+    logic [39:0] select_addend;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [39:0] unit_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
 
+    // Pick this phase's operands
     always_comb begin
       operand_en = 1'b0;
       select_a = '0;
       select_b = '0;
       select_addend = '0;
-      for (int phase = 0; phase < F_PHASES; phase++) begin
-        if (phase * F_UNITS + unit < F_OPS) begin
-          operand_en = operand_en | timeline[F_OPERAND_CYCLE + phase];
-          select_a = select_a | ({20{timeline[F_OPERAND_CYCLE + phase]}} & f_a[phase * F_UNITS + unit]);
-          select_b = select_b | ({20{timeline[F_OPERAND_CYCLE + phase]}} & f_b[phase * F_UNITS + unit]);
-          select_addend = select_addend
-                        | ({41{timeline[F_OPERAND_CYCLE + phase]}} & f_addend[phase * F_UNITS + unit]);
+      for (int phase = 0; phase < EARLY_PHASES; phase++) begin
+        if (phase * EARLY_UNITS + unit < EARLY_OPS) begin
+          operand_en = operand_en | timeline[phase];
+          select_a = select_a | ({20{timeline[phase]}} & early_a[phase * EARLY_UNITS + unit]);
+          select_b = select_b | ({20{timeline[phase]}} & early_b[phase * EARLY_UNITS + unit]);
+          select_addend = select_addend | ({40{timeline[phase]}} & early_addend[phase * EARLY_UNITS + unit]);
         end
       end
     end
 
-    icp_clock_gate u_operand_gate (
-      .clk     (clk),
-      .en      (operand_en),
-      .scan_en (scan_en),
-      .gclk    (operand_clk)
-    );
-
-    always_ff @(posedge operand_clk) begin
-      unit_a <= select_a;
-      unit_b <= select_b;
-      unit_addend <= select_addend;
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        operand_valid <= 1'b0;
-      end else begin
-        operand_valid <= operand_en;
-      end
-    end
-
     icp_mul_sum #(
-      .TERMS  (1),
-      .A_W    (20),
-      .B_W    (20),
-      .OUT_W  (41),
-      .LATENCY (F_LATENCY)
+      .TERMS    (1),
+      .A_W      (20),
+      .B_W      (20),
+      .OUT_W    (40),
+      .LATENCY  (EARLY_LATENCY),
+      .IN_DEPTH (SELECT_DEPTH)
     ) u_product (
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
-      .in_valid  (operand_valid),
-      .in_a      (unit_a),
-      .in_b      (unit_b),
+      .in_valid  (operand_en),
+      .in_a      (select_a),
+      .in_b      (select_b),
       .in_negate (1'b0),
-      .in_addend (unit_addend),
+      .in_addend (select_addend),
       .out_sum   (unit_sum)
     );
   end
 
-  for (genvar op = 0; op < F_OPS; op++) begin : f_results
+  // Keep the bits of each early result that the late operations read
+  localparam int EARLY_KEEP_LOW [EARLY_OPS] = '{0, 0, 16, 16, 0, 0, 16};
+  localparam int EARLY_KEEP_W [EARLY_OPS] = '{32, 32, 24, 24, 38, 38, 24};
+
+  logic [EARLY_OPS-1:0][37:0] early_result;
+
+  for (genvar op = 0; op < EARLY_OPS; op++) begin : early_results
     logic result_clk;
-    logic [40:0] stored;
+    logic [EARLY_KEEP_W[op]-1:0] stored;
 
     icp_clock_gate u_result_gate (
       .clk     (clk),
-      .en      (timeline[F_RESULT_CYCLE + op / F_UNITS]),
+      .en      (timeline[EARLY_RESULT_CYCLE + op / EARLY_UNITS]),
       .scan_en (scan_en),
       .gclk    (result_clk)
     );
 
     always_ff @(posedge result_clk) begin
-      stored <= f_unit[op % F_UNITS].unit_sum;
+      stored <= early_unit[op % EARLY_UNITS].unit_sum[EARLY_KEEP_LOW[op] +: EARLY_KEEP_W[op]];
     end
 
-    assign f_result[op] = stored;
+    assign early_result[op] = 38'(stored);
   end
 
-  // Carry the slot to the second bank
-  logic [2:0][24:0] bank_point_in;
-  logic [2:0][16:0] bank_normal_in;
-  logic [19:0] bank_x_in;
-  logic [19:0] bank_y_in;
-  logic [23:0] bank_reciprocal_in;
-  logic [4:0] bank_exponent_in;
-  logic [25:0] bank_depth_in;
-
-  icp_slot_delay #(
-    .WIDTH (75 + 51 + 20 + 20 + 24 + 5 + 26),
-    .P     (P),
-    .FROM  (SUM_CYCLE + 1),
-    .TO    (BANK_CYCLE),
-    .HOLD  (1'b0),
-    .LAST  (LAST)
-  ) u_bank_delay (
-    .clk      (clk),
-    .rst      (rst),
-    .scan_en  (scan_en),
-    .timeline (timeline),
-    .in_data  ({point, normal, x_norm, y_norm, reciprocal, exponent, depth_step}),
-    .out_data ({bank_point_in, bank_normal_in, bank_x_in, bank_y_in, bank_reciprocal_in, bank_exponent_in,
-                bank_depth_in})
-  );
-
-  // Second bank: operands of the G and H operations
-  logic bank_clk;
+  // Carry the slot to the late operations
   logic [2:0][24:0] bank_point;
   logic [2:0][16:0] bank_normal;
   logic [19:0] bank_x;
@@ -358,12 +271,36 @@ module icp_jacobian #(
   logic [23:0] bank_reciprocal;
   logic [4:0] bank_exponent;
   logic [25:0] bank_depth;
+
+  icp_slot_delay #(
+    .WIDTH (75 + 51 + 20 + 20 + 24 + 5 + 26),
+    .P     (P),
+    .FROM  (HOLD_CYCLE),
+    .TO    (LATE_OPERAND_CYCLE),
+    .HOLD  (1'b1),
+    .LAST  (LAST)
+  ) u_bank_delay (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .timeline (timeline),
+    .in_data  ({in_pp, normal, in_xn, in_yn, in_yr, in_e, in_dz}),
+    .out_data ({bank_point, bank_normal, bank_x, bank_y, bank_reciprocal, bank_exponent, bank_depth})
+  );
+
+  // Bank the early results with the distance md = asr(xn nx + yn ny + nz 2^16, 16)
+  logic bank_clk;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [37:0] distance_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [21:0] bank_distance;
   logic [31:0] big_gx;
   logic [31:0] big_gy;
   logic [23:0] cross_term;
   logic [24:0] x_square;
   logic [24:0] y_square;
+
+  assign distance_sum = early_result[OP_DX] + early_result[OP_DY];
 
   icp_clock_gate u_bank_gate (
     .clk     (clk),
@@ -373,61 +310,43 @@ module icp_jacobian #(
   );
 
   always_ff @(posedge bank_clk) begin
-    bank_point <= bank_point_in;
-    bank_normal <= bank_normal_in;
-    bank_x <= bank_x_in;
-    bank_y <= bank_y_in;
-    bank_reciprocal <= bank_reciprocal_in;
-    bank_exponent <= bank_exponent_in;
-    bank_depth <= bank_depth_in;
-    bank_distance <= distance;
-    big_gx <= f_result[0][31:0];
-    big_gy <= f_result[1][31:0];
-    cross_term <= f_result[2][39:16];
-    x_square <= {1'b0, f_result[3][39:16]};
-    y_square <= {1'b0, f_result[4][39:16]};
+    bank_distance <= distance_sum[37:16];
+    big_gx <= early_result[OP_GX][31:0];
+    big_gy <= early_result[OP_GY][31:0];
+    cross_term <= early_result[OP_XY][23:0];
+    x_square <= {1'b0, early_result[OP_XX][23:0]};
+    y_square <= {1'b0, early_result[OP_YY][23:0]};
   end
 
-  // G operations: g0, g1, g2 as two products each, the second negated
-  logic [G_OPS-1:0][1:0][24:0] g_a;
-  logic [G_OPS-1:0][1:0][16:0] g_b;
-
-  assign g_a[0] = {bank_point[2], bank_point[1]};
-  assign g_b[0] = {bank_normal[1], bank_normal[2]};
-  assign g_a[1] = {bank_point[0], bank_point[2]};
-  assign g_b[1] = {bank_normal[2], bank_normal[0]};
-  assign g_a[2] = {bank_point[1], bank_point[0]};
-  assign g_b[2] = {bank_normal[0], bank_normal[1]};
-
-  // H operations. A negated product negates its Booth digits, and -asr(x, s) is formed as
+  // Late operations. A negated product negates its Booth digits, and -asr(x, s) is formed as
   // asr(-x + 2^s - 1, s), so no separate negation or rounding adder is needed.
-  logic [H_OPS-1:0][1:0][31:0] h_a;
-  logic [H_OPS-1:0][1:0][24:0] h_b;
-  logic [H_OPS-1:0][1:0] h_negate;
-  logic [H_OPS-1:0][57:0] h_addend;
+  logic [LATE_OPS-1:0][1:0][31:0] late_a;
+  logic [LATE_OPS-1:0][1:0][24:0] late_b;
+  logic [LATE_OPS-1:0][1:0] late_negate;
+  logic [LATE_OPS-1:0][15:0] late_addend;
 
   always_comb begin
-    h_a = '0;
-    h_b = '0;
-    h_negate = '0;
-    h_addend = '0;
-    h_a[OP_T5] = {big_gy, big_gx};
-    h_b[OP_T5] = {25'(signed'(bank_y)), 25'(signed'(bank_x))};
-    h_a[OP_H0] = {big_gy, big_gx};
-    h_b[OP_H0] = {y_square, 25'(signed'(cross_term))};
-    h_negate[OP_H0] = 2'b11;
-    h_addend[OP_H0] = 58'd65535;
-    h_a[OP_H1] = {big_gy, big_gx};
-    h_b[OP_H1] = {25'(signed'(cross_term)), x_square};
-    h_a[OP_H2] = {big_gx, big_gy};
-    h_b[OP_H2] = {25'(signed'(bank_y)), 25'(signed'(bank_x))};
-    h_negate[OP_H2] = 2'b10;
-    h_a[OP_H3] = {32'd0, big_gx};
-    h_b[OP_H3] = {25'd0, {1'b0, bank_reciprocal}};
-    h_a[OP_H4] = {32'd0, big_gy};
-    h_b[OP_H4] = {25'd0, {1'b0, bank_reciprocal}};
-    h_a[OP_G6] = {32'd0, 32'(signed'(bank_depth))};
-    h_b[OP_G6] = {25'd0, 25'(signed'(bank_distance))};
+    late_a = '0;
+    late_b = '0;
+    late_negate = '0;
+    late_addend = '0;
+    late_a[OP_T5] = {big_gy, big_gx};
+    late_b[OP_T5] = {25'(signed'(bank_y)), 25'(signed'(bank_x))};
+    late_a[OP_H0] = {big_gy, big_gx};
+    late_b[OP_H0] = {y_square, 25'(signed'(cross_term))};
+    late_negate[OP_H0] = 2'b11;
+    late_addend[OP_H0] = 16'd65535;
+    late_a[OP_H1] = {big_gy, big_gx};
+    late_b[OP_H1] = {25'(signed'(cross_term)), x_square};
+    late_a[OP_H2] = {big_gx, big_gy};
+    late_b[OP_H2] = {25'(signed'(bank_y)), 25'(signed'(bank_x))};
+    late_negate[OP_H2] = 2'b10;
+    late_a[OP_H3] = {32'd0, big_gx};
+    late_b[OP_H3] = {25'd0, {1'b0, bank_reciprocal}};
+    late_a[OP_H4] = {32'd0, big_gy};
+    late_b[OP_H4] = {25'd0, {1'b0, bank_reciprocal}};
+    late_a[OP_G6] = {32'd0, 32'(signed'(bank_depth))};
+    late_b[OP_G6] = {25'd0, 25'(signed'(bank_distance))};
   end
 
   // Exponent at the product stage
@@ -449,8 +368,8 @@ module icp_jacobian #(
     .out_data (product_exponent)
   );
 
-  // Floor and narrowing shift of each H operation
-  function automatic logic [5:0] h_floor(input int op, input logic [4:0] e);
+  // Floor and narrowing shift of each late operation
+  function automatic logic [5:0] late_floor(input int op, input logic [4:0] e);
     case (op)
       OP_H3, OP_H4: return 6'd11 + 6'(e);
       OP_G6: return 6'd0;
@@ -458,26 +377,19 @@ module icp_jacobian #(
     endcase
   endfunction
 
-  function automatic logic [4:0] h_shift(input int op);
+  function automatic logic [4:0] late_shift(input int op);
     return (op == OP_G6) ? cfg.shift_geo : cfg.shift_pho;
   endfunction
 
-  logic [H_OPS-1:0][15:0] h_narrow;
-  logic [G_OPS-1:0][15:0] g_narrow;
+  logic [LATE_OPS-1:0][15:0] late_narrow;
   logic [36:0] t5_value;
 
-  for (genvar unit = 0; unit < H_UNITS; unit++) begin : h_unit
+  for (genvar unit = 0; unit < LATE_UNITS; unit++) begin : late_unit
     logic operand_en;
-    logic operand_clk;
-    logic operand_valid;
     logic [1:0][31:0] select_a;
     logic [1:0][24:0] select_b;
     logic [1:0] select_negate;
-    logic [57:0] select_addend;
-    logic [1:0][31:0] unit_a;
-    logic [1:0][24:0] unit_b;
-    logic [1:0] unit_negate;
-    logic [57:0] unit_addend;
+    logic [15:0] select_addend;
     logic [57:0] unit_sum;
     logic product_en;
     logic product_clk;
@@ -487,65 +399,58 @@ module icp_jacobian #(
     logic product_rounds;
     logic [5:0] select_floor;
     logic [4:0] select_shift;
+    logic round_en;
     logic round_clk;
     logic [19:0] split;
 
+    // Copy each phase's select for every operand field, since one register would drive some 150 select gates
+    logic [LATE_PHASES-1:0][3:0] hot;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        hot <= '0;
+      end else begin
+        for (int phase = 0; phase < LATE_PHASES; phase++) begin
+          hot[phase] <= {4{timeline[LATE_OPERAND_CYCLE + phase - 1]}};
+        end
+      end
+    end
+
+    // Pick this phase's operands
     always_comb begin
       operand_en = 1'b0;
       select_a = '0;
       select_b = '0;
       select_negate = '0;
       select_addend = '0;
-      for (int phase = 0; phase < H_PHASES; phase++) begin
-        if (phase * H_UNITS + unit < H_OPS) begin
-          operand_en = operand_en | timeline[LATE_OPERAND_CYCLE + phase];
-          select_a = select_a | ({64{timeline[LATE_OPERAND_CYCLE + phase]}} & h_a[phase * H_UNITS + unit]);
-          select_b = select_b | ({50{timeline[LATE_OPERAND_CYCLE + phase]}} & h_b[phase * H_UNITS + unit]);
-          select_negate = select_negate
-                        | ({2{timeline[LATE_OPERAND_CYCLE + phase]}} & h_negate[phase * H_UNITS + unit]);
-          select_addend = select_addend
-                        | ({58{timeline[LATE_OPERAND_CYCLE + phase]}} & h_addend[phase * H_UNITS + unit]);
+      for (int phase = 0; phase < LATE_PHASES; phase++) begin
+        if (phase * LATE_UNITS + unit < LATE_OPS) begin
+          operand_en = operand_en | hot[phase][3];
+          select_a[0] = select_a[0] | ({32{hot[phase][0]}} & late_a[phase * LATE_UNITS + unit][0]);
+          select_a[1] = select_a[1] | ({32{hot[phase][1]}} & late_a[phase * LATE_UNITS + unit][1]);
+          select_b = select_b | ({50{hot[phase][2]}} & late_b[phase * LATE_UNITS + unit]);
+          select_negate = select_negate | ({2{hot[phase][3]}} & late_negate[phase * LATE_UNITS + unit]);
+          select_addend = select_addend | ({16{hot[phase][3]}} & late_addend[phase * LATE_UNITS + unit]);
         end
       end
     end
 
-    icp_clock_gate u_operand_gate (
-      .clk     (clk),
-      .en      (operand_en),
-      .scan_en (scan_en),
-      .gclk    (operand_clk)
-    );
-
-    always_ff @(posedge operand_clk) begin
-      unit_a <= select_a;
-      unit_b <= select_b;
-      unit_negate <= select_negate;
-      unit_addend <= select_addend;
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        operand_valid <= 1'b0;
-      end else begin
-        operand_valid <= operand_en;
-      end
-    end
-
     icp_mul_sum #(
-      .TERMS  (2),
-      .A_W    (32),
-      .B_W    (25),
-      .OUT_W  (58),
-      .LATENCY (WIDE_LATENCY)
+      .TERMS    (2),
+      .A_W      (32),
+      .B_W      (25),
+      .OUT_W    (58),
+      .LATENCY  (LATE_LATENCY),
+      .IN_DEPTH (SELECT_DEPTH)
     ) u_product (
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
-      .in_valid  (operand_valid),
-      .in_a      (unit_a),
-      .in_b      (unit_b),
-      .in_negate (unit_negate),
-      .in_addend (unit_addend),
+      .in_valid  (operand_en),
+      .in_a      (select_a),
+      .in_b      (select_b),
+      .in_negate (select_negate),
+      .in_addend (58'(select_addend)),
       .out_sum   (unit_sum)
     );
 
@@ -554,13 +459,13 @@ module icp_jacobian #(
       product_en = 1'b0;
       select_floor = '0;
       select_shift = '0;
-      for (int phase = 0; phase < H_PHASES; phase++) begin
-        if (phase * H_UNITS + unit < H_OPS) begin
+      for (int phase = 0; phase < LATE_PHASES; phase++) begin
+        if (phase * LATE_UNITS + unit < LATE_OPS) begin
           product_en = product_en | timeline[PRODUCT_CYCLE + phase];
           select_floor = select_floor
-                       | ({6{timeline[PRODUCT_CYCLE + phase]}} & h_floor(phase * H_UNITS + unit, product_exponent));
+                       | ({6{timeline[PRODUCT_CYCLE + phase]}} & late_floor(phase * LATE_UNITS + unit, product_exponent));
           select_shift = select_shift
-                       | ({5{timeline[PRODUCT_CYCLE + phase]}} & h_shift(phase * H_UNITS + unit));
+                       | ({5{timeline[PRODUCT_CYCLE + phase]}} & late_shift(phase * LATE_UNITS + unit));
         end
       end
     end
@@ -580,8 +485,6 @@ module icp_jacobian #(
     end
 
     // Shift and find the rounding bits
-    logic round_en;
-
     always_ff @(posedge clk) begin
       if (rst) begin
         round_en <= 1'b0;
@@ -607,100 +510,101 @@ module icp_jacobian #(
 
   icp_clock_gate u_t5_gate (
     .clk     (clk),
-    .en      (timeline[PRODUCT_CYCLE + 1 + OP_T5 / H_UNITS]),
+    .en      (timeline[PRODUCT_CYCLE + 1 + OP_T5 / LATE_UNITS]),
     .scan_en (scan_en),
     .gclk    (t5_clk)
   );
 
   always_ff @(posedge t5_clk) begin
-    t5_value <= h_unit[OP_T5 % H_UNITS].product[52:16];
+    t5_value <= late_unit[OP_T5 % LATE_UNITS].product[52:16];
   end
 
-  for (genvar op = 0; op < H_OPS; op++) begin : h_results
+  for (genvar op = 0; op < LATE_OPS; op++) begin : late_results
     logic result_clk;
     logic [15:0] stored;
 
     icp_clock_gate u_result_gate (
       .clk     (clk),
-      .en      (timeline[NARROW_CYCLE + op / H_UNITS]),
+      .en      (timeline[NARROW_CYCLE + op / LATE_UNITS]),
       .scan_en (scan_en),
       .gclk    (result_clk)
     );
 
     always_ff @(posedge result_clk) begin
-      stored <= narrow_finish(h_unit[op % H_UNITS].split);
+      stored <= narrow_finish(late_unit[op % LATE_UNITS].split);
     end
 
-    assign h_narrow[op] = stored;
+    assign late_narrow[op] = stored;
   end
 
-  // G units, timed like the H units
-  for (genvar unit = 0; unit < G_UNITS; unit++) begin : g_unit
+  // Cross products g0, g1, g2, two products each with the second negated, timed like the late operations
+  logic [CROSS_OPS-1:0][1:0][24:0] cross_a;
+  logic [CROSS_OPS-1:0][1:0][16:0] cross_b;
+  logic [CROSS_OPS-1:0][15:0] cross_narrow;
+
+  assign cross_a[0] = {bank_point[2], bank_point[1]};
+  assign cross_b[0] = {bank_normal[1], bank_normal[2]};
+  assign cross_a[1] = {bank_point[0], bank_point[2]};
+  assign cross_b[1] = {bank_normal[2], bank_normal[0]};
+  assign cross_a[2] = {bank_point[1], bank_point[0]};
+  assign cross_b[2] = {bank_normal[0], bank_normal[1]};
+
+  for (genvar unit = 0; unit < CROSS_UNITS; unit++) begin : cross_unit
     logic operand_en;
-    logic operand_clk;
-    logic operand_valid;
+    logic product_en;
     logic [1:0][24:0] select_a;
     logic [1:0][16:0] select_b;
-    logic [1:0][24:0] unit_a;
-    logic [1:0][16:0] unit_b;
     logic [43:0] unit_sum;
-    logic product_en;
     logic product_clk;
     logic [43:0] product;
     logic round_en;
     logic round_clk;
     logic [19:0] split;
 
+    // Copy each phase's select for every operand field
+    logic [CROSS_PHASES-1:0][2:0] hot;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        hot <= '0;
+      end else begin
+        for (int phase = 0; phase < CROSS_PHASES; phase++) begin
+          hot[phase] <= {3{timeline[LATE_OPERAND_CYCLE + phase - 1]}};
+        end
+      end
+    end
+
+    // Pick this phase's operands
     always_comb begin
       operand_en = 1'b0;
       product_en = 1'b0;
       select_a = '0;
       select_b = '0;
-      for (int phase = 0; phase < G_PHASES; phase++) begin
-        if (phase * G_UNITS + unit < G_OPS) begin
-          operand_en = operand_en | timeline[LATE_OPERAND_CYCLE + phase];
+      for (int phase = 0; phase < CROSS_PHASES; phase++) begin
+        if (phase * CROSS_UNITS + unit < CROSS_OPS) begin
+          operand_en = operand_en | hot[phase][2];
           product_en = product_en | timeline[PRODUCT_CYCLE + phase];
-          select_a = select_a | ({50{timeline[LATE_OPERAND_CYCLE + phase]}} & g_a[phase * G_UNITS + unit]);
-          select_b = select_b | ({34{timeline[LATE_OPERAND_CYCLE + phase]}} & g_b[phase * G_UNITS + unit]);
+          select_a[0] = select_a[0] | ({25{hot[phase][0]}} & cross_a[phase * CROSS_UNITS + unit][0]);
+          select_a[1] = select_a[1] | ({25{hot[phase][1]}} & cross_a[phase * CROSS_UNITS + unit][1]);
+          select_b = select_b | ({34{hot[phase][2]}} & cross_b[phase * CROSS_UNITS + unit]);
         end
       end
     end
 
-    icp_clock_gate u_operand_gate (
-      .clk     (clk),
-      .en      (operand_en),
-      .scan_en (scan_en),
-      .gclk    (operand_clk)
-    );
-
-    always_ff @(posedge operand_clk) begin
-      unit_a <= select_a;
-      unit_b <= select_b;
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        operand_valid <= 1'b0;
-        round_en <= 1'b0;
-      end else begin
-        operand_valid <= operand_en;
-        round_en <= product_en;
-      end
-    end
-
     icp_mul_sum #(
-      .TERMS  (2),
-      .A_W    (25),
-      .B_W    (17),
-      .OUT_W  (44),
-      .LATENCY (WIDE_LATENCY)
+      .TERMS    (2),
+      .A_W      (25),
+      .B_W      (17),
+      .OUT_W    (44),
+      .LATENCY  (LATE_LATENCY),
+      .IN_DEPTH (SELECT_DEPTH)
     ) u_product (
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
-      .in_valid  (operand_valid),
-      .in_a      (unit_a),
-      .in_b      (unit_b),
+      .in_valid  (operand_en),
+      .in_a      (select_a),
+      .in_b      (select_b),
       .in_negate (2'b10),
       .in_addend ('0),
       .out_sum   (unit_sum)
@@ -717,6 +621,15 @@ module icp_jacobian #(
       product <= unit_sum;
     end
 
+    // Shift and find the rounding bits
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        round_en <= 1'b0;
+      end else begin
+        round_en <= product_en;
+      end
+    end
+
     icp_clock_gate u_round_gate (
       .clk     (clk),
       .en      (round_en),
@@ -729,22 +642,22 @@ module icp_jacobian #(
     end
   end
 
-  for (genvar op = 0; op < G_OPS; op++) begin : g_results
+  for (genvar op = 0; op < CROSS_OPS; op++) begin : cross_results
     logic result_clk;
     logic [15:0] stored;
 
     icp_clock_gate u_result_gate (
       .clk     (clk),
-      .en      (timeline[NARROW_CYCLE + op / G_UNITS]),
+      .en      (timeline[NARROW_CYCLE + op / CROSS_UNITS]),
       .scan_en (scan_en),
       .gclk    (result_clk)
     );
 
     always_ff @(posedge result_clk) begin
-      stored <= narrow_finish(g_unit[op % G_UNITS].split);
+      stored <= narrow_finish(cross_unit[op % CROSS_UNITS].split);
     end
 
-    assign g_narrow[op] = stored;
+    assign cross_narrow[op] = stored;
   end
 
   // h5 = -asr(t5 Yr, 11 + e)
@@ -862,7 +775,7 @@ module icp_jacobian #(
   icp_slot_delay #(
     .WIDTH (51 + 13),
     .P     (P),
-    .FROM  (SUM_CYCLE + 1),
+    .FROM  (HOLD_CYCLE),
     .TO    (SIMPLE_CYCLE),
     .HOLD  (1'b0),
     .LAST  (LAST)
@@ -871,7 +784,7 @@ module icp_jacobian #(
     .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
-    .in_data  ({normal, intensity_step}),
+    .in_data  ({normal, in_di}),
     .out_data ({simple_normal, simple_intensity})
   );
 
@@ -911,7 +824,7 @@ module icp_jacobian #(
   end
 
   // Collect the narrowed entries and carry the flags
-  logic [9:0][15:0] late_narrow;
+  logic [CROSS_OPS+LATE_OPS-1:0][15:0] collected;
   logic [5:0] late_flags;
 
   icp_slot_delay #(
@@ -926,8 +839,8 @@ module icp_jacobian #(
     .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
-    .in_data  ({g_narrow, h_narrow}),
-    .out_data (late_narrow)
+    .in_data  ({cross_narrow, late_narrow}),
+    .out_data (collected)
   );
 
   icp_slot_delay #(
@@ -956,9 +869,9 @@ module icp_jacobian #(
 
   assign geo_in = late_flags[5];
   assign pho_in = late_flags[4];
-  assign row_a = {late_narrow[OP_G6], simple_narrow[2:0], late_narrow[H_OPS +: G_OPS]};
-  assign row_b = {simple_narrow[3], h5_narrow, late_narrow[OP_H4], late_narrow[OP_H3], late_narrow[OP_H2],
-                  late_narrow[OP_H1], late_narrow[OP_H0]};
+  assign row_a = {collected[OP_G6], simple_narrow[2:0], collected[LATE_OPS +: CROSS_OPS]};
+  assign row_b = {simple_narrow[3], h5_narrow, collected[OP_H4], collected[OP_H3], collected[OP_H2],
+                  collected[OP_H1], collected[OP_H0]};
 
   icp_clock_gate u_output_gate (
     .clk     (clk),

@@ -7,7 +7,7 @@ module tb_jacobian #(
   localparam int IN_W = 75 + 48 + 48 + 20 + 20 + 24 + 5 + 26 + 13 + 16 + 16 + 6;
   localparam int OUT_W = 112 + 112 + 32 + 6;
   localparam int STATIC_W = 1;
-  localparam bit HOLD_INPUTS = 1'b0;
+  localparam bit HOLD_INPUTS = 1'b1;
   localparam logic [OUT_W-1:0] MARKERS = OUT_W'(63) << (OUT_W - 6);
 
   `include "tb_unit_driver.svh"
