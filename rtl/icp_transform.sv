@@ -23,11 +23,12 @@ module icp_transform #(
   localparam int UNITS = (OPS + P - 1) / P;
   localparam int PHASES = (OPS + UNITS - 1) / UNITS;
   localparam int LATENCY = 3;
+  localparam int SELECT_DEPTH = 3;
   localparam int SUM_W = 41;
 
-  // Schedule, in cycles after in_stb
-  localparam int OPERAND_CYCLE = 1;
-  localparam int RESULT_CYCLE = OPERAND_CYCLE + 1 + LATENCY;
+  // Schedule, in cycles after in_stb. The slot holds until the next strobe, so the units read it directly.
+  localparam int OPERAND_CYCLE = 0;
+  localparam int RESULT_CYCLE = OPERAND_CYCLE + LATENCY;
   localparam int OUTPUT_CYCLE = RESULT_CYCLE + PHASES;
   localparam int LAST = OUTPUT_CYCLE + 1;
 
@@ -44,23 +45,6 @@ module icp_transform #(
     end
   end
 
-  // Capture the point and normal
-  logic capture_clk;
-  logic [2:0][19:0] point;
-  logic [2:0][15:0] normal;
-
-  icp_clock_gate u_capture_gate (
-    .clk     (clk),
-    .en      (in_stb),
-    .scan_en (scan_en),
-    .gclk    (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    point <= in_slot.p;
-    normal <= in_slot.n;
-  end
-
   // Operands of the six dot products
   logic [OPS-1:0][2:0][19:0] op_a;
   logic [OPS-1:0][2:0][17:0] op_b;
@@ -68,8 +52,8 @@ module icp_transform #(
 
   for (genvar row = 0; row < 3; row++) begin : operands
     for (genvar column = 0; column < 3; column++) begin : terms
-      assign op_a[row][column] = point[column];
-      assign op_a[3 + row][column] = {{4{normal[column][15]}}, normal[column]};
+      assign op_a[row][column] = in_slot.p[column];
+      assign op_a[3 + row][column] = {{4{in_slot.n[column][15]}}, in_slot.n[column]};
       assign op_b[row][column] = cfg.rot[3 * row + column];
       assign op_b[3 + row][column] = cfg.rot[3 * row + column];
     end
@@ -80,14 +64,9 @@ module icp_transform #(
   // Time-shared dot-product units
   for (genvar unit = 0; unit < UNITS; unit++) begin : dot
     logic operand_en;
-    logic operand_valid;
-    logic operand_clk;
     logic [2:0][19:0] select_a;
     logic [2:0][17:0] select_b;
     logic [SUM_W-1:0] select_addend;
-    logic [2:0][19:0] unit_a;
-    logic [2:0][17:0] unit_b;
-    logic [SUM_W-1:0] unit_addend;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [SUM_W-1:0] unit_sum;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -109,43 +88,23 @@ module icp_transform #(
       end
     end
 
-    icp_clock_gate u_operand_gate (
-      .clk     (clk),
-      .en      (operand_en),
-      .scan_en (scan_en),
-      .gclk    (operand_clk)
-    );
-
-    always_ff @(posedge operand_clk) begin
-      unit_a <= select_a;
-      unit_b <= select_b;
-      unit_addend <= select_addend;
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        operand_valid <= 1'b0;
-      end else begin
-        operand_valid <= operand_en;
-      end
-    end
-
     icp_mul_sum #(
       .TERMS  (3),
       .A_W    (20),
       .B_W    (18),
       .OUT_W  (SUM_W),
       .LATENCY (LATENCY),
+      .IN_DEPTH (SELECT_DEPTH),
       .BIAS   (SUM_W'(1) << 15)
     ) u_dot (
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
-      .in_valid  (operand_valid),
-      .in_a      (unit_a),
-      .in_b      (unit_b),
+      .in_valid  (operand_en),
+      .in_a      (select_a),
+      .in_b      (select_b),
       .in_negate (3'b000),
-      .in_addend (unit_addend),
+      .in_addend (select_addend),
       .out_sum   (unit_sum)
     );
   end

@@ -7,7 +7,7 @@ module tb_transform #(
   localparam int IN_W = 139;
   localparam int OUT_W = 139 + 75 + 48;
   localparam int STATIC_W = 1;
-  localparam bit HOLD_INPUTS = 1'b0;
+  localparam bit HOLD_INPUTS = 1'b1;
   localparam logic [OUT_W-1:0] MARKERS = OUT_W'(7) << 16;
 
   `include "tb_unit_driver.svh"
