@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   dict set flop_clock $inst $clock
-  lappend flops [list $inst $clock $x $y]
+  lappend flops [list $inst $clock $x $y [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # Mark the first stage of every synchronizer, whose data comes from a reset port or the other clock
@@ -142,7 +142,27 @@ foreach clock $clocks {
     set half [expr {$length / 2}]
     set up [lsort -real -index 3 [lrange $strip 0 [expr {$half - 1}]]]
     set down [lsort -real -decreasing -index 3 [lrange $strip $half end]]
-    set order [lmap entry [concat $up $down] {lindex $entry 0}]
+
+    # Take the flops of one clock branch in one run along the walk, so that neighbours share a branch of the tree
+    # and a QN feeding the next SI needs no hold padding for the skew between branches
+    set runs {}
+    set step 0
+    foreach entry [concat $up $down] {
+      set branch [lindex $entry 4]
+      dict lappend runs $branch [lindex $entry 0]
+      dict lappend steps $branch $step
+      incr step
+    }
+    set run_order {}
+    foreach branch [dict keys $runs] {
+      set positions [dict get $steps $branch]
+      lappend run_order [list $branch [expr {[tcl::mathop::+ {*}$positions] / double([llength $positions])}]]
+    }
+    set order {}
+    foreach entry [lsort -real -index 1 $run_order] {
+      lappend order {*}[dict get $runs [lindex $entry 0]]
+    }
+    unset steps
 
     # Move a synchronizer first stage away from the end of its chain
     set last [expr {[llength $order] - 1}]
