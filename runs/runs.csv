@@ -10,3 +10,5 @@ place_mac14_05,2026-12-23,37b779d,placement,0.0011,0.0000,0.0019,0,n/a,66267,162
 place_mac14_06,2026-12-23,9896d3a,placement,-0.0460,-1.7797,n/a,0,n/a,62300,136486
 place_mac14_07,2026-12-23,9896d3a,placement,-0.0783,-4.9640,n/a,0,n/a,62267,136147
 cts_mac14_01,2026-12-23,5ed0f37,clock tree,-0.0699,-7.6449,0.0002,n/a,n/a,63530,148426
+cts_mac14_02,2026-12-23,5ed0f37,clock tree,-0.1329,-22.9016,n/a,0,n/a,62862,140049
+cts_mac14_03,2026-12-23,5ed0f37,clock tree,-0.0702,-4.9040,0.0038,0,n/a,62881,139970
