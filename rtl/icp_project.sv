@@ -28,12 +28,14 @@ module icp_project #(
 
   localparam int P = 56 / MAC_CELLS;
 
-  // Schedule, in cycles after in_stb; each multiplier takes LATENCY cycles from operand to sum
+  // Schedule, in cycles after in_stb; each multiplier takes LATENCY cycles from operand to sum. The transform
+  // holds its outputs until the next strobe, so the slot is read where it is and carried from cycle P - 1.
   localparam int LATENCY = 2;
-  localparam int RANGE_CYCLE = 1;
-  localparam int SHIFT_CYCLE = 2;
-  localparam int SEED_CYCLE = 3;
-  localparam int NEWTON_CYCLE = 4;
+  localparam int RANGE_CYCLE = 0;
+  localparam int SHIFT_CYCLE = 1;
+  localparam int SEED_CYCLE = 2;
+  localparam int NEWTON_CYCLE = 3;
+  localparam int HOLD_CYCLE = P - 1;
   localparam int STEP = LATENCY + 1;
   localparam int RECIPROCAL_CYCLE = NEWTON_CYCLE + 4 * STEP - 1;
   localparam int SCALE_CYCLE = RECIPROCAL_CYCLE + 1;
@@ -68,23 +70,6 @@ module icp_project #(
 
   localparam logic [64*24-1:0] SEED = seed_table();
 
-  // Capture the point
-  logic capture_clk;
-  logic [2:0][24:0] point;
-  logic [15:0] row;
-
-  icp_clock_gate u_capture_gate (
-    .clk     (clk),
-    .en      (timeline[0]),
-    .scan_en (scan_en),
-    .gclk    (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    point <= in_pp;
-    row <= in_slot.row;
-  end
-
   // Check the depth range and find the leading one
   logic range_clk;
   logic [22:0] depth;
@@ -95,7 +80,7 @@ module icp_project #(
   always_comb begin
     leading = 5'd8;
     for (int position = 9; position <= 22; position++) begin
-      if (point[2][position]) begin
+      if (in_pp[2][position]) begin
         leading = 5'(position);
       end
     end
@@ -109,17 +94,17 @@ module icp_project #(
   );
 
   always_ff @(posedge range_clk) begin
-    depth <= point[2][22:0];
+    depth <= in_pp[2][22:0];
     exponent <= leading;
-    in_range <= !point[2][24] && !point[2][23] && point[2][22:8] != '0;
+    in_range <= !in_pp[2][24] && !in_pp[2][23] && in_pp[2][22:8] != '0;
   end
 
   // Band limits of the slot's source row
   logic signed [17:0] band_low;
   logic signed [17:0] band_high;
 
-  assign band_low = signed'({2'b00, row}) + signed'({13'd0, cfg.lead}) - 18'sd22;
-  assign band_high = signed'({2'b00, row}) + signed'({13'd0, cfg.lead}) - 18'sd1;
+  assign band_low = signed'({2'b00, in_slot.row}) + signed'({13'd0, cfg.lead}) - 18'sd22;
+  assign band_high = signed'({2'b00, in_slot.row}) + signed'({13'd0, cfg.lead}) - 18'sd1;
 
   // Normalize the depth
   logic shift_clk;
@@ -196,16 +181,24 @@ module icp_project #(
     end
 
     if (P > STEP) begin : shared
-      logic update;
+      logic [1:0] update;
       logic [25:0] operand;
       logic [49:0] addend;
       logic [49:0] sum;
 
       // One multiplier takes the error and then the update. Y stays in its register for P cycles, so both
-      // products read it there; the update cancels the error's bias through its addend.
-      assign update = timeline[START + STEP];
-      assign operand = update ? {1'b0, correction[step]} : ~{2'b00, start_mantissa};
-      assign addend = update ? -ERROR_BIAS : {26'd0, start_estimate};
+      // products read it there; the update cancels the error's bias through its addend. The select is
+      // registered twice to halve its load.
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          update <= '0;
+        end else begin
+          update <= {2{timeline[START + STEP - 1]}};
+        end
+      end
+
+      assign operand = update[0] ? {1'b0, correction[step]} : ~{2'b00, start_mantissa};
+      assign addend = update[1] ? -ERROR_BIAS : {26'd0, start_estimate};
 
       icp_mul_sum #(
         .TERMS    (1),
@@ -219,7 +212,7 @@ module icp_project #(
         .clk       (clk),
         .rst       (rst),
         .scan_en   (scan_en),
-        .in_valid  (timeline[START] | update),
+        .in_valid  (timeline[START] | update[1]),
         .in_a      (operand),
         .in_b      ({1'b0, start_estimate}),
         .in_negate (1'b0),
@@ -339,7 +332,7 @@ module icp_project #(
   icp_slot_delay #(
     .WIDTH (50),
     .P     (P),
-    .FROM  (RANGE_CYCLE),
+    .FROM  (HOLD_CYCLE),
     .TO    (SCALE_CYCLE),
     .HOLD  (1'b1),
     .LAST  (LAST)
@@ -348,7 +341,7 @@ module icp_project #(
     .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
-    .in_data  (point[1:0]),
+    .in_data  (in_pp[1:0]),
     .out_data (point_late)
   );
 
@@ -550,7 +543,7 @@ module icp_project #(
   icp_slot_delay #(
     .WIDTH (37),
     .P     (P),
-    .FROM  (SHIFT_CYCLE),
+    .FROM  (HOLD_CYCLE),
     .TO    (PIXEL_SUM_CYCLE + 2),
     .HOLD  (1'b0),
     .LAST  (LAST)
@@ -625,7 +618,7 @@ module icp_project #(
   icp_slot_delay #(
     .WIDTH (3),
     .P     (P),
-    .FROM  (0),
+    .FROM  (HOLD_CYCLE),
     .TO    (OUTPUT_CYCLE),
     .HOLD  (1'b0),
     .LAST  (LAST),
@@ -642,7 +635,7 @@ module icp_project #(
   icp_slot_delay #(
     .WIDTH (135),
     .P     (P),
-    .FROM  (0),
+    .FROM  (HOLD_CYCLE),
     .TO    (OUTPUT_CYCLE),
     .HOLD  (1'b0),
     .LAST  (LAST)

@@ -7,7 +7,7 @@ module tb_project #(
   localparam int IN_W = 139 + 75 + 48;
   localparam int OUT_W = 1 + 9 + 9 + 1 + 1 + icp_pkg::CTX_W;
   localparam int STATIC_W = 11;
-  localparam bit HOLD_INPUTS = 1'b0;
+  localparam bit HOLD_INPUTS = 1'b1;
   localparam logic [OUT_W-1:0] MARKERS = (OUT_W'(1) | (OUT_W'(3) << 19) | (OUT_W'(31) << 21));
 
   `include "tb_unit_driver.svh"
