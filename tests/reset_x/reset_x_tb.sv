@@ -120,8 +120,8 @@ module reset_x_tb;
   endtask
 
   task automatic pulse(input bit core, input bit ring);
-    $display("[%0.1f ns] reset x: %s for %0.1f ns", $realtime,
-             core && ring ? "both resets" : core ? "rst_core_n" : "rst_ring_n", RESET_MIN);
+    phase = core && ring ? "both resets" : core ? "rst_core_n" : "rst_ring_n";
+    $display("[%0.1f ns] reset x: %s for %0.1f ns", $realtime, phase, RESET_MIN);
     if (core)
       rst_core_n = 1'b0;
     if (ring)
