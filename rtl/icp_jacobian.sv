@@ -85,7 +85,7 @@ module icp_jacobian #(
   localparam int EARLY_RESULT_CYCLE = EARLY_LATENCY;
   localparam int BANK_CYCLE = EARLY_RESULT_CYCLE + EARLY_PHASES;
   localparam int LATE_OPERAND_CYCLE = BANK_CYCLE + 1;
-  localparam int PRODUCT_CYCLE = LATE_OPERAND_CYCLE + LATE_LATENCY;
+  localparam int PRODUCT_CYCLE = LATE_OPERAND_CYCLE + 1 + LATE_LATENCY;
   localparam int NARROW_CYCLE = PRODUCT_CYCLE + 2;
   localparam int H5_CYCLE = PRODUCT_CYCLE + 2 + OP_T5 / LATE_UNITS;
   localparam int H5_PRODUCT_CYCLE = H5_CYCLE + H5_LATENCY;
@@ -272,8 +272,10 @@ module icp_jacobian #(
   logic [4:0] bank_exponent;
   logic [25:0] bank_depth;
 
+  logic [12:0] bank_intensity;
+
   icp_slot_delay #(
-    .WIDTH (75 + 51 + 20 + 20 + 24 + 5 + 26),
+    .WIDTH (75 + 51 + 20 + 20 + 24 + 5 + 26 + 13),
     .P     (P),
     .FROM  (HOLD_CYCLE),
     .TO    (LATE_OPERAND_CYCLE),
@@ -284,8 +286,9 @@ module icp_jacobian #(
     .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
-    .in_data  ({in_pp, normal, in_xn, in_yn, in_yr, in_e, in_dz}),
-    .out_data ({bank_point, bank_normal, bank_x, bank_y, bank_reciprocal, bank_exponent, bank_depth})
+    .in_data  ({in_pp, normal, in_xn, in_yn, in_yr, in_e, in_dz, in_di}),
+    .out_data ({bank_point, bank_normal, bank_x, bank_y, bank_reciprocal, bank_exponent, bank_depth,
+                bank_intensity})
   );
 
   // Bank the early results with the distance md = asr(xn nx + yn ny + nz 2^16, 16)
@@ -386,10 +389,16 @@ module icp_jacobian #(
 
   for (genvar unit = 0; unit < LATE_UNITS; unit++) begin : late_unit
     logic operand_en;
+    logic operand_clk;
+    logic operand_valid;
     logic [1:0][31:0] select_a;
     logic [1:0][24:0] select_b;
     logic [1:0] select_negate;
     logic [15:0] select_addend;
+    logic [1:0][31:0] unit_a;
+    logic [1:0][24:0] unit_b;
+    logic [1:0] unit_negate;
+    logic [15:0] unit_addend;
     logic [57:0] unit_sum;
     logic product_en;
     logic product_clk;
@@ -403,19 +412,6 @@ module icp_jacobian #(
     logic round_clk;
     logic [19:0] split;
 
-    // Copy each phase's select for every operand field, since one register would drive some 150 select gates
-    logic [LATE_PHASES-1:0][3:0] hot;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        hot <= '0;
-      end else begin
-        for (int phase = 0; phase < LATE_PHASES; phase++) begin
-          hot[phase] <= {4{timeline[LATE_OPERAND_CYCLE + phase - 1]}};
-        end
-      end
-    end
-
     // Pick this phase's operands
     always_comb begin
       operand_en = 1'b0;
@@ -425,13 +421,37 @@ module icp_jacobian #(
       select_addend = '0;
       for (int phase = 0; phase < LATE_PHASES; phase++) begin
         if (phase * LATE_UNITS + unit < LATE_OPS) begin
-          operand_en = operand_en | hot[phase][3];
-          select_a[0] = select_a[0] | ({32{hot[phase][0]}} & late_a[phase * LATE_UNITS + unit][0]);
-          select_a[1] = select_a[1] | ({32{hot[phase][1]}} & late_a[phase * LATE_UNITS + unit][1]);
-          select_b = select_b | ({50{hot[phase][2]}} & late_b[phase * LATE_UNITS + unit]);
-          select_negate = select_negate | ({2{hot[phase][3]}} & late_negate[phase * LATE_UNITS + unit]);
-          select_addend = select_addend | ({16{hot[phase][3]}} & late_addend[phase * LATE_UNITS + unit]);
+          operand_en = operand_en | timeline[LATE_OPERAND_CYCLE + phase];
+          select_a = select_a | ({64{timeline[LATE_OPERAND_CYCLE + phase]}} & late_a[phase * LATE_UNITS + unit]);
+          select_b = select_b | ({50{timeline[LATE_OPERAND_CYCLE + phase]}} & late_b[phase * LATE_UNITS + unit]);
+          select_negate = select_negate
+                        | ({2{timeline[LATE_OPERAND_CYCLE + phase]}} & late_negate[phase * LATE_UNITS + unit]);
+          select_addend = select_addend
+                        | ({16{timeline[LATE_OPERAND_CYCLE + phase]}} & late_addend[phase * LATE_UNITS + unit]);
         end
+      end
+    end
+
+    // Register the operands, since the wide select would not fit in the first multiplier stage
+    icp_clock_gate u_operand_gate (
+      .clk     (clk),
+      .en      (operand_en),
+      .scan_en (scan_en),
+      .gclk    (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      unit_a <= select_a;
+      unit_b <= select_b;
+      unit_negate <= select_negate;
+      unit_addend <= select_addend;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        operand_valid <= 1'b0;
+      end else begin
+        operand_valid <= operand_en;
       end
     end
 
@@ -440,17 +460,16 @@ module icp_jacobian #(
       .A_W      (32),
       .B_W      (25),
       .OUT_W    (58),
-      .LATENCY  (LATE_LATENCY),
-      .IN_DEPTH (SELECT_DEPTH)
+      .LATENCY  (LATE_LATENCY)
     ) u_product (
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
-      .in_valid  (operand_en),
-      .in_a      (select_a),
-      .in_b      (select_b),
-      .in_negate (select_negate),
-      .in_addend (58'(select_addend)),
+      .in_valid  (operand_valid),
+      .in_a      (unit_a),
+      .in_b      (unit_b),
+      .in_negate (unit_negate),
+      .in_addend (58'(unit_addend)),
       .out_sum   (unit_sum)
     );
 
@@ -551,28 +570,19 @@ module icp_jacobian #(
 
   for (genvar unit = 0; unit < CROSS_UNITS; unit++) begin : cross_unit
     logic operand_en;
+    logic operand_clk;
+    logic operand_valid;
     logic product_en;
     logic [1:0][24:0] select_a;
     logic [1:0][16:0] select_b;
+    logic [1:0][24:0] unit_a;
+    logic [1:0][16:0] unit_b;
     logic [43:0] unit_sum;
     logic product_clk;
     logic [43:0] product;
     logic round_en;
     logic round_clk;
     logic [19:0] split;
-
-    // Copy each phase's select for every operand field
-    logic [CROSS_PHASES-1:0][2:0] hot;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        hot <= '0;
-      end else begin
-        for (int phase = 0; phase < CROSS_PHASES; phase++) begin
-          hot[phase] <= {3{timeline[LATE_OPERAND_CYCLE + phase - 1]}};
-        end
-      end
-    end
 
     // Pick this phase's operands
     always_comb begin
@@ -582,12 +592,31 @@ module icp_jacobian #(
       select_b = '0;
       for (int phase = 0; phase < CROSS_PHASES; phase++) begin
         if (phase * CROSS_UNITS + unit < CROSS_OPS) begin
-          operand_en = operand_en | hot[phase][2];
+          operand_en = operand_en | timeline[LATE_OPERAND_CYCLE + phase];
           product_en = product_en | timeline[PRODUCT_CYCLE + phase];
-          select_a[0] = select_a[0] | ({25{hot[phase][0]}} & cross_a[phase * CROSS_UNITS + unit][0]);
-          select_a[1] = select_a[1] | ({25{hot[phase][1]}} & cross_a[phase * CROSS_UNITS + unit][1]);
-          select_b = select_b | ({34{hot[phase][2]}} & cross_b[phase * CROSS_UNITS + unit]);
+          select_a = select_a | ({50{timeline[LATE_OPERAND_CYCLE + phase]}} & cross_a[phase * CROSS_UNITS + unit]);
+          select_b = select_b | ({34{timeline[LATE_OPERAND_CYCLE + phase]}} & cross_b[phase * CROSS_UNITS + unit]);
         end
+      end
+    end
+
+    icp_clock_gate u_operand_gate (
+      .clk     (clk),
+      .en      (operand_en),
+      .scan_en (scan_en),
+      .gclk    (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      unit_a <= select_a;
+      unit_b <= select_b;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        operand_valid <= 1'b0;
+      end else begin
+        operand_valid <= operand_en;
       end
     end
 
@@ -596,15 +625,14 @@ module icp_jacobian #(
       .A_W      (25),
       .B_W      (17),
       .OUT_W    (44),
-      .LATENCY  (LATE_LATENCY),
-      .IN_DEPTH (SELECT_DEPTH)
+      .LATENCY  (LATE_LATENCY)
     ) u_product (
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
-      .in_valid  (operand_en),
-      .in_a      (select_a),
-      .in_b      (select_b),
+      .in_valid  (operand_valid),
+      .in_a      (unit_a),
+      .in_b      (unit_b),
       .in_negate (2'b10),
       .in_addend ('0),
       .out_sum   (unit_sum)
@@ -775,7 +803,7 @@ module icp_jacobian #(
   icp_slot_delay #(
     .WIDTH (51 + 13),
     .P     (P),
-    .FROM  (HOLD_CYCLE),
+    .FROM  (LATE_OPERAND_CYCLE + P - 1),
     .TO    (SIMPLE_CYCLE),
     .HOLD  (1'b0),
     .LAST  (LAST)
@@ -784,7 +812,7 @@ module icp_jacobian #(
     .rst      (rst),
     .scan_en  (scan_en),
     .timeline (timeline),
-    .in_data  ({normal, in_di}),
+    .in_data  ({bank_normal, bank_intensity}),
     .out_data ({simple_normal, simple_intensity})
   );
 
