@@ -74,7 +74,8 @@ check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/6_placed.def
 	python3 scripts/check_floorplan.py --stage floorplan --def $(FLOW_DIR)/1_floorplan.def \
 	  --log $(FLOW_DIR)/reports/check_floorplan.log
 	python3 scripts/check_floorplan.py --stage placed --def $(FLOW_DIR)/6_placed.def \
-	  --chains $(FLOW_DIR)/reports/scan_chains.rpt --log $(FLOW_DIR)/reports/check_placed.log
+	  --chains $(FLOW_DIR)/reports/scan_chains.rpt --slice-plan $(FLOW_DIR)/reports/slice_plan.csv \
+	  --log $(FLOW_DIR)/reports/check_placed.log
 
 # Draw the placed design for the README, large enough for the viewer to show the cells, then shrink it
 FLOW_PICTURE ?= flow/placed.png

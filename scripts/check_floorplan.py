@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--sdc", default=str(ROOT / "constraints" / "func.sdc"))
     parser.add_argument("--chains", help="chain report of the flow, compared with the traced chains")
+    parser.add_argument("--slice-plan", help="planned register sites, each held to 2 um")
     parser.add_argument("--limits", default=str(ROOT / "signoff" / "montargis_icp.limits.toml"))
     parser.add_argument("--log", help="keep the session's output here")
     parser.add_argument("--threads", default=os.environ.get("FLOW_THREADS", "6"))
@@ -58,6 +59,7 @@ def main():
         "CHECK_DEF": args.def_file,
         "CHECK_SDC": args.sdc,
         "CHECK_TOP_LAYER": limits["routing"]["top_layer"],
+        "CHECK_SLICE_PLAN": args.slice_plan or "",
     })
     print(f"check_floorplan: {args.stage} checks on {args.def_file}", flush=True)
     session = subprocess.Popen(["openroad", "-no_splash", "-exit", "-threads", args.threads,
@@ -92,8 +94,9 @@ def main():
             if traced != reported:
                 results["scan_chains"] = (False, f"traced lengths {traced} differ from the report {reported}")
 
+    checks = CHECKS[args.stage] + (["slice_sites"] if args.slice_plan and args.stage == "placed" else [])
     failed = 0
-    for name in CHECKS[args.stage]:
+    for name in checks:
         passed, detail = results.get(name, (False, "did not run"))
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         failed += not passed
@@ -101,7 +104,7 @@ def main():
         print(f"FAIL session: openroad ended with {returncode}")
         print("\n".join(lines[-10:]))
         failed += 1
-    passed = len(CHECKS[args.stage]) - min(failed, len(CHECKS[args.stage]))
+    passed = len(checks) - min(failed, len(checks))
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
