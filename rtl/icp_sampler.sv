@@ -56,8 +56,10 @@ module icp_sampler #(
   localparam int GX = 5;
   localparam int GY = 6;
 
-  // Schedule, in cycles after in_stb
+  // Schedule, in cycles after in_stb. The band buffer holds the window and the context until the next strobe,
+  // so their chains take them in the last cycle of that hold. The accept comes only with the strobe.
   localparam int OPERAND_CYCLE = 0;
+  localparam int HOLD_CYCLE = P - 1;
   localparam int ROW_CYCLE = OPERAND_CYCLE + 1 + ROW_LATENCY;
   localparam int VALUE_CYCLE = ROW_CYCLE + 1 + COLUMN_LATENCY;
   localparam int COLLECT_CYCLE = VALUE_CYCLE + PHASES;
@@ -325,12 +327,12 @@ module icp_sampler #(
   logic [4:0] collect_e;
 
   // The context goes in one chain, tapped at the collection, and the intensity leaves it there
-  localparam int COLLECT_HOP = (COLLECT_CYCLE - 1) / P;
+  localparam int COLLECT_HOP = (COLLECT_CYCLE - 1 - HOLD_CYCLE) / P;
 
   icp_slot_delay #(
     .WIDTH (75 + 48 + 20 + 20 + 24 + 5 + 12),
     .P     (P),
-    .FROM  (0),
+    .FROM  (HOLD_CYCLE),
     .TO    (COLLECT_CYCLE),
     .HOLD  (1'b0),
     .LAST  (LAST)
@@ -348,7 +350,7 @@ module icp_sampler #(
   icp_slot_delay #(
     .WIDTH (1),
     .P     (P),
-    .FROM  (0),
+    .FROM  (HOLD_CYCLE),
     .TO    (COLLECT_CYCLE + 1),
     .HOLD  (1'b0),
     .LAST  (LAST)
@@ -506,7 +508,7 @@ module icp_sampler #(
   icp_slot_delay #(
     .WIDTH (75 + 48 + 20 + 20 + 24 + 5),
     .P     (P),
-    .FROM  ((COLLECT_HOP + 1) * P),
+    .FROM  (HOLD_CYCLE + (COLLECT_HOP + 1) * P),
     .TO    (OUTPUT_CYCLE),
     .HOLD  (1'b0),
     .LAST  (LAST)

@@ -13,6 +13,7 @@ module tb_sampler #(
   `include "tb_unit_driver.svh"
 
   logic in_accept;
+  logic held_accept;
   logic [116:0] in_pix00;
   logic [116:0] in_pix10;
   logic [116:0] in_pix01;
@@ -36,7 +37,10 @@ module tb_sampler #(
   logic out_eor;
   logic out_eof;
 
-  assign {in_ctx, in_pix11, in_pix01, in_pix10, in_pix00, in_accept} = in_vector;
+  assign {in_ctx, in_pix11, in_pix01, in_pix10, in_pix00, held_accept} = in_vector;
+
+  // The band buffer holds the window and the context, but its accept is a pulse with the strobe
+  assign in_accept = held_accept && in_stb;
   assign out_vector = {out_eof, out_eor, out_reject, out_pvalid, out_pho_in, out_geo_in, out_gy, out_gx, out_di,
                        out_dz, out_e, out_yr, out_yn, out_xn, out_nt, out_np, out_pp};
 
