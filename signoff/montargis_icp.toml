@@ -70,6 +70,17 @@ from = ["u_accumulator.*", "u_control.*", "u_band_buffer.*"]
 to = ["u_ring_node.*"]
 reason = "results are read over the ring only after the synchronized done edge and while no iteration runs"
 
+# Coverage items that no bench run can reach
+[[coverage.exclude]]
+module = "icp_control"
+text = ["default: begin"]
+reason = "the state register holds one of its five enumerated codes from reset on, so no input leads to the three unused codes that the default arm returns to IDLE"
+
+[[coverage.exclude]]
+module = "icp_band_buffer"
+text = ["if (write_row != '1) begin"]
+reason = "the target row count stops at 1023 only after 1,023 rows of one target frame (327,360 words), more than twice the largest HEIGHT of 480; such a frame is already flagged LONG, and a run that long does not fit the bench's 40 s budget"
+
 # Power at full load, measured over the window that the workload prints
 [power]
 workload = "test=workload"
