@@ -50,11 +50,20 @@ module icp_jacobian #(
   localparam int EARLY_PHASES = (EARLY_OPS + EARLY_UNITS - 1) / EARLY_UNITS;
   localparam int LATE_OPS = 7;
   localparam int LATE_UNITS = (LATE_OPS + P - 1) / P;
-  localparam int LATE_PHASES = (LATE_OPS + LATE_UNITS - 1) / LATE_UNITS;
   localparam int CROSS_OPS = 3;
   localparam int CROSS_UNITS = (CROSS_OPS + P - 1) / P;
   localparam int CROSS_PHASES = (CROSS_OPS + CROSS_UNITS - 1) / CROSS_UNITS;
-  localparam int COLLECT_PHASES = (LATE_PHASES > CROSS_PHASES) ? LATE_PHASES : CROSS_PHASES;
+
+  // Where the pools have a spare phase, t5 takes phase 0 alone and the cross products start a phase late, so
+  // every narrowed entry that leaves the unit is still held when the output register loads, and the entries
+  // need no collection stage. h5 settles four cycles after the first narrowed entry.
+  localparam int SPREAD_PHASES = (LATE_OPS + 2 * LATE_UNITS - 2) / LATE_UNITS;
+  localparam int SPREAD_END = (SPREAD_PHASES > CROSS_PHASES + 1) ? SPREAD_PHASES : CROSS_PHASES + 1;
+  localparam bit SPREAD = (SPREAD_END > 4 ? SPREAD_END : 4) <= P;
+  localparam int LATE_PHASES = SPREAD ? SPREAD_PHASES : (LATE_OPS + LATE_UNITS - 1) / LATE_UNITS;
+  localparam int CROSS_START = SPREAD ? 1 : 0;
+  localparam int COLLECT_PHASES = (LATE_PHASES > CROSS_START + CROSS_PHASES) ? LATE_PHASES
+                                                                           : CROSS_START + CROSS_PHASES;
   localparam int EARLY_LATENCY = 2;
   localparam int LATE_LATENCY = 3;
   localparam int H5_LATENCY = 2;
@@ -78,6 +87,24 @@ module icp_jacobian #(
   localparam int OP_H4 = 5;
   localparam int OP_G6 = 6;
 
+  // Late operation in a unit and phase (slot = phase * LATE_UNITS + unit), or -1 for none
+  function automatic int late_op(input int slot);
+    if (!SPREAD) begin
+      return (slot < LATE_OPS) ? slot : -1;
+    end
+    if (slot == 0) begin
+      return OP_T5;
+    end
+    if (slot >= LATE_UNITS && slot - LATE_UNITS + 1 < LATE_OPS) begin
+      return slot - LATE_UNITS + 1;
+    end
+    return -1;
+  endfunction
+
+  function automatic int late_slot(input int op);
+    return (SPREAD && op != OP_T5) ? op + LATE_UNITS - 1 : op;
+  endfunction
+
   // Schedule, in cycles after in_stb. The inputs hold until the next strobe, so the early pool reads them
   // directly, and the slot is carried from the last cycle of its hold.
   localparam int SUM_CYCLE = 0;
@@ -85,6 +112,7 @@ module icp_jacobian #(
   localparam int EARLY_RESULT_CYCLE = EARLY_LATENCY;
   localparam int BANK_CYCLE = EARLY_RESULT_CYCLE + EARLY_PHASES;
   localparam int LATE_OPERAND_CYCLE = BANK_CYCLE + 1;
+  localparam int CROSS_OPERAND_CYCLE = LATE_OPERAND_CYCLE + CROSS_START;
   localparam int PRODUCT_CYCLE = LATE_OPERAND_CYCLE + 1 + LATE_LATENCY;
   localparam int NARROW_CYCLE = PRODUCT_CYCLE + 2;
   localparam int H5_CYCLE = PRODUCT_CYCLE + 2 + OP_T5 / LATE_UNITS;
@@ -420,14 +448,14 @@ module icp_jacobian #(
       select_negate = '0;
       select_addend = '0;
       for (int phase = 0; phase < LATE_PHASES; phase++) begin
-        if (phase * LATE_UNITS + unit < LATE_OPS) begin
+        int op;
+        op = late_op(phase * LATE_UNITS + unit);
+        if (op >= 0) begin
           operand_en = operand_en | timeline[LATE_OPERAND_CYCLE + phase];
-          select_a = select_a | ({64{timeline[LATE_OPERAND_CYCLE + phase]}} & late_a[phase * LATE_UNITS + unit]);
-          select_b = select_b | ({50{timeline[LATE_OPERAND_CYCLE + phase]}} & late_b[phase * LATE_UNITS + unit]);
-          select_negate = select_negate
-                        | ({2{timeline[LATE_OPERAND_CYCLE + phase]}} & late_negate[phase * LATE_UNITS + unit]);
-          select_addend = select_addend
-                        | ({16{timeline[LATE_OPERAND_CYCLE + phase]}} & late_addend[phase * LATE_UNITS + unit]);
+          select_a = select_a | ({64{timeline[LATE_OPERAND_CYCLE + phase]}} & late_a[op]);
+          select_b = select_b | ({50{timeline[LATE_OPERAND_CYCLE + phase]}} & late_b[op]);
+          select_negate = select_negate | ({2{timeline[LATE_OPERAND_CYCLE + phase]}} & late_negate[op]);
+          select_addend = select_addend | ({16{timeline[LATE_OPERAND_CYCLE + phase]}} & late_addend[op]);
         end
       end
     end
@@ -479,12 +507,12 @@ module icp_jacobian #(
       select_floor = '0;
       select_shift = '0;
       for (int phase = 0; phase < LATE_PHASES; phase++) begin
-        if (phase * LATE_UNITS + unit < LATE_OPS) begin
+        int op;
+        op = late_op(phase * LATE_UNITS + unit);
+        if (op >= 0) begin
           product_en = product_en | timeline[PRODUCT_CYCLE + phase];
-          select_floor = select_floor
-                       | ({6{timeline[PRODUCT_CYCLE + phase]}} & late_floor(phase * LATE_UNITS + unit, product_exponent));
-          select_shift = select_shift
-                       | ({5{timeline[PRODUCT_CYCLE + phase]}} & late_shift(phase * LATE_UNITS + unit));
+          select_floor = select_floor | ({6{timeline[PRODUCT_CYCLE + phase]}} & late_floor(op, product_exponent));
+          select_shift = select_shift | ({5{timeline[PRODUCT_CYCLE + phase]}} & late_shift(op));
         end
       end
     end
@@ -544,13 +572,13 @@ module icp_jacobian #(
 
     icp_clock_gate u_result_gate (
       .clk     (clk),
-      .en      (timeline[NARROW_CYCLE + op / LATE_UNITS]),
+      .en      (timeline[NARROW_CYCLE + late_slot(op) / LATE_UNITS]),
       .scan_en (scan_en),
       .gclk    (result_clk)
     );
 
     always_ff @(posedge result_clk) begin
-      stored <= narrow_finish(late_unit[op % LATE_UNITS].split);
+      stored <= narrow_finish(late_unit[late_slot(op) % LATE_UNITS].split);
     end
 
     assign late_narrow[op] = stored;
@@ -592,10 +620,10 @@ module icp_jacobian #(
       select_b = '0;
       for (int phase = 0; phase < CROSS_PHASES; phase++) begin
         if (phase * CROSS_UNITS + unit < CROSS_OPS) begin
-          operand_en = operand_en | timeline[LATE_OPERAND_CYCLE + phase];
-          product_en = product_en | timeline[PRODUCT_CYCLE + phase];
-          select_a = select_a | ({50{timeline[LATE_OPERAND_CYCLE + phase]}} & cross_a[phase * CROSS_UNITS + unit]);
-          select_b = select_b | ({34{timeline[LATE_OPERAND_CYCLE + phase]}} & cross_b[phase * CROSS_UNITS + unit]);
+          operand_en = operand_en | timeline[CROSS_OPERAND_CYCLE + phase];
+          product_en = product_en | timeline[CROSS_OPERAND_CYCLE + PRODUCT_CYCLE - LATE_OPERAND_CYCLE + phase];
+          select_a = select_a | ({50{timeline[CROSS_OPERAND_CYCLE + phase]}} & cross_a[phase * CROSS_UNITS + unit]);
+          select_b = select_b | ({34{timeline[CROSS_OPERAND_CYCLE + phase]}} & cross_b[phase * CROSS_UNITS + unit]);
         end
       end
     end
@@ -676,7 +704,7 @@ module icp_jacobian #(
 
     icp_clock_gate u_result_gate (
       .clk     (clk),
-      .en      (timeline[NARROW_CYCLE + op / CROSS_UNITS]),
+      .en      (timeline[NARROW_CYCLE + CROSS_START + op / CROSS_UNITS]),
       .scan_en (scan_en),
       .gclk    (result_clk)
     );
@@ -855,21 +883,25 @@ module icp_jacobian #(
   logic [CROSS_OPS+LATE_OPS-1:0][15:0] collected;
   logic [5:0] late_flags;
 
-  icp_slot_delay #(
-    .WIDTH (160),
-    .P     (P),
-    .FROM  (COLLECT_CYCLE),
-    .TO    (OUTPUT_CYCLE),
-    .HOLD  (1'b0),
-    .LAST  (LAST)
-  ) u_narrow_delay (
-    .clk      (clk),
-    .rst      (rst),
-    .scan_en  (scan_en),
-    .timeline (timeline),
-    .in_data  ({cross_narrow, late_narrow}),
-    .out_data (collected)
-  );
+  if (SPREAD) begin : direct
+    assign collected = {cross_narrow, late_narrow};
+  end else begin : collect
+    icp_slot_delay #(
+      .WIDTH (160),
+      .P     (P),
+      .FROM  (COLLECT_CYCLE),
+      .TO    (OUTPUT_CYCLE),
+      .HOLD  (1'b0),
+      .LAST  (LAST)
+    ) u_narrow_delay (
+      .clk      (clk),
+      .rst      (rst),
+      .scan_en  (scan_en),
+      .timeline (timeline),
+      .in_data  ({cross_narrow, late_narrow}),
+      .out_data (collected)
+    );
+  end
 
   icp_slot_delay #(
     .WIDTH (6),
