@@ -12,3 +12,4 @@ place_mac14_07,2026-12-23,9896d3a,placement,-0.0783,-4.9640,n/a,0,n/a,62267,1361
 cts_mac14_01,2026-12-23,5ed0f37,clock tree,-0.0699,-7.6449,0.0002,n/a,n/a,63530,148426
 cts_mac14_02,2026-12-23,5ed0f37,clock tree,-0.1329,-22.9016,n/a,0,n/a,62862,140049
 cts_mac14_03,2026-12-23,5ed0f37,clock tree,-0.0702,-4.9040,0.0038,0,n/a,62881,139970
+cts_mac14_04,2026-12-23,e0291ee,clock tree,-0.0584,-1.6274,0.0033,0,n/a,60366,125729
