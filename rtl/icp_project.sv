@@ -39,11 +39,11 @@ module icp_project #(
   localparam int STEP = LATENCY + 1;
   localparam int RECIPROCAL_CYCLE = NEWTON_CYCLE + 4 * STEP - 1;
   localparam int SCALE_CYCLE = RECIPROCAL_CYCLE + 1;
-  localparam int SCALE_SUM_CYCLE = SCALE_CYCLE + 1 + LATENCY;
-  localparam int SCALE_DONE_CYCLE = SCALE_SUM_CYCLE + 2;
+  localparam int SCALE_SUM_CYCLE = SCALE_CYCLE + LATENCY;
+  localparam int SCALE_DONE_CYCLE = SCALE_SUM_CYCLE + 1;
   localparam int PIXEL_CYCLE = SCALE_DONE_CYCLE + 1;
-  localparam int PIXEL_SUM_CYCLE = PIXEL_CYCLE + 1 + LATENCY;
-  localparam int OUTPUT_CYCLE = PIXEL_SUM_CYCLE + 3;
+  localparam int PIXEL_SUM_CYCLE = PIXEL_CYCLE + LATENCY;
+  localparam int OUTPUT_CYCLE = PIXEL_SUM_CYCLE + 2;
   localparam int LAST = OUTPUT_CYCLE + 1;
 
   // Slot timeline
@@ -361,51 +361,36 @@ module icp_project #(
     .out_data ({scale_exponent, scale_reciprocal})
   );
 
-  // Scale by the reciprocal, x in phase 0 and y in phase 1
-  logic scale_operand_clk;
-  logic scale_operand_valid;
-  logic [24:0] scale_operand;
-  logic [23:0] scale_factor;
+  // Scale by the reciprocal, x in phase 0 and y in phase 1. The reciprocal and the point stay in their
+  // registers through both phases, so the multiplier reads them there.
+  logic scale_second;
   logic [49:0] scale_sum;
   logic scale_product_clk;
   logic [49:0] scale_product;
-  logic scale_shift_clk;
-  logic [33:0] scale_shifted;
   logic [19:0] normalized [2];
-
-  icp_clock_gate u_scale_operand_gate (
-    .clk     (clk),
-    .en      (timeline[SCALE_CYCLE] | timeline[SCALE_CYCLE + 1]),
-    .scan_en (scan_en),
-    .gclk    (scale_operand_clk)
-  );
-
-  always_ff @(posedge scale_operand_clk) begin
-    scale_operand <= timeline[SCALE_CYCLE] ? point_late[0] : point_late[1];
-    scale_factor <= estimate[1];
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      scale_operand_valid <= 1'b0;
+      scale_second <= 1'b0;
     end else begin
-      scale_operand_valid <= timeline[SCALE_CYCLE] | timeline[SCALE_CYCLE + 1];
+      scale_second <= timeline[SCALE_CYCLE];
     end
   end
 
   icp_mul_sum #(
-    .TERMS  (1),
-    .A_W    (25),
-    .B_W    (25),
-    .OUT_W  (50),
-    .LATENCY (LATENCY)
+    .TERMS    (1),
+    .A_W      (25),
+    .B_W      (25),
+    .OUT_W    (50),
+    .LATENCY  (LATENCY),
+    .IN_DEPTH (1)
   ) u_scale (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
-    .in_valid  (scale_operand_valid),
-    .in_a      (scale_operand),
-    .in_b      ({1'b0, scale_factor}),
+    .in_valid  (timeline[SCALE_CYCLE] | scale_second),
+    .in_a      ({1'b0, estimate[1]}),
+    .in_b      (scale_second ? point_late[1] : point_late[0]),
     .in_negate (1'b0),
     .in_addend ('0),
     .out_sum   (scale_sum)
@@ -420,17 +405,6 @@ module icp_project #(
 
   always_ff @(posedge scale_product_clk) begin
     scale_product <= scale_sum;
-  end
-
-  icp_clock_gate u_scale_shift_gate (
-    .clk     (clk),
-    .en      (timeline[SCALE_SUM_CYCLE + 1] | timeline[SCALE_SUM_CYCLE + 2]),
-    .scan_en (scan_en),
-    .gclk    (scale_shift_clk)
-  );
-
-  always_ff @(posedge scale_shift_clk) begin
-    scale_shifted <= 34'(signed'(scale_product) >>> (6'd8 + 6'(scale_exponent)));
   end
 
   function automatic logic [19:0] saturate20(input logic [33:0] value);
@@ -455,15 +429,14 @@ module icp_project #(
     );
 
     always_ff @(posedge normalized_clk) begin
-      stored <= saturate20(scale_shifted);
+      stored <= saturate20(34'(signed'(scale_product) >>> (6'd8 + 6'(scale_exponent))));
     end
 
     assign normalized[axis] = stored;
   end
 
   // Pixel coordinates, u in phase 0 and v in phase 1
-  logic pixel_operand_clk;
-  logic pixel_operand_valid;
+  logic pixel_second;
   logic [19:0] pixel_operand;
   logic [16:0] pixel_focal;
   logic [36:0] pixel_addend;
@@ -472,44 +445,30 @@ module icp_project #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [24:0] pixel [2];
 
-  icp_clock_gate u_pixel_operand_gate (
-    .clk     (clk),
-    .en      (timeline[PIXEL_CYCLE] | timeline[PIXEL_CYCLE + 1]),
-    .scan_en (scan_en),
-    .gclk    (pixel_operand_clk)
-  );
-
-  always_ff @(posedge pixel_operand_clk) begin
-    if (timeline[PIXEL_CYCLE]) begin
-      pixel_operand <= normalized[0];
-      pixel_focal <= {1'b0, cfg.fx};
-      pixel_addend <= {7'd0, cfg.cx, 12'd0};
-    end else begin
-      pixel_operand <= normalized[1];
-      pixel_focal <= {1'b0, cfg.fy};
-      pixel_addend <= {7'd0, cfg.cy, 12'd0};
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      pixel_operand_valid <= 1'b0;
+      pixel_second <= 1'b0;
     end else begin
-      pixel_operand_valid <= timeline[PIXEL_CYCLE] | timeline[PIXEL_CYCLE + 1];
+      pixel_second <= timeline[PIXEL_CYCLE];
     end
   end
 
+  assign pixel_operand = pixel_second ? normalized[1] : normalized[0];
+  assign pixel_focal = pixel_second ? {1'b0, cfg.fy} : {1'b0, cfg.fx};
+  assign pixel_addend = pixel_second ? {7'd0, cfg.cy, 12'd0} : {7'd0, cfg.cx, 12'd0};
+
   icp_mul_sum #(
-    .TERMS  (1),
-    .A_W    (20),
-    .B_W    (17),
-    .OUT_W  (37),
-    .LATENCY (LATENCY)
+    .TERMS    (1),
+    .A_W      (20),
+    .B_W      (17),
+    .OUT_W    (37),
+    .LATENCY  (LATENCY),
+    .IN_DEPTH (1)
   ) u_pixel (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
-    .in_valid  (pixel_operand_valid),
+    .in_valid  (timeline[PIXEL_CYCLE] | pixel_second),
     .in_a      (pixel_operand),
     .in_b      (pixel_focal),
     .in_negate (1'b0),
@@ -578,8 +537,7 @@ module icp_project #(
     column_fraction <= pixel[0][7:0];
   end
 
-  // Test the rows against the band, the frame and the rows received
-  logic line_clk;
+  // Test the rows against the band, the frame and the rows received, in the output cycle
   logic line_ok;
   logic [8:0] line;
   logic [7:0] line_fraction;
@@ -590,24 +548,15 @@ module icp_project #(
   assign line_whole = 18'(signed'(pixel[1][24:8]));
   assign frame_last = signed'({9'd0, cfg.height}) - 18'sd2;
   assign received_last = signed'({8'd0, rows_complete}) - 18'sd2;
+  assign line = pixel[1][16:8];
+  assign line_fraction = pixel[1][7:0];
 
-  icp_clock_gate u_line_gate (
-    .clk     (clk),
-    .en      (timeline[PIXEL_SUM_CYCLE + 2]),
-    .scan_en (scan_en),
-    .gclk    (line_clk)
-  );
-
-  always_ff @(posedge line_clk) begin
-    line_ok <= test_range
-            && line_whole >= 18'sd0
-            && line_whole >= test_low
-            && line_whole <= test_high
-            && line_whole <= frame_last
-            && (!rows_ended || line_whole <= received_last);
-    line <= pixel[1][16:8];
-    line_fraction <= pixel[1][7:0];
-  end
+  assign line_ok = test_range
+                && line_whole >= 18'sd0
+                && line_whole >= test_low
+                && line_whole <= test_high
+                && line_whole <= frame_last
+                && (!rows_ended || line_whole <= received_last);
 
   // Context for the sampler and the Jacobian, markers apart
   logic [134:0] early_late;
