@@ -22,14 +22,14 @@ are the reference model's, in tests/cases/.
      - serious
      - The project's own macro model (overwrite, old word in a write cycle, X while not enabled) in every RTL and
        netlist simulation, named as the macro's model in the sign-off configuration.
-     - unit test ``sram_model`` (one word written twice with complementary data); every bench run
+     - unit test ``unit-sram-model`` (one word written twice with complementary data); every bench run
    * - R2
      - Row and frame ends were carried only by points.
      - The last point of row 0 is rejected, row 0 never counts as read and the band deadlocks. A rejected last point
        of the frame leaves ``iter_done`` low.
      - serious
      - End of row and end of frame are markers with their own valid bits that survive a reject.
-     - case ``markers``; bench run ``edges``
+     - case ``markers`` in bench runs ``cases`` and ``stalls``
    * - R3
      - A reset of one domain alone broke the START and done toggles.
      - ``rst_ring_n`` alone clears START and the core starts with defaults. ``rst_core_n`` alone in mid-iteration
@@ -38,7 +38,7 @@ are the reference model's, in tests/cases/.
      - Each reset is synchronized into the other domain. While either is in reset both receivers follow their
        toggle and ignore edges, the core ends any iteration, and a core reset clears ``BUSY`` and
        ``RESULTS_VALID``.
-     - bench runs ``reset_core``, ``reset_ring``, ``reset_both``
+     - bench runs ``resets``, ``reset_start``, ``reset_done``
    * - R4
      - Ring packets were framed by position only.
      - ``rst_ring_n`` released between a header and its data word misframes every later packet.
@@ -54,7 +54,7 @@ are the reference model's, in tests/cases/.
      - A source row starts when its rows are complete or the target frame has ended, missing rows count as no data,
        target words after the source end of frame are discarded up to the target end of frame, and no word of the
        next frame is taken before START. ``FRAME_STATUS`` records the mismatch.
-     - cases ``short`` and ``long``
+     - cases ``short``, ``short_row`` and ``long`` in bench runs ``cases`` and ``stalls``
    * - R6
      - The throughput figure could not reach 250.
      - Counting accepted points only gives 245. The band fill inside the window gives 247.
@@ -74,13 +74,13 @@ are the reference model's, in tests/cases/.
      - moderate
      - Wrap modulo 2^64 in model and RTL, a sticky overflow bit per entry, and the wrap-free bound in
        :doc:`arithmetic`.
-     - case ``wrap``; unit test ``mac_cell``
+     - case ``wrap`` in bench run ``cases``; unit test ``unit-mac-cell``
    * - R9
      - Gates enabled by input valid kept synchronous reset from valid flops.
      - A valid flop that powers up at 1 behind a closed gate feeds phantom points.
      - moderate
      - Valid, marker and control flops are on an ungated clock or behind a gate whose enable includes reset.
-     - four-state reset simulation; gate-level simulation from random starts
+     - four-state reset simulation (``make reset-x``); gate-level simulation from random starts
    * - R10
      - Gating the port registers by the port's valid fails the input budget.
      - 714 - 320 - 217 - 140 - 45 - 21 leaves -29 ps.
@@ -105,13 +105,13 @@ are the reference model's, in tests/cases/.
      - ``src_ready`` stays high for up to three cycles after ``rst_core_n`` falls.
      - minor
      - One more synchronizer stage for the ports.
-     - bench run ``reset_core``
+     - bench run ``resets``
    * - R14
      - LEAD at 0 or 22 rejects a static scene.
      - At LEAD = 0 the window's second row is never resident.
      - minor
      - LEAD is limited to 1 to 21 and other writes are refused.
-     - cases ``lead1``, ``lead21``; bench run ``ring``
+     - cases ``lead1``, ``lead11``, ``lead21`` in bench run ``cases``; refused LEAD writes in case ``lead1``
    * - R15
      - One narrowing shift per row leaves the translation entries with about two bits.
      - A point at 1 m with normals (0.6, 0, -0.8) needs a shift of 14 for its rotation entry, which turns the
@@ -119,7 +119,7 @@ are the reference model's, in tests/cases/.
      - serious
      - Translation entries of both rows are multiplied by 2^13 before the common shift, and the translation unit is
        stated in :doc:`arithmetic`.
-     - model test of the solved pose against a floating-point solution
+     - model test ``test_pose_matches_float_solution`` (solved pose against a floating-point solution)
    * - R16
      - A START written around a core reset hangs the block or runs unseen.
      - START accepted while the core is in reset sets ``BUSY`` and never completes. If ``BUSY`` is held clear
@@ -127,4 +127,4 @@ are the reference model's, in tests/cases/.
      - serious
      - START is refused while the ring's synchronized copy of the core reset is active, shown as
        ``STATUS.CORE_RESET``.
-     - bench run ``reset_core`` (START in every cycle around the release)
+     - bench runs ``resets`` and ``reset_start`` (START refused while ``CORE_RESET``, reset swept over the START crossing)
