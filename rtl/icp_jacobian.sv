@@ -231,6 +231,21 @@ module icp_jacobian #(
     logic [39:0] unit_sum;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Copy each later phase's select for every operand field, so that no select drives the whole pool
+    logic [2:0] hot [EARLY_PHASES];
+
+    assign hot[0] = {3{timeline[0]}};
+
+    for (genvar phase = 1; phase < EARLY_PHASES; phase++) begin : select_copy
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          hot[phase] <= '0;
+        end else begin
+          hot[phase] <= {3{timeline[phase - 1]}};
+        end
+      end
+    end
+
     // Pick this phase's operands
     always_comb begin
       operand_en = 1'b0;
@@ -240,9 +255,9 @@ module icp_jacobian #(
       for (int phase = 0; phase < EARLY_PHASES; phase++) begin
         if (phase * EARLY_UNITS + unit < EARLY_OPS) begin
           operand_en = operand_en | timeline[phase];
-          select_a = select_a | ({20{timeline[phase]}} & early_a[phase * EARLY_UNITS + unit]);
-          select_b = select_b | ({20{timeline[phase]}} & early_b[phase * EARLY_UNITS + unit]);
-          select_addend = select_addend | ({40{timeline[phase]}} & early_addend[phase * EARLY_UNITS + unit]);
+          select_a = select_a | ({20{hot[phase][0]}} & early_a[phase * EARLY_UNITS + unit]);
+          select_b = select_b | ({20{hot[phase][1]}} & early_b[phase * EARLY_UNITS + unit]);
+          select_addend = select_addend | ({40{hot[phase][2]}} & early_addend[phase * EARLY_UNITS + unit]);
         end
       end
     end
