@@ -26,8 +26,9 @@ module icp_transform #(
   localparam int SELECT_DEPTH = 3;
   localparam int SUM_W = 41;
 
-  // Schedule, in cycles after in_stb. The slot holds until the next strobe, so the units read it directly.
-  localparam int OPERAND_CYCLE = 0;
+  // Schedule, in cycles after in_stb. The slot holds until the next strobe, so the units read it directly,
+  // a cycle late where the phases leave room, so that every operand select comes from a register of its own.
+  localparam int OPERAND_CYCLE = (PHASES < P) ? 1 : 0;
   localparam int RESULT_CYCLE = OPERAND_CYCLE + LATENCY;
   localparam int OUTPUT_CYCLE = RESULT_CYCLE + PHASES;
   localparam int LAST = OUTPUT_CYCLE + 1;
@@ -71,6 +72,23 @@ module icp_transform #(
     logic [SUM_W-1:0] unit_sum;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Copy each phase's select for every operand field
+    logic [2:0] hot [PHASES];
+
+    for (genvar phase = 0; phase < PHASES; phase++) begin : select_copy
+      if (OPERAND_CYCLE + phase == 0) begin : strobe
+        assign hot[phase] = {3{timeline[0]}};
+      end else begin : copy
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            hot[phase] <= '0;
+          end else begin
+            hot[phase] <= {3{timeline[OPERAND_CYCLE + phase - 1]}};
+          end
+        end
+      end
+    end
+
     // Select this phase's operands
     always_comb begin
       operand_en = 1'b0;
@@ -80,10 +98,9 @@ module icp_transform #(
       for (int phase = 0; phase < PHASES; phase++) begin
         if (phase * UNITS + unit < OPS) begin
           operand_en = operand_en | timeline[OPERAND_CYCLE + phase];
-          select_a = select_a | ({60{timeline[OPERAND_CYCLE + phase]}} & op_a[phase * UNITS + unit]);
-          select_b = select_b | ({54{timeline[OPERAND_CYCLE + phase]}} & op_b[phase * UNITS + unit]);
-          select_addend = select_addend
-                        | ({SUM_W{timeline[OPERAND_CYCLE + phase]}} & op_addend[phase * UNITS + unit]);
+          select_a = select_a | ({60{hot[phase][0]}} & op_a[phase * UNITS + unit]);
+          select_b = select_b | ({54{hot[phase][1]}} & op_b[phase * UNITS + unit]);
+          select_addend = select_addend | ({SUM_W{hot[phase][2]}} & op_addend[phase * UNITS + unit]);
         end
       end
     end
@@ -131,7 +148,7 @@ module icp_transform #(
     assign result[op] = stored;
   end
 
-  // Carry the rest of the slot, markers apart
+  // Carry the rest of the slot from the last cycle of its hold, markers apart
   logic [11:0] late_intensity;
   logic [15:0] late_row;
   logic [2:0] late_flags;
@@ -139,7 +156,7 @@ module icp_transform #(
   icp_slot_delay #(
     .WIDTH (28),
     .P     (P),
-    .FROM  (0),
+    .FROM  (P - 1),
     .TO    (OUTPUT_CYCLE),
     .HOLD  (1'b0),
     .LAST  (LAST)
@@ -155,7 +172,7 @@ module icp_transform #(
   icp_slot_delay #(
     .WIDTH (3),
     .P     (P),
-    .FROM  (0),
+    .FROM  (P - 1),
     .TO    (OUTPUT_CYCLE),
     .HOLD  (1'b0),
     .LAST  (LAST),
