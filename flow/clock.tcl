@@ -3,12 +3,52 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-# Build both trees from strong LVT buffers, timed on the M5 wire estimate of the setup. The tool's own options,
-# such as a skew bound, come from the tool make include.
+# Build both trees from strong LVT buffers. Leaf wires are priced as M3, where most of them are routed, since
+# the M5 estimate of the other stages left 30 ps of skew to routing. The tool's own options, such as a skew
+# bound, come from the tool make include.
+set_wire_rc -clock -layer M3
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tool_options [expr {[info exists ::env(FLOW_CTS_OPTIONS)] ? $::env(FLOW_CTS_OPTIONS) : ""}]
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40 {*}$tool_options
+  -sink_clustering_max_diameter 40 -apply_ndr none {*}$tool_options
+
+# Give the trunk, from each clock pin down to the gates and the leaf drivers, double width and spacing.
+# Its layers are the clock layers of the settings, which hold only nets that reach no register.
+create_ndr -name clock_trunk -spacing *2
+set block [ord::get_db_block]
+set trunk_nets 0
+foreach clock {clk_core clk_ring} {
+  set pending [list [$block findNet $clock]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set leaf 0
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] && ![string match ICG* [$master getName]]} {
+        set leaf 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    if {$leaf} {
+      continue
+    }
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+    lappend pending {*}$next
+  }
+}
+puts "clock: double width and spacing on $trunk_nets trunk nets"
 
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
@@ -22,13 +62,14 @@ report_clock_skew -setup -corner slow >> $clock_report
 report_clock_latency -corner fast >> $clock_report
 report_clock_skew -hold -corner fast >> $clock_report
 
-# Repair setup, then hold at every corner, and legalize
+# Repair setup, then hold at every corner with a margin for the macros' long hold, and legalize
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 
 report_stage 7_cts
 report_final 7_cts
+report_clock_sinks 7_cts
 write_db $::env(FLOW_DIR)/7_cts.odb
 write_def $::env(FLOW_DIR)/7_cts.def

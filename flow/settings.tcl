@@ -13,9 +13,12 @@ set macro_pairs 6
 
 # Routing layers
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 set supply_layers {M8 M9}
 
 # Scan
 set scan_chains 16
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
