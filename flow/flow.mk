@@ -23,6 +23,10 @@ FLOW_INPUTS_4_resize = $(FLOW_COMMON) flow/resize.tcl
 FLOW_INPUTS_5_timing = $(FLOW_COMMON) flow/repair_timing.tcl
 FLOW_INPUTS_6_placed = $(FLOW_COMMON) flow/detail_place.tcl
 FLOW_INPUTS_7_cts = $(FLOW_COMMON) flow/clock.tcl
+FLOW_INPUTS_8_groute = $(FLOW_COMMON) flow/global_route.tcl
+FLOW_INPUTS_9_route = $(FLOW_COMMON) flow/detail_route.tcl
+FLOW_INPUTS_10_final = $(FLOW_COMMON) flow/final.tcl
+FLOW_INPUTS_11_eco = $(FLOW_COMMON) flow/eco.tcl
 
 FLOW_SCRIPT_1_floorplan = flow/floorplan.tcl
 FLOW_SCRIPT_2_slices = flow/slice_plan.tcl
@@ -31,10 +35,15 @@ FLOW_SCRIPT_4_resize = flow/resize.tcl
 FLOW_SCRIPT_5_timing = flow/repair_timing.tcl
 FLOW_SCRIPT_6_placed = flow/detail_place.tcl
 FLOW_SCRIPT_7_cts = flow/clock.tcl
+FLOW_SCRIPT_8_groute = flow/global_route.tcl
+FLOW_SCRIPT_9_route = flow/detail_route.tcl
+FLOW_SCRIPT_10_final = flow/final.tcl
+FLOW_SCRIPT_11_eco = flow/eco.tcl
 
-FLOW_STAGES = 1_floorplan 2_slices 3_global 4_resize 5_timing 6_placed
+FLOW_STAGES = 1_floorplan 2_slices 3_global 4_resize 5_timing 6_placed 7_cts 8_groute 9_route 10_final 11_eco
 
-.PHONY: floorplan place-slices place-global place-resize place-timing place cts check-floorplan picture flow-clean FORCE
+.PHONY: floorplan place-slices place-global place-resize place-timing place cts global-route route final eco gds \
+  views signoff clock-check slice-check check-floorplan picture flow-clean FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place-slices: $(FLOW_DIR)/2_slices.odb
@@ -43,6 +52,11 @@ place-resize: $(FLOW_DIR)/4_resize.odb
 place-timing: $(FLOW_DIR)/5_timing.odb
 place: $(FLOW_DIR)/6_placed.odb
 cts: $(FLOW_DIR)/7_cts.odb
+global-route: $(FLOW_DIR)/8_groute.odb
+route: $(FLOW_DIR)/9_route.odb
+final: $(FLOW_DIR)/final.def
+eco: $(FLOW_DIR)/11_eco.odb
+gds: $(FLOW_DIR)/final.gds
 
 # Rerun a stage only when the content of its inputs changes, so each input's sum is kept in a file
 # whose date moves only with its content.
@@ -50,6 +64,9 @@ $(FLOW_DIR)/sums/%.md5: FORCE
 	@mkdir -p $(@D) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@{ md5sum $(FLOW_INPUTS_$*); echo "$(FLOW_PNR) $(FLOW_CTS_OPTIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The floorplan's sum takes in the netlist, so synthesis runs first
+$(FLOW_DIR)/sums/1_floorplan.md5: $(FLOW_NETLIST)
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/sums/1_floorplan.md5
 	$(FLOW_ENV) $(FLOW_PNR) -log $(FLOW_DIR)/logs/1_floorplan.log $(FLOW_SCRIPT_1_floorplan)
@@ -65,9 +82,27 @@ $(eval $(call flow_stage,4_resize,3_global))
 $(eval $(call flow_stage,5_timing,4_resize))
 $(eval $(call flow_stage,6_placed,5_timing))
 $(eval $(call flow_stage,7_cts,6_placed))
+$(eval $(call flow_stage,8_groute,7_cts))
+$(eval $(call flow_stage,9_route,8_groute))
+$(eval $(call flow_stage,10_final,9_route))
+$(eval $(call flow_stage,11_eco,10_final))
 
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb
 $(FLOW_DIR)/6_placed.def: $(FLOW_DIR)/6_placed.odb
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/11_eco.odb
+
+# Merge the cell libraries' layouts into the routed design; the SRAM has no layout and stays a black box
+FLOW_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+FLOW_GDS_CELLS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	klayout -zz -rd DESIGN=$(FLOW_TOP) -rd DEF_FILE=$(FLOW_DIR)/final.def -rd OUT_FILE=$(@:.gds=.part.gds) \
+	  -rd TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "LEF_FILES=$(FLOW_GDS_LEFS)" \
+	  -rd "CELL_GDS=$(FLOW_GDS_CELLS)" -rd "EMPTY_ALLOWED=fakeram.*" -r flow/gds.py \
+	  > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(FLOW_DIR)/logs/gds.log
+	mv $(@:.gds=.part.gds) $@
 
 # Hold the layout to the floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/6_placed.def
@@ -89,3 +124,58 @@ $(FLOW_PICTURE): $(FLOW_DIR)/6_placed.def flow/picture.tcl
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+# Hold the routed clock tree to the insertion and skew limits at the slow corner, on extracted wires
+clock-check: $(FLOW_DIR)/final.def
+	@echo "clock-check: clk_core on $(FLOW_DIR)/final.def"
+	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SDC=$(FLOW_SDC) CHECK_CLOCK=clk_core \
+	  CHECK_LATENCY_PS=380 CHECK_SKEW_PS=60 openroad -no_splash -exit -threads $(FLOW_THREADS) scripts/check_clock.tcl \
+	  > $(FLOW_DIR)/reports/check_clock.log 2>&1; status=$$?; \
+	  grep '^PASS\|^FAIL\|^check_clock' $(FLOW_DIR)/reports/check_clock.log; \
+	  [ $$status -eq 0 ] && grep -q '^check_clock: PASS' $(FLOW_DIR)/reports/check_clock.log \
+	  || { tail -5 $(FLOW_DIR)/reports/check_clock.log; echo "clock-check: FAIL"; exit 1; }
+
+# Hold every slice-planned register of the routed layout to its site
+slice-check: $(FLOW_DIR)/final.def
+	python3 scripts/check_floorplan.py --stage routed --def $(FLOW_DIR)/final.def \
+	  --slice-plan $(FLOW_DIR)/reports/slice_plan.csv --log $(FLOW_DIR)/reports/check_slices.log
+
+# Hand-off views: layout, abstract, netlist, constraints, and timing models and parasitics by corner
+VIEW_DIR ?= build/views
+VIEW_CORNERS = slow typical fast
+VIEW_FILES = $(VIEW_DIR)/$(FLOW_TOP).gds $(VIEW_DIR)/$(FLOW_TOP).lef $(VIEW_DIR)/$(FLOW_TOP).v \
+  $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(FLOW_TOP)_$(corner).lib)
+views: $(VIEW_FILES)
+
+# The timing models are written from constraints without the driving cells, which would count into every arc
+$(VIEW_DIR)/model.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/$(FLOW_TOP)_%.lib: $(FLOW_DIR)/11_eco.odb $(VIEW_DIR)/model.sdc flow/views.tcl
+	@mkdir -p $(VIEW_DIR)/logs
+	$(FLOW_ENV) VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(FLOW_DIR)/11_eco.odb VIEW_SDC=$(VIEW_DIR)/model.sdc \
+	  $(FLOW_PNR) -log $(VIEW_DIR)/logs/$*.log flow/views.tcl
+
+$(VIEW_DIR)/$(FLOW_TOP).lef: $(VIEW_DIR)/$(FLOW_TOP)_slow.lib
+
+$(VIEW_DIR)/$(FLOW_TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEW_DIR)/$(FLOW_TOP).v: $(FLOW_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEW_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Sign-off of the whole layout, then the project's own checks; every part runs, and any failure fails the target
+SIGNOFF_OUT ?= build/signoff_full
+SIGNOFF_CHECKS = clock-check slice-check scan-shift gated-share slvt-share reset-x
+signoff: views
+	@failed=""; \
+	  signoff run signoff/montargis_icp.toml -j 4 --out $(SIGNOFF_OUT) || failed="signoff"; \
+	  for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECK_DEF=$(FLOW_DIR)/final.def || failed="$$failed $$check"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every part passed"
