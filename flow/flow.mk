@@ -129,11 +129,11 @@ flow-clean:
 clock-check: $(FLOW_DIR)/final.def
 	@echo "clock-check: clk_core on $(FLOW_DIR)/final.def"
 	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SDC=$(FLOW_SDC) CHECK_CLOCK=clk_core \
-	  CHECK_LATENCY_PS=380 CHECK_SKEW_PS=60 openroad -no_splash -exit -threads $(FLOW_THREADS) scripts/check_clock.tcl \
+	  CHECK_SPEF=$(FLOW_DIR)/check_clock.spef CHECK_LATENCY_PS=380 CHECK_SKEW_PS=60 openroad -no_splash -exit -threads $(FLOW_THREADS) scripts/check_clock.tcl \
 	  > $(FLOW_DIR)/reports/check_clock.log 2>&1; status=$$?; \
 	  grep '^PASS\|^FAIL\|^check_clock' $(FLOW_DIR)/reports/check_clock.log; \
 	  [ $$status -eq 0 ] && grep -q '^check_clock: PASS' $(FLOW_DIR)/reports/check_clock.log \
-	  || { tail -5 $(FLOW_DIR)/reports/check_clock.log; echo "clock-check: FAIL"; exit 1; }
+	  || { echo "clock-check: FAIL"; exit 1; }
 
 # Hold every slice-planned register of the routed layout to its site
 slice-check: $(FLOW_DIR)/final.def

@@ -25,6 +25,7 @@ CHECKS = {
                   "routing_layers", "supply_pins", "grid_VDD", "grid_VSS"],
 }
 CHECKS["placed"] = CHECKS["floorplan"] + ["placement", "scan_chains", "constraint_names", "constraint_setup"]
+CHECKS["routed"] = ["slice_sites"]
 
 
 def section(lines, name):
@@ -48,6 +49,8 @@ def main():
     parser.add_argument("--log", help="keep the session's output here")
     parser.add_argument("--threads", default=os.environ.get("FLOW_THREADS", "6"))
     args = parser.parse_args()
+    if args.stage == "routed" and not args.slice_plan:
+        parser.error("the routed check needs --slice-plan")
 
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)

@@ -52,6 +52,40 @@ proc um {value} {
   return [expr {$value / double($dbu)}]
 }
 
+# Planned register sites of the slice plan, held to 2 um
+proc check_slice_sites {file} {
+  global block
+  set plan [open $file]
+  gets $plan
+  set planned 0
+  set worst 0.0
+  set detail {}
+  while {[gets $plan line] >= 0} {
+    lassign [split $line ,] name column stem bit x y
+    set inst [$block findInst $name]
+    incr planned
+    if {$inst eq "NULL"} {
+      lappend detail "$name missing"
+      continue
+    }
+    set location [$inst getLocation]
+    set distance [expr {hypot([um [lindex $location 0]] - $x, [um [lindex $location 1]] - $y)}]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > 2.0} {
+      lappend detail [format "%s %.2f um from its site" $name $distance]
+    }
+  }
+  close $plan
+  result slice_sites [expr {[llength $detail] == 0 && $planned > 0}] [expr {[llength $detail] ? \
+    [join [lrange $detail 0 4] {; }] : [format "%d registers, farthest %.3f um from its site" $planned $worst]}]
+}
+
+# The routed layout is held to the slice plan alone
+if {$stage eq "routed"} {
+  check_slice_sites $::env(CHECK_SLICE_PLAN)
+  exit
+}
+
 # Flow settings against the targets
 set ok [expr {abs(100.0 * $fp_utilization - $target_utilization) < 1e-6 && abs($fp_aspect - $target_aspect) < 1e-6
               && $scan_chains == $target_chains && $macro_channel >= $target_channel}]
@@ -560,31 +594,8 @@ foreach line $chain_table {
 }
 result scan_chains $ok [expr {$ok ? "$target_chains chains, $seen flops, one clock each, balanced within one flop" : [join [lrange $detail 0 5] {; }]}]
 
-# Planned register sites of the slice plan, held to 2 um
 if {[info exists ::env(CHECK_SLICE_PLAN)] && $::env(CHECK_SLICE_PLAN) ne ""} {
-  set plan [open $::env(CHECK_SLICE_PLAN)]
-  gets $plan
-  set planned 0
-  set worst 0.0
-  set detail {}
-  while {[gets $plan line] >= 0} {
-    lassign [split $line ,] name column stem bit x y
-    set inst [$block findInst $name]
-    incr planned
-    if {$inst eq "NULL"} {
-      lappend detail "$name missing"
-      continue
-    }
-    set location [$inst getLocation]
-    set distance [expr {hypot([um [lindex $location 0]] - $x, [um [lindex $location 1]] - $y)}]
-    set worst [expr {max($worst, $distance)}]
-    if {$distance > 2.0} {
-      lappend detail [format "%s %.2f um from its site" $name $distance]
-    }
-  }
-  close $plan
-  result slice_sites [expr {[llength $detail] == 0 && $planned > 0}] [expr {[llength $detail] ? \
-    [join [lrange $detail 0 4] {; }] : [format "%d registers, farthest %.3f um from its site" $planned $worst]}]
+  check_slice_sites $::env(CHECK_SLICE_PLAN)
 }
 
 # Constraints: every endpoint constrained and every name found
