@@ -5,7 +5,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/montargis_icp.v"
-def = "build/flow/6_placed.def"
+def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 # Modes
