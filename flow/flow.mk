@@ -87,9 +87,9 @@ $(eval $(call flow_stage,9_route,8_groute))
 $(eval $(call flow_stage,10_final,9_route))
 $(eval $(call flow_stage,11_eco,10_final))
 
-$(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb
-$(FLOW_DIR)/6_placed.def: $(FLOW_DIR)/6_placed.odb
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/11_eco.odb
+$(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb ;
+$(FLOW_DIR)/6_placed.def: $(FLOW_DIR)/6_placed.odb ;
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/11_eco.odb ;
 
 # Merge the cell libraries' layouts into the routed design; the SRAM has no layout and stays a black box
 FLOW_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
