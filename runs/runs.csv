@@ -13,3 +13,7 @@ cts_mac14_01,2026-12-23,5ed0f37,clock tree,-0.0699,-7.6449,0.0002,n/a,n/a,63530,
 cts_mac14_02,2026-12-23,5ed0f37,clock tree,-0.1329,-22.9016,n/a,0,n/a,62862,140049
 cts_mac14_03,2026-12-23,5ed0f37,clock tree,-0.0702,-4.9040,0.0038,0,n/a,62881,139970
 cts_mac14_04,2026-12-23,e0291ee,clock tree,-0.0584,-1.6274,0.0033,0,n/a,60366,125729
+route_mac14_01,2026-12-23,ccf0ffc,routed,-0.0065,-0.0065,n/a,0,0,22688,144432
+route_mac14_02,2026-12-23,ccf0ffc,routed,-0.0403,-0.7270,0.0043,0,0,22762,145386
+route_mac14_04,2026-12-24,ccf0ffc,routed,0.0056,0.0000,0.0005,0,0,22715,145231
+route_mac14_05,2026-12-24,1a0a7a1,routed and streamed,0.0382,0.0000,0.0008,0,0,20179,130643
