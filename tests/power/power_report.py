@@ -65,6 +65,8 @@ def main():
     parser.add_argument("--gate-log", required=True, help="log of the gate-level workload")
     parser.add_argument("--layout", required=True)
     parser.add_argument("--parasitics", required=True)
+    parser.add_argument("--parasitic-annotation", help="annotation report of extracted parasitics")
+    parser.add_argument("--name-map", required=True, help="names of the simulated netlist")
     parser.add_argument("--liberty", required=True, help="one typical Liberty file, for the corner")
     parser.add_argument("--limit", type=float, required=True, help="largest idle share of full load in %%")
     parser.add_argument("--min-annotated", type=float, required=True, help="smallest annotated pin share in %%")
@@ -93,6 +95,19 @@ def main():
     power = {name: read_power(folder / f"{name}.power.json") for name in windows}
     annotated = {name: read_annotation(folder / f"{name}.annotation.txt") for name in windows}
     corner = read_corner(args.liberty)
+
+    # Check that extracted parasitics cover the nets
+    unannotated_drivers = None
+    if args.parasitic_annotation:
+        text = pathlib.Path(args.parasitic_annotation).read_text()
+        match = re.search(r"Found (\d+) unannotated drivers", text)
+        if not match:
+            fail(f"{args.parasitic_annotation} gives no count of unannotated drivers")
+        unannotated_drivers = int(match.group(1))
+        with open(args.name_map) as names:
+            nets = sum(1 for line in names if line.startswith("net "))
+        if unannotated_drivers > 0.01 * nets:
+            fail(f"{unannotated_drivers} of {nets} nets have no extracted parasitics")
     if power["full"]["total"] <= 0:
         fail("full-load standard-cell power is not positive")
     ratio = 100.0 * power["idle"]["total"] / power["full"]["total"]
@@ -103,7 +118,8 @@ def main():
         "Idle and full-load standard-cell power of montargis_icp",
         "",
         f"layout       {args.layout}",
-        f"parasitics   {args.parasitics}",
+        f"parasitics   {args.parasitics}" + ("" if unannotated_drivers is None
+                                               else f" ({unannotated_drivers} drivers without parasitics)"),
         f"corner       TT, {corner['nom_voltage']:.2f} V, {corner['nom_temperature']:.0f} C (typical Liberty)",
         "activity     gate-level workload from a random start state, zero delay, per net over each dump window",
         "scope        standard cells (sequential, combinational and clock groups), without the SRAM macros",

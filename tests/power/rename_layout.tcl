@@ -1,4 +1,4 @@
-# Layout copy with plain instance and net names
+# Layout netlist with plain instance and net names
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -35,7 +35,6 @@ foreach net [$block getNets] {
 close $map
 puts "rename: $instances instances and $count nets renamed"
 
-# Write the copy
-write_def $::env(POWER_DEF_OUT)
+# Write the netlist
 write_verilog $::env(POWER_NETLIST_OUT)
-puts "rename: wrote $::env(POWER_DEF_OUT) and $::env(POWER_NETLIST_OUT)"
+puts "rename: wrote $::env(POWER_NETLIST_OUT) and the name map $::env(POWER_NAME_MAP)"

@@ -23,11 +23,35 @@ read_liberty $platform/lib/NLDM/fakeram7_2048x39.lib
 read_def $::env(POWER_DEF)
 read_sdc $::env(POWER_SDC)
 
-# Load parasitics, extracted when given, else estimated from placement
+# Load extracted parasitics under the layout's own names
 if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
+  report_parasitic_annotation > $out_dir/parasitics.txt
   puts "power: parasitics from $::env(POWER_SPEF)"
-} else {
+}
+
+# Rename instances and nets as in the simulated netlist
+set block [ord::get_db_block]
+set map [open $::env(POWER_NAME_MAP)]
+set renamed 0
+while {[gets $map line] >= 0} {
+  lassign [split $line " "] kind name original
+  if {$kind eq "instance"} {
+    set object [$block findInst $original]
+  } else {
+    set object [$block findNet $original]
+  }
+  if {$object eq "NULL"} {
+    error "power: no $kind $original in the layout"
+  }
+  $object rename $name
+  incr renamed
+}
+close $map
+puts "power: $renamed instances and nets renamed"
+
+# Estimate parasitics from placement when none are given
+if {$::env(POWER_SPEF) eq ""} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

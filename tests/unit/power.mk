@@ -22,10 +22,12 @@ idle-power:
 	@test -f $(POWER_DEF) || { echo "idle-power: FAIL, no layout $(POWER_DEF)"; exit 1; }
 	@test -z "$(POWER_SPEF)" || test -f $(POWER_SPEF) || { echo "idle-power: FAIL, no parasitics $(POWER_SPEF)"; exit 1; }
 
-	@# Rename the layout's instances and nets in a copy
+	@# Write the layout's netlist with plain names
+	@# The layout is copied first, because a flow run may rewrite it while the workload runs.
 	@echo "idle-power: netlist of $(POWER_DEF)"
-	@PLATFORM_DIR=$(POWER_PLATFORM) POWER_DEF=$(POWER_DEF) POWER_NAME_MAP=$(POWER_DIR)/names.txt \
-	  POWER_DEF_OUT=$(POWER_DIR)/layout.def POWER_NETLIST_OUT=$(POWER_DIR)/layout.v \
+	@cp $(POWER_DEF) $(POWER_DIR)/layout.def
+	@PLATFORM_DIR=$(POWER_PLATFORM) POWER_DEF=$(POWER_DIR)/layout.def POWER_NAME_MAP=$(POWER_DIR)/names.txt \
+	  POWER_NETLIST_OUT=$(POWER_DIR)/layout.v \
 	  openroad -threads $(POWER_THREADS) -no_splash -exit tests/power/rename_layout.tcl > $(POWER_DIR)/rename.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/rename.log; echo "idle-power: FAIL, netlist not written"; exit 1; }
 	@grep '^rename:' $(POWER_DIR)/rename.log
@@ -54,14 +56,15 @@ idle-power:
 
 	@# Report power at the typical corner
 	@echo "idle-power: power of both windows at TT"
-	@rm -f $(POWER_DIR)/*.power.json $(POWER_DIR)/*.annotation.txt
+	@rm -f $(POWER_DIR)/*.power.json $(POWER_DIR)/*.annotation.txt $(POWER_DIR)/parasitics.txt
 	@PLATFORM_DIR=$(POWER_PLATFORM) POWER_OUT=$(POWER_DIR) POWER_THREADS=$(POWER_THREADS) \
-	  POWER_DEF=$(POWER_DIR)/layout.def POWER_SDC=$(POWER_SDC) POWER_SPEF=$(POWER_SPEF) \
+	  POWER_DEF=$(POWER_DIR)/layout.def POWER_NAME_MAP=$(POWER_DIR)/names.txt POWER_SDC=$(POWER_SDC) POWER_SPEF=$(POWER_SPEF) \
 	  openroad -threads $(POWER_THREADS) -no_splash -exit tests/power/window_power.tcl > $(POWER_DIR)/power.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/power.log; echo "idle-power: FAIL, power analysis"; exit 1; }
 	@grep '^power:\|^Annotated' $(POWER_DIR)/power.log
 	@python3 tests/power/power_report.py --dir $(POWER_DIR) --windows $(POWER_DIR)/windows.txt \
 	  --gate-log $(POWER_DIR)/gate.log --layout $(POWER_DEF) \
-	  --parasitics "$(if $(POWER_SPEF),$(POWER_SPEF),estimated from placement)" \
+	  --parasitics "$(if $(POWER_SPEF),$(POWER_SPEF),estimated from placement)" --name-map $(POWER_DIR)/names.txt \
+	  $(if $(POWER_SPEF),--parasitic-annotation $(POWER_DIR)/parasitics.txt) \
 	  --liberty $(POWER_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \
 	  --limit $(POWER_LIMIT) --min-annotated $(POWER_MIN_ANNOTATED) --out $(POWER_DIR)/idle_power.rpt
