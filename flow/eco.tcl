@@ -6,8 +6,15 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 
-# Judge the routed design on extracted wires
-read_extracted 11_eco_before
+# Judge the routed design on sign-off's parasitics of this layout where a run left them, else on the flow's own
+set spef_dir [expr {[info exists ::env(FLOW_ECO_SPEF_DIR)] ? $::env(FLOW_ECO_SPEF_DIR) : ""}]
+if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
+  read_spef -corner slow $spef_dir/SS.spef
+  read_spef -corner fast $spef_dir/FF.spef
+  puts "eco: parasitics of $spef_dir"
+} else {
+  read_extracted 11_eco_before
+}
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set slew_misses [sta::max_slew_violation_count]
@@ -31,7 +38,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0} 
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  repair_timing -hold -hold_margin 10
+
+  # Pad hold to 3 ps alone, since the earlier stages left their margin, and 10 ps here padded every end near
+  # zero (1,523 buffers in a trial)
+  repair_timing -hold -hold_margin 3
 
   # Move only new and resized cells, the others held in place
   set locked {}
