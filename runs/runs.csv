@@ -17,3 +17,6 @@ route_mac14_01,2026-12-23,ccf0ffc,routed,-0.0065,-0.0065,n/a,0,0,22688,144432
 route_mac14_02,2026-12-23,ccf0ffc,routed,-0.0403,-0.7270,0.0043,0,0,22762,145386
 route_mac14_04,2026-12-24,ccf0ffc,routed,0.0056,0.0000,0.0005,0,0,22715,145231
 route_mac14_05,2026-12-24,1a0a7a1,routed and streamed,0.0382,0.0000,0.0008,0,0,20179,130643
+synth_mac7_02,2026-12-24,245ddec,synthesis,0.001,n/a,n/a,n/a,n/a,52486,80545
+synth_mac14_02,2026-12-24,245ddec,synthesis,0.012,n/a,n/a,n/a,n/a,57019,110386
+synth_mac28_02,2026-12-24,245ddec,synthesis,-0.024,n/a,n/a,n/a,n/a,66125,168322
