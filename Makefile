@@ -24,7 +24,7 @@ include tools/tools.mk
 -include $(wildcard tests/unit/*.mk)
 -include flow/flow.mk
 
-.PHONY: help ci synth counts eqcheck signoff-bench signoff-early signoff-validate clean-synth FORCE
+.PHONY: help ci route-check synth counts eqcheck signoff-bench signoff-early signoff-validate clean-synth FORCE
 
 help:
 	@echo "make synth [MAC_CELLS=n]    synthesized netlist in $(SYNTH_DIR)"
@@ -33,6 +33,7 @@ help:
 	@echo "make signoff-bench          sign-off's lock, design and bench checks"
 	@echo "make signoff-validate       sign-off reads the configuration and the limits"
 	@echo "make signoff-early          sign-off's constraint and tap checks on the placed layout"
+	@echo "make route-check             router violations and slack of the routed layout against the pending list"
 	@echo "make ci                     every continuous-integration step, with a summary"
 
 # Rewrite a stamp only when its content changes, so that make follows content and not dates
@@ -77,6 +78,11 @@ signoff-bench:
 
 signoff-early: $(FLOW_DIR)/6_placed.def
 	signoff run signoff/montargis_icp.toml --early $(FLOW_DIR)/6_placed.def
+
+# Routed layout: no router violation and no negative slack that the pending list does not carry
+route-check: $(FLOW_DIR)/final.def
+	python3 scripts/check_route.py --drc $(FLOW_DIR)/reports/9_route.drc.rpt $(FLOW_DIR)/reports/11_eco.drc.rpt \
+	  --timing $(FLOW_DIR)/reports/11_eco.timing.rpt
 
 # Continuous integration: each step runs even when an earlier one failed
 ci:

@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
   steps=(signoff-validate model-test cases unit-system unit-datapath reset-x signoff-bench
-         synth eqcheck place signoff-early check-floorplan scan-shift gated-share slvt-share)
+         synth eqcheck place signoff-early check-floorplan final route-check gds
+         scan-shift gated-share slvt-share)
 fi
 
 passed=0
