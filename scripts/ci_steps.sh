@@ -7,7 +7,8 @@ steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
   steps=(signoff-validate model-test cases unit-system unit-datapath reset-x signoff-bench
          synth eqcheck place signoff-early check-floorplan final route-check gds
-         scan-shift gated-share slvt-share)
+         "scan-shift CHECK_DEF=build/flow/final.def" "gated-share CHECK_DEF=build/flow/final.def"
+         "slvt-share CHECK_DEF=build/flow/final.def")
 fi
 
 passed=0
@@ -16,7 +17,8 @@ failures=()
 for step in "${steps[@]}"; do
   echo "== step $step"
   start=$SECONDS
-  if make --no-print-directory "$step"; then
+  # a step may carry make variables after its target
+  if make --no-print-directory $step; then
     passed=$((passed + 1))
     echo "== step $step passed in $((SECONDS - start)) s"
   else
