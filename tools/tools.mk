@@ -12,6 +12,7 @@ SYNTH_EFFORT ?= medium
 # Scripts that the stamps take in
 SYNTH_SCRIPTS = tools/synth.tcl tools/paths.tcl tools/tools.mk
 EQCHECK_SCRIPTS = tools/eqcheck.yaml tools/tools.mk
+EQCHECK_ROUTED_SCRIPTS = tools/eqcheck_routed.yaml tools/tools.mk
 
 # Versions that the stamps take in, so that a new tool redoes the stage
 TOOL_VERSIONS = $(GATESYN) --version; $(EQCHECK) --version
@@ -53,6 +54,27 @@ $(GATESYN) ref --top montargis_icp -G MAC_CELLS=$(MAC_CELLS) $(addprefix -I ,$(4
   > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 cp -r $(dir $(2))stages $(1)/in/stages
 { cat tools/eqcheck.yaml; echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; \
+  echo "threads: $(THREADS)"; } > $(1)/job.yaml
+cd $(1) && $(EQCHECK) --config job.yaml > check.log 2>&1; status=$$?; tail -15 check.log; \
+  echo "equivalence exit $$status"; exit $$status
+endef
+
+# Prove the routed netlist $(2) equal to the sources $(3) in folder $(1), with scan held off.
+# The copy of the netlist loses its fill and tap cells, which have no function, and its scan outputs, which
+# become plain wires because the reference has them removed too. The synthesis stages of $(5) are the hints.
+define prove_routed_equal
+test -s $(2) || { echo "$(2) is missing: make final writes it"; exit 1; }
+rm -rf $(1) && mkdir -p $(1)/in
+sed -E -e '/^ (FILLER|FILLERxp5|TAPCELL|DECAP)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$/d' \
+  -e '/^ +scan_out,$$/d' -e 's/^ output (\[[0-9]+:0\] )?scan_out;$$/ wire \1scan_out;/' $(2) > $(1)/in/net.v
+grep -qE '^ wire (\[[0-9]+:0\] )?scan_out;$$' $(1)/in/net.v || { echo "$(2): scan_out is no output port"; exit 1; }
+! grep -qE '^ +(FILLER|TAPCELL|DECAP)|^ +scan_out\)' $(1)/in/net.v \
+  || { echo "$(2): fill cells or scan_out left in the copy"; exit 1; }
+$(GATESYN) ref --top montargis_icp -G MAC_CELLS=$(MAC_CELLS) $(addprefix -I ,$(4)) --remove-port scan_out \
+  $(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS) --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) \
+  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+cp -r $(5) $(1)/in/stages
+{ cat tools/eqcheck_routed.yaml; echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; \
   echo "threads: $(THREADS)"; } > $(1)/job.yaml
 cd $(1) && $(EQCHECK) --config job.yaml > check.log 2>&1; status=$$?; tail -15 check.log; \
   echo "equivalence exit $$status"; exit $$status
