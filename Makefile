@@ -30,6 +30,7 @@ help:
 	@echo "make synth [MAC_CELLS=n]    synthesized netlist in $(SYNTH_DIR)"
 	@echo "make counts [MAC_CELLS=n]   cells by module, in total, flops and flavours"
 	@echo "make eqcheck                the netlist proved equal to the RTL"
+	@echo "make eqcheck-routed         the routed netlist proved equal to the RTL, scan held off"
 	@echo "make signoff-bench          sign-off's lock, design and bench checks"
 	@echo "make signoff-validate       sign-off reads the configuration and the limits"
 	@echo "make signoff-early          sign-off's constraint and tap checks on the placed layout"
@@ -67,6 +68,20 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
 	touch $@
 
 eqcheck: $(EQCHECK_DIR)/passed
+
+# Equivalence of the routed netlist with the RTL in functional mode, scan held off.
+# The routed netlist is taken as it lies and not remade, so that the check never starts a layout run.
+ROUTED_NETLIST ?= $(FLOW_DIR)/final.v
+EQCHECK_ROUTED_DIR ?= $(shell readlink -f build)/eqcheck_routed
+
+$(EQCHECK_ROUTED_DIR)/inputs.sha256: FORCE
+	$(call stamp,sha256sum $(ROUTED_NETLIST) $(RTL_FILES) $(EQCHECK_ROUTED_SCRIPTS); $(TOOL_VERSIONS))
+
+$(EQCHECK_ROUTED_DIR)/passed: $(EQCHECK_ROUTED_DIR)/inputs.sha256
+	$(call prove_routed_equal,$(EQCHECK_ROUTED_DIR),$(ROUTED_NETLIST),$(RTL_FILES),$(RTL_INCLUDES),$(SYNTH_DIR)/stages)
+	touch $@
+
+eqcheck-routed: $(EQCHECK_ROUTED_DIR)/passed
 
 # Sign-off
 signoff-validate:
