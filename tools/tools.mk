@@ -60,11 +60,13 @@ cd $(1) && $(EQCHECK) --config job.yaml > check.log 2>&1; status=$$?; tail -15 c
 endef
 
 # Prove the routed netlist $(2) equal to the sources $(3) in folder $(1), with scan held off.
+# The folder's stamp is kept, so that an unchanged netlist is not checked again.
 # The copy of the netlist loses its fill and tap cells, which have no function, and its scan outputs, which
 # become plain wires because the reference has them removed too. The synthesis stages of $(5) are the hints.
 define prove_routed_equal
 test -s $(2) || { echo "$(2) is missing: make final writes it"; exit 1; }
-rm -rf $(1) && mkdir -p $(1)/in
+find $(1) -mindepth 1 -maxdepth 1 ! -name inputs.sha256 -exec rm -rf {} +
+mkdir -p $(1)/in
 sed -E -e '/^ (FILLER|FILLERxp5|TAPCELL|DECAP)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$/d' \
   -e '/^ +scan_out,$$/d' -e 's/^ output (\[[0-9]+:0\] )?scan_out;$$/ wire \1scan_out;/' $(2) > $(1)/in/net.v
 grep -qE '^ wire (\[[0-9]+:0\] )?scan_out;$$' $(1)/in/net.v || { echo "$(2): scan_out is no output port"; exit 1; }
