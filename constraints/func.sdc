@@ -16,21 +16,11 @@ proc named {kind patterns} {
   return $found
 }
 
-# Each scan chain holds the flops of one clock, so a scan port is timed against the clock of the registers that it
-# reaches, and against clk_core until the chains are stitched.
-proc chain_clock {port ring_registers} {
-  if {[info commands all_fanout] eq ""} {
-    return clk_core
-  }
-  if {[get_property $port direction] eq "input"} {
-    set ends [all_fanout -from $port -endpoints_only -only_cells -flat]
-  } else {
-    set ends [all_fanin -to $port -startpoints_only -only_cells -flat]
-  }
-  foreach cell $ends {
-    if {[get_full_name $cell] in $ring_registers} {
-      return clk_ring
-    }
+# The stitching puts every clk_ring flop on chain 15 and the clk_core flops on chains 0 to 14, so a scan port
+# is timed against the clock of its chain.
+proc chain_clock {port} {
+  if {[get_full_name $port] in {scan_in[15] scan_out[15]}} {
+    return clk_ring
   }
   return clk_core
 }
@@ -99,9 +89,8 @@ set_output_delay {*}$core -min 0 [named ports iter_done]
 # Test ports, static in this mode
 set_input_delay {*}$core -max [expr {0.40 * $core_period}] [named ports scan_en]
 set_input_delay {*}$core -min 0 [named ports scan_en]
-set ring_registers [lmap cell [all_registers -cells -clock clk_ring] {get_full_name $cell}]
 foreach port [named ports {scan_in* scan_out*}] {
-  if {[chain_clock $port $ring_registers] eq "clk_ring"} {
+  if {[chain_clock $port] eq "clk_ring"} {
     set outside $ring
     set share [expr {0.40 * $ring_period}]
   } else {

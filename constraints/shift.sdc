@@ -16,21 +16,11 @@ proc named {kind patterns} {
   return $found
 }
 
-# Each scan chain holds the flops of one clock, so a scan port is timed against the clock of the registers that it
-# reaches, and against clk_core until the chains are stitched.
-proc chain_clock {port ring_registers} {
-  if {[info commands all_fanout] eq ""} {
-    return clk_core
-  }
-  if {[get_property $port direction] eq "input"} {
-    set ends [all_fanout -from $port -endpoints_only -only_cells -flat]
-  } else {
-    set ends [all_fanin -to $port -startpoints_only -only_cells -flat]
-  }
-  foreach cell $ends {
-    if {[get_full_name $cell] in $ring_registers} {
-      return clk_ring
-    }
+# The stitching puts every clk_ring flop on chain 15 and the clk_core flops on chains 0 to 14, so a scan port
+# is timed against the clock of its chain.
+proc chain_clock {port} {
+  if {[get_full_name $port] in {scan_in[15] scan_out[15]}} {
+    return clk_ring
   }
   return clk_core
 }
@@ -75,7 +65,7 @@ set ring [at_mean_arrival clk_ring]
 set budget 2000
 
 # Core ports
-set core_inputs [named ports {rst_core_n src_valid src_data* tgt_valid tgt_data* scan_en}]
+set core_inputs [named ports {src_valid src_data* tgt_valid tgt_data* scan_en}]
 set core_outputs [named ports {src_ready tgt_ready iter_done}]
 set_input_delay {*}$core -max $budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -83,7 +73,7 @@ set_output_delay {*}$core -max $budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # Ring ports
-set ring_inputs [named ports {rst_ring_n ring_in_valid ring_in_sop ring_in_data*}]
+set ring_inputs [named ports {ring_in_valid ring_in_sop ring_in_data*}]
 set ring_outputs [named ports {ring_out_valid ring_out_sop ring_out_data*}]
 set_input_delay {*}$ring -max $budget $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
@@ -91,9 +81,8 @@ set_output_delay {*}$ring -max $budget $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Scan chains
-set ring_registers [lmap cell [all_registers -cells -clock clk_ring] {get_full_name $cell}]
 foreach port [named ports {scan_in* scan_out*}] {
-  if {[chain_clock $port $ring_registers] eq "clk_ring"} {
+  if {[chain_clock $port] eq "clk_ring"} {
     set outside $ring
   } else {
     set outside $core
@@ -106,6 +95,11 @@ foreach port [named ports {scan_in* scan_out*}] {
     set_output_delay {*}$outside -min 0 $port
   }
 }
+
+# Resets are asynchronous at the pins in this mode too and enter through synchronizers, so their wires are
+# bounded to one shift period and need no hold check.
+set_max_delay -ignore_clock_latency $shift_period -from [named ports {rst_core_n rst_ring_n}]
+set_false_path -hold -from [named ports {rst_core_n rst_ring_n}]
 
 # No chain crosses between the clocks, and while scan_en is high the functional paths between them capture
 # nothing. One shift period bounds them, and hold does not apply.

@@ -66,9 +66,15 @@ reason = "the configuration is copied into the core shadow on the synchronized S
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_accumulator.*", "u_control.*", "u_band_buffer.*"]
+from = ["u_accumulator.*", "u_band_buffer.*"]
 to = ["u_ring_node.*"]
 reason = "results are read over the ring only after the synchronized done edge and while no iteration runs"
+
+# Reserved bits of the stream words
+[[allow]]
+what = "unread_input"
+names = ["src_data[123]", "src_data[124]", "src_data[125]", "src_data[126]", "src_data[127]", "tgt_data[118]", "tgt_data[119]", "tgt_data[120]", "tgt_data[121]", "tgt_data[122]", "tgt_data[123]", "tgt_data[124]", "tgt_data[125]", "tgt_data[126]", "tgt_data[127]"]
+reason = "bits 127:123 of a source word and 127:118 of a target word are reserved and ignored by the interface"
 
 # Coverage items that no bench run can reach
 [[coverage.exclude]]
