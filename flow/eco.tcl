@@ -15,14 +15,36 @@ if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir
 } else {
   read_extracted 11_eco_before
 }
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
+
+# Give the reset pins the hold check that the shift mode puts on every port, from the mean arrival of their clock
+foreach {port clock} {rst_core_n clk_core rst_ring_n clk_ring} {
+  unset_path_exceptions -hold -from [get_ports $port]
+  set_input_delay -min 0 {*}[at_mean_arrival $clock] [get_ports $port]
+}
+
+# Judge slew and load with the scan enable free, since the constant of the functional mode hides its edges
+unset_case_analysis [get_ports scan_en]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
-        [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $slew_misses $cap_misses]
+set_case_analysis 0 [get_ports scan_en]
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
 
-if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0} {
+# Find the inputs that reach logic without a buffer
+set bare_inputs {}
+foreach port [all_inputs -no_clocks] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare_inputs [get_full_name $port]
+      break
+    }
+  }
+}
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d bare inputs" \
+        [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $slew_misses $cap_misses [llength $bare_inputs]]
+
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0 || [llength $bare_inputs]} {
   # Note each cell's master and place, and each net's pins, to find what the repair touches
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -36,7 +58,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0} 
   # Repair on the extracted wires inside an incremental route
   remove_fillers
   global_route -start_incremental
+  foreach port $bare_inputs {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $port -buffer_name input_eco
+  }
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup
 
   # Pad hold to 3 ps alone, since the earlier stages left their margin, and 10 ps here padded every end near
