@@ -20,3 +20,4 @@ route_mac14_05,2026-12-24,1a0a7a1,routed and streamed,0.0382,0.0000,0.0008,0,0,2
 synth_mac7_02,2026-12-24,245ddec,synthesis,0.001,n/a,n/a,n/a,n/a,52486,80545
 synth_mac14_02,2026-12-24,245ddec,synthesis,0.012,n/a,n/a,n/a,n/a,57019,110386
 synth_mac28_02,2026-12-24,245ddec,synthesis,-0.024,n/a,n/a,n/a,n/a,66125,168322
+route_mac14_06,2026-12-24,beacee0,routed and streamed,0.0168,0.0000,0.0093,0,0,20210,131727
