@@ -42,8 +42,12 @@ of flops behind clock gates, 21.92% SLVT.
 Sign-off
 --------
 
-Setup met at every corner (SS +46.1 ps, TT +134.0, FF +177.0). DRC, LVS, routing, antenna, grid, IR, placement,
-macros, power, corners, clocks and equivalence passed; their pending rows were dropped. It failed on::
+Setup met at every corner (SS +46.1 ps, TT +134.0, FF +177.0). LVS, routing, antenna, grid, IR, placement,
+macros, power, corners, clocks, gate simulation and equivalence passed, and their pending rows were dropped. It
+failed on::
+
+    fail rule/M6.W.2: 321 of 'Max. vertical width of M6 : 640nm' at (121.45, 38.56) in montargis_icp,
+         (126.85, 38.56) in montargis_icp, (121.26, 27.76) in montargis_icp and 318 more
 
     fail slew/func/SS: 18 pins over; worst u_band_buffer.g_row_parity[1].g_column_parity[1].u_bank_gate.u_icg/SE
          0.4167 ns (at most 0.32)
@@ -70,8 +74,18 @@ inputs, and reads sign-off's parasitics when ``FLOW_ECO_SPEF_DIR`` names them. O
 and it added 387 cells (384 hold buffers), routed with no violation and ended with setup +38.2 ps and hold +9.6 ps
 on the flow's extraction. A trial of the same stage at a 660 ps period took setup from -15.8 to -0.3 ps.
 
+The M6 markers sit 5.4 um apart along the M5 straps, on the rows of the M8 straps: each M5-to-M8 via stack has an
+M6 pad as tall as the 0.8 um M8 strap, above the deck's 640 nm. M8 straps of at most 0.64 um would end them, at the
+cost of a new IR drop figure; the grid is unchanged so far.
+
+Commit 98861c0 then changed the constraints (the clk_ring chain's scan ports, the resets in shift mode, the
+reserved stream bits), which resynthesized the design. Its layout (route_mac14_06) routed with setup +16.8 ps and
+no violation, and the ECO on the flow's own extraction mended a 25.9 ps reset hold miss, 66 slew misses and one bare
+input. ``signoff run --only slack,electrical,structure,crossings,exceptions`` on it passed slack, electrical,
+structure and crossings, whose rows were dropped.
+
 Not checked
 -----------
 
-The ECO's layout has not been through sign-off yet, so the rows of its four timing and electrical items stand until
-the next whole run, which also records runs/signoff.csv.
+The layout of route_mac14_06 has not had a whole run, so DRC and LVS of it are unchecked, and runs/signoff.csv
+still has no recorded run.
