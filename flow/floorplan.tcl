@@ -52,6 +52,13 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $fp_utilization}]
 set core_height [expr {round(sqrt($core_area / $fp_aspect) / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+puts [format "floorplan: %.0f%% utilization would give a core of %.3f x %.3f um" [expr {100.0 * $fp_utilization}] $core_width $core_height]
+
+# Keep the frozen outline
+if {[info exists fp_frozen_core]} {
+  lassign $fp_frozen_core core_width core_height
+  puts [format "floorplan: frozen core %.3f x %.3f um" $core_width $core_height]
+}
 set die_width [expr {$core_width + 2 * $fp_core_margin}]
 set die_height [expr {$core_height + 2 * $fp_core_margin}]
 set core_lx $fp_core_margin
