@@ -81,8 +81,10 @@ cost of a new IR drop figure; the grid is unchanged so far.
 Commit 98861c0 then changed the constraints (the clk_ring chain's scan ports, the resets in shift mode, the
 reserved stream bits), which resynthesized the design. Its layout (route_mac14_06) routed with setup +16.8 ps and
 no violation, and the ECO on the flow's own extraction mended a 25.9 ps reset hold miss, 66 slew misses and one bare
-input. ``signoff run --only slack,electrical,structure,crossings,exceptions`` on it passed slack, electrical,
-structure and crossings, whose rows were dropped.
+input. ``signoff run --only slack,electrical,structure,crossings,exceptions`` on it passed all five, whose rows were
+dropped (setup +26.0 ps and hold +9.2 ps over every mode and corner)::
+
+    figures: period_ns=0.714 setup_slack_ns=0.026005 hold_slack_ns=0.009244 exceptions=14 excepted_endpoints=1776
 
 Not checked
 -----------
