@@ -181,4 +181,6 @@ signoff: views
 	  for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_DEF=$(FLOW_DIR)/final.def || failed="$$failed $$check"; \
 	  done; \
+	  $(MAKE) --no-print-directory idle-power POWER_DEF=$(FLOW_DIR)/final.def POWER_SPEF=$(FLOW_DIR)/11_eco.spef \
+	    || failed="$$failed idle-power"; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every part passed"
