@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 THREADS ?= 4
-MAC_CELLS ?= 14
+MAC_CELLS ?= 7
 PYTHON ?= python3
 
 # Sources, in the order of design.json
@@ -13,7 +13,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
 
 # The planned size builds into build/synth, other sizes beside it
-SYNTH_DIR := $(if $(filter 14,$(MAC_CELLS)),build/synth,build/synth/mac$(MAC_CELLS))
+SYNTH_DIR := $(if $(filter 7,$(MAC_CELLS)),build/synth,build/synth/mac$(MAC_CELLS))
 NETLIST := $(SYNTH_DIR)/montargis_icp.v
 
 include tools/tools.mk
@@ -58,7 +58,7 @@ counts: $(NETLIST)
 	$(call count_cells,$(SYNTH_DIR))
 
 # Equivalence of the synthesized netlist with the RTL
-EQCHECK_DIR := $(shell readlink -f build)/eqcheck$(if $(filter 14,$(MAC_CELLS)),,_mac$(MAC_CELLS))
+EQCHECK_DIR := $(shell readlink -f build)/eqcheck$(if $(filter 7,$(MAC_CELLS)),,_mac$(MAC_CELLS))
 
 $(EQCHECK_DIR)/inputs.sha256: $(NETLIST) FORCE
 	$(call stamp,sha256sum $(NETLIST) $(RTL_FILES) $(EQCHECK_SCRIPTS); $(TOOL_VERSIONS))

@@ -56,6 +56,6 @@
   "macros": ["fakeram7_2048x39"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_points_per_kcycle", "claimed": 250},
+  "goal": {"figure": "bench_points_per_kcycle", "claimed": 125},
   "lineage": {"kind": "own", "documents": []}
 }

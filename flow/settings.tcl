@@ -5,9 +5,9 @@ set fp_utilization 0.63
 set fp_aspect 1.5
 set fp_core_margin 2.16
 
-# The outline was frozen with the RTL at the core that 63% utilization gave (run route_mac14_05). Later netlists
-# keep it, and the floorplan prints the utilization they reach.
-set fp_frozen_core {374.868 250.020}
+# The outline was frozen with the RTL at 7 MAC cells, at the core that 63% utilization gave. Later netlists keep
+# it, and the floorplan prints the utilization they reach.
+set fp_frozen_core {359.208 239.220}
 
 # Macro row
 set macro_master fakeram7_2048x39

@@ -1,7 +1,7 @@
 // Normal equation accumulator
 
 module icp_accumulator #(
-  parameter int MAC_CELLS = 14
+  parameter int MAC_CELLS = 7
 ) (
   input  logic                   clk,
   input  logic                   rst,

@@ -1,7 +1,7 @@
 // Target band buffer
 
 module icp_band_buffer #(
-  parameter int MAC_CELLS = 14,
+  parameter int MAC_CELLS = 7,
   parameter int CTX_W = icp_pkg::CTX_W
 ) (
   input  logic                    clk,

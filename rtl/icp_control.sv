@@ -1,7 +1,7 @@
 // Iteration control and core resets
 
 module icp_control #(
-  parameter int MAC_CELLS = 14
+  parameter int MAC_CELLS = 7
 ) (
   input  logic                clk,
   input  logic                rst_core_n,

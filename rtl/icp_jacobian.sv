@@ -1,7 +1,7 @@
 // Geometric and photometric rows
 
 module icp_jacobian #(
-  parameter int MAC_CELLS = 14
+  parameter int MAC_CELLS = 7
 ) (
   input  logic                clk,
   input  logic                rst,

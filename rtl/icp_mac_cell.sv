@@ -1,7 +1,7 @@
 // Multiply-accumulate cell
 
 module icp_mac_cell #(
-  parameter int MAC_CELLS = 14,
+  parameter int MAC_CELLS = 7,
   localparam int ENTRY_COUNT = 28 / MAC_CELLS,
   localparam int PHASES = 56 / MAC_CELLS,
   localparam int PHASE_W = $clog2(PHASES)

@@ -1,7 +1,7 @@
 // Reciprocal of depth, projection and band test
 
 module icp_project #(
-  parameter int MAC_CELLS = 14
+  parameter int MAC_CELLS = 7
 ) (
   input  logic                      clk,
   input  logic                      rst,

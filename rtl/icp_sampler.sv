@@ -1,7 +1,7 @@
 // Bilinear sampling and gating
 
 module icp_sampler #(
-  parameter int MAC_CELLS = 14
+  parameter int MAC_CELLS = 7
 ) (
   input  logic                      clk,
   input  logic                      rst,

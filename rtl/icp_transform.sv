@@ -1,7 +1,7 @@
 // Rigid transform of point and normal
 
 module icp_transform #(
-  parameter int MAC_CELLS = 14
+  parameter int MAC_CELLS = 7
 ) (
   input  logic                clk,
   input  logic                rst,

@@ -1,7 +1,7 @@
 // Montargis-ICP accumulator top
 
 module montargis_icp #(
-  parameter int MAC_CELLS = 14,
+  parameter int MAC_CELLS = 7,
   parameter logic [7:0] NODE_ID = 8'd1
 ) (
   input  logic         clk_core,

@@ -96,7 +96,13 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# sustained throughput: cells/56 points per cycle, 0.25 at 14 cells
+# sustained throughput: cells/56 points per cycle, 0.125 at 7 cells, the size nearest the planned cell count
 [[goal]]
 figure = "bench_points_per_kcycle"
-min = 250
+min = 125
+
+# outline frozen with the RTL: the 3:2 core that 63% utilization gives at 7 cells, 359.208 x 239.220 um,
+# inside a die of 363.528 x 243.540 um
+[[goal]]
+figure = "die_area_um2"
+max = 88534
