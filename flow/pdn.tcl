@@ -15,7 +15,9 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 10.0 -pitch 21.6 -offset 4.0
+# Keep M8 straps at 0.608 um, because each M5-to-M8 via stack leaves an M6 pad as tall as the strap, and M6 allows
+# 0.64 um at most and no even multiple of its 32 nm minimum
+add_pdn_stripe -grid core -layer M8 -width 0.608 -spacing 10.192 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
