@@ -12,8 +12,9 @@ set tool_options [expr {[info exists ::env(FLOW_CTS_OPTIONS)] ? $::env(FLOW_CTS_
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 -apply_ndr none {*}$tool_options
 
-# Give the trunk, from each clock pin down to the gates and the leaf drivers, double width and spacing.
-# Its layers are the clock layers of the settings, which hold only nets that reach no register.
+# Give the trunk, from each clock pin down to the gates and the leaf drivers, double spacing. The width stays
+# single, because M6 and M7 allow only the fixed widths of their tracks. The clock layers of the settings hold only
+# nets that reach no register.
 create_ndr -name clock_trunk -spacing *2
 set block [ord::get_db_block]
 set trunk_nets 0
@@ -48,7 +49,7 @@ foreach clock {clk_core clk_ring} {
     lappend pending {*}$next
   }
 }
-puts "clock: double width and spacing on $trunk_nets trunk nets"
+puts "clock: double spacing on $trunk_nets trunk nets"
 
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1

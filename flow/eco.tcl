@@ -6,15 +6,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 
-# Judge the routed design on sign-off's parasitics of this layout where a run left them, else on the flow's own
-set spef_dir [expr {[info exists ::env(FLOW_ECO_SPEF_DIR)] ? $::env(FLOW_ECO_SPEF_DIR) : ""}]
-if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
-  read_spef -corner slow $spef_dir/SS.spef
-  read_spef -corner fast $spef_dir/FF.spef
-  puts "eco: parasitics of $spef_dir"
-} else {
-  read_extracted 11_eco_before
-}
+# Judge the routed design on the flow's own extraction
+read_extracted 11_eco_before
 
 # Give the reset pins the hold check that the shift mode puts on every port, from the mean arrival of their clock
 foreach {port clock} {rst_core_n clk_core rst_ring_n clk_ring} {

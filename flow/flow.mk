@@ -5,15 +5,13 @@ FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= $(if $(NETLIST),$(NETLIST),build/synth/$(FLOW_TOP).v)
 FLOW_SDC ?= constraints/func.sdc
 FLOW_THREADS ?= 8
-# Sign-off's parasitics of the routed layout (its parasitics folder), which the ECO then judges by
-FLOW_ECO_SPEF_DIR ?=
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/flow/pnr.mk
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_TOP=$(FLOW_TOP) \
-  FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) FLOW_ECO_SPEF_DIR=$(FLOW_ECO_SPEF_DIR)
+  FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/reports.tcl $(FLOW_SDC)
 
 # Inputs of each stage besides the database before it
@@ -28,8 +26,7 @@ FLOW_INPUTS_7_cts = $(FLOW_COMMON) flow/clock.tcl
 FLOW_INPUTS_8_groute = $(FLOW_COMMON) flow/global_route.tcl
 FLOW_INPUTS_9_route = $(FLOW_COMMON) flow/detail_route.tcl
 FLOW_INPUTS_10_final = $(FLOW_COMMON) flow/final.tcl
-FLOW_INPUTS_11_eco = $(FLOW_COMMON) flow/eco.tcl \
-  $(if $(FLOW_ECO_SPEF_DIR),$(FLOW_ECO_SPEF_DIR)/SS.spef $(FLOW_ECO_SPEF_DIR)/FF.spef)
+FLOW_INPUTS_11_eco = $(FLOW_COMMON) flow/eco.tcl
 
 FLOW_SCRIPT_1_floorplan = flow/floorplan.tcl
 FLOW_SCRIPT_2_slices = flow/slice_plan.tcl
