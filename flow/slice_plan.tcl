@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
   }
   set name [string map {\\ {}} [$inst getName]]
   regsub {\$.*$} $name {} name
-  if {[regexp {^u_accumulator\.[^.]*\[([0-9]+)\]\.} $name -> cell]} {
+  if {[regexp {^u_accumulator\.g_cell\[([0-9]+)\]\.} $name -> cell]} {
     set column [format "cell%02d" $cell]
   } elseif {[string match u_accumulator.* $name]} {
     set column distribution
