@@ -8,16 +8,17 @@ register ring. The block is hardened flat in ASAP7 as one level, ``montargis_icp
 SS corner (0.63 V, 100 C).
 
 What you see at the ports and registers is in :doc:`interface`, and every rounding is defined in :doc:`arithmetic`.
-This page describes how the block is built: its pipeline, memories, clocks, floorplan, power grid and test.
+What you need to place the block in the SoC is in :doc:`integration`.
 
 Data flow
 ---------
 
-A source word enters every P = 56 / ``MAC_CELLS`` cycles (4 at the planned 14 cells). Each point makes two augmented
-rows of seven entries, and the upper triangle of each row's outer product has 28 entries, so a point costs 56
-products. ``MAC_CELLS`` cells, each doing one product per cycle, keep pace with one point every P cycles. The front
-end is built for the same rate: every unit has the operators that its per-point work needs, divided by P and
-rounded up, and steps through its work in P phases.
+A source word enters every P = 56 / ``MAC_CELLS`` cycles. The block is built with 7 cells, so P is 8 and the block
+takes 0.125 points per cycle, or 125 points per thousand cycles. Each point makes two augmented rows of seven
+entries, and the upper triangle of each row's outer product has 28 entries, so a point costs 56 products.
+``MAC_CELLS`` cells, each doing one product per cycle, keep pace with one point every P cycles. The front end is
+built for the same rate: every unit has the operators that its per-point work needs, divided by P and rounded up,
+and steps through its work in P phases.
 
 ==================  ==========================================================  ===============
 unit                work per point                                              multiplies
@@ -25,7 +26,7 @@ unit                work per point                                              
 icp_stream_in       skid buffers for both streams, source row counting          0
 icp_control         START copy, row admission, slot issue, drain, done          0
 icp_transform       p' = R p + t and n' = R n                                   18
-icp_project         reciprocal of depth, u and v, depth range and band test    8
+icp_project         reciprocal of depth, u and v, depth range and band test     8
 icp_band_buffer     four banks of three SRAMs, window read, refill writer       0
 icp_sampler         bilinear interpolation of seven channels, gates             24
 icp_jacobian        geometric and photometric rows, narrowing, weights          25
@@ -46,9 +47,10 @@ in VHDL, section "Benutzerdefiniertes Pipelining des Adderbaums", on pipelining 
 multiplier was estimated at about 1.6 ns for two cycles at SS in LVT, which does not close.
 
 The narrowed row (7 x 16 bits) and its weight are registered once and fanned out to the cells through one more
-register level, with one copy for each group of about four cells. A cell picks its two operands by phase from a
-constant table. Cell k holds entries k E to k E + E - 1, where E = 28 / ``MAC_CELLS``, and in phase f it works on
-entry k E + f / 2 with the geometric row when f is even and the photometric row when it is odd.
+register level, with one copy for each group of up to four cells (two copies at 7 cells). A cell picks its two
+operands by phase from a constant table. Cell k holds entries k E to k E + E - 1, where E = 28 / ``MAC_CELLS`` (4 at
+7 cells), and in phase f it works on entry k E + f / 2 with the geometric row when f is even and the photometric
+row when it is odd.
 
 Band buffer
 -----------
@@ -60,7 +62,8 @@ Every 2 x 2 window touches each bank once, so a window is one read per bank.
 
 The macro is single-port. The gather takes one cycle of each slot's P and refill writes take the others. Consecutive
 pixels of a row go to the two column-parity banks of its row parity, so the refill writer collects words in pairs
-and writes a pair in one cycle. At P = 2 this gives exactly one pixel per cycle, the rate of the target stream.
+and writes a pair in one cycle. Even at the smallest P of 2 this gives one pixel per cycle, the rate of the target
+stream.
 
 Read data is valid in the cycle after the read and is captured at once, because the macro's output is undefined
 while it is not enabled. The kit's simulation model of the macro ORs a write into the old word, so every RTL and
@@ -85,9 +88,10 @@ Each reset is synchronized in its own domain, acts synchronously (ASAP7 scan flo
 is also synchronized into the other domain. The constraints bound every crossing with a maximum delay.
 
 ``clk_core`` enters at the middle of the south edge. Its tree must stay within 380 ps of insertion delay and 60 ps
-of skew over all sinks, SRAMs included, at the slow corner. The farthest sinks are the SRAM clock pins, about 300 um
-up and 200 um across from the pin, so the trunk runs on M6 and M7 under a double-width, double-spacing rule. The
-insertion budget is split as follows.
+of skew over all sinks, SRAMs included, at the slow corner. The farthest sinks sit at the top of the west column,
+about 155 um across and 240 um up from the pin, so the trunk runs on M6 and M7 at double spacing and single width.
+ASAP7 allows only fixed wire widths on M6 and M7, so a wider trunk is not possible there. The insertion budget is
+split as follows.
 
 ================================  ======
 part                              budget
@@ -104,45 +108,124 @@ stage's gate is enabled by its input valid, so an idle pipeline stops its own cl
 the ungated trunk. The port registers stay on an ungated clock, because a gate enabled from a port's valid would not
 meet the 320 ps input budget (714 - 320 - 217 - 140 - 45 - 21 leaves -29 ps).
 
+Size
+----
+
+``MAC_CELLS`` is 7, the size that comes nearest the plan's estimate of about 85,000 placed cells. That figure was an
+estimate made before the RTL, and synthesis and layout give the counts below. The specification's ceiling is
+170,000 cells, twice the estimate.
+
+==========================  ============  ===================================================  ==============
+stage                       cells         notes                                                run
+==========================  ============  ===================================================  ==============
+synthesis                   80,533        17,528 flops, 211 clock gates (and 12 SRAM macros)   synth_mac7_02
+routed, after the ECO       97,348        setup +8.1 ps and hold +9.4 ps in the flow's timing  route_mac7_01
+==========================  ============  ===================================================  ==============
+
+Both counts leave out the macros and fill cells, and the routed count includes 3,920 tap and end-cap cells. At 14
+cells the block would take 250 points per thousand cycles, but synthesis gives about 30,000 more cells there
+(synth_mac14_02).
+
 Floorplan
 ---------
 
 The outline is a 3:2 rectangle (width to height). Utilization counts standard cells and macros over the core area,
 as OpenROAD's ``initialize_floorplan`` does, and is 63% at the floorplan with the scan-replaced netlist. The
-floorplan script derives the core from the synthesized area and prints it. With the plan's estimate of 13,500 um2
-of cells and 40,644 um2 of SRAM the core is about 360 x 240 um. Excluding the macros from the utilization would give
-about 305 x 203 um, too narrow for the macro row.
+floorplan script derives the core from the synthesized area and prints it. The outline was derived once from the
+netlist at 7 cells and is frozen, so later netlists keep it and the script prints the utilization they reach. The
+figures below are those of route_mac7_01.
 
-=======================  ========================================================================================
-region                   contents
-=======================  ========================================================================================
-north macro row          12 SRAMs in six mirrored pairs, flush with the east edge. One macro of a pair is R180 and
-                         the other MX, so their pin edges face each other across a channel of at least 10 um, and
-                         clock, enable and address pins sit at the bottom next to the logic strip. The row is
-                         ordered by pixel field, so each field's four parity banks sit together.
-west column              stream input registers, transform, projection, refill writer
-south strip              band control and gather address, sampler with its capture registers at the channel
-                         mouths, Jacobian, row distribution, accumulator array across the east half
-south edge               ring node west of the accumulator array, with the ring, clock, reset and test pins
-=======================  ========================================================================================
+=================================  ==============================================================================
+step                               result
+=================================  ==============================================================================
+area to place                      13,488.9 um2 of cells with scan flops and without synthesis buffers, plus
+                                   40,643.7 um2 for the twelve 20.33 x 166.6 um SRAMs, 54,132.6 um2 in all
+core area at 63%                   85,925 um2
+height at 3:2                      239.34 um, rounded to 886 rows of 0.27 um, 239.220 um
+width                              359.19 um, rounded to 6,652 sites of 0.054 um, 359.208 um
+core                               359.208 x 239.220 um (85,929.7 um2), 63.00% utilization, aspect 1.502
+die                                core plus a 2.16 um margin on each side, 363.528 x 243.540 um (88,533.6 um2)
+=================================  ==============================================================================
 
-Pins follow the data flow: both streams enter on the west edge (source in the lower half, target in the upper half),
-and the ring, clocks, resets, ``iter_done`` and scan pins are on the south edge.
+Counting the macros outside the utilization would give a core of about 305 x 203 um, too narrow for the 309 um
+macro row.
 
-The slice plan places every register of ``icp_jacobian`` and ``icp_accumulator`` before global placement. Each MAC
-cell is a column of bit slices, with bit i of every register in the same row, and the cells stand side by side in
-the order of the row distribution. The other logic is placed around them. After routing, each of these registers
-must lie within 2 um of its planned site.
+The macro row holds the 12 SRAMs in six mirrored pairs. A pair is two macros and a channel of at least 10.8 um,
+rounded up to whole sites, so the pair pitch is 51.462 um and each channel is 10.802 um. The six pairs take
+308.772 um, from x = 52.596 um to the east edge of the core. The row sits at y = 74.768 um, so the macros' tops are
+flush with the north edge of the core (12 nm below it, which puts the flipped pins on M4 tracks). One macro of a
+pair is R180 and the other MX, so their pin edges face each other across the channel, and clock, enable and address
+pins sit at the bottom next to the logic strip. The row is ordered by pixel field, so each field's four parity banks
+sit together. A halo of 2.16 um keeps cells off the macro edges and out of the channels.
+
+The rest of the core lies around the macro row. The west column runs from the west edge of the core to the halo of
+the row, and the south strip spans the core below the row's halo. The strip is split at the middle of the core into
+the regions south_west and south_east. The floorplan script assigns each module to a region, divides the
+synthesized area of its modules by the region's free rows and prints the density. A box is given by its lower-left
+and upper-right corners.
+
+==========  =====================  =======================================  =========  =========  =======
+region      box (um)               modules                                  rows       cells      density
+                                                                            (um2)      (um2)
+==========  =====================  =======================================  =========  =========  =======
+west        2.2 72.6 50.4 241.4    ``u_stream_in``, ``u_transform``,        8,147.6    2,646.5    32.5%
+                                   ``u_project``
+south_west  2.2 2.2 181.8 72.6     ``u_jacobian``, ``u_sampler``,           12,620.2   6,051.6    48.0%
+                                   ``u_band_buffer`` logic,
+                                   ``u_ring_node``, ``u_control``,
+                                   top-level cells
+south_east  181.8 2.2 361.4 72.6   ``u_accumulator``                        12,608.2   4,790.8    38.0%
+==========  =====================  =======================================  =========  =========  =======
+
+The standard cells fill 40.4% of the free rows overall, which leaves room for the buffers and repair cells that
+placement and routing add. In the south strip the sampler keeps its capture registers at the channel mouths, and the
+band control and gather address sit under the macro row.
+
+Pins follow the data flow. Both streams enter on the west edge (source in the lower half, target in the upper half),
+and the ring, clocks, resets, ``iter_done`` and scan pins are on the south edge. Their positions are tabled in
+:doc:`integration`.
+
+Slice plan
+----------
+
+The registers of ``icp_jacobian`` and ``icp_accumulator`` are placed by a script before global placement and stay
+fixed. Each MAC cell is a column of bit slices, in which bit i of every register lies in the same band of rows, and
+the cells stand side by side in the order of the row distribution. The other logic is placed around them.
+
+The plan uses the 260 rows of the south strip, from the south edge of the core up to 72.608 um (the bottom of the
+macro row less its halo). The seven MAC cells share the east half of the core from its middle to the halo at the
+east edge, 25.35 um each. The row distribution stands west of them and the Jacobian west of the distribution. Each
+of these two is as wide as the larger of two figures: the area of its cells at 55% density over the strip's height,
+or two lane pitches for each register that a row of the strip holds on average. The Jacobian's width comes from
+its area and the distribution's from its register count.
+
+Inside a column each register keeps one lane over all its bits, the widest registers first, so the registers that
+reach bit i always hold the first lanes. A register wider than 64 bits (a flattened array) is folded into words of
+equal width, and each word takes a lane. Lanes are 1.62 um apart, and a row holds as many as fit in the column.
+Bit i goes into band i, which is as tall as the rows needed by the registers that reach bit i, and the spare rows
+of the strip are shared out among the bands in proportion.
+
+==============  ====================  =========  =====  ===========  ======  =========
+column          x (um)                registers  lanes  lanes a row  bits    flop rows
+==============  ====================  =========  =====  ===========  ======  =========
+Jacobian        80.32 to 158.01       3,678      133    47           0-63    112
+distribution    158.01 to 181.76      1,906      90     14           0-32    157
+MAC cell k      181.76 + 25.35 k      489        32     15           0-63    68
+                to 181.76 + 25.35
+                (k + 1), k = 0 to 6
+==============  ====================  =========  =====  ===========  ======  =========
+
+The plan sets 9,007 registers, every one of them on a free site. The figures are those of the slice plan log of
+route_mac7_02. After routing, each planned register must lie within 2 um of its site.
 
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 straps and a mesh on M8 and M9. Signals route on M1 to M7. The SRAMs' M4 supply
-pins are reached by M5 straps over each macro. Static drop must stay within 2.5% of the supply on each rail, with
-each SRAM drawing 3 mW. The twelve SRAMs draw 36 mW together, and the standard cells are estimated at under 100 mW at
-full load, so each rail carries under 0.2 A at 0.7 V. The mesh is fed at its top straps, and the M8 and M9 straps
-are wide and close enough that the drop across the 360 um core stays within about 10 mV of the 17.5 mV budget, the
-rest being left to the M5 straps and rails.
+The grid has M1 and M2 rails under the cell rows, M5 straps, and a mesh of M8 and M9 straps that is fed from above
+at the M9 straps. Signals route on M2 to M7. The SRAMs' M4 supply pins are reached by their own M5 straps over each
+macro, kept clear of the pin edge. The M8 straps are narrower than the M9 straps, because every M5-to-M8 via stack
+leaves an M6 pad as tall as the M8 strap, and M6 allows pads of at most 0.64 um. The widths, pitches and supply pins,
+and the static drop that the grid is held to, are given in :doc:`integration`.
 
 Vt plan
 -------
@@ -165,5 +248,5 @@ The reference model in model/ defines every result bit-exactly from the source f
 register settings. It writes the test cases to tests/cases/. The self-checking testbench in tb/ reads them, drives
 both streams and the ring, compares every result word and checks every output in every cycle. Its runs include a
 sustained workload that prints ``FIGURE points_per_kcycle N``, where N is 1000 times (source transfers - 1) divided
-by the cycles from the first source transfer to the last, rounded down. At 14 cells it must reach 250. The same run
+by the cycles from the first source transfer to the last, rounded down. At 7 cells it must reach 125. The same run
 marks a full-load window and an idle window for the power figures.
