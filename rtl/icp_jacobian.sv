@@ -69,6 +69,10 @@ module icp_jacobian #(
   localparam int H5_LATENCY = 2;
   localparam int SELECT_DEPTH = 3;
 
+  // Count two gate levels ahead of the late unit's Booth step for the buffering of its operand bits and of each
+  // Booth select over 33 partial-product bits, which placed the first register one adder level too late
+  localparam int LATE_FANOUT_DEPTH = 2;
+
   // Early operation numbers; the distance terms need the summed normal, so they come after phase 0
   localparam int OP_GX = 0;
   localparam int OP_GY = 1;
@@ -503,7 +507,8 @@ module icp_jacobian #(
       .A_W      (32),
       .B_W      (25),
       .OUT_W    (58),
-      .LATENCY  (LATE_LATENCY)
+      .LATENCY  (LATE_LATENCY),
+      .IN_DEPTH (LATE_FANOUT_DEPTH)
     ) u_product (
       .clk       (clk),
       .rst       (rst),
