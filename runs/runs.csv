@@ -21,3 +21,8 @@ synth_mac7_02,2026-12-24,245ddec,synthesis,0.001,n/a,n/a,n/a,n/a,52486,80545
 synth_mac14_02,2026-12-24,245ddec,synthesis,0.012,n/a,n/a,n/a,n/a,57019,110386
 synth_mac28_02,2026-12-24,245ddec,synthesis,-0.024,n/a,n/a,n/a,n/a,66125,168322
 route_mac14_06,2026-12-24,beacee0,routed and streamed,0.0168,0.0000,0.0093,0,0,20210,131727
+synth_mac7_03,2026-12-24,70aa45b,synthesis,n/a,n/a,n/a,n/a,n/a,13489,80533
+route_mac7_01,2026-12-24,955ce55,routed and streamed,0.0081,0.0000,0.0094,0,0,14891,97348
+route_mac7_02,2026-12-24,b296b1b,routed and streamed,0.0156,0.0000,0.0089,0,0,15040,99259
+synth_mac7_04,2026-12-24,321c326,synthesis,n/a,n/a,n/a,n/a,n/a,13544,80604
+route_mac7_03,2026-12-24,321c326,routed and streamed,0.0063,0.0000,0.0093,0,0,15103,99331
