@@ -174,7 +174,7 @@ SIGNOFF_OUT ?= build/signoff_full
 SIGNOFF_CHECKS = clock-check slice-check scan-shift gated-share slvt-share reset-x
 signoff: views
 	@failed=""; \
-	  signoff run signoff/montargis_icp.toml -j 4 --out $(SIGNOFF_OUT) || failed="signoff"; \
+	  signoff run signoff/montargis_icp.toml -j 4 --record --out $(SIGNOFF_OUT) || failed="signoff"; \
 	  for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_DEF=$(FLOW_DIR)/final.def || failed="$$failed $$check"; \
 	  done; \
