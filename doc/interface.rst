@@ -11,7 +11,7 @@ Parameters
 =============  =======  ==================================================================
 parameter      default  meaning
 =============  =======  ==================================================================
-``MAC_CELLS``  14       multiply-accumulate cells (7, 14 or 28); P = 56 / ``MAC_CELLS``
+``MAC_CELLS``  7        multiply-accumulate cells (7, 14 or 28); P = 56 / ``MAC_CELLS``
 ``NODE_ID``    1        node number of the block on the register ring (8 bits)
 =============  =======  ==================================================================
 
@@ -156,6 +156,15 @@ the two banks of that row's parity.
 The target frame's length is recorded in ``FRAME_STATUS``. ``SHORT`` is set when the end-of-frame word is word
 k < 320 H - 1, and ``LONG`` when it is word k > 320 H - 1.
 
+Aborted iteration
+~~~~~~~~~~~~~~~~~
+
+A reset of either domain during an iteration aborts it. The core then discards every stream word that it holds,
+those in the input buffers and a target pixel waiting for its pair included, and both ready outputs stay 0 until the
+next START reaches the core. The streams do not resume where they stopped. You must restart both streams at their
+first word before you write START. The word that was waiting at a port when ready fell can be withdrawn, since valid
+may be dropped at any time.
+
 Register ring
 -------------
 
@@ -175,10 +184,15 @@ bits     field      meaning
 =======  =========  ==========================================
 
 The block passes every word from ``ring_in_*`` to ``ring_out_*`` exactly two ``clk_ring`` cycles later. It changes
-only the data word of a read packet whose ``node`` equals ``NODE_ID``: that word leaves with the register's value.
+only the data word of a read packet whose ``node`` equals ``NODE_ID``, which leaves with the register's value.
 A write packet to ``NODE_ID`` writes the data word into the register, if the register takes it. A header that is not
 followed by a data word in the next cycle is passed on and ignored, and so is a data word that does not directly
-follow a header. A packet that a reset cuts is therefore ignored by every node.
+follow a header.
+
+After a ring reset the block drops every word that arrives before the first word with ``ring_in_sop`` = 1. It does
+not act on these words, and ``ring_out_valid`` is 0 in their cycles. From that header on, every word is passed as
+above. A packet whose header left the block before the reset is therefore followed by a header and not by the data
+word of a later packet. Every node ignores a packet that a reset cuts.
 
 Registers
 ~~~~~~~~~
@@ -186,35 +200,35 @@ Registers
 Configuration registers keep their value through a core reset and return to their reset value on a ring reset.
 Reads of an index that is not listed return 0, and writes to it are refused.
 
-==========  ===================  ====  ==========  ==================================================
-index       name                 type  reset       content
-==========  ===================  ====  ==========  ==================================================
-0x00        ``ID``               RO    0x4D494350  block identifier
-0x01        ``CONTROL``          WO    0           bit 0 ``START``; reads 0
-0x02        ``STATUS``           RO    see below   bit 0 ``BUSY``, 1 ``RESULTS_VALID``, 2 ``CORE_RESET``,
-                                                   3 ``REFUSED``
-0x03-0x0B   ``ROT_00``-``ROT_22``  RW  identity    rotation, row major, signed Q1.16 in bits 17:0
-0x0C-0x0E   ``TRANS_X``-``_Z``   RW    0           translation, signed 1/16 mm in bits 23:0
-0x0F        ``FX``               RW    0x1000      focal length x, unsigned Q12.4 pixels in bits 15:0
-0x10        ``FY``               RW    0x1000      focal length y, unsigned Q12.4
-0x11        ``CX``               RW    0x0A000     principal point x, unsigned Q10.8 in bits 17:0
-0x12        ``CY``               RW    0x07800     principal point y, unsigned Q10.8
-0x13        ``HEIGHT``           RW    240         target frame height H, 1 to 480, bits 8:0
-0x14        ``LEAD``             RW    11          band lead, 1 to 21, bits 4:0
-0x15        ``DEPTH_GATE``       RW    1600        unsigned 1/16 mm, bits 19:0
-0x16        ``NORMAL_GATE``      RW    11585       signed Q1.14, bits 15:0
-0x17        ``INTENSITY_GATE``   RW    4095        unsigned, bits 11:0
-0x18        ``SHIFT_GEO``        RW    14          narrowing shift of the geometric row, bits 4:0
-0x19        ``SHIFT_PHO``        RW    8           narrowing shift of the photometric row, bits 4:0
-0x1A        ``WEIGHT_GEO``       RW    256         unsigned weight of the geometric row, bits 15:0
-0x1B        ``WEIGHT_PHO``       RW    256         unsigned weight of the photometric row, bits 15:0
-0x20        ``INLIERS_GEO``      RO    0           accepted points that passed the geometric gates
-0x21        ``INLIERS_PHO``      RO    0           accepted points that passed all gates
-0x22        ``REJECTS``          RO    0           valid points rejected by the depth range or the band
-0x23        ``OVERFLOW``         RO    0           bit e set when entry e wrapped, bits 27:0
-0x24        ``FRAME_STATUS``     RO    0           bit 0 ``SHORT``, bit 1 ``LONG``
-0x40-0x77   ``RESULT``           RO    0           entry e at 0x40 + 2e (bits 31:0) and 0x41 + 2e (63:32)
-==========  ===================  ====  ==========  ==================================================
+==========  =======================  ====  ==========  ==================================================
+index       name                     type  reset       content
+==========  =======================  ====  ==========  ==================================================
+0x00        ``ID``                   RO    0x4D494350  block identifier
+0x01        ``CONTROL``              WO    0           bit 0 ``START``; reads 0
+0x02        ``STATUS``               RO    see below   bit 0 ``BUSY``, 1 ``RESULTS_VALID``, 2 ``CORE_RESET``,
+                                                       3 ``REFUSED``
+0x03-0x0B   ``ROT_00``-``ROT_22``    RW    identity    rotation, row major, signed Q1.16 in bits 17:0
+0x0C-0x0E   ``TRANS_X``-``_Z``       RW    0           translation, signed 1/16 mm in bits 23:0
+0x0F        ``FX``                   RW    0x1000      focal length x, unsigned Q12.4 pixels in bits 15:0
+0x10        ``FY``                   RW    0x1000      focal length y, unsigned Q12.4
+0x11        ``CX``                   RW    0x0A000     principal point x, unsigned Q10.8 in bits 17:0
+0x12        ``CY``                   RW    0x07800     principal point y, unsigned Q10.8
+0x13        ``HEIGHT``               RW    240         target frame height H, 1 to 480, bits 8:0
+0x14        ``LEAD``                 RW    11          band lead, 1 to 21, bits 4:0
+0x15        ``DEPTH_GATE``           RW    1600        unsigned 1/16 mm, bits 19:0
+0x16        ``NORMAL_GATE``          RW    11585       signed Q1.14, bits 15:0
+0x17        ``INTENSITY_GATE``       RW    4095        unsigned, bits 11:0
+0x18        ``SHIFT_GEO``            RW    14          narrowing shift of the geometric row, bits 4:0
+0x19        ``SHIFT_PHO``            RW    8           narrowing shift of the photometric row, bits 4:0
+0x1A        ``WEIGHT_GEO``           RW    256         unsigned weight of the geometric row, bits 15:0
+0x1B        ``WEIGHT_PHO``           RW    256         unsigned weight of the photometric row, bits 15:0
+0x20        ``INLIERS_GEO``          RO    0           accepted points that passed the geometric gates
+0x21        ``INLIERS_PHO``          RO    0           accepted points that passed all gates
+0x22        ``REJECTS``              RO    0           valid points rejected by the depth range or the band
+0x23        ``OVERFLOW``             RO    0           bit e set when entry e wrapped, bits 27:0
+0x24        ``FRAME_STATUS``         RO    0           bit 0 ``SHORT``, bit 1 ``LONG``
+0x40-0x77   ``RESULT``               RO    0           entry e at 0x40 + 2e (bits 31:0) and 0x41 + 2e (63:32)
+==========  =======================  ====  ==========  ==================================================
 
 Unused bits read 0. Signed fields read sign-extended to 32 bits. A write stores only the listed bits.
 
@@ -262,8 +276,9 @@ three ``clk_ring`` cycles. A shorter pulse may be missed.
 Ready outputs fall at most 4 ``clk_core`` cycles after ``rst_core_n`` falls, and in any case one cycle before the
 logic behind them enters reset. They rise no earlier than the cycle after that logic has left reset, so no transfer
 is taken while it is in reset. ``ring_out_valid`` is 0 from at most 4 ``clk_ring`` cycles after ``rst_ring_n`` falls
-until at most 4 cycles after it rises. A ring word that arrives in that time is dropped or handled whole; from the
-fifth cycle after the release on, every word is handled.
+until at most 4 cycles after it rises. A ring word that arrives in that time is dropped or handled whole. From the
+fifth cycle after the release on, the words before the first header are dropped and every word from that header on
+is handled, as described in Register ring.
 
 The START and done events cross between the clocks as toggles. While either domain is in reset, both receivers
 follow their toggle and ignore its edges, so a reset of one side alone never starts an iteration or reports one as

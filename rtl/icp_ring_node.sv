@@ -294,13 +294,25 @@ module icp_ring_node #(
     end
   end
 
+  // Drop the words ahead of the first header after a reset.
+  // A data word whose header was lost would otherwise reach a downstream node still waiting for that header's data.
+  logic aligned;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aligned <= 1'b0;
+    end else if (in_sop) begin
+      aligned <= 1'b1;
+    end
+  end
+
   // Pass every word on two cycles later, with the value of a read
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_out_valid <= 1'b0;
       ring_out_sop <= 1'b0;
     end else begin
-      ring_out_valid <= in_valid;
+      ring_out_valid <= in_valid & (aligned | in_sop);
       ring_out_sop <= in_sop;
     end
   end
