@@ -140,39 +140,92 @@ slice-check: $(FLOW_DIR)/final.def
 	python3 scripts/check_floorplan.py --stage routed --def $(FLOW_DIR)/final.def \
 	  --slice-plan $(FLOW_DIR)/reports/slice_plan.csv --log $(FLOW_DIR)/reports/check_slices.log
 
-# Hand-off views: layout, abstract, netlist, constraints, and timing models and parasitics by corner
+# Hand-off views: layout, abstract, netlists, constraints, and timing models and parasitics by corner
 VIEW_DIR ?= build/views
+VIEW_DB ?= $(FLOW_DIR)/11_eco.odb
+VIEW_GDS ?= $(FLOW_DIR)/final.gds
+VIEW_NETLIST ?= $(FLOW_DIR)/final.v
 VIEW_CORNERS = slow typical fast
-VIEW_FILES = $(VIEW_DIR)/$(FLOW_TOP).gds $(VIEW_DIR)/$(FLOW_TOP).lef $(VIEW_DIR)/$(FLOW_TOP).v \
-  $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(FLOW_TOP)_$(corner).lib)
-views: $(VIEW_FILES)
+VIEW_TOP = $(VIEW_DIR)/$(FLOW_TOP)
+VIEW_LAYOUT = $(VIEW_TOP).lef $(VIEW_TOP).v $(VIEW_TOP)_physical.v $(VIEW_TOP)_slow.spef
+VIEW_FILES = $(VIEW_LAYOUT) $(VIEW_TOP).gds $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_TOP)_$(corner).lib $(VIEW_TOP)_$(corner).spef)
+VIEW_READBACKS = $(VIEW_DIR)/readback/netlists.log $(VIEW_DIR)/readback/gds.log $(VIEW_DIR)/readback/timing.log \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/readback/abstract_$(corner).log)
+VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_TOP=$(FLOW_TOP) FLOW_THREADS=$(FLOW_THREADS) VIEW_DIR=$(VIEW_DIR) \
+  VIEW_DB=$(VIEW_DB)
+views: $(VIEW_FILES) $(VIEW_READBACKS)
+	@echo "views: every view written and read back in $(VIEW_DIR)"
+
+# Take the routed layout as it lies, so that the views never start a layout run, and follow the content of its files
+# rather than their dates. A GDS or netlist older than the database belongs to an earlier layout.
+$(VIEW_DIR)/inputs.md5: FORCE
+	@mkdir -p $(@D)/logs
+	@for file in $(VIEW_GDS) $(VIEW_NETLIST); do \
+	  if [ $(VIEW_DB) -nt $$file ]; then echo "views: FAIL, $$file is older than $(VIEW_DB)"; exit 1; fi; \
+	done
+	@md5sum $(VIEW_DB) $(VIEW_GDS) $(VIEW_NETLIST) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Extract, and write the netlists and the abstract, in a session without libraries
+$(VIEW_LAYOUT) &: $(VIEW_DIR)/inputs.md5 flow/views.tcl flow/settings.tcl
+	$(VIEW_ENV) VIEW_PART=layout VIEW_SPEF=$(VIEW_TOP)_slow.spef \
+	  $(FLOW_PNR) -log $(VIEW_DIR)/logs/layout.log flow/views.tcl || { rm -f $(VIEW_LAYOUT); exit 1; }
+
+# The kit has one set of extraction rules, so the corners share one RC: the typical and fast SPEFs are links of the
+# slow one
+$(VIEW_TOP)_typical.spef $(VIEW_TOP)_fast.spef: $(VIEW_TOP)_slow.spef
+	ln -f $< $@
 
 # The timing models are written from constraints without the driving cells, which would count into every arc
 $(VIEW_DIR)/model.sdc: $(FLOW_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_DIR)/$(FLOW_TOP)_%.lib: $(FLOW_DIR)/11_eco.odb $(VIEW_DIR)/model.sdc flow/views.tcl
-	@mkdir -p $(VIEW_DIR)/logs
-	$(FLOW_ENV) VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(FLOW_DIR)/11_eco.odb VIEW_SDC=$(VIEW_DIR)/model.sdc \
-	  $(FLOW_PNR) -log $(VIEW_DIR)/logs/$*.log flow/views.tcl
+$(VIEW_TOP)_%.lib: $(VIEW_TOP)_%.spef $(VIEW_DIR)/model.sdc $(VIEW_DIR)/inputs.md5 flow/views.tcl
+	$(VIEW_ENV) VIEW_PART=$* VIEW_SDC=$(VIEW_DIR)/model.sdc \
+	  $(FLOW_PNR) -log $(VIEW_DIR)/logs/$*.log flow/views.tcl || { rm -f $@; exit 1; }
 
-$(VIEW_DIR)/$(FLOW_TOP).lef: $(VIEW_DIR)/$(FLOW_TOP)_slow.lib
+# The flow's merged GDS holds the cells' layouts; the SRAM has none and stays a black box
+$(VIEW_TOP).gds: $(VIEW_DIR)/inputs.md5
+	cp $(VIEW_GDS) $@
 
-$(VIEW_DIR)/$(FLOW_TOP).gds: $(FLOW_DIR)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-$(VIEW_DIR)/$(FLOW_TOP).v: $(FLOW_DIR)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
 $(VIEW_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Run a read-back, show its summary lines, and keep its log only when it passes
+define view_readback
+@mkdir -p $(@D)
+@$(1) > $@.part 2>&1; status=$$?; grep '^views:' $@.part; \
+  if [ $$status -eq 0 ] && grep -q '^views: PASS' $@.part; then mv $@.part $@; \
+  else echo "views: FAIL, see $@.part"; exit 1; fi
+endef
+
+$(VIEW_DIR)/readback/netlists.log: $(VIEW_TOP).v $(VIEW_TOP)_physical.v scripts/view_netlists.py
+	$(call view_readback,$(PYTHON) scripts/view_netlists.py --logical $(VIEW_TOP).v \
+	  --physical $(VIEW_TOP)_physical.v --routed $(VIEW_NETLIST))
+
+# The block as a macro of a small parent, linked against each corner's timing model
+$(VIEW_DIR)/readback/abstract_%.log: $(VIEW_TOP).lef $(VIEW_TOP)_%.lib scripts/readback_abstract.tcl
+	$(call view_readback,PLATFORM_DIR=$(PLATFORM_DIR) FLOW_TOP=$(FLOW_TOP) READBACK_CORNER=$* \
+	  READBACK_DIR=$(@D)/$* READBACK_LEF=$(VIEW_TOP).lef READBACK_LIB=$(VIEW_TOP)_$*.lib \
+	  openroad -no_splash -exit -threads $(FLOW_THREADS) scripts/readback_abstract.tcl)
+
+$(VIEW_DIR)/readback/gds.log: $(VIEW_TOP).gds $(VIEW_TOP).lef scripts/readback_gds.py
+	$(call view_readback,$(PYTHON) scripts/readback_gds.py --gds $(VIEW_TOP).gds --lef $(VIEW_TOP).lef \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt)
+
+# The routed netlist, its parasitics and the functional constraints in the timer
+$(VIEW_DIR)/readback/timing.log: $(VIEW_TOP).v $(VIEW_TOP)_slow.spef $(VIEW_DIR)/func.sdc scripts/readback_timing.tcl
+	$(call view_readback,PLATFORM_DIR=$(PLATFORM_DIR) FLOW_TOP=$(FLOW_TOP) READBACK_NETLIST=$(VIEW_TOP).v \
+	  READBACK_SPEF=$(VIEW_TOP)_slow.spef READBACK_SDC=$(VIEW_DIR)/func.sdc \
+	  sta -no_splash -exit -threads $(FLOW_THREADS) scripts/readback_timing.tcl)
+
 # Sign-off of the whole layout, then the project's own checks; every part runs, and any failure fails the target
 SIGNOFF_OUT ?= build/signoff_full
 SIGNOFF_CHECKS = clock-check slice-check scan-shift gated-share slvt-share reset-x
-signoff: views
+signoff: $(FLOW_DIR)/final.gds views
 	@failed=""; \
 	  signoff run signoff/montargis_icp.toml -j 4 --record --out $(SIGNOFF_OUT) || failed="signoff"; \
 	  for check in $(SIGNOFF_CHECKS); do \
