@@ -37,7 +37,10 @@ foreach port [all_inputs -no_clocks] {
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d bare inputs" \
         [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $slew_misses $cap_misses [llength $bare_inputs]]
 
-if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0 || [llength $bare_inputs]} {
+# Keep 5 ps of setup and hold on the flow's extraction, which read up to 4.7 ps more optimistic than sign-off's
+set setup_margin 5e-12
+set hold_margin 5e-12
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $slew_misses > 0 || $cap_misses > 0 || [llength $bare_inputs]} {
   # Note each cell's master and place, and each net's pins, to find what the repair touches
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -57,11 +60,11 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0 |
   unset_case_analysis [get_ports scan_en]
   repair_design
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup
+  repair_timing -setup -setup_margin [expr {$setup_margin * 1e12}]
 
-  # Pad hold to 3 ps alone, since the earlier stages left their margin, and 10 ps here padded every end near
+  # Pad hold to 5 ps alone, since the earlier stages left their margin, and 10 ps here padded every end near
   # zero (1,523 buffers in a trial)
-  repair_timing -hold -hold_margin 3
+  repair_timing -hold -hold_margin [expr {$hold_margin * 1e12}]
 
   # Move only new and resized cells, the others held in place
   set locked {}

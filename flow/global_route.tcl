@@ -14,7 +14,9 @@ report_stage 8_groute_before_repair global_routing
 # Repair slew, setup and hold on the global routes, and route the changed nets again
 global_route -start_incremental
 repair_design
-repair_timing -setup
+
+# Keep 10 ps of setup, since detailed routing and sign-off's extraction took 5.2 ps from this stage's figure
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental

@@ -65,3 +65,27 @@ router DRC             0               0               0
 
 Placed density by region in route_mac7_03: west column 27.9%, south-west 57.6%, south-east 36.9%. Global routing
 ended with no edge over its real capacity.
+
+Flow against sign-off
+---------------------
+
+Sign-off's timing (``--only timing`` and ``--only slack,electrical,clocks``) read the layouts of route_mac7_03 and
+route_mac7_04 with its own extraction. Both passed every slack, clock and electrical item. The flow's figures, on its
+own extraction after the ECO, were optimistic by 2 to 3 ps:
+
+==================================  ==============  ==============
+worst slack (ps)                    route_mac7_03   route_mac7_04
+==================================  ==============  ==============
+setup, SS, flow                     +6.3            +6.9
+setup, SS, sign-off (func)          +4.0            +4.9
+hold, FF, flow                      +9.3            +9.3
+hold, FF, sign-off (func)           +6.3            +7.2
+hold, SS, sign-off                  +24.9           +24.7
+setup, SS, sign-off (shift)         +2481           +2482
+==================================  ==============  ==============
+
+At 14 cells the widest gap seen was 4.7 ps of hold at the SRAM write data (+0.8 ps in the flow against -3.9 ps at
+sign-off). The ECO therefore keeps 5 ps of setup and hold on the flow's extraction, and repairs any path under it.
+Detailed routing took 12 ps from the global-route setup figure in route_mac7_04 (+18.9 to +6.7 ps), so the
+global-route repair keeps 10 ps of setup. The ECO no longer reads sign-off's parasitics, so a clean checkout
+rebuilds the same layout.
