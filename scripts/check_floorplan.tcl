@@ -340,6 +340,8 @@ if {[[$tech findLayer $high] getRoutingLevel] > $top_level} {
   set ok 0
   lappend detail "flow routes signals up to $high"
 }
+# Walk each signal wire with a decoder, since a dbWire hands out its layers only that way
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -348,10 +350,12 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       set ok 0
-      lappend detail "[$net getName] on [[$shape getTechLayer] getName]"
+      lappend detail "[$net getName] on [$layer getName]"
       break
     }
   }

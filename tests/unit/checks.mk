@@ -6,16 +6,21 @@ VERIF_DIR ?= build/verif
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECK_DEF ?= build/flow/6_placed.def
 CHECK_NETLIST ?= $(VERIF_DIR)/netlist/$(notdir $(basename $(CHECK_DEF))).v
-SCAN_REPORT ?= build/flow/reports/scan_chains.rpt
+SCAN_REPORT ?= $(dir $(CHECK_DEF))reports/scan_chains.rpt
 CHECK_LEFS = $(foreach flavour,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(CHECK_PLATFORM)/lef/fakeram7_2048x39.lef
 
 .PHONY: reset-x scan-shift gated-share slvt-share idle-power
 
-# Netlist of a placed or routed layout
-$(VERIF_DIR)/netlist/%.v: build/flow/%.def tests/netlist/def_to_verilog.tcl
+# Netlist of the layout that CHECK_DEF names. The stamp holds the layout's path and sum, so that a layout of the
+# same name from another folder is converted again and never checked in the place of the one named.
+$(VERIF_DIR)/netlist/%.def.sha256: $(CHECK_DEF) FORCE
+	$(call stamp,sha256sum $(CHECK_DEF))
+.PRECIOUS: $(VERIF_DIR)/netlist/%.def.sha256
+
+$(VERIF_DIR)/netlist/%.v: $(VERIF_DIR)/netlist/%.def.sha256 tests/netlist/def_to_verilog.tcl
 	@mkdir -p $(@D)
-	PLATFORM_DIR=$(CHECK_PLATFORM) NETLIST_DEF=$< NETLIST_OUT=$@ \
+	PLATFORM_DIR=$(CHECK_PLATFORM) NETLIST_DEF=$(CHECK_DEF) NETLIST_OUT=$@ \
 	  openroad -threads 4 -no_splash -exit tests/netlist/def_to_verilog.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 	@tail -1 $(@D)/$*.log
