@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pin activity of a netlist from a net-level dump"""
+"""Pin activity of a netlist from its net toggle counts"""
 
 import argparse
 import pathlib
@@ -7,126 +7,21 @@ import re
 import sys
 
 
-def read_dump(path, windows):
-    """Toggle counts and high times of every dumped bit, for each dump segment."""
-    names = {}
-    widths = {}
-    index = {}
-    total = 0
-    segments = []
-    time = 0
-    state = None
-    window = None
-
-    def close(at):
-        for i in range(total):
-            if state["value"][i] == "1":
-                state["high"][i] += at - state["since"][i]
-            elif state["value"][i] == "0":
-                state["low"][i] += at - state["since"][i]
-            state["since"][i] = at
-        window["end"] = at
-
-    with open(path, "rb") as dump:
-        # Map the dump's codes to net bits
-        for raw in dump:
-            line = raw.decode()
-            if line.startswith("$timescale"):
-                while "$end" not in line:
-                    line += next(dump).decode()
-                unit = "".join(line.split()[1:-1])
-                if unit != "1ps":
-                    sys.exit(f"activity: FAIL, timescale {unit} where 1ps was expected")
-            elif line.startswith("$var"):
-                fields = line.split()
-                width = int(fields[2])
-                code = fields[3]
-                name = fields[4]
-                if width == 1:
-                    bits = [name]
-                else:
-                    msb, lsb = (int(x) for x in re.match(r"\[(\d+):(\d+)\]", fields[5]).groups())
-                    step = -1 if msb >= lsb else 1
-                    bits = [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
-                if code not in index:
-                    index[code] = list(range(total, total + width))
-                    widths[code] = width
-                    total += width
-                for position, bit in enumerate(bits):
-                    names[bit] = index[code][position]
-            elif line.startswith("$enddefinitions"):
-                break
-
-        state = {key: [0] * total for key in ("high", "low", "since", "toggles")}
-        state["value"] = ["x"] * total
-        mode = None
-        scalar = {code: slots[0] for code, slots in index.items() if widths[code] == 1}
-
-        # Count changes inside each segment between a dump start and a dump stop
-        for raw in dump:
-            first = raw[0]
-            if first in (48, 49, 120, 122):
-                if mode != "count" and mode != "set":
-                    continue
-                slot = scalar.get(raw[1:].strip().decode())
-                if slot is None:
-                    continue
-                value = chr(first)
-                old = state["value"][slot]
-                if old == value:
-                    continue
-                if mode == "count":
-                    if old == "1":
-                        state["high"][slot] += time - state["since"][slot]
-                    elif old == "0":
-                        state["low"][slot] += time - state["since"][slot]
-                    if old in "01" and value in "01":
-                        state["toggles"][slot] += 1
-                state["value"][slot] = value
-                state["since"][slot] = time
-            elif first == 98:
-                if mode != "count" and mode != "set":
-                    continue
-                bits, code = raw[1:].decode().split()
-                slots = index.get(code)
-                if slots is None:
-                    continue
-                bits = bits.rjust(len(slots), "0" if bits[0] in "01" else bits[0])
-                for slot, value in zip(slots, bits):
-                    old = state["value"][slot]
-                    if old == value:
-                        continue
-                    if mode == "count":
-                        if old == "1":
-                            state["high"][slot] += time - state["since"][slot]
-                        elif old == "0":
-                            state["low"][slot] += time - state["since"][slot]
-                        if old in "01" and value in "01":
-                            state["toggles"][slot] += 1
-                    state["value"][slot] = value
-                    state["since"][slot] = time
-            elif first == 35:
-                time = int(raw[1:])
-            elif raw.startswith(b"$dumpvars") or raw.startswith(b"$dumpon"):
-                window = {"start": time}
-                mode = "set"
-                for key in ("high", "low", "toggles"):
-                    state[key] = [0] * total
-            elif raw.startswith(b"$dumpoff"):
-                close(time)
-                segments.append((window, {key: list(state[key]) for key in ("high", "low", "toggles")}))
-                mode = "off"
-            elif raw.startswith(b"$end"):
-                if mode == "set":
-                    state["since"] = [time] * total
-                    mode = "count"
-
-    if mode == "count":
-        close(time)
-        segments.append((window, {key: list(state[key]) for key in ("high", "low", "toggles")}))
-    if len(segments) != len(windows):
-        sys.exit(f"activity: FAIL, {len(segments)} dump segments where {len(windows)} windows were expected")
-    return names, segments
+def read_counts(path):
+    """Window bounds in ps, and the toggles, high and low time of each counted net."""
+    with open(path) as counts:
+        header = counts.readline()
+        match = re.match(r"window (\d+) (\d+) ps, (\d+) nets$", header.strip())
+        if not match:
+            sys.exit(f"activity: FAIL, {path} has no window line")
+        start, end, count = (int(field) for field in match.groups())
+        nets = {}
+        for line in counts:
+            name, toggles, high, low = line.split()
+            nets[name] = (int(toggles), int(high), int(low))
+    if len(nets) != count:
+        sys.exit(f"activity: FAIL, {path} holds {len(nets)} nets where its header gives {count}")
+    return {"start": start, "end": end}, nets
 
 
 def read_pins(path):
@@ -162,21 +57,18 @@ def saif_name(name):
     return re.sub(r"([\[\]/.\\])", r"\\\1", name)
 
 
-def write_saif(path, top, instances, port_bits, names, window, counts):
+def write_saif(path, top, instances, port_bits, nets, window):
     duration = window["end"] - window["start"]
     missing = set()
     written = 0
 
     def entry(pin, net):
-        slot = names.get(net)
-        if slot is None:
+        if net not in nets:
             missing.add(net)
             return None
-        high = counts["high"][slot]
-        low = counts["low"][slot]
+        toggles, high, low = nets[net]
         unknown = duration - high - low
-        return (f"      ({saif_name(pin)} (T0 {low}) (T1 {high}) (TX {unknown}) "
-                f"(TC {counts['toggles'][slot]}))\n")
+        return f"      ({saif_name(pin)} (T0 {low}) (T1 {high}) (TX {unknown}) (TC {toggles}))\n"
 
     with open(path, "w") as saif:
         saif.write('(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DESIGN "montargis_icp")\n'
@@ -200,40 +92,38 @@ def write_saif(path, top, instances, port_bits, names, window, counts):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--dump", required=True, help="net-level dump with one segment for each window")
     parser.add_argument("--netlist", required=True, help="flat netlist with plain names")
-    parser.add_argument("--windows", required=True, help="plusargs file of the dump windows")
-    parser.add_argument("--out-dir", required=True, help="folder for one SAIF file per window")
+    parser.add_argument("--windows", required=True, help="plusargs file of the windows")
+    parser.add_argument("--dir", required=True, help="folder of the toggle counts, and of one SAIF file per window")
     args = parser.parse_args()
+    folder = pathlib.Path(args.dir)
 
-    # List the windows in dump order
+    # List the windows
     bounds = dict(re.findall(r"\+(\w+)=(\d+)", pathlib.Path(args.windows).read_text()))
     windows = []
     for name in ("full", "idle"):
         if f"{name}_from_ns" not in bounds or f"{name}_to_ns" not in bounds:
             sys.exit(f"activity: FAIL, {args.windows} gives no {name} window")
-        windows.append((name, bounds[f"{name}_from_ns"], bounds[f"{name}_to_ns"],
-                        pathlib.Path(args.out_dir) / f"{name}.saif"))
+        windows.append((name, int(bounds[f"{name}_from_ns"]), int(bounds[f"{name}_to_ns"])))
 
     top, instances, port_bits = read_pins(args.netlist)
     pin_count = len(port_bits) + sum(len(pins) for _, pins in instances)
     print(f"activity: {len(instances)} instances, {pin_count} connected pins in {args.netlist}")
 
-    print(f"activity: reading {args.dump}", flush=True)
-    names, segments = read_dump(args.dump, windows)
-    print(f"activity: {len(names)} net bits dumped")
-
-    # Check each segment against its window, then write its SAIF
-    for (name, start_ns, end_ns, saif), (window, counts) in zip(windows, segments):
-        start_ps = round(float(start_ns) * 1000)
-        end_ps = round(float(end_ns) * 1000)
-        if abs(window["start"] - start_ps) > 1 or abs(window["end"] - end_ps) > 1:
-            sys.exit(f"activity: FAIL, {name} segment runs {window['start']} to {window['end']} ps, "
-                     f"expected {start_ps} to {end_ps} ps")
-        written, missing = write_saif(saif, top, instances, port_bits, names, window, counts)
-        toggles = sum(counts["toggles"])
-        print(f"activity: {name} window {start_ns} to {end_ns} ns, {toggles} toggles, "
-              f"{written} of {pin_count} pins written to {saif}, {len(missing)} nets not dumped")
+    # Check each count against its window, then write its SAIF
+    for name, start_ns, end_ns in windows:
+        path = folder / f"{name}.toggles"
+        if not path.is_file():
+            sys.exit(f"activity: FAIL, no toggle counts {path}")
+        window, nets = read_counts(path)
+        if abs(window["start"] - 1000 * start_ns) > 1 or abs(window["end"] - 1000 * end_ns) > 1:
+            sys.exit(f"activity: FAIL, {name} counts run {window['start']} to {window['end']} ps, "
+                     f"expected {1000 * start_ns} to {1000 * end_ns} ps")
+        saif = folder / f"{name}.saif"
+        written, missing = write_saif(saif, top, instances, port_bits, nets, window)
+        toggles = sum(counts[0] for counts in nets.values())
+        print(f"activity: {name} window {start_ns} to {end_ns} ns, {len(nets)} nets, {toggles} toggles, "
+              f"{written} of {pin_count} pins written to {saif}, {len(missing)} nets not counted")
 
 
 if __name__ == "__main__":

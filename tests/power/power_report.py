@@ -9,8 +9,8 @@ import sys
 
 from windows import read_figures
 
-GROUPS = ("Sequential", "Combinational", "Clock")
-DUMP_LABELS = {"full": "full-load", "idle": "idle"}
+GROUPS = {"Clock": "clock network", "Sequential": "sequential", "Combinational": "combinational"}
+LABELS = {"full": "full load", "idle": "idle"}
 
 
 def fail(message):
@@ -19,18 +19,17 @@ def fail(message):
 
 
 def read_power(path):
-    """Standard-cell and macro power in mW from a JSON power report."""
+    """Dynamic power of each standard-cell group and their leakage, in mW, from a JSON power report."""
     if not path.is_file():
         fail(f"no power report {path}")
     groups = json.loads(path.read_text())
-    for name in GROUPS + ("Macro", "Total"):
+    for name in list(GROUPS) + ["Total"]:
         if name not in groups:
             fail(f"{path} has no {name} group")
-    cells = {kind: 1000.0 * sum(groups[name][kind] for name in GROUPS)
-             for kind in ("internal", "switching", "leakage", "total")}
-    cells["macro"] = 1000.0 * groups["Macro"]["total"]
-    cells["pad"] = 1000.0 * groups["Pad"]["total"]
-    return cells
+    power = {name: 1000.0 * (groups[name]["internal"] + groups[name]["switching"]) for name in GROUPS}
+    power["leakage"] = 1000.0 * sum(groups[name]["leakage"] for name in GROUPS)
+    power["total"] = 1000.0 * sum(groups[name]["total"] for name in GROUPS)
+    return power
 
 
 def read_annotation(path):
@@ -61,12 +60,16 @@ def read_corner(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, help="folder of the power run")
-    parser.add_argument("--windows", required=True, help="plusargs file of the dump windows")
+    parser.add_argument("--windows", required=True, help="plusargs file of the windows")
     parser.add_argument("--gate-log", required=True, help="log of the gate-level workload")
+    parser.add_argument("--run", required=True, help="name of the run")
+    parser.add_argument("--commit", required=True)
     parser.add_argument("--layout", required=True)
     parser.add_argument("--parasitics", required=True)
     parser.add_argument("--parasitic-annotation", help="annotation report of extracted parasitics")
     parser.add_argument("--name-map", required=True, help="names of the simulated netlist")
+    parser.add_argument("--netlist", required=True, help="simulated netlist, for the SRAM count")
+    parser.add_argument("--sram-mw", type=float, required=True, help="power of one SRAM in mW")
     parser.add_argument("--liberty", required=True, help="one typical Liberty file, for the corner")
     parser.add_argument("--limit", type=float, required=True, help="largest idle share of full load in %%")
     parser.add_argument("--min-annotated", type=float, required=True, help="smallest annotated pin share in %%")
@@ -74,27 +77,29 @@ def main():
     args = parser.parse_args()
     folder = pathlib.Path(args.dir)
 
-    # Check the gate-level run and that each dump window lies inside its own window
+    # Check the gate-level run and that it gave the same windows as the RTL run
     log = pathlib.Path(args.gate_log).read_text()
     if "BENCH PASS" not in log or "BENCH FAIL" in log:
         fail(f"the gate-level workload did not pass, see {args.gate_log}")
     figures = read_figures(args.gate_log)
-    dump = dict(re.findall(r"\+(\w+)=(\d+)", pathlib.Path(args.windows).read_text()))
+    counted = dict(re.findall(r"\+(\w+)=(\d+)", pathlib.Path(args.windows).read_text()))
     windows = {
         "full": (figures["full_load_start_ns"], figures["full_load_end_ns"],
-                 int(dump["full_from_ns"]), int(dump["full_to_ns"])),
+                 int(counted["full_from_ns"]), int(counted["full_to_ns"])),
         "idle": (figures["idle_start_ns"], figures["idle_end_ns"],
-                 int(dump["idle_from_ns"]), int(dump["idle_to_ns"])),
+                 int(counted["idle_from_ns"]), int(counted["idle_to_ns"])),
     }
-    for name, (start, end, dump_from, dump_to) in windows.items():
-        if not start <= dump_from < dump_to <= end:
-            fail(f"{name} dump {dump_from} to {dump_to} ns is outside the gate-level window {start} to {end} ns")
-        if f"power dump: {DUMP_LABELS[name]} window ends" not in log:
-            fail(f"the gate-level log shows no end of the {name} dump window")
+    for name, (start, end, count_from, count_to) in windows.items():
+        if (start, end) != (count_from, count_to):
+            fail(f"{name} activity counted over {count_from} to {count_to} ns, but the gate-level window is "
+                 f"{start} to {end} ns")
+        if f"power dump: {'full-load' if name == 'full' else 'idle'} window ends" not in log:
+            fail(f"the gate-level log shows no end of the {name} window")
 
     power = {name: read_power(folder / f"{name}.power.json") for name in windows}
     annotated = {name: read_annotation(folder / f"{name}.annotation.txt") for name in windows}
     corner = read_corner(args.liberty)
+    srams = len(re.findall(r"^\s*fakeram\w*\s+\w+\s*\(", pathlib.Path(args.netlist).read_text(), re.M))
 
     # Check that extracted parasitics cover the nets
     unannotated_drivers = None
@@ -117,27 +122,29 @@ def main():
     lines = [
         "Idle and full-load standard-cell power of montargis_icp",
         "",
+        f"run          {args.run}, commit {args.commit}",
         f"layout       {args.layout}",
         f"parasitics   {args.parasitics}" + ("" if unannotated_drivers is None
                                                else f" ({unannotated_drivers} drivers without parasitics)"),
         f"corner       TT, {corner['nom_voltage']:.2f} V, {corner['nom_temperature']:.0f} C (typical Liberty)",
-        "activity     gate-level workload from a random start state, zero delay, per net over each dump window",
-        "scope        standard cells (sequential, combinational and clock groups), without the SRAM macros",
+        "activity     gate-level workload from a random start state, zero delay, toggles of every net over each "
+        "whole window",
         "",
-        f"{'window':<8}{'run window ns':>18}{'dumped ns':>18}{'annotated pins':>24}"
-        f"{'internal mW':>13}{'switching mW':>14}{'leakage mW':>12}{'cells mW':>10}{'macros mW':>11}",
+        f"{'window':<11}{'from ns':>9}{'to ns':>9}{'annotated pins':>25}",
     ]
-    for name, (start, end, dump_from, dump_to) in windows.items():
-        cells = power[name]
+    for name, (start, end, _, _) in windows.items():
         pins, total = annotated[name]
-        lines.append(
-            f"{name:<8}{f'{start} to {end}':>18}{f'{dump_from} to {dump_to}':>18}"
-            f"{f'{pins}/{total} {shares[name]:.3f}%':>24}"
-            f"{cells['internal']:>13.3f}{cells['switching']:>14.3f}{cells['leakage']:>12.4f}"
-            f"{cells['total']:>10.3f}{cells['macro']:>11.3f}")
+        lines.append(f"{LABELS[name]:<11}{start:>9}{end:>9}{f'{pins}/{total} {shares[name]:.3f}%':>25}")
+    lines += ["", f"{'mW':<11}" + "".join(f"{label:>16}" for label in GROUPS.values())
+              + f"{'leakage':>16}{'total':>16}"]
+    for name in windows:
+        figures = [power[name][group] for group in GROUPS] + [power[name]["leakage"], power[name]["total"]]
+        lines.append(f"{LABELS[name]:<11}" + "".join(f"{figure:>16.3f}" for figure in figures))
     lines += [
         "",
-        "Each dump window is the middle part of its run window, since both run windows are steady state.",
+        "Clock network, sequential and combinational are dynamic power (internal and switching), leakage is that "
+        "of all three.",
+        f"SRAMs        {srams} x {args.sram_mw:g} mW = {srams * args.sram_mw:g} mW, apart from the standard cells",
         "",
         f"idle / full load  {ratio:.2f}%  (limit {args.limit:g}%)",
         f"annotated pins    {min(shares.values()):.3f}%  (at least {args.min_annotated:g}%)",
@@ -147,7 +154,7 @@ def main():
         verdicts.append(f"idle power is {ratio:.2f}% of full load, over the {args.limit:g}% limit")
     for name, share in shares.items():
         if share < args.min_annotated:
-            verdicts.append(f"{name} window annotates {share:.3f}% of pins, under {args.min_annotated:g}%")
+            verdicts.append(f"{LABELS[name]} window annotates {share:.3f}% of pins, under {args.min_annotated:g}%")
     lines.append("")
     lines.append("IDLE POWER " + ("FAIL: " + "; ".join(verdicts) if verdicts else "PASS"))
 

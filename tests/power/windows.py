@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Dump windows inside the workload's full-load and idle windows"""
+"""Full-load and idle windows of the workload"""
 
 import argparse
 import re
@@ -24,7 +24,6 @@ def read_figures(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True, help="workload log with the window figures")
-    parser.add_argument("--span", type=int, required=True, help="length of each dump window in ns")
     parser.add_argument("--out", required=True, help="file of simulator plusargs")
     args = parser.parse_args()
 
@@ -32,13 +31,10 @@ def main():
     plusargs = []
     for name, start, end in (("full", figures["full_load_start_ns"], figures["full_load_end_ns"]),
                              ("idle", figures["idle_start_ns"], figures["idle_end_ns"])):
-        # Centre each dump window, since both windows are steady state away from their edges
-        if end - start < args.span:
-            sys.exit(f"windows: FAIL, {name} window {start} to {end} ns is shorter than {args.span} ns")
-        dump_from = (start + end - args.span) // 2
-        dump_to = dump_from + args.span
-        print(f"windows: {name} window {start} to {end} ns, dumped {dump_from} to {dump_to} ns")
-        plusargs += [f"+{name}_from_ns={dump_from}", f"+{name}_to_ns={dump_to}"]
+        if end <= start:
+            sys.exit(f"windows: FAIL, {name} window {start} to {end} ns is empty")
+        print(f"windows: {name} window {start} to {end} ns")
+        plusargs += [f"+{name}_from_ns={start}", f"+{name}_to_ns={end}"]
     with open(args.out, "w") as out:
         out.write(" ".join(plusargs) + "\n")
 
