@@ -34,18 +34,18 @@
   "bench": {
     "top": "montargis_icp_tb",
     "files": ["tb/models/fakeram7_2048x39.sv", "tb/models/icg_model.sv", "tb/icp_tb_ring_agent.sv",
-              "tb/icp_tb_stream_agent.sv", "tb/montargis_icp_tb.sv"],
+              "tb/icp_tb_ring_node.sv", "tb/icp_tb_stream_agent.sv", "tb/montargis_icp_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 25,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload",
                  "+test=stalls +seed=1 +list=small,markers,edges,rows",
                  "+test=stalls +seed=2 +list=gates,short,long,lead1",
                  "+test=cases +list=edges,lead1,lead11,lead21,markers",
                  "+test=cases +list=gates,gates_exact,saturate,saturate_swap,ties,range",
-                 "+test=cases +list=short,short_row,long",
-                 "+test=ring +seed=3",
+                 "+test=cases +list=short,short_row,long,trickle",
+                 "+test=ring +seed=3 +points=16",
                  "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
                  "+test=reset_start +seed=5 +points=17",
                  "+test=reset_done +seed=6 +points=20",

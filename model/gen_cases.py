@@ -127,6 +127,37 @@ def case_workload():
                 config, source, target)
 
 
+class SparseColumns:
+    """Camera that sees only every `step`-th column, starting at `first`."""
+
+    def __init__(self, camera, first, step):
+        self.camera = camera
+        self.first = first
+        self.step = step
+
+    def ray(self, column, row):
+        return self.camera.ray(self.first + self.step * column, row)
+
+
+@case
+def case_tall():
+    height = 120
+    config = Config(fx=4800, fy=4800, cx=160 * 256 - 128, cy=height * 128 - 128, height=height, lead=11,
+                    depth_gate=1600, normal_gate=11585, intensity_gate=1000,
+                    shift_geo=15, shift_pho=11, weight_geo=256, weight_pho=64)
+    camera = Camera.from_config(config)
+    scene = room()
+    target = scene.render_target(camera, height, holes=89)
+    true_rotation = rotation((0.3, 1.0, -0.2), 1.2 * math.pi / 180)
+    source = scene.render_source(SparseColumns(camera, 20, 40), height, 8, true_rotation, (150.0, 60.0, 280.0),
+                                 invalid=lambda c, r: (c * 5 + r * 3) % 37 == 0)
+    estimate = rotation((0.25, 1.0, -0.1), 1.0 * math.pi / 180)
+    config = replace(config, rot=rotation_register(estimate), trans=(112, 40, 200)).check()
+    return Case(f"Tall frame of the textured room for resets deep in the frame: {height} target rows and {height} "
+                f"source rows of 8 points, one every 40 columns, so that source row 100 starts after about "
+                f"35,000 target words. Most points are accepted.", config, source, target)
+
+
 @case
 def case_small():
     config = directed_config(height=4, lead=2)

@@ -8,7 +8,7 @@ BENCH_BIN     := $(BENCH_DIR)/obj/$(BENCH_TOP)
 
 BENCH_RTL     ?= rtl/icp_pkg.sv $(filter-out rtl/icp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS  := $(sort $(wildcard tb/models/*.sv))
-BENCH_SOURCES := tb/icp_tb_ring_agent.sv tb/icp_tb_stream_agent.sv tb/montargis_icp_tb.sv
+BENCH_SOURCES := tb/icp_tb_ring_agent.sv tb/icp_tb_ring_node.sv tb/icp_tb_stream_agent.sv tb/montargis_icp_tb.sv
 
 # One entry for each run, as given to the simulator
 BENCH_RUNS := \
@@ -17,8 +17,8 @@ BENCH_RUNS := \
 	"+test=stalls +seed=2 +list=gates,short,long,lead1" \
 	"+test=cases +list=edges,lead1,lead11,lead21,markers" \
 	"+test=cases +list=gates,gates_exact,saturate,saturate_swap,ties,range" \
-	"+test=cases +list=short,short_row,long" \
-	"+test=ring +seed=3" \
+	"+test=cases +list=short,short_row,long,trickle" \
+	"+test=ring +seed=3 +points=16" \
 	"+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4" \
 	"+test=reset_start +seed=5 +points=17" \
 	"+test=reset_done +seed=6 +points=20" \

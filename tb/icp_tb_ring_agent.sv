@@ -2,7 +2,9 @@
 `timescale 1ns/1ps
 
 module icp_tb_ring_agent #(
-  parameter logic [7:0] NODE_ID = 8'd1
+  parameter logic [7:0] NODE_ID = 8'd1,
+  parameter logic [7:0] NEXT_ID = NODE_ID,
+  parameter int         LATENCY = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +15,8 @@ module icp_tb_ring_agent #(
   input  logic        out_sop,
   input  logic [31:0] out_data
 );
+
+  localparam int HISTORY = LATENCY + 2;
 
   typedef struct packed {
     logic        valid;
@@ -44,8 +48,8 @@ module icp_tb_ring_agent #(
   realtime captured_time = 0.0;
 
   // driven words, newest first
-  word_t driven[4];
-  int    driven_tags[4];
+  word_t driven[HISTORY];
+  int    driven_tags[HISTORY];
 
   // answers to reads of this node, by tag
   logic [31:0] answer_data[int];
@@ -57,15 +61,29 @@ module icp_tb_ring_agent #(
   int last_low_edge = -1000;
   bit low_at_edge = 0;
 
+  // reset windows of the block, delayed to the monitored output
+  bit idle_window[LATENCY];
+  bit relaxed_window[LATENCY];
+  bit low_window[LATENCY];
+
+  // After a ring reset the block drops every word ahead of the first header
+  bit aligned = 0;
+  int words_unaligned = 0;
+
   longint unsigned rng = 64'h2545_F491_4F6C_DD1D;
 
   initial begin
     in_valid = 1'b0;
     in_sop = 1'b0;
     in_data = '0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < HISTORY; i++) begin
       driven[i] = '0;
       driven_tags[i] = 0;
+    end
+    for (int i = 0; i < LATENCY; i++) begin
+      idle_window[i] = 1'b0;
+      relaxed_window[i] = 1'b0;
+      low_window[i] = 1'b0;
     end
   end
 
@@ -115,18 +133,37 @@ module icp_tb_ring_agent #(
   // Check the output, then drive the next word
   always @(negedge clk) begin
     word_t expected;
+    word_t header_word;
     word_t next;
     int    next_tag_value;
     bit    read_answer;
     bit    must_be_idle;
     bit    relaxed;
+    bit    released;
+    bit    orphan;
 
-    // the word driven two negative edges ago is due at the output now
-    expected = driven[1];
-    read_answer = expected.valid && !expected.sop && driven[2].valid && driven[2].sop &&
-                  !driven[2].data[31] && driven[2].data[23:16] == NODE_ID;
-    must_be_idle = low_at_edge && edge_count >= first_low_edge + 4;
-    relaxed = edge_count >= first_low_edge && edge_count <= last_low_edge + 5;
+    // the word driven LATENCY negative edges ago is due at the output now
+    expected = driven[LATENCY - 1];
+    header_word = driven[LATENCY];
+    read_answer = expected.valid && !expected.sop && header_word.valid && header_word.sop &&
+                  !header_word.data[31] && (header_word.data[23:16] == NODE_ID || header_word.data[23:16] == NEXT_ID);
+
+    // the block's reset windows, seen LATENCY - 2 cycles later behind the next node
+    for (int i = LATENCY - 1; i > 0; i--) begin
+      idle_window[i] = idle_window[i - 1];
+      relaxed_window[i] = relaxed_window[i - 1];
+      low_window[i] = low_window[i - 1];
+    end
+    idle_window[0] = low_at_edge && edge_count >= first_low_edge + 4;
+    relaxed_window[0] = edge_count >= first_low_edge && edge_count <= last_low_edge + 5;
+    low_window[0] = low_at_edge;
+    must_be_idle = idle_window[LATENCY - 2];
+    relaxed = relaxed_window[LATENCY - 2];
+    released = !low_window[LATENCY - 2];
+
+    if (must_be_idle)
+      aligned = 1'b0;
+    orphan = expected.valid && !expected.sop && !aligned;
 
     if (x_check_en && $isunknown({out_valid, out_sop, out_data}))
       fail($sformatf("unknown ring output valid %b sop %b data %h", out_valid, out_sop, out_data));
@@ -134,6 +171,8 @@ module icp_tb_ring_agent #(
     if (check_en) begin
       if (must_be_idle && out_valid) begin
         fail("ring_out_valid high while the ring is in reset");
+      end else if (orphan && out_valid) begin
+        fail($sformatf("data word %h passed before the first header after a ring reset", out_data));
       end else if (relaxed) begin
         // a word may be dropped here, and one that passes must pass whole
         if (out_valid && !expected.valid) begin
@@ -143,32 +182,42 @@ module icp_tb_ring_agent #(
         end else if (out_valid && !read_answer && out_data != expected.data) begin
           fail($sformatf("word %h left as %h near a ring reset", expected.data, out_data));
         end
-        if (expected.valid && !out_valid)
-          words_dropped++;
-        if (read_answer && driven_tags[1] != 0) begin
-          answer_data[driven_tags[1]] = out_data;
-          answer_dropped[driven_tags[1]] = !out_valid;
+        // a dropped word shows that the reset has acted
+        if (expected.valid && !out_valid) begin
+          if (orphan && released)
+            words_unaligned++;
+          else
+            words_dropped++;
+          aligned = 1'b0;
         end
+        if (read_answer && driven_tags[LATENCY - 1] != 0) begin
+          answer_data[driven_tags[LATENCY - 1]] = out_data;
+          answer_dropped[driven_tags[LATENCY - 1]] = !out_valid;
+        end
+      end else if (orphan) begin
+        words_unaligned++;
       end else begin
         words_checked++;
         if (out_valid != expected.valid) begin
-          fail($sformatf("ring_out_valid %b, expected %b (word %h sop %b two cycles earlier)",
-                         out_valid, expected.valid, expected.data, expected.sop));
+          fail($sformatf("ring_out_valid %b, expected %b (word %h sop %b sent %0d cycles earlier)",
+                         out_valid, expected.valid, expected.data, expected.sop, LATENCY));
         end else if (out_valid && out_sop != expected.sop) begin
           fail($sformatf("ring_out_sop %b for word %h, sent with sop %b", out_sop, expected.data, expected.sop));
         end else if (out_valid && !read_answer && out_data != expected.data) begin
           fail($sformatf("word %h sop %b passed as %h (header before it %h)",
-                         expected.data, expected.sop, out_data, driven[2].data));
+                         expected.data, expected.sop, out_data, header_word.data));
         end
         if (read_answer) begin
           words_replaced++;
-          if (driven_tags[1] != 0) begin
-            answer_data[driven_tags[1]] = out_data;
-            answer_dropped[driven_tags[1]] = !out_valid;
+          if (driven_tags[LATENCY - 1] != 0) begin
+            answer_data[driven_tags[LATENCY - 1]] = out_data;
+            answer_dropped[driven_tags[LATENCY - 1]] = !out_valid;
           end
         end
       end
     end
+    if (out_valid && out_sop)
+      aligned = 1'b1;
 
     // add background packets for other nodes
     if (noise_on && tx_words.size() == 0 && (random32() % 100) < noise_percent)
@@ -184,7 +233,7 @@ module icp_tb_ring_agent #(
       next.data = random32();
     end
 
-    for (int i = 3; i > 0; i--) begin
+    for (int i = HISTORY - 1; i > 0; i--) begin
       driven[i] = driven[i - 1];
       driven_tags[i] = driven_tags[i - 1];
     end
@@ -211,8 +260,8 @@ module icp_tb_ring_agent #(
   function automatic logic [7:0] other_node();
     logic [7:0] node;
     node = random32();
-    if (node == NODE_ID)
-      node = node ^ 8'h80;
+    while (node == NODE_ID || node == NEXT_ID)
+      node = node + 8'd37;
     return node;
   endfunction
 
@@ -265,12 +314,12 @@ module icp_tb_ring_agent #(
     time_taken = captured_time;
   endtask
 
-  // Read a register of this node
+  // Read a register of this node or of the node behind it
   task automatic read(input logic [7:0] addr, output logic [31:0] value, output bit dropped,
-                      input logic [31:0] reserved = 0);
+                      input logic [31:0] reserved = 0, input logic [7:0] node = NODE_ID);
     int tag;
     tag = next_tag++;
-    push(1'b1, 1'b1, header(1'b0, NODE_ID, addr, reserved), 0);
+    push(1'b1, 1'b1, header(1'b0, node, addr, reserved), 0);
     push(1'b1, 1'b0, random32(), tag);
     wait_answer(tag, value, dropped);
   endtask

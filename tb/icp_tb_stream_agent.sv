@@ -36,6 +36,7 @@ module icp_tb_stream_agent #(
   int          transfers = 0;
   int          first_cycle = 0;
   int          last_cycle = 0;
+  int          previous_cycle = 0;
   realtime     first_time = 0.0;
   realtime     last_time = 0.0;
   bit          eof_taken = 0;
@@ -133,6 +134,7 @@ module icp_tb_stream_agent #(
       end
       if (gap_check && transfers > 2 && cycle - last_cycle > gap_limit)
         fail($sformatf("gap of %0d cycles before word %0d", cycle - last_cycle, transfers - 1));
+      previous_cycle = last_cycle;
       last_cycle = cycle;
       last_time = $realtime;
       pending = 1'b0;

@@ -3,8 +3,8 @@
 
 module montargis_icp_tb;
 
-  localparam int          SLOT = 4;
   localparam logic [7:0]  NODE = 8'd1;
+  localparam logic [7:0]  NEXT_NODE = 8'd2;
   localparam int          COLS = 320;
   localparam real         RING_PERIOD = 4.0;
   localparam real         RESET_MIN = 40.0;
@@ -52,6 +52,12 @@ module montargis_icp_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+  // Ring behind the block, through the next node
+  logic         rst_next_n;
+  logic         next_out_valid;
+  logic         next_out_sop;
+  logic [31:0]  next_out_data;
+
   montargis_icp dut (
     .clk_core       (clk_core),
     .clk_ring       (clk_ring),
@@ -75,15 +81,26 @@ module montargis_icp_tb;
     .scan_out       (scan_out)
   );
 
-  icp_tb_ring_agent #(.NODE_ID(NODE)) ring (
+  icp_tb_ring_node #(.NODE_ID(NEXT_NODE)) next_node (
+    .clk       (clk_ring),
+    .rst_n     (rst_next_n),
+    .in_valid  (ring_out_valid),
+    .in_sop    (ring_out_sop),
+    .in_data   (ring_out_data),
+    .out_valid (next_out_valid),
+    .out_sop   (next_out_sop),
+    .out_data  (next_out_data)
+  );
+
+  icp_tb_ring_agent #(.NODE_ID(NODE), .NEXT_ID(NEXT_NODE), .LATENCY(4)) ring (
     .clk       (clk_ring),
     .rst_n     (rst_ring_n),
     .in_valid  (ring_in_valid),
     .in_sop    (ring_in_sop),
     .in_data   (ring_in_data),
-    .out_valid (ring_out_valid),
-    .out_sop   (ring_out_sop),
-    .out_data  (ring_out_data)
+    .out_valid (next_out_valid),
+    .out_sop   (next_out_sop),
+    .out_data  (next_out_data)
   );
 
   icp_tb_stream_agent #(.NAME("source"), .EOF_BIT(122)) src (
@@ -106,6 +123,8 @@ module montargis_icp_tb;
   string           case_list = "";
   int unsigned     seed = 1;
   int              sweep_points = 24;
+  int              mac_cells = 7;
+  int              slot = 8;
   real             core_period = 0.714;
   longint unsigned rng = 64'h853C_49E6_748F_EA9B;
   longint unsigned clock_rng = 64'hDA94_2042_E4DD_58B5;
@@ -120,6 +139,7 @@ module montargis_icp_tb;
     scan_in = '0;
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
+    rst_next_n = 1'b0;
   end
 
   function automatic logic [31:0] random32();
@@ -700,7 +720,7 @@ module montargis_icp_tb;
   endtask
 
   function automatic int frame_cycles();
-    return (stalls ? 12 : 3) * (SLOT * source_count + target_count) + 4000;
+    return (stalls ? 12 : 3) * (slot * source_count + target_count) + 4000;
   endfunction
 
   // One whole iteration of the loaded case
@@ -747,6 +767,7 @@ module montargis_icp_tb;
   // Reset pulse started by a request, so that a test can run on while it waits
   realtime scheduled_time = 0.0;
   int      scheduled_kind = 0;
+  real     scheduled_width = RESET_MIN;
   bit      scheduled_done = 0;
   event    schedule_reset;
 
@@ -755,7 +776,7 @@ module montargis_icp_tb;
       @(schedule_reset);
       if (scheduled_time > $realtime)
         #(scheduled_time - $realtime);
-      reset_pulse(scheduled_kind, RESET_MIN);
+      reset_pulse(scheduled_kind, scheduled_width);
       scheduled_done = 1;
     end
   end
@@ -811,6 +832,8 @@ module montargis_icp_tb;
     foreach (names[i])
       if (names[i] == "rows")
         test_rows();
+      else if (names[i] == "trickle")
+        test_trickle("small");
       else
         run_case(names[i]);
   endtask
@@ -888,7 +911,7 @@ module montargis_icp_tb;
 
     note("full load");
     src.gap_check = 1;
-    src.gap_limit = SLOT;
+    src.gap_limit = slot;
     src.limit = source_count;
     tgt.limit = target_count;
     wait_done(frame_cycles());
@@ -899,8 +922,8 @@ module montargis_icp_tb;
     if (cycles > 0) begin
       figure = (64'd1000 * (transfers - 1)) / cycles;
       $display("FIGURE points_per_kcycle %0d", figure);
-      if (figure < 1000 / SLOT)
-        fail($sformatf("%0d source words per 1000 cycles, at least %0d expected", figure, 1000 / SLOT));
+      if (figure < 1000 / slot)
+        fail($sformatf("%0d source words per 1000 cycles, at least %0d expected", figure, 1000 / slot));
     end else begin
       fail("fewer than two source transfers");
     end
@@ -1163,7 +1186,170 @@ module montargis_icp_tb;
     ring_registers();
     ring_busy();
     ring_reset_packets();
+    ring_stream_sweep();
     note("clean iteration after ring resets");
+    load_case("small");
+    iteration(1);
+  endtask
+
+  // Words at the block's ring output around a ring reset
+  bit          cut_watch = 0;
+  bit          cut_gap = 0;
+  bit          cut_first_seen = 0;
+  logic [32:0] cut_last = '0;
+  logic [32:0] cut_first = '0;
+
+  always @(negedge clk_ring) begin
+    if (cut_watch) begin
+      if (!cut_gap && ring_out_valid)
+        cut_last = {ring_out_sop, ring_out_data};
+      else if (!cut_gap && !rst_ring_n)
+        cut_gap = 1;
+      else if (cut_gap && ring_out_valid && !cut_first_seen) begin
+        cut_first = {ring_out_sop, ring_out_data};
+        cut_first_seen = 1;
+      end
+    end
+  end
+
+  // Stream packets, two writes to the next node for each write to a configuration register of this block
+  function automatic bit stream_to_next(input int k);
+    return k % 3 != 2;
+  endfunction
+
+  function automatic logic [7:0] stream_addr(input int k);
+    return stream_to_next(k) ? 8'(k - k / 3) : 8'h03 + 8'(k / 3);
+  endfunction
+
+  function automatic logic [31:0] stream_value(input int point, input int k);
+    return {8'(point), 8'hA5, 8'(k), stream_addr(k)};
+  endfunction
+
+  // Sweep a ring reset of this block alone over back-to-back write packets to it and to the next node. A data
+  // word whose header was lost must not leave this block, so that the next node never pairs it with an older header.
+  task automatic ring_stream_sweep();
+    localparam int PACKETS = 24;
+    realtime first_edge;
+    real offset;
+    real width;
+    int tag;
+    int written;
+    int next_index;
+    int config_index;
+    logic [7:0] addr;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit dropped;
+    bit cut_header;
+    int unaligned_before;
+    int dropped_before;
+
+    for (int point = 0; point < sweep_points; point++) begin
+      offset = 20.0 + 2.7 * point + random_real(0.0, 0.4);
+      width = RESET_MIN + 1.7 * (point % 5);
+      arm(30000.0);
+      note($sformatf("point %0d: rst_ring_n %0.2f ns after the first header, %0.1f ns long", point, offset,
+                     width));
+      ring.drain();
+      next_node.clear_log();
+      cut_gap = 0;
+      cut_first_seen = 0;
+      cut_last = '0;
+      cut_watch = 1;
+      unaligned_before = ring.words_unaligned;
+      dropped_before = ring.words_dropped;
+
+      // queue the whole stream, so that it leaves in consecutive cycles
+      @(negedge clk_ring);
+      tag = ring.next_tag++;
+      for (int k = 0; k < PACKETS; k++) begin
+        ring.push(1'b1, 1'b1, ring.header(1'b1, stream_to_next(k) ? NEXT_NODE : NODE, stream_addr(k), 0),
+                  k == 0 ? tag : 0);
+        ring.push(1'b1, 1'b0, stream_value(point, k), 0);
+      end
+      ring.wait_captured(tag, first_edge);
+      scheduled_time = first_edge + offset;
+      scheduled_kind = RING_ONLY;
+      scheduled_width = width;
+      scheduled_done = 0;
+      -> schedule_reset;
+      while (!scheduled_done)
+        @(negedge clk_ring);
+      ring.drain();
+      cut_watch = 0;
+      scheduled_width = RESET_MIN;
+
+      cut_header = cut_last[32];
+      $display("[%0.1f ns] %s: last word out before the reset %s %h, first after it %s %h, %0d words dropped",
+               $realtime, test_name, cut_header ? "header" : "data word", cut_last[31:0],
+               cut_first[32] ? "header" : "data word", cut_first[31:0],
+               ring.words_dropped - dropped_before + ring.words_unaligned - unaligned_before);
+      if (!cut_first_seen)
+        fail("no word out after the reset");
+      else if (!cut_first[32])
+        fail($sformatf("first word out after the reset is the data word %h", cut_first[31:0]));
+
+      note($sformatf("point %0d: writes taken by node %0d", point, NEXT_NODE));
+      written = 0;
+      foreach (next_node.write_addrs[i]) begin
+        addr = next_node.write_addrs[i];
+        value = next_node.write_values[i];
+        next_index = int'(value[15:8]);
+        if (value[31:16] != {8'(point), 8'hA5} || next_index >= PACKETS || !stream_to_next(next_index) ||
+            stream_addr(next_index) != addr)
+          fail($sformatf("node %0d register %h written with %h, which is not the data word of its packet",
+                         NEXT_NODE, addr, value));
+        else
+          written++;
+      end
+      if (cut_header && cut_last[23:16] == NEXT_NODE)
+        foreach (next_node.write_addrs[i])
+          if (next_node.write_addrs[i] == cut_last[7:0])
+            fail($sformatf("node %0d register %h, whose header left before the reset, written with %h",
+                           NEXT_NODE, cut_last[7:0], next_node.write_values[i]));
+      for (int k = PACKETS - 6; k < PACKETS; k++)
+        if (stream_to_next(k) && next_node.registers[stream_addr(k)] !== stream_value(point, k))
+          fail($sformatf("packet %0d after the reset not written: node %0d register %h holds %h", k, NEXT_NODE,
+                         stream_addr(k), next_node.registers[stream_addr(k)]));
+      $display("[%0.1f ns] %s: node %0d took %0d of %0d writes", $realtime, test_name, NEXT_NODE, written,
+               PACKETS - PACKETS / 3);
+
+      note($sformatf("point %0d: this block after the reset", point));
+      after_reset(RING_ONLY, "ring reset in a packet stream");
+      for (int k = 2; k < PACKETS; k += 3) begin
+        addr = stream_addr(k);
+        read_reg(addr, value);
+        expected = field_view(addr, stream_value(point, k));
+        if (k >= PACKETS - 6 && value !== expected)
+          fail($sformatf("packet %0d after the reset not written: register %h reads %h, expected %h", k, addr,
+                         value, expected));
+        else if (value !== expected && value !== config_model[addr])
+          fail($sformatf("register %h reads %h, neither its reset value %h nor the data word of its packet %h",
+                         addr, value, config_model[addr], expected));
+        config_model[addr] = value;
+      end
+      check_config("after the packet stream");
+
+      note($sformatf("point %0d: later packets to both nodes", point));
+      config_index = random_range(0, 11);
+      write_reg(8'h03 + 8'(config_index), random32());
+      ring.write(8'(config_index), {8'hC0, 8'(point), 16'(random32())}, NEXT_NODE);
+      ring.drain();
+      expect_status("after later packets");
+      check_config("after later packets");
+      for (int i = 0; i < 16; i++) begin
+        ring.read(8'(i), value, dropped, 0, NEXT_NODE);
+        if (dropped || value !== next_node.registers[i])
+          fail($sformatf("node %0d register %h reads %h (dropped %b), holds %h", NEXT_NODE, i, value, dropped,
+                         next_node.registers[i]));
+      end
+    end
+  endtask
+
+  task automatic test_ring_stream();
+    ring.noisy_idle = 1;
+    ring_stream_sweep();
+    note("clean iteration after the sweep");
     load_case("small");
     iteration(1);
   endtask
@@ -1324,6 +1510,189 @@ module montargis_icp_tb;
       iteration(kind == RING_ONLY);
     end
     noisy = 0;
+    test_abort("tall", 100);
+  endtask
+
+  // Index of the first word of a source row
+  function automatic int row_start(input int row);
+    int rows;
+    rows = 0;
+    for (int i = 0; i < source_count; i++) begin
+      if (rows == row)
+        return i;
+      if (src.words[i][121] || src.words[i][122])
+        rows++;
+    end
+    return source_count;
+  endfunction
+
+  // Abort an iteration deep in the frame with a minimum-length reset while both streams still offer their next
+  // words, then restart both frames from their first words. A word left in an input or pair buffer would enter
+  // the next iteration and change its results.
+  task automatic test_abort(input string name, input int row);
+    bit taken;
+    int first_word;
+    int wait_cycles;
+    int source_taken;
+    int target_taken;
+
+    load_case(name);
+    first_word = row_start(row);
+    if (first_word >= source_count - 1) begin
+      $display("BENCH FAIL: case %s has no source row %0d", loaded_case, row);
+      $finish;
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      int kind;
+      kind = pass == 0 ? RING_ONLY : CORE_ONLY;
+      note($sformatf("case %s: start, %s at source row %0d", loaded_case, kind_name(kind), row));
+      configure(1);
+      prepare(source_count, target_count);
+      start(ACCEPT, taken);
+      arm(10.0 * frame_cycles() * core_period);
+      while (src.index <= first_word + 1 && !src.eof_taken)
+        @(negedge clk_core);
+
+      // assert the reset with a target pixel waiting for its pair, if one comes soon
+      wait_cycles = 0;
+      while (tgt.index % 2 == 0 && wait_cycles < 4 * COLS) begin
+        @(negedge clk_core);
+        wait_cycles++;
+      end
+      #(random_real(0.0, core_period));
+      $display("[%0.1f ns] %s: %s asserted with source word %0d of %0d and target word %0d of %0d taken", $realtime,
+               test_name, kind_name(kind), src.index, source_count, tgt.index, target_count);
+      reset_pulse(kind, RESET_MIN);
+
+      // the streams go on offering their next words, which must not be taken
+      source_taken = src.transfers;
+      target_taken = tgt.transfers;
+      note($sformatf("%s released, words still offered", kind_name(kind)));
+      after_reset(kind, $sformatf("%s in mid-frame", kind_name(kind)));
+      arm(20000.0);
+      repeat (2000)
+        @(negedge clk_core);
+      if (src.transfers != source_taken || tgt.transfers != target_taken)
+        fail($sformatf("%0d source and %0d target words taken after %s, before any START",
+                       src.transfers - source_taken, tgt.transfers - target_taken, kind_name(kind)));
+      if (!src_valid || !tgt_valid)
+        fail("the streams stopped offering words after the reset");
+
+      note("words withdrawn, both frames restarted from their first words");
+      src.active = 0;
+      tgt.active = 0;
+      repeat (20)
+        @(negedge clk_core);
+      iteration(1);
+    end
+  endtask
+
+  // Send the whole target frame, then the source words one at a time into an empty input buffer, with the gap
+  // before the end-of-frame word swept from none to a whole slot. The end-of-frame word then waits alone in the
+  // buffer, with the stream closed, until the slot of the word before it has run out.
+  task automatic test_trickle(input string name);
+    bit taken;
+
+    load_case(name);
+    for (int gap = 0; gap <= slot; gap++) begin
+      arm(20000.0);
+      note($sformatf("case %s: target frame first, then source words one at a time, the last after %0d idle cycles",
+                     loaded_case, gap));
+      configure(0);
+      prepare(0, target_count);
+      start(ACCEPT, taken);
+      arm(10.0 * frame_cycles() * core_period);
+      while (!tgt.eof_taken)
+        @(negedge clk_core);
+
+      for (int k = 0; k < source_count; k++) begin
+        if (k == source_count - 1 && gap == 0)
+          continue;
+        repeat (k == source_count - 1 ? gap : slot + 4)
+          @(negedge clk_core);
+        src.limit = (k == source_count - 2 && gap == 0) ? source_count : k + 1;
+        while (src.index < k + 1)
+          @(negedge clk_core);
+      end
+      while (!src.eof_taken)
+        @(negedge clk_core);
+      $display("[%0.1f ns] %s: end-of-frame word taken %0d cycles after the word before it", $realtime,
+               test_name, src.last_cycle - src.previous_cycle);
+      wait_done(frame_cycles());
+      arm(20000.0);
+      wait_results_valid();
+      check_results();
+    end
+  endtask
+
+  // A ring reset that the ring's synchronizer catches at one clk_ring edge alone. It clears the START toggle at
+  // the same edge at which it ends, so the core sees the toggle's edge in the last cycle of its own reset. No
+  // iteration may start, and the next START must run with the configuration written after the reset.
+  task automatic test_start_edge();
+    real lead_ns;
+    real lag_ns;
+    logic [31:0] kept[256];
+    logic [31:0] value;
+    bit expect_caught;
+    bit caught;
+
+    load_case("small");
+    for (int point = 0; point < sweep_points; point++) begin
+      iteration(point == 0);
+      lead_ns = 0.2 + 0.7 * (point % 3) + random_real(0.0, 0.3);
+      lag_ns = 0.2 + 0.8 * ((point / 3) % 2) + random_real(0.0, 0.3);
+      if (point % 8 == 7) begin
+        lead_ns = 2.0;
+        lag_ns = -0.4;
+      end
+      expect_caught = lag_ns > 0.0;
+      note($sformatf("point %0d: rst_ring_n from %0.2f ns before a ring edge to %0.2f ns after it", point, lead_ns,
+                     lag_ns));
+      kept = config_model;
+      ring.drain();
+      @(posedge clk_ring);
+      #(RING_PERIOD - lead_ns);
+      rst_ring_n = 1'b0;
+      #(lead_ns + lag_ns);
+      rst_ring_n = 1'b1;
+
+      // a pulse between two ring edges changes nothing, so iter_done stays up
+      if (!expect_caught) begin
+        done_may_fall = 0;
+        done_low_time = 1.0e12;
+      end
+
+      // offer the next frames, which must wait for a START
+      prepare(source_count, target_count);
+      arm(20000.0);
+      repeat (200)
+        @(negedge clk_core);
+      read_reg(LEAD, value);
+      caught = value == reset_value(LEAD);
+      if (caught != expect_caught)
+        fail($sformatf("short rst_ring_n %s, LEAD reads %0d", expect_caught ? "missed" : "taken", value));
+      if (caught) begin
+        note($sformatf("point %0d: short rst_ring_n taken as a ring reset", point));
+        after_reset(RING_ONLY, "short rst_ring_n");
+        check_config("after a short rst_ring_n");
+        if (iter_done)
+          fail("iter_done still high after the short ring reset");
+      end else begin
+        note($sformatf("point %0d: short rst_ring_n missed", point));
+        config_model = kept;
+        status_valid = 1;
+        check_config("after a missed rst_ring_n");
+        expect_status("after a missed rst_ring_n");
+        if (!iter_done)
+          fail("iter_done fell at a ring reset pulse that the ring missed");
+      end
+      arm(20000.0);
+      repeat (2000)
+        @(negedge clk_core);
+      if (src.transfers != 0 || tgt.transfers != 0)
+        fail($sformatf("%0d source and %0d target words taken with no START", src.transfers, tgt.transfers));
+    end
+    iteration(1);
   endtask
 
   // Sweep a minimum-length reset over a START crossing
@@ -1387,6 +1756,7 @@ module montargis_icp_tb;
         iteration(0);
       end
     end
+    test_start_edge();
   endtask
 
   // Sweep a minimum-length reset over the done crossing
@@ -1440,6 +1810,9 @@ module montargis_icp_tb;
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("list=%s", case_list));
     void'($value$plusargs("points=%d", sweep_points));
+    // the cell count of the block under test, which sets the slot length
+    void'($value$plusargs("mac_cells=%d", mac_cells));
+    slot = 56 / mac_cells;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rng = rng ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
@@ -1448,7 +1821,8 @@ module montargis_icp_tb;
     ring.seed(rng + 1);
     src.seed(rng + 2);
     tgt.seed(rng + 3);
-    $display("[0.0 ns] %s: seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+    $display("[0.0 ns] %s: seed %0d, clk_core period %0.3f ns, %0d cells, slot of %0d cycles", test_name, seed,
+             core_period, mac_cells, slot);
 
     // power-up reset: the minimum length when the run starts from a random state
     random_state = $test$plusargs("verilator+rand+reset+2") || test_name == "resets";
@@ -1460,6 +1834,7 @@ module montargis_icp_tb;
     tgt.check_en = 1;
     ring.check_en = 1;
     #(first_reset - 5.0 * RING_PERIOD);
+    rst_next_n = 1'b1;
     rst_core_n = 1'b1;
     #(random_state ? 0.0 : random_real(0.0, 8.0));
     rst_ring_n = 1'b1;
@@ -1480,6 +1855,10 @@ module montargis_icp_tb;
         test_cases("small,markers,edges,rows");
       end
       "ring": test_ring();
+      "ring_stream": test_ring_stream();
+      "abort": test_abort(case_list.len() != 0 ? case_list : "tall", 100);
+      "trickle": test_trickle(case_list.len() != 0 ? case_list : "small");
+      "start_edge": test_start_edge();
       "resets": test_resets();
       "reset_start": test_reset_start();
       "reset_done": test_reset_done();
@@ -1492,8 +1871,8 @@ module montargis_icp_tb;
     ring.drain();
     repeat (8)
       @(negedge clk_core);
-    $display("[%0.1f ns] %s: done, ring words checked %0d, answered %0d, dropped at resets %0d", $realtime,
-             test_name, ring.words_checked, ring.words_replaced, ring.words_dropped);
+    $display("[%0.1f ns] %s: done, ring words checked %0d, answered %0d, dropped at resets %0d, ahead of a header %0d",
+             $realtime, test_name, ring.words_checked, ring.words_replaced, ring.words_dropped, ring.words_unaligned);
     $display("FIGURE cycles %0d", core_cycle);
     if (total_errors() == 0)
       $display("BENCH PASS");
