@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A second
-reading of the plan added cases R15 and R16. Each finding is listed with its failing case, the fix that the design
+reading of the plan added cases R15 to R18. Each finding is listed with its failing case, the fix that the design
 carries and the test or run that covers it. Bench runs are those of the top-level testbench (``+test=NAME``); cases
 are the reference model's, in tests/cases/.
 
@@ -91,8 +91,8 @@ are the reference model's, in tests/cases/.
      - The 380 ps insertion delay was at risk.
      - SRAM clock pins at the top of the macros at the platform's wire estimate give 410 to 435 ps.
      - moderate
-     - Macros are flipped so that clock pins sit at the bottom of the row, and the trunk runs on M6 and M7 under a
-       double-width rule.
+     - Macros are flipped so that clock pins sit at the bottom of the row, and the trunk runs on M6 and M7 at double
+       spacing. ASAP7 allows only fixed widths there, so the trunk keeps single width.
      - clock tree measurement on the routed database
    * - R12
      - The logic strip was overfilled east of the sampler.
@@ -128,3 +128,22 @@ are the reference model's, in tests/cases/.
      - START is refused while the ring's synchronized copy of the core reset is active, shown as
        ``STATUS.CORE_RESET``.
      - bench runs ``resets`` and ``reset_start`` (START refused while ``CORE_RESET``, reset swept over the START crossing)
+   * - R17
+     - After a ring reset, a data word whose header was lost could be written into another node's register.
+     - Packets H1 D1 H2 D2 H3 D3 pass back to back. H1, a write to a downstream node, has left ``ring_out`` when
+       ``rst_ring_n`` resets this block alone, and D1 to H3 are lost. D3 leaves without start of packet, and the
+       downstream node, still waiting for H1's data, writes D3 into H1's register.
+     - serious
+     - After its reset the node forwards and acts on no word until the first header, so the downstream node sees
+       a new header and drops H1.
+     - bench run ``ring`` (a second node behind the block, the reset swept over a back-to-back packet stream)
+   * - R18
+     - A ring reset in mid-frame left old stream words for the next iteration.
+     - ``rst_ring_n`` is pulsed at source row 100. Neither the core's streams nor the SoC's streamer are reset, so
+       the rest of both frames would be taken as rows 0 and up of the next iteration.
+     - serious
+     - The core's reset on either domain's reset clears every input and pair buffer and holds both ready outputs at
+       0 until the next START reaches the core. The SoC restarts both streams at their first word before START, as
+       :doc:`interface` states.
+     - bench run ``resets`` (each reset at source row 100 of a tall frame, ready held at 0, both frames restarted,
+       every result word compared)
