@@ -136,7 +136,9 @@ are the reference model's, in tests/cases/.
      - serious
      - After its reset the node forwards and acts on no word until the first header, so the downstream node sees
        a new header and drops H1.
-     - bench run ``ring`` (a second node behind the block, the reset swept over a back-to-back packet stream)
+     - bench run ``ring``: the reset swept over a back-to-back packet stream, no data word may leave before the first
+       header after the reset (this check fails on the RTL without the fix), and a second node behind the block
+       takes no cut packet
    * - R18
      - A ring reset in mid-frame left old stream words for the next iteration.
      - ``rst_ring_n`` is pulsed at source row 100. Neither the core's streams nor the SoC's streamer are reset, so

@@ -115,12 +115,13 @@ Size
 estimate made before the RTL, and synthesis and layout give the counts below. The specification's ceiling is
 170,000 cells, twice the estimate.
 
-==========================  ============  ===================================================  ==============
-stage                       cells         notes                                                run
-==========================  ============  ===================================================  ==============
-synthesis                   80,533        17,528 flops, 211 clock gates (and 12 SRAM macros)   synth_mac7_02
-routed, after the ECO       97,348        setup +8.1 ps and hold +9.4 ps in the flow's timing  route_mac7_01
-==========================  ============  ===================================================  ==============
+==========================  ============  =====================================================  ==============
+stage                       cells         notes                                                  run
+==========================  ============  =====================================================  ==============
+synthesis                   80,604        17,703 flops, 211 clock gates (and 12 SRAM macros)     synth_mac7_04
+routed, after the ECO       99,517        setup +6.9 ps and hold +9.3 ps in the flow's timing,   route_mac7_04
+                                          +4.9 ps (SS) and +7.2 ps (FF) in sign-off's timing
+==========================  ============  =====================================================  ==============
 
 Both counts leave out the macros and fill cells, and the routed count includes 3,920 tap and end-cap cells. At 14
 cells the block would take 250 points per thousand cycles, but synthesis gives about 30,000 more cells there
@@ -130,20 +131,22 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle (width to height). Utilization counts standard cells and macros over the core area,
-as OpenROAD's ``initialize_floorplan`` does, and is 63% at the floorplan with the scan-replaced netlist. The
-floorplan script derives the core from the synthesized area and prints it. The outline was derived once from the
-netlist at 7 cells and is frozen, so later netlists keep it and the script prints the utilization they reach. The
-figures below are those of route_mac7_01.
+as OpenROAD's ``initialize_floorplan`` does, and the target is 63% at the floorplan with the scan-replaced netlist.
+The floorplan script derives the core from the synthesized area and prints it. The outline was derived once from
+the first netlist at 7 cells and is frozen, so later netlists keep it and the script prints the utilization they
+reach. The figures below are those of route_mac7_04, whose netlist would give a core one row taller and one site
+narrower than the frozen one.
 
 =================================  ==============================================================================
 step                               result
 =================================  ==============================================================================
-area to place                      13,488.9 um2 of cells with scan flops and without synthesis buffers, plus
-                                   40,643.7 um2 for the twelve 20.33 x 166.6 um SRAMs, 54,132.6 um2 in all
-core area at 63%                   85,925 um2
-height at 3:2                      239.34 um, rounded to 886 rows of 0.27 um, 239.220 um
-width                              359.19 um, rounded to 6,652 sites of 0.054 um, 359.208 um
-core                               359.208 x 239.220 um (85,929.7 um2), 63.00% utilization, aspect 1.502
+area to place                      13,543.6 um2 of cells with scan flops and without synthesis buffers, plus
+                                   40,643.7 um2 for the twelve 20.33 x 166.6 um SRAMs, 54,187.3 um2 in all
+core area at 63%                   86,011.6 um2
+height at 3:2                      239.46 um, rounded to 887 rows of 0.27 um, 239.490 um
+width                              359.14 um, rounded to 6,651 sites of 0.054 um, 359.154 um
+frozen core                        359.208 x 239.220 um (85,929.7 um2) in 886 rows of 6,652 sites, 63.06%
+                                   utilization, aspect 1.502
 die                                core plus a 2.16 um margin on each side, 363.528 x 243.540 um (88,533.6 um2)
 =================================  ==============================================================================
 
@@ -161,25 +164,26 @@ sit together. A halo of 2.16 um keeps cells off the macro edges and out of the c
 The rest of the core lies around the macro row. The west column runs from the west edge of the core to the halo of
 the row, and the south strip spans the core below the row's halo. The strip is split at the middle of the core into
 the regions south_west and south_east. The floorplan script assigns each module to a region, divides the
-synthesized area of its modules by the region's free rows and prints the density. A box is given by its lower-left
-and upper-right corners.
+synthesized area of its modules by the region's free rows and prints the density. The last column gives the
+density that placement prints for each region, with the buffers and repair cells that it adds. A box is given by its
+lower-left and upper-right corners.
 
-==========  =====================  =======================================  =========  =========  =======
-region      box (um)               modules                                  rows       cells      density
+==========  =====================  =======================================  =========  =========  =======  =======
+region      box (um)               modules                                  rows       cells      density  placed
                                                                             (um2)      (um2)
-==========  =====================  =======================================  =========  =========  =======
-west        2.2 72.6 50.4 241.4    ``u_stream_in``, ``u_transform``,        8,147.6    2,646.5    32.5%
+==========  =====================  =======================================  =========  =========  =======  =======
+west        2.2 72.6 50.4 241.4    ``u_stream_in``, ``u_transform``,        8,147.6    2,639.2    32.4%    27.9%
                                    ``u_project``
-south_west  2.2 2.2 181.8 72.6     ``u_jacobian``, ``u_sampler``,           12,620.2   6,051.6    48.0%
+south_west  2.2 2.2 181.8 72.6     ``u_jacobian``, ``u_sampler``,           12,620.2   6,134.0    48.6%    57.6%
                                    ``u_band_buffer`` logic,
                                    ``u_ring_node``, ``u_control``,
                                    top-level cells
-south_east  181.8 2.2 361.4 72.6   ``u_accumulator``                        12,608.2   4,790.8    38.0%
-==========  =====================  =======================================  =========  =========  =======
+south_east  181.8 2.2 361.4 72.6   ``u_accumulator``                        12,608.2   4,770.4    37.8%    36.9%
+==========  =====================  =======================================  =========  =========  =======  =======
 
-The standard cells fill 40.4% of the free rows overall, which leaves room for the buffers and repair cells that
-placement and routing add. In the south strip the sampler keeps its capture registers at the channel mouths, and the
-band control and gather address sit under the macro row.
+The standard cells fill 40.6% of the free rows overall at the floorplan and 42.5% after placement, which leaves
+room for the clock tree and the repair cells that routing adds. In the south strip the sampler keeps its capture
+registers at the channel mouths, and the band control and gather address sit under the macro row.
 
 Pins follow the data flow. Both streams enter on the west edge (source in the lower half, target in the upper half),
 and the ring, clocks, resets, ``iter_done`` and scan pins are on the south edge. Their positions are tabled in
@@ -208,15 +212,15 @@ of the strip are shared out among the bands in proportion.
 ==============  ====================  =========  =====  ===========  ======  =========
 column          x (um)                registers  lanes  lanes a row  bits    flop rows
 ==============  ====================  =========  =====  ===========  ======  =========
-Jacobian        80.32 to 158.01       3,678      133    47           0-63    112
+Jacobian        78.53 to 158.01       3,852      136    49           0-63    114
 distribution    158.01 to 181.76      1,906      90     14           0-32    157
 MAC cell k      181.76 + 25.35 k      489        32     15           0-63    68
                 to 181.76 + 25.35
                 (k + 1), k = 0 to 6
 ==============  ====================  =========  =====  ===========  ======  =========
 
-The plan sets 9,007 registers, every one of them on a free site. The figures are those of the slice plan log of
-route_mac7_02. After routing, each planned register must lie within 2 um of its site.
+The plan sets 9,181 registers, every one of them on a free site. The figures are those of the slice plan log of
+route_mac7_04. After routing, each planned register must lie within 2 um of its site.
 
 Power grid
 ----------
