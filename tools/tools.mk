@@ -59,12 +59,14 @@ cd $(1) && $(EQCHECK) --config job.yaml > check.log 2>&1; status=$$?; tail -15 c
   echo "equivalence exit $$status"; exit $$status
 endef
 
-# Prove the routed netlist $(2) equal to the sources $(3) in folder $(1), with scan held off.
-# The folder's stamp is kept, so that an unchanged netlist is not checked again.
-# The copy of the netlist loses its fill and tap cells, which have no function, and its scan outputs, which
-# become plain wires because the reference has them removed too. The synthesis stages of $(5) are the hints.
+# Prove the routed netlist $(2) equal to the synthesized netlist $(3) in folder $(1), with scan held off. The
+# synthesized netlist is proved equal to the RTL by prove_equal, so the two proofs together take the routed netlist
+# to the RTL. Against the RTL directly the search found no register relation at 7 MAC cells (INCONCLUSIVE, exit 2,
+# in 465 s and again in 710 s with the resets named), while against the synthesized netlist it proves in minutes.
+# The copies lose their fill and tap cells, which have no function, and their scan outputs, which become plain wires.
 define prove_routed_equal
 test -s $(2) || { echo "$(2) is missing: make final writes it"; exit 1; }
+test -s $(3) || { echo "$(3) is missing: make synth writes it"; exit 1; }
 find $(1) -mindepth 1 -maxdepth 1 ! -name inputs.sha256 -exec rm -rf {} +
 mkdir -p $(1)/in
 sed -E -e '/^ (FILLER|FILLERxp5|TAPCELL|DECAP)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$/d' \
@@ -72,10 +74,9 @@ sed -E -e '/^ (FILLER|FILLERxp5|TAPCELL|DECAP)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^ ]
 grep -qE '^ wire (\[[0-9]+:0\] )?scan_out;$$' $(1)/in/net.v || { echo "$(2): scan_out is no output port"; exit 1; }
 ! grep -qE '^ +(FILLER|TAPCELL|DECAP)|^ +scan_out\)' $(1)/in/net.v \
   || { echo "$(2): fill cells or scan_out left in the copy"; exit 1; }
-$(GATESYN) ref --top montargis_icp -G MAC_CELLS=$(MAC_CELLS) $(addprefix -I ,$(4)) --remove-port scan_out \
-  $(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS) --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) \
-  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
-cp -r $(5) $(1)/in/stages
+sed -E -e 's/, scan_out\);$$/);/' -e 's/^  output (\[[0-9]+:0\] )?scan_out;$$/  wire \1scan_out;/' $(3) > $(1)/in/syn.v
+grep -qE '^  wire (\[[0-9]+:0\] )?scan_out;$$' $(1)/in/syn.v || { echo "$(3): scan_out is no output port"; exit 1; }
+! grep -qE 'scan_in, scan_out\);$$' $(1)/in/syn.v || { echo "$(3): scan_out left in the port list"; exit 1; }
 { cat tools/eqcheck_routed.yaml; echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; \
   echo "threads: $(THREADS)"; } > $(1)/job.yaml
 cd $(1) && $(EQCHECK) --config job.yaml > check.log 2>&1; status=$$?; tail -15 check.log; \
