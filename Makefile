@@ -69,16 +69,17 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
 
 eqcheck: $(EQCHECK_DIR)/passed
 
-# Equivalence of the routed netlist with the RTL in functional mode, scan held off.
+# Equivalence of the routed netlist with the RTL in functional mode, scan held off: the routed netlist is proved
+# equal to the synthesized one, which the step above proves equal to the RTL.
 # The routed netlist is taken as it lies and not remade, so that the check never starts a layout run.
 ROUTED_NETLIST ?= $(FLOW_DIR)/final.v
 EQCHECK_ROUTED_DIR ?= $(shell readlink -f build)/eqcheck_routed
 
 $(EQCHECK_ROUTED_DIR)/inputs.sha256: FORCE
-	$(call stamp,sha256sum $(ROUTED_NETLIST) $(RTL_FILES) $(EQCHECK_ROUTED_SCRIPTS); $(TOOL_VERSIONS))
+	$(call stamp,sha256sum $(ROUTED_NETLIST) $(NETLIST) $(EQCHECK_ROUTED_SCRIPTS); $(TOOL_VERSIONS))
 
-$(EQCHECK_ROUTED_DIR)/passed: $(EQCHECK_ROUTED_DIR)/inputs.sha256
-	$(call prove_routed_equal,$(EQCHECK_ROUTED_DIR),$(ROUTED_NETLIST),$(RTL_FILES),$(RTL_INCLUDES),$(SYNTH_DIR)/stages)
+$(EQCHECK_ROUTED_DIR)/passed: $(EQCHECK_ROUTED_DIR)/inputs.sha256 $(EQCHECK_DIR)/passed
+	$(call prove_routed_equal,$(EQCHECK_ROUTED_DIR),$(ROUTED_NETLIST),$(NETLIST))
 	touch $@
 
 eqcheck-routed: $(EQCHECK_ROUTED_DIR)/passed
