@@ -62,53 +62,58 @@ same times.
 Results
 -------
 
-The figures below are from run power_windows_mac14, on the routed layout at ``MAC_CELLS`` = 14 after its timing ECO
-(die 379.188 x 254.340 um, 126,995 cells without fill and taps), with its extracted parasitics, at commit 4f314b4
-with local changes. The layout to be signed off, at the planned size of 7 MAC cells, is not measured here. The
-windows were:
+The figures below are from the idle-power check of run signoff_mac7_01, which ``make signoff`` ran from a clean
+checkout of commit 0960111 on the signed-off layout (route_mac7_04, 95,597 cells without fill and taps), with its
+extracted parasitics. The windows were:
 
 ===========  =========  =========  ==================
 window       from (ns)  to (ns)    annotated pins
 ===========  =========  =========  ==================
-full load    3,302      32,542     494,107 of 494,123
-idle         33,182     36,181     494,107 of 494,123
+full load    3,302      61,779     372,877 of 372,878
+idle         62,439     65,438     372,877 of 372,878
 ===========  =========  =========  ==================
 
-The 16 pins without activity have no net in the netlist. Power at TT (0.70 V, 25 C), in mW:
+Power at TT (0.70 V, 25 C), in mW:
 
 ==================  =========  =========
 part                full load  idle
 ==================  =========  =========
-clock network       15.481     2.791
-sequential          31.528     1.701
-combinational       41.329     0.000
-leakage             0.240      0.371
-standard cells      88.579     4.863
+clock network       8.509      2.234
+sequential          16.679     1.506
+combinational       21.132     0.000
+leakage             0.176      0.258
+standard cells      46.495     3.998
 SRAMs (12 x 3 mW)   36         36
 ==================  =========  =========
 
 Clock network, sequential and combinational are dynamic power, internal and switching. The clock network is the
 clock buffers and clock gates, and the flops' own clock pins count as sequential. Leakage is that of all standard
 cells. It depends on the state of each cell's inputs, which is why it is higher at idle. Idle standard-cell power is
-5.49% of full load, against the limit of 15%.
+8.60% of full load, against the limit of 15%. The idle share is higher than at 14 cells (5.49% in run
+power_windows_mac14, on the routed layout of that size), because full load at 7 cells does half the work in each
+cycle while the clock trunk and the ungated port registers cost the same.
 
 The report of the run reads::
 
+    run          idle-power, commit 0960111
+    layout       build/flow/final.def
+    parasitics   build/flow/11_eco.spef (151 drivers without parasitics)
+
     window       from ns    to ns           annotated pins
-    full load       3302    32542    494107/494123 99.997%
-    idle           33182    36181    494107/494123 99.997%
+    full load       3302    61779   372877/372878 100.000%
+    idle           62439    65438   372877/372878 100.000%
 
     mW            clock network      sequential   combinational         leakage           total
-    full load            15.481          31.528          41.329           0.240          88.579
-    idle                  2.791           1.701           0.000           0.371           4.863
+    full load             8.509          16.679          21.132           0.176          46.495
+    idle                  2.234           1.506           0.000           0.258           3.998
 
-    Clock network, sequential and combinational are dynamic power (internal and switching), leakage is that of all three.
-    SRAMs        12 x 3 mW = 36 mW, apart from the standard cells
-
-    idle / full load  5.49%  (limit 15%)
-    annotated pins    99.997%  (at least 95%)
+    idle / full load  8.60%  (limit 15%)
+    annotated pins    100.000%  (at least 95%)
 
     IDLE POWER PASS
+
+Sign-off's own power check of the same run read 89.5 mW for the whole block over the full-load window at TT, of
+which its figures give 43.9 mW to the macros, with 100% of pins annotated.
 
 To bring this section up to date, run ``make idle-power`` on the layout and take its figures from the lines of
 ``idle_power.rpt`` above, with the run, layout and commit from its first lines.
