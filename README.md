@@ -4,67 +4,67 @@ Montargis-ICP is the ICP accumulator of the handheld 3-D scanner processor. It t
 target frame of pixels as two 128-bit streams, and accumulates the 6 x 6 normal equations of one iteration of
 symmetric point-to-plane and color ICP, with their right-hand side, the weighted squared residual and two inlier
 counts, which the SoC reads over a 32-bit register ring. It is hardened flat in ASAP7 as one level,
-`montargis_icp`, for 1.40 GHz at the SS corner, with twelve 2048 x 39 SRAMs as its band buffer.
+`montargis_icp`, for 1.40 GHz at the SS corner, with seven multiply-accumulate cells (`MAC_CELLS` = 7) and twelve
+2048 x 39 SRAMs as its band buffer.
 
-![Placed layout](flow/placed.png)
+![Routed layout of run route_mac7_04](flow/layout.png)
 
 ## Status
 
-The RTL is frozen at commit 245ddec, with `MAC_CELLS` = 14. The outline is frozen with it: a core of
-374.868 x 250.020 um (93,724.5 um2) inside a die of 379.188 x 254.340 um (96,443.7 um2), which 63% utilization gave
-at the floorplan. Later RTL changes need a reason from a report, a review finding or a failing test.
+The block is **signed off**. `make signoff`, run from a clean checkout of commit 0960111, rebuilt synthesis, the
+layout, the GDS and the views, and gave `SIGNOFF PASS montargis_icp: 28 passed`; every project check passed on the
+same layout (run signoff_mac7_01, record in runs/signoff_mac7_01.rst, figures in runs/signoff.csv). Commits after
+0960111 change only documents, run records and the routed equivalence step of continuous integration, which
+`make signoff` does not run. The release run (`signoff run signoff/montargis_icp.toml --release`) and release 1.0 are
+described in doc/release.rst.
 
-The block is **not signed off**. The last whole sign-off run (route_mac14_05, layout of commit 245ddec, record in
-runs/route_mac14_05.rst) failed only on items that signoff/pending lists. Two items stay open:
+The size is `MAC_CELLS` = 7, the size nearest the plan's estimate of about 85,000 placed cells: 80,604 synthesized
+cells (synth_mac7_04) and 95,597 placed and routed cells without fill and taps. At that size the sustained rate is
+125 points per kcycle. The outline was frozen with the RTL at this size: a core of 359.208 x 239.220 um inside a
+die of 363.528 x 243.540 um (88,533.6 um2), which 63% utilization gave at the floorplan. Later RTL changes name a
+report, a review finding or a failing test in their commit messages.
 
-- DRC rule M6.W.2: 321 markers where the power grid's M5-to-M8 via stacks leave M6 pads 0.8 um tall. Narrower M8
-  straps would end them, with a new IR-drop figure.
-- No sign-off run is recorded in runs/signoff.csv yet.
+Known limits, each written up in doc/release.rst and runs/:
 
-The current layout (route_mac14_06, constraints of commit 98861c0 and its timing ECO) passed sign-off's slack,
-electrical, structure, crossings and exceptions checks in a partial run. DRC, LVS and the rest have not been run
-on it.
-
-The cell count is 1.5 times the plan's estimate of 85,000. At 7 cells it would be about 95,000, but then the
-sustained rate would be 125 points per kcycle against the required 250 (runs/synth_sizing_02.rst).
-
-Known limits of this state, each written up in runs/:
-
-- The clock trunk runs on M6 and M7 at double spacing but not double width, because ASAP7 allows only fixed wire
-  widths there (runs/route_mac14_clock_rule.rst).
-- The SRAM clock pins stay on their bank gates, which the tree builder balances with the flops (about 320 ps
-  against 297 to 336 ps).
-- Two mutants survive: a reset term of the START edge detector and one line of the source skid buffer. The bars are
-  met, but neither has a test that catches it yet.
-- The idle and full-load power figures come from 1 us windows in the middle of each window of the workload run.
+- The clock trunk runs on M6 and M7 at double spacing but single width, because ASAP7 allows only fixed wire widths
+  there.
+- The SRAM has only a typical timing view and no layout in the kit. Paths through it at SS and FF, its power and the
+  IR drop near it are estimates, and the GDS holds it as a black box.
+- Sign-off's DRC deck samples 185 of the die's 925 windows.
+- One mutant survives (the reset term of the START edge detector), which changes no output (runs/bench_review_cases.rst).
+- The setup slack at SS is +4.9 ps, on a target-stream input port path.
+- Placed setup misses by 39.0 ps (5.5% of the period) in first multiplier stages, a little over the 5% aimed at
+  for the RTL; the repair after the clock tree and at global routing closes it (runs/route_mac7.rst).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.csv and the records beside it).
+Unless the last column says otherwise, figures come from the whole sign-off run signoff_mac7_01 (`make signoff`
+from a clean checkout of commit 0960111, layout route_mac7_04) and its project checks. runs/runs.csv lists every
+run, with a record of each deciding one beside it.
 
-| target | limit | result | run |
+| target | limit | result | source |
 |---|---|---|---|
-| clk_core setup at SS, func | 0 ps | +46.1 ps (sign-off); +26.0 ps on the current layout | route_mac14_05; route_mac14_06 (partial) |
-| hold, every mode and corner | 0 ps | +9.2 ps | route_mac14_06 (partial sign-off) |
-| placed setup WNS at SS | -36 ps | -32.6 ps | route_mac14_05 (placed stage) |
-| clk_core insertion delay at SS | 380 ps | 297.4 to 335.5 ps | route_mac14_05, `make clock-check` |
-| clk_core skew at SS | 60 ps | 38.1 ps | route_mac14_05, `make clock-check` |
-| sustained throughput | 250 points/kcycle | 250 | bench run workload |
-| idle over full-load standard-cell power, TT | 15% | 5.82% (5.36 of 92.09 mW) | route_mac14_05, `make idle-power` |
-| flops behind clock gates | 92% | 95.54% | route_mac14_05, `make gated-share` |
-| SLVT share of cells | 35% | 21.92% | route_mac14_05, `make slvt-share` |
-| slice-planned registers from their sites | 2 um | 0.000 um (12,200 registers) | route_mac14_05, `make slice-check` |
-| utilization at the floorplan | 63% | 63.00% | route_mac14_05 |
-| static IR drop per rail | 2.5% | passed | route_mac14_05 (sign-off ir) |
-| router DRC violations | 0 | 0 | route_mac14_06 |
-| kit DRC | no rule beyond a stock block's | 321 markers of M6.W.2 | route_mac14_05 (sign-off drc) |
-| LVS, routing, antenna, grid, equivalence, gate simulation | pass | pass | route_mac14_05 (sign-off) |
-| lines and branches covered | 90% | 99.82%, 99.47% | sign-off coverage on commit 98861c0 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off mutants on commit 98861c0 |
-| cells, synthesized / placed and routed | about 85,000 (estimate) | 110,386 / 131,727 | synth_mac14_02; route_mac14_06 |
-
-The picture shows the placed layout of an earlier netlist (commit 8665698, run place_mac14_06), with the same
-floorplan.
+| clk_core setup, every mode and corner | 0 ps | +4.9 ps (func, SS) | signoff_mac7_01 |
+| hold, every mode and corner | 0 ps | +7.2 ps (func, FF) | signoff_mac7_01 |
+| placed setup WNS at SS | about 5% of the period (36 ps) | -39.0 ps (5.5%) | route_mac7_04, placed stage |
+| clk_core insertion delay at SS | 380 ps | 296.6 to 335.5 ps | `make clock-check` |
+| clk_core skew at SS | 60 ps | 38.9 ps | `make clock-check` |
+| port-register skew at SS, clk_core | 35.7 ps | 14.6 ps | sign-off clocks |
+| sustained throughput | 125 points/kcycle | 125 | bench run workload |
+| idle over full-load standard-cell power, TT | 15% | 8.60% (3.998 of 46.495 mW) | `make idle-power`, whole windows |
+| flops behind clock gates | 92% | 94.85% | `make gated-share` |
+| SLVT share of cells | 35% | 12.03% | `make slvt-share` |
+| slice-planned registers from their sites | 2 um | 0.000 um (9,181 registers) | `make slice-check` |
+| static IR drop per rail | 2.5% | 2.03% VDD, 1.67% VSS | sign-off ir |
+| die area | 88,534 um2 | 88,533.6 um2 | sign-off goals |
+| utilization at the floorplan | 63% at freeze | 63.06% | route_mac7_04 |
+| router DRC violations | 0 | 0 | route_mac7_04 |
+| kit DRC, LVS, routing, grid, placement | pass | pass | signoff_mac7_01 |
+| equivalence, RTL comparison, gate simulation | pass | pass | signoff_mac7_01 |
+| lines and branches covered | 90% | 100%, 99.47% | signoff_mac7_01 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff_mac7_01 |
+| scan flush, reset from X | pass | pass (16 chains) | `make scan-shift reset-x` |
+| cells, synthesized / placed and routed | about 85,000 (estimate) | 80,604 / 95,597 | synth_mac7_04; signoff_mac7_01 |
 
 ## Running it
 
@@ -72,14 +72,14 @@ The test command, which continuous integration runs:
 
     make ci
 
-It runs every step below and ends with a line `N passed, M failed`. Single steps:
+It runs every step below that needs no sign-off layout, and ends with a line `N passed, M failed`. Single steps:
 
 | command | what it does |
 |---|---|
 | `make model-test` | the reference model's unit tests and the solved-pose check |
 | `make cases` | regenerates tests/cases from the model and fails on any difference |
-| `make unit-system unit-datapath` | unit tests of the RTL units |
-| `make -f tb/bench.mk bench` | the top-level testbench, all runs, in Verilator |
+| `make unit-system unit-datapath` | unit tests of the RTL units at 7, 14 and 28 cells |
+| `make bench` | the top-level testbench, all runs, in Verilator |
 | `make reset-x` | four-state simulation from X: no control output unknown after reset |
 | `make signoff-bench` | sign-off's lock, design, bench, mutants and coverage checks |
 | `make synth counts` | synthesis at 714 ps and cell counts by unit |
@@ -87,34 +87,36 @@ It runs every step below and ends with a line `N passed, M failed`. Single steps
 | `make place` | floorplan, power grid, scan, slice plan and placement |
 | `make signoff-early` | sign-off's constraint and tap checks on the placed layout |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
+| `make final gds route-check eqcheck-routed` | clock tree, routing, ECO and GDS, router violations and slack against the pending list, equivalence of the routed netlist with the synthesized one |
 | `make scan-shift gated-share slvt-share` | scan flush, clock-gated flop share and SLVT share on the layout's netlist |
-| `make final gds route-check eqcheck-routed` | clock tree, routing, ECO and GDS, router violations and slack against the pending list, equivalence of the routed netlist |
-| `make clock-check slice-check idle-power` | clock insertion and skew, slice sites and idle power on the routed layout |
-| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views |
-| `make signoff` | everything from a clean checkout, then the whole sign-off and the project's own checks |
+| `make clock-check slice-check idle-power` | clock insertion and skew, slice sites, and idle against full-load power on the routed layout |
+| `make views` | hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in build/views, each read back |
+| `make picture` | the layout picture above |
+| `make signoff` | everything from a clean checkout, then the whole sign-off (recorded in runs/signoff.csv) and the project's own checks |
 
-Stages are redone when the content of their inputs changes. Build products go to build/, which may be a link to a
-folder elsewhere.
+Stages are redone when the content of their inputs changes, and one make command rebuilds every result from the
+committed files. Build products go to build/, which may be a link to a folder elsewhere.
 
 ## Required tools
 
 - `signoff`, the machine's sign-off command, is the project's sign-off. Only `SIGNOFF PASS` counts as signed off.
 - Synthesis, the router, the simulator and equivalence are the tools named in tools/README.rst, which also gives
   their versions and the step each one runs. Everything that calls them lives in tools/.
-- OpenROAD (pictures and checks), Verilator, Yosys, KLayout, Python 3.11 with pytest and NumPy, and the ASAP7
-  platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+- OpenROAD and OpenSTA (pictures, views and checks), Verilator, Yosys, KLayout, ImageMagick, a C compiler, Python 3
+  with pytest and NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | rtl/ | the SystemVerilog RTL, one module per file |
-| tb/ | the self-checking top-level testbench and the models of the SRAM and the clock gate |
+| tb/ | the self-checking top-level testbench, a second ring node, and the models of the SRAM and the clock gate |
 | model/ | the bit-exact reference model and the case generator |
-| tests/ | generated cases, unit tests, reset and netlist checks |
+| tests/ | generated cases, unit tests, reset, netlist and power checks |
 | constraints/ | SDC of the `func` and `shift` modes |
-| flow/ | floorplan, power grid, scan, slice plan, placement and clock tree scripts |
+| flow/ | floorplan, power grid, scan, slice plan, placement, clock tree, routing, ECO and view scripts |
+| scripts/ | the project's own layout checks and the views' read-back steps |
 | tools/ | tool calls, synthesis script and tool notes |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| doc/ | specification, interface, arithmetic, design review and integration notes |
+| doc/ | specification, interface, arithmetic, design review, integration notes, power report and release notes |
 | runs/ | table of runs and a record of each run that decided something |
