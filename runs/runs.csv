@@ -28,3 +28,4 @@ synth_mac7_04,2026-12-24,321c326,synthesis,n/a,n/a,n/a,n/a,n/a,13544,80604
 route_mac7_03,2026-12-24,321c326,routed and streamed,0.0063,0.0000,0.0093,0,0,15103,99331
 route_mac7_04,2026-12-24,f81b808,routed and streamed,0.0069,0.0000,0.0093,0,0,15116,99517
 signoff_mac7_01,2026-12-24,0960111,signed off (SIGNOFF PASS),0.0049,0.0000,0.0072,0,0,15002,95597
+release_mac7_01,2026-12-24,0960111,released (SIGNOFF PASS with --release),0.0049,0.0000,0.0072,0,0,15002,95597

@@ -64,3 +64,19 @@ What was not checked
   near it are estimates, and the GDS holds it as a black box.
 - Activity for power comes from a zero-delay run, so glitch power is left out.
 - The setup slack of +4.9 ps at SS is on the target stream's input port path, against a budget of 320 ps.
+
+Release run
+-----------
+
+On the same build, ``signoff run signoff/montargis_icp.toml --release -j 4`` (run release_mac7_01) took 86 minutes
+and ended::
+
+    PASS  gatesim      22 of 22 items passed, 4534 s
+    PASS  mutants      2 of 2 items passed, 5097 s
+    PASS  drc          3 of 3 items passed, 5115 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS montargis_icp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report marks the run as a release. The record check compared its figures with runs/signoff.csv as written by
+signoff_mac7_01.

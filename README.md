@@ -15,8 +15,9 @@ The block is **signed off**. `make signoff`, run from a clean checkout of commit
 layout, the GDS and the views, and gave `SIGNOFF PASS montargis_icp: 28 passed`; every project check passed on the
 same layout (run signoff_mac7_01, record in runs/signoff_mac7_01.rst, figures in runs/signoff.csv). Commits after
 0960111 change only documents, run records and the routed equivalence step of continuous integration, which
-`make signoff` does not run. The release run (`signoff run signoff/montargis_icp.toml --release`) and release 1.0 are
-described in doc/release.rst.
+`make signoff` does not run. This is **release 1.0** (doc/release.rst): on the same build, `signoff run
+signoff/montargis_icp.toml --release` gave `SIGNOFF PASS montargis_icp: 29 passed` with the release bars and
+nothing open (run release_mac7_01).
 
 The size is `MAC_CELLS` = 7, the size nearest the plan's estimate of about 85,000 placed cells: 80,604 synthesized
 cells (synth_mac7_04) and 95,597 placed and routed cells without fill and taps. At that size the sustained rate is
