@@ -1,5 +1,7 @@
 # Testbench build and runs
 
+include tools/sim.mk
+
 BENCH_DIR     ?= build/tb
 BENCH_PERIOD  ?= 0.714
 BENCH_JOBS    ?= 2
@@ -24,7 +26,7 @@ BENCH_RUNS := \
 	"+test=reset_done +seed=6 +points=20" \
 	"+test=cases +list=wrap,small"
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-sim
 
 bench-build: $(BENCH_BIN)
 
@@ -50,6 +52,38 @@ bench: $(BENCH_BIN)
 		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
 			printf '%-70s FAIL  %6.2f s  %s\n' "$$name" $$seconds "$$log"; \
 			grep -m 5 'ERROR\|BENCH FAIL' $$log; \
+			failed=1; \
+		else \
+			printf '%-70s pass  %6.2f s\n' "$$name" $$seconds; \
+		fi; \
+	done; \
+	exit $$failed
+
+# Run every entry in the simulator, which compiles and runs at once, and fail as bench does.
+# A run that starts Verilator from random register values starts the block from a random state of the same seed.
+BENCH_SIM_DIR ?= $(BENCH_DIR)/sim
+
+bench-sim: SIM_TIMESCALE = 1ns/1ps
+bench-sim:
+	@failed=0; \
+	for args in $(BENCH_RUNS); do \
+		name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
+		log=$(BENCH_SIM_DIR)/$$(echo $$name | tr '=,' '-_').log; \
+		seed=$$(echo $$args | sed -n '/+verilator+rand+reset+2/s/.*+verilator+seed+\([0-9]*\).*/\1/p'); \
+		start=$$(date +%s.%N); \
+		if [ -n "$$seed" ]; then \
+			$(call simulate_random,$(BENCH_SIM_DIR),$(BENCH_TOP),$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES),\
+				$$args +period_ns=$(BENCH_PERIOD),$$log,montargis_icp,$$seed); \
+		else \
+			$(call simulate,$(BENCH_SIM_DIR),$(BENCH_TOP),$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES),\
+				$$args +period_ns=$(BENCH_PERIOD),$$log); \
+		fi; \
+		status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		last=$$(tail -1 $$log); \
+		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+			printf '%-70s FAIL  %6.2f s  %s\n' "$$name" $$seconds "$$log"; \
+			grep -m 5 'ERROR\|BENCH FAIL\|error' $$log; \
 			failed=1; \
 		else \
 			printf '%-70s pass  %6.2f s\n' "$$name" $$seconds; \

@@ -1,5 +1,7 @@
 # Datapath unit tests: make -f tests/unit/datapath.mk unit-datapath
 
+include tools/sim.mk
+
 DATAPATH_BUILD ?= build/rtl_datapath
 DATAPATH_SLOTS ?= 3000
 DATAPATH_CELLS ?= 7 14 28
@@ -10,9 +12,13 @@ VERILATOR ?= verilator
 PYTHON ?= python3
 export PYTHONDONTWRITEBYTECODE := 1
 
-.PHONY: unit-datapath lint-datapath elab-datapath gating-datapath check-datapath-ref $(addprefix unit-,$(DATAPATH_UNITS))
+.PHONY: unit-datapath unit-datapath-open lint-datapath elab-datapath gating-datapath check-datapath-ref \
+  $(addprefix unit-,$(DATAPATH_UNITS)) $(addsuffix -sim,$(addprefix unit-,$(DATAPATH_UNITS)))
 
-unit-datapath: $(addprefix unit-,$(DATAPATH_UNITS))
+# The simulator runs the unit tests, and Verilator keeps the same tests as a second opinion
+unit-datapath: $(addsuffix -sim,$(addprefix unit-,$(DATAPATH_UNITS)))
+
+unit-datapath-open: $(addprefix unit-,$(DATAPATH_UNITS))
 
 # Build and run one unit at every size, then a run that must fail on a corrupted expected value
 define datapath_unit
@@ -31,7 +37,27 @@ unit-$(1):
 	done
 endef
 
+# The same in the simulator, which compiles and runs at once
+define datapath_unit_sim
+unit-$(1)-sim:
+	@$(PYTHON) tests/unit/gen_datapath_cases.py $(1) $(DATAPATH_BUILD)/$(1)/cases --slots $(DATAPATH_SLOTS)
+	@$(PYTHON) tests/unit/gen_datapath_cases.py $(1) $(DATAPATH_BUILD)/$(1)/wrong --slots 400 --wrong
+	@set -e; for cells in $(DATAPATH_CELLS); do \
+	  $(call simulate,$(DATAPATH_BUILD)/$(1)/sim,tb_$(1),$(DATAPATH_RTL) $(DATAPATH_GATE) rtl/icp_$(1).sv tests/unit/tb_$(1).sv,\
+	    +cases=$(DATAPATH_BUILD)/$(1)/cases,$(DATAPATH_BUILD)/$(1)/sim/run_$$$$cells.log,MAC_CELLS=$$$$cells,tests/unit) \
+	    || { tail -20 $(DATAPATH_BUILD)/$(1)/sim/run_$$$$cells.log; exit 1; }; \
+	  cat $(DATAPATH_BUILD)/$(1)/sim/run_$$$$cells.log; \
+	  grep -q '^PASS' $(DATAPATH_BUILD)/$(1)/sim/run_$$$$cells.log; \
+	  $(call simulate,$(DATAPATH_BUILD)/$(1)/sim,tb_$(1),$(DATAPATH_RTL) $(DATAPATH_GATE) rtl/icp_$(1).sv tests/unit/tb_$(1).sv,\
+	    +cases=$(DATAPATH_BUILD)/$(1)/wrong,$(DATAPATH_BUILD)/$(1)/sim/wrong_$$$$cells.log,MAC_CELLS=$$$$cells,tests/unit) \
+	    || { tail -20 $(DATAPATH_BUILD)/$(1)/sim/wrong_$$$$cells.log; exit 1; }; \
+	  grep -q '^FAIL' $(DATAPATH_BUILD)/$(1)/sim/wrong_$$$$cells.log || { echo "corrupted case passed at MAC_CELLS $$$$cells"; exit 1; }; \
+	  echo "unit $(1) in the simulator at MAC_CELLS $$$$cells: pass, corrupted case caught"; \
+	done
+endef
+
 $(foreach unit,$(DATAPATH_UNITS),$(eval $(call datapath_unit,$(unit))))
+$(foreach unit,$(DATAPATH_UNITS),$(eval $(call datapath_unit_sim,$(unit))))
 
 lint-datapath:
 	@set -e; for cells in $(DATAPATH_CELLS); do for unit in $(DATAPATH_UNITS); do \

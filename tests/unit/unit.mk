@@ -1,5 +1,7 @@
 # System unit tests: make -f tests/unit/unit.mk unit-system
 
+include tools/sim.mk
+
 SYSTEM_BUILD ?= build/rtl_system/unit
 SYSTEM_CELLS ?= 7 14 28
 VERILATOR ?= verilator
@@ -19,9 +21,13 @@ SYSTEM_OWN := rtl/icp_sync.sv rtl/icp_clock_gate.sv rtl/icp_sram_2048x39.sv rtl/
   rtl/icp_csa_tree.sv rtl/icp_mac_cell.sv rtl/icp_accumulator.sv rtl/icp_skid_buffer.sv rtl/icp_stream_in.sv \
   rtl/icp_band_buffer.sv rtl/icp_control.sv rtl/icp_ring_node.sv rtl/montargis_icp.sv
 
-.PHONY: unit-system unit-mac-cell unit-sram-model unit-band-buffer lint-system elab-system
+.PHONY: unit-system unit-system-open unit-mac-cell unit-sram-model unit-band-buffer lint-system elab-system \
+  unit-mac-cell-sim unit-sram-model-sim unit-band-buffer-sim
 
-unit-system: unit-sram-model unit-mac-cell unit-band-buffer
+# The simulator runs the unit tests, and Verilator and Icarus keep the same tests as a second opinion
+unit-system: unit-sram-model-sim unit-mac-cell-sim unit-band-buffer-sim
+
+unit-system-open: unit-sram-model unit-mac-cell unit-band-buffer
 
 # Run the SRAM model in four states, then the same test on an OR-on-write copy, which must fail
 unit-sram-model:
@@ -35,6 +41,19 @@ unit-sram-model:
 	$(VVP) -n $(SYSTEM_BUILD)/sram/tb_or > $(SYSTEM_BUILD)/sram/or_on_write.log
 	grep -q '^FAIL' $(SYSTEM_BUILD)/sram/or_on_write.log || { echo "OR-on-write model passed"; exit 1; }
 	@echo "unit sram model: pass, OR-on-write model caught"
+
+# The same in the simulator
+unit-sram-model-sim:
+	$(call simulate,$(SYSTEM_BUILD)/sram_sim,tb_sram_model,tests/unit/tb_sram_model.sv tb/models/fakeram7_2048x39.sv,,\
+	  $(SYSTEM_BUILD)/sram_sim/run.log) || { tail -20 $(SYSTEM_BUILD)/sram_sim/run.log; exit 1; }
+	cat $(SYSTEM_BUILD)/sram_sim/run.log
+	grep -q '^PASS' $(SYSTEM_BUILD)/sram_sim/run.log
+	sed 's/mem\[addr_in\] <= wd_in;/mem[addr_in] <= wd_in | mem[addr_in];/' tb/models/fakeram7_2048x39.sv \
+	  > $(SYSTEM_BUILD)/sram_sim/or_on_write.sv
+	$(call simulate,$(SYSTEM_BUILD)/sram_sim,tb_sram_model,tests/unit/tb_sram_model.sv $(SYSTEM_BUILD)/sram_sim/or_on_write.sv,,\
+	  $(SYSTEM_BUILD)/sram_sim/or_on_write.log) || { tail -20 $(SYSTEM_BUILD)/sram_sim/or_on_write.log; exit 1; }
+	grep -q '^FAIL' $(SYSTEM_BUILD)/sram_sim/or_on_write.log || { echo "OR-on-write model passed"; exit 1; }
+	@echo "unit sram model in the simulator: pass, OR-on-write model caught"
 
 # Build one test bench at every size, run it, then run it against a corrupted reference, which must fail
 define system_unit
@@ -51,8 +70,27 @@ unit-$(1):
 	done
 endef
 
+# The same in the simulator, which compiles and runs at once
+define system_unit_sim
+unit-$(1)-sim:
+	@set -e; for cells in $(SYSTEM_CELLS); do \
+	  $(call simulate,$(SYSTEM_BUILD)/$(1)/sim,tb_$(2),$(3) $(SYSTEM_MODELS) tests/unit/tb_$(2).sv,,\
+	    $(SYSTEM_BUILD)/$(1)/sim/run_$$$$cells.log,MAC_CELLS=$$$$cells) \
+	    || { tail -20 $(SYSTEM_BUILD)/$(1)/sim/run_$$$$cells.log; exit 1; }; \
+	  cat $(SYSTEM_BUILD)/$(1)/sim/run_$$$$cells.log; \
+	  grep -q '^PASS' $(SYSTEM_BUILD)/$(1)/sim/run_$$$$cells.log; \
+	  $(call simulate,$(SYSTEM_BUILD)/$(1)/sim,tb_$(2),$(3) $(SYSTEM_MODELS) tests/unit/tb_$(2).sv,+corrupt,\
+	    $(SYSTEM_BUILD)/$(1)/sim/corrupt_$$$$cells.log,MAC_CELLS=$$$$cells) \
+	    || { tail -20 $(SYSTEM_BUILD)/$(1)/sim/corrupt_$$$$cells.log; exit 1; }; \
+	  grep -q '^FAIL' $(SYSTEM_BUILD)/$(1)/sim/corrupt_$$$$cells.log || { echo "corrupted run passed at MAC_CELLS $$$$cells"; exit 1; }; \
+	  echo "unit $(1) in the simulator at MAC_CELLS $$$$cells: pass, corrupted reference caught"; \
+	done
+endef
+
 $(eval $(call system_unit,mac-cell,mac_cell,$(MAC_CELL_RTL)))
 $(eval $(call system_unit,band-buffer,band_buffer,$(BAND_RTL)))
+$(eval $(call system_unit_sim,mac-cell,mac_cell,$(MAC_CELL_RTL)))
+$(eval $(call system_unit_sim,band-buffer,band_buffer,$(BAND_RTL)))
 
 # Lint the whole top at every size and fail on any warning in a system unit
 lint-system:
