@@ -106,3 +106,17 @@ min = 125
 [[goal]]
 figure = "die_area_um2"
 max = 88534
+
+# release 1.1, power, area and margin recovery: release 1.0 signed off at setup +4.9 ps (func, SS),
+# 15,002.1 um2 of standard cells and 89.50 mW on the workload
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "cell_area_um2"
+max = 14800
+
+[[goal]]
+figure = "power_mw"
+max = 88.5
