@@ -7,3 +7,7 @@ FLOW_PNR = laypnr -threads $(FLOW_THREADS) -no_splash -exit
 # Bound the tree's skew, which the tool would otherwise spend on timing: 60 ps is the specification's limit, and
 # 10 ps are kept for routing.
 export FLOW_CTS_OPTIONS = -max_skew 50
+
+# Pad hold only at the ends that miss the margin. By default the tool also keeps slack in hand at ends that meet it,
+# which padded about twenty cells for each failing end on the global routes.
+export FLOW_HOLD_OPTIONS = -hold_missed_only
