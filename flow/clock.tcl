@@ -63,9 +63,12 @@ report_clock_skew -setup -corner slow >> $clock_report
 report_clock_latency -corner fast >> $clock_report
 report_clock_skew -hold -corner fast >> $clock_report
 
-# Repair setup, then hold at every corner with a margin for the macros' long hold, and legalize
+# Repair setup, then hold at every corner. Hold is padded with the kit's delay cells, which give more delay for
+# their area than buffers, and to no margin, since the placement estimate reads hold worse than the routed wires do.
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+unset_dont_use [get_lib_cells */HB*xp67_*]
+repair_timing -hold -hold_margin 0 {*}$hold_options
+set_dont_use [get_lib_cells */HB*xp67_*]
 detailed_placement
 check_placement -verbose
 

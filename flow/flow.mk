@@ -27,6 +27,7 @@ FLOW_INPUTS_8_groute = $(FLOW_COMMON) flow/global_route.tcl
 FLOW_INPUTS_9_route = $(FLOW_COMMON) flow/detail_route.tcl
 FLOW_INPUTS_10_final = $(FLOW_COMMON) flow/final.tcl
 FLOW_INPUTS_11_eco = $(FLOW_COMMON) flow/eco.tcl
+FLOW_INPUTS_12_recover = $(FLOW_COMMON) flow/recover.tcl
 
 FLOW_SCRIPT_1_floorplan = flow/floorplan.tcl
 FLOW_SCRIPT_2_slices = flow/slice_plan.tcl
@@ -39,11 +40,13 @@ FLOW_SCRIPT_8_groute = flow/global_route.tcl
 FLOW_SCRIPT_9_route = flow/detail_route.tcl
 FLOW_SCRIPT_10_final = flow/final.tcl
 FLOW_SCRIPT_11_eco = flow/eco.tcl
+FLOW_SCRIPT_12_recover = flow/recover.tcl
 
-FLOW_STAGES = 1_floorplan 2_slices 3_global 4_resize 5_timing 6_placed 7_cts 8_groute 9_route 10_final 11_eco
+FLOW_STAGES = 1_floorplan 2_slices 3_global 4_resize 5_timing 6_placed 7_cts 8_groute 9_route 10_final 11_eco \
+  12_recover
 
 .PHONY: floorplan place-slices place-global place-resize place-timing place cts global-route route final eco gds \
-  views signoff clock-check slice-check check-floorplan picture flow-clean FORCE
+  views signoff clock-check slice-check check-floorplan picture hold-padding flow-clean FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place-slices: $(FLOW_DIR)/2_slices.odb
@@ -62,7 +65,7 @@ gds: $(FLOW_DIR)/final.gds
 # whose date moves only with its content.
 $(FLOW_DIR)/sums/%.md5: FORCE
 	@mkdir -p $(@D) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	@{ md5sum $(FLOW_INPUTS_$*); echo "$(FLOW_PNR) $(FLOW_CTS_OPTIONS)"; } > $@.new
+	@{ md5sum $(FLOW_INPUTS_$*); echo "$(FLOW_PNR) $(FLOW_CTS_OPTIONS) $(FLOW_HOLD_OPTIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The floorplan's sum takes in the netlist, so synthesis runs first
@@ -86,10 +89,11 @@ $(eval $(call flow_stage,8_groute,7_cts))
 $(eval $(call flow_stage,9_route,8_groute))
 $(eval $(call flow_stage,10_final,9_route))
 $(eval $(call flow_stage,11_eco,10_final))
+$(eval $(call flow_stage,12_recover,11_eco))
 
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb ;
 $(FLOW_DIR)/6_placed.def: $(FLOW_DIR)/6_placed.odb ;
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/11_eco.odb ;
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/12_recover.odb ;
 
 # Merge the cell libraries' layouts into the routed design; the SRAM has no layout and stays a black box
 FLOW_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -140,9 +144,28 @@ slice-check: $(FLOW_DIR)/final.def
 	python3 scripts/check_floorplan.py --stage routed --def $(FLOW_DIR)/final.def \
 	  --slice-plan $(FLOW_DIR)/reports/slice_plan.csv --log $(FLOW_DIR)/reports/check_slices.log
 
+# Tabulate the hold padding of the routed layout by path class, with setup at SS and hold at FF, each corner timed
+# in a session of its own on the flow's extraction. It reads the layout as it lies and starts no layout run.
+HOLD_NETLIST ?= $(FLOW_DIR)/final.v
+HOLD_SPEF ?= $(FLOW_DIR)/11_eco.spef
+HOLD_NAME ?= $(FLOW_DIR)
+hold-padding:
+	@test -s $(HOLD_NETLIST) -a -s $(HOLD_SPEF) || { echo "hold-padding: FAIL, $(HOLD_NETLIST) or $(HOLD_SPEF) is missing"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_TOP=$(FLOW_TOP) HOLD_CORNER=$$corner HOLD_NETLIST=$(HOLD_NETLIST) \
+	    HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(FLOW_SDC) HOLD_OUT=$(FLOW_DIR)/reports/hold_padding_$$corner.tsv \
+	    sta -no_splash -exit -threads 4 scripts/hold_padding.tcl > $(FLOW_DIR)/logs/hold_padding_$$corner.log 2>&1 & \
+	done; wait
+	grep -h '^hold_padding' $(FLOW_DIR)/logs/hold_padding_SS.log $(FLOW_DIR)/logs/hold_padding_FF.log
+	$(PYTHON) scripts/hold_padding.py --slow $(FLOW_DIR)/reports/hold_padding_SS.tsv \
+	  --fast $(FLOW_DIR)/reports/hold_padding_FF.tsv --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --name $(HOLD_NAME) | tee $(FLOW_DIR)/reports/hold_padding.txt
+
 # Hand-off views: layout, abstract, netlists, constraints, and timing models and parasitics by corner
 VIEW_DIR ?= build/views
-VIEW_DB ?= $(FLOW_DIR)/11_eco.odb
+VIEW_DB ?= $(FLOW_DIR)/12_recover.odb
 VIEW_GDS ?= $(FLOW_DIR)/final.gds
 VIEW_NETLIST ?= $(FLOW_DIR)/final.v
 VIEW_CORNERS = slow typical fast

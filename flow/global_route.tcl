@@ -15,9 +15,13 @@ report_stage 8_groute_before_repair global_routing
 global_route -start_incremental
 repair_design
 
-# Keep 10 ps of setup, since detailed routing and sign-off's extraction took 5.2 ps from this stage's figure
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+# Keep 15 ps of setup on the global routes, so that routing and sign-off's extraction leave 15 ps. Pad hold with
+# delay cells to no margin, because the global routes read hold worse than the extracted wires, and the ECO pads
+# what is left on the extraction.
+repair_timing -setup -setup_margin 15
+unset_dont_use [get_lib_cells */HB*xp67_*]
+repair_timing -hold -hold_margin 0 {*}$hold_options
+set_dont_use [get_lib_cells */HB*xp67_*]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

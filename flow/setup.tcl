@@ -42,3 +42,6 @@ set_wire_rc -clock -layer M5
 
 # Keep repair to rising-edge cells of full drive
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* SDFL* DHL* DLL* ICG*}
+
+# Hold repair options that the tool make include gives
+set hold_options [expr {[info exists ::env(FLOW_HOLD_OPTIONS)] ? $::env(FLOW_HOLD_OPTIONS) : ""}]
