@@ -37,10 +37,11 @@ foreach port [all_inputs -no_clocks] {
 puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d bare inputs" \
         [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $slew_misses $cap_misses [llength $bare_inputs]]
 
-# Keep 20 ps of setup and 5 ps of hold on the flow's extraction, which read up to 4.7 ps more optimistic than
-# sign-off's, so that sign-off keeps 15 ps of setup
+# Keep 20 ps of setup and 10 ps of hold on the flow's extraction. Sign-off's extraction read up to 4.7 ps worse, and
+# routing the repaired nets took up to 4.9 ps more of hold from the SRAM write data, whose new wires the repair
+# only estimates.
 set setup_margin 20e-12
-set hold_margin 5e-12
+set hold_margin 10e-12
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $slew_misses > 0 || $cap_misses > 0 || [llength $bare_inputs]} {
   # Note each cell's master and place, and each net's pins, to find what the repair touches
   set before [dict create]
@@ -63,8 +64,8 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $slew_misses >
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin [expr {$setup_margin * 1e12}]
 
-  # Pad hold with delay cells to the 5 ps that cover the gap to sign-off's extraction. The earlier stages pad to
-  # no margin on estimated wires, which read hold worse than these.
+  # Pad hold with delay cells. The earlier stages pad to no margin on estimated wires, which read hold worse than
+  # these.
   unset_dont_use [get_lib_cells */HB*xp67_*]
   repair_timing -hold -hold_margin [expr {$hold_margin * 1e12}] {*}$hold_options
   set_dont_use [get_lib_cells */HB*xp67_*]

@@ -161,8 +161,8 @@ foreach {port clock} {rst_core_n clk_core rst_ring_n clk_ring} {
 }
 report_stage 12_recover_before extracted
 
-# Keep 20 ps of setup and the ECO's 5 ps of hold, and swap in rounds from the largest slack down
-vt_recover 20 5 {200 100 60 40 25 15}
+# Keep 20 ps of setup and the ECO's 10 ps of hold, and swap in rounds from the largest slack down
+vt_recover 20 10 {200 100 60 40 25 15}
 
 write_db $::env(FLOW_DIR)/12_recover.odb
 write_def $::env(FLOW_DIR)/final.def
