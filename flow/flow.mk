@@ -161,7 +161,7 @@ hold-padding:
 	$(PYTHON) scripts/hold_padding.py --slow $(FLOW_DIR)/reports/hold_padding_SS.tsv \
 	  --fast $(FLOW_DIR)/reports/hold_padding_FF.tsv --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	  --name $(HOLD_NAME) | tee $(FLOW_DIR)/reports/hold_padding.txt
+	  --name "$(HOLD_NAME)" | tee $(FLOW_DIR)/reports/hold_padding.txt
 
 # Hand-off views: layout, abstract, netlists, constraints, and timing models and parasitics by corner
 VIEW_DIR ?= build/views
