@@ -65,10 +65,17 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $slew_misses >
   repair_timing -setup -setup_margin [expr {$setup_margin * 1e12}]
 
   # Pad hold with delay cells. The earlier stages pad to no margin on estimated wires, which read hold worse than
-  # these.
-  unset_dont_use [get_lib_cells */HB*xp67_*]
-  repair_timing -hold -hold_margin [expr {$hold_margin * 1e12}] {*}$hold_options
-  set_dont_use [get_lib_cells */HB*xp67_*]
+  # these. A delay cell drives weakly, and one in front of an SRAM pin broke the slew limit, so slew is mended after
+  # each round of padding, and the last word goes to slew. The new wires are only estimated here, and one ended
+  # 1.4% over the limit once routed, so the slew repair keeps 10% in hand.
+  foreach round {1 2} {
+    unset_dont_use [get_lib_cells */HB*xp67_*]
+    repair_timing -hold -hold_margin [expr {$hold_margin * 1e12}] {*}$hold_options
+    set_dont_use [get_lib_cells */HB*xp67_*]
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+  }
 
   # Move only new and resized cells, the others held in place
   set locked {}
@@ -125,10 +132,22 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $slew_misses >
   puts "eco: nothing to repair"
 }
 
-# Save the design before extraction
+# Save the design before extraction, and its DEF for the extraction of the recovery stage
 write_db $::env(FLOW_DIR)/11_eco.odb
+write_def $::env(FLOW_DIR)/11_eco.def
 
 read_extracted 11_eco
 report_stage 11_eco extracted
+
+# Stop where a slew or load limit is still broken, with the scan enable free
+unset_case_analysis [get_ports scan_en]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: after, $slew_misses slew and $cap_misses capacitance misses"
+if {$slew_misses > 0 || $cap_misses > 0} {
+  report_check_types -max_slew -max_capacitance -violators
+  error "eco: limits broken after the repair"
+}
 report_final 11_eco
 report_clock_sinks 11_eco
