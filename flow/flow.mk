@@ -27,7 +27,7 @@ FLOW_INPUTS_8_groute = $(FLOW_COMMON) flow/global_route.tcl
 FLOW_INPUTS_9_route = $(FLOW_COMMON) flow/detail_route.tcl
 FLOW_INPUTS_10_final = $(FLOW_COMMON) flow/final.tcl
 FLOW_INPUTS_11_eco = $(FLOW_COMMON) flow/eco.tcl
-FLOW_INPUTS_12_recover = $(FLOW_COMMON) flow/recover.tcl
+FLOW_INPUTS_12_recover = $(FLOW_COMMON) flow/recover.tcl $(FLOW_DIR)/12_extract.spef
 
 FLOW_SCRIPT_1_floorplan = flow/floorplan.tcl
 FLOW_SCRIPT_2_slices = flow/slice_plan.tcl
@@ -68,8 +68,9 @@ $(FLOW_DIR)/sums/%.md5: FORCE
 	@{ md5sum $(FLOW_INPUTS_$*); echo "$(FLOW_PNR) $(FLOW_CTS_OPTIONS) $(FLOW_HOLD_OPTIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The floorplan's sum takes in the netlist, so synthesis runs first
+# The floorplan's sum takes in the netlist, so synthesis runs first, and the recovery's sum its extraction
 $(FLOW_DIR)/sums/1_floorplan.md5: $(FLOW_NETLIST)
+$(FLOW_DIR)/sums/12_recover.md5: $(FLOW_DIR)/12_extract.spef
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/sums/1_floorplan.md5
 	$(FLOW_ENV) $(FLOW_PNR) -log $(FLOW_DIR)/logs/1_floorplan.log $(FLOW_SCRIPT_1_floorplan)
@@ -92,6 +93,14 @@ $(eval $(call flow_stage,11_eco,10_final))
 $(eval $(call flow_stage,12_recover,11_eco))
 
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb ;
+$(FLOW_DIR)/11_eco.def: $(FLOW_DIR)/11_eco.odb ;
+
+# Extract the repaired design as sign-off does, for the threshold recovery
+$(FLOW_DIR)/12_extract.spef: $(FLOW_DIR)/11_eco.def flow/extract.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$(FLOW_DIR)/11_eco.def EXTRACT_SPEF=$(@:.spef=.part.spef) \
+	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/extract.tcl > $(FLOW_DIR)/logs/12_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/12_extract.log; exit 1; }
+	mv $(@:.spef=.part.spef) $@
 $(FLOW_DIR)/6_placed.def: $(FLOW_DIR)/6_placed.odb ;
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/12_recover.odb ;
 
@@ -247,10 +256,11 @@ $(VIEW_DIR)/readback/timing.log: $(VIEW_TOP).v $(VIEW_TOP)_slow.spef $(VIEW_DIR)
 
 # Sign-off of the whole layout, then the project's own checks; every part runs, and any failure fails the target
 SIGNOFF_OUT ?= build/signoff_full
+SIGNOFF_JOBS ?= 4
 SIGNOFF_CHECKS = clock-check slice-check scan-shift gated-share slvt-share reset-x
 signoff: $(FLOW_DIR)/final.gds views
 	@failed=""; \
-	  signoff run signoff/montargis_icp.toml -j 4 --record --out $(SIGNOFF_OUT) || failed="signoff"; \
+	  signoff run signoff/montargis_icp.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed="signoff"; \
 	  for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_DEF=$(FLOW_DIR)/final.def || failed="$$failed $$check"; \
 	  done; \

@@ -2,8 +2,6 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 
 # The flavours of a cell share their layout, so a swap changes no wire. Each round swaps every cell with enough
 # setup slack one step up (SLVT to LVT, LVT to RVT), then takes back the swaps on the paths that fall under the
@@ -27,6 +25,29 @@ proc vt_instance_slack {inst} {
     }
   }
   return $worst
+}
+
+# Instances that drive a pin over its slew limit, with the scan enable free, since the constant of the functional
+# mode hides its edges
+proc vt_slew_drivers {} {
+  unset_case_analysis [get_ports scan_en]
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set_case_analysis 0 [get_ports scan_en]
+  set drivers [dict create]
+  foreach line [split $report \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "vt_recovery: slew report names $name, which is no pin"
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  return $drivers
 }
 
 proc vt_swap {inst master} {
@@ -93,7 +114,7 @@ proc vt_recover {setup_margin hold_margin steps} {
   # Keep the margins, or the slack that the ECO left where it is less
   set setup_margin [expr {min($setup_margin, [sta::worst_slack_cmd max] * 1e12)}]
   set hold_margin [expr {min($hold_margin, [sta::worst_slack_cmd min] * 1e12)}]
-  set slew_limit_misses [sta::max_slew_violation_count]
+  set slew_drivers [vt_slew_drivers]
   set swapped_total 0
   foreach step $steps {
     # Swap the cells that keep this much setup slack above the margin
@@ -126,22 +147,45 @@ proc vt_recover {setup_margin hold_margin steps} {
         break
       }
     }
+
+    # Take back the whole round where its failing paths keep changing
     set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
     if {$setup < $setup_margin - 1e-3 || $hold < $hold_margin - 1e-3} {
-      report_checks -path_delay [expr {$setup < $setup_margin - 1e-3 ? "max" : "min"}] -fields {cap slew} -digits 1
-      error [format "vt_recovery: setup %.2f ps or hold %.2f ps under the margin after the round at %d ps" \
-               $setup $hold $step]
-    }
-
-    # Take back the round's swaps that drive a net over its slew limit
-    if {[sta::max_slew_violation_count] > $slew_limit_misses} {
       dict for {name entry} $round {
         lassign $entry inst master
         vt_swap $inst $master
       }
-      puts "vt_recovery: round at $step ps broke a slew limit and was taken back"
+      puts [format "vt_recovery: round at %d ps taken back whole, with setup %.2f ps and hold %.2f ps left" \
+              $step $setup $hold]
       continue
+    }
+
+    # Take back the round's swaps on a net that breaks its slew limit, the driver and its loads, whose input
+    # capacitance changes with the flavour. A cell taken back has the flavour with which the margins were met.
+    dict for {name entry} [vt_slew_drivers] {
+      if {[dict exists $slew_drivers $name]} {
+        continue
+      }
+      set suspects [list $name]
+      foreach output [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+          lappend suspects [get_full_name [get_cells -of_objects $load]]
+        }
+      }
+      set back 0
+      foreach suspect $suspects {
+        if {[dict exists $round $suspect]} {
+          lassign [dict get $round $suspect] inst master
+          vt_swap $inst $master
+          dict unset round $suspect
+          incr back
+        }
+      }
+      if {$back == 0} {
+        error "vt_recovery: $name breaks its slew limit after the round at $step ps, and no swap of the round is on its net"
+      }
+      incr taken_back $back
     }
     incr swapped_total [dict size $round]
     puts [format "vt_recovery: round at %3d ps above the margin, %5d swapped, %5d taken back, setup %.1f ps, hold %.1f ps" \
@@ -151,10 +195,14 @@ proc vt_recover {setup_margin hold_margin steps} {
   puts "vt_recovery: $swapped_total swaps"
 }
 
-# Time the routed wires of the ECO, which a swap leaves as they are
+# Time the routed wires of the ECO, which a swap leaves as they are, on the extraction that matches sign-off's.
+# The constraints are read after the parasitics, as sign-off reads them, so that the port budgets count from the
+# register that sign-off takes for the mean clock arrival.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_DIR)/11_eco.spef
+  read_spef -corner $corner $::env(FLOW_DIR)/12_extract.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 foreach {port clock} {rst_core_n clk_core rst_ring_n clk_ring} {
   unset_path_exceptions -hold -from [get_ports $port]
   set_input_delay -min 0 {*}[at_mean_arrival $clock] [get_ports $port]
