@@ -205,6 +205,20 @@ without judging the tree. The LVT to RVT swap keeps every pin where the router l
 A renamed port ends the session at the first name that the constraints can't find, so the FAIL line says that the
 constraint check did not run and the name follows in the lines printed after it.
 
+Hold padding table and threshold recovery
+-----------------------------------------
+
+The hold padding table of ``make hold-padding`` (release 1.1) was given an FF table cut to its first 99 loads against
+the full SS table of route_mac7_05, and a parasitics file that does not exist. Both runs failed (exit 1 and 2)::
+
+    hold_padding: FAIL, the two corners list different loads
+    hold-padding: FAIL, build/flow/final.v or build/flow/none.spef is missing
+
+The threshold recovery stops the layout run when a round leaves any end under its margins. In recover_mac7_04
+(runs/hold_mac7.rst) its first two versions took back too few swaps and stopped there, with the worst path printed::
+
+    Error: recover.tcl, 139 vt_recovery: margins missed after the round at 25 ps by paths that no swap of this round holds
+
 Not checked
 -----------
 

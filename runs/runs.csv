@@ -29,3 +29,11 @@ route_mac7_03,2026-12-24,321c326,routed and streamed,0.0063,0.0000,0.0093,0,0,15
 route_mac7_04,2026-12-24,f81b808,routed and streamed,0.0069,0.0000,0.0093,0,0,15116,99517
 signoff_mac7_01,2026-12-24,0960111,signed off (SIGNOFF PASS),0.0049,0.0000,0.0072,0,0,15002,95597
 release_mac7_01,2026-12-24,0960111,released (SIGNOFF PASS with --release),0.0049,0.0000,0.0072,0,0,15002,95597
+hold_mac7_01,2026-12-24,be1cd3c,routed and streamed,0.0189,0.0000,0.0047,0,0,14980,99923
+hold_mac7_02,2026-12-24,be1cd3c,routed and streamed,0.0258,0.0000,0.0044,0,0,14731,93902
+hold_mac7_03,2026-12-24,be1cd3c,routed and streamed,0.0218,0.0000,0.0043,0,0,14618,93763
+recover_mac7_04,2026-12-24,be1cd3c,routed and recovered,0.0200,0.0000,0.0043,0,0,14618,93763
+route_mac7_05,2026-12-24,7c20433,routed and recovered,0.0200,0.0000,0.0060,0,0,14653,94360
+signoff_mac7_02,2026-12-24,7c20433,stopped in sign-off (slew FAIL; setup +3.3 ps at sign-off),0.0033,0.0000,0.0045,0,0,n/a,n/a
+route_mac7_06,2026-12-24,efbcd1f,routed and recovered,0.0200,0.0000,0.0046,0,0,14655,94368
+signoff_mac7_03,2026-12-24,efbcd1f,signed off (SIGNOFF PASS),0.0204,0.0000,0.0046,0,0,14540,90448
