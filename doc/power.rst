@@ -62,15 +62,15 @@ same times.
 Results
 -------
 
-The figures below are from the idle-power check of run signoff_mac7_01, which ``make signoff`` ran from a clean
-checkout of commit 0960111 on the signed-off layout (route_mac7_04, 95,597 cells without fill and taps), with its
+The figures below are from the idle-power check of run signoff_mac7_03, which ``make signoff`` ran from a clean
+checkout of commit efbcd1f on the layout of release 1.1 (route_mac7_06, 90,448 cells without fill and taps), with its
 extracted parasitics. The windows were:
 
 ===========  =========  =========  ==================
 window       from (ns)  to (ns)    annotated pins
 ===========  =========  =========  ==================
-full load    3,302      61,779     372,877 of 372,878
-idle         62,439     65,438     372,877 of 372,878
+full load    3,302      61,779     362,563 of 362,566
+idle         62,439     65,438     362,563 of 362,566
 ===========  =========  =========  ==================
 
 Power at TT (0.70 V, 25 C), in mW:
@@ -78,41 +78,44 @@ Power at TT (0.70 V, 25 C), in mW:
 ==================  =========  =========
 part                full load  idle
 ==================  =========  =========
-clock network       8.509      2.234
-sequential          16.679     1.506
-combinational       21.132     0.000
-leakage             0.176      0.258
-standard cells      46.495     3.998
+clock network       8.479      2.229
+sequential          16.465     1.497
+combinational       20.239     0.000
+leakage             0.085      0.125
+standard cells      45.269     3.850
 SRAMs (12 x 3 mW)   36         36
 ==================  =========  =========
 
 Clock network, sequential and combinational are dynamic power, internal and switching. The clock network is the
 clock buffers and clock gates, and the flops' own clock pins count as sequential. Leakage is that of all standard
 cells. It depends on the state of each cell's inputs, which is why it is higher at idle. Idle standard-cell power is
-8.60% of full load, against the limit of 15%. The idle share is higher than at 14 cells (5.49% in run
+8.50% of full load, against the limit of 15%. The idle share is higher than at 14 cells (5.49% in run
 power_windows_mac14, on the routed layout of that size), because full load at 7 cells does half the work in each
-cycle while the clock trunk and the ungated port registers cost the same.
+cycle while the clock trunk and the ungated port registers cost the same. Against release 1.0 (46.495 and 3.998 mW,
+run signoff_mac7_01), full load fell by 1.23 mW, mostly in combinational and sequential power, where the threshold
+recovery made cells slower and the hold cells went, and leakage fell by half.
 
 The report of the run reads::
 
-    run          idle-power, commit 0960111
+    run          idle-power, commit efbcd1f-dirty
     layout       build/flow/final.def
-    parasitics   build/flow/11_eco.spef (151 drivers without parasitics)
+    parasitics   build/flow/11_eco.spef (153 drivers without parasitics)
 
     window       from ns    to ns           annotated pins
-    full load       3302    61779   372877/372878 100.000%
-    idle           62439    65438   372877/372878 100.000%
+    full load       3302    61779    362563/362566 99.999%
+    idle           62439    65438    362563/362566 99.999%
 
     mW            clock network      sequential   combinational         leakage           total
-    full load             8.509          16.679          21.132           0.176          46.495
-    idle                  2.234           1.506           0.000           0.258           3.998
+    full load             8.479          16.465          20.239           0.085          45.269
+    idle                  2.229           1.497           0.000           0.125           3.850
 
-    idle / full load  8.60%  (limit 15%)
-    annotated pins    100.000%  (at least 95%)
+    idle / full load  8.50%  (limit 15%)
+    annotated pins    99.999%  (at least 95%)
 
     IDLE POWER PASS
 
-Sign-off's own power check of the same run read 89.5 mW for the whole block over the full-load window at TT, of
+The run's checkout is marked dirty because sign-off's ``--record`` had rewritten runs/signoff.csv before this check
+ran. Sign-off's own power check of the same run read 88.20 mW for the whole block over the full-load window at TT, of
 which its figures give 43.9 mW to the macros, with 100% of pins annotated.
 
 To bring this section up to date, run ``make idle-power`` on the layout and take its figures from the lines of

@@ -119,8 +119,8 @@ estimate made before the RTL, and synthesis and layout give the counts below. Th
 stage                       cells         notes                                                  run
 ==========================  ============  =====================================================  ==============
 synthesis                   80,604        17,703 flops, 211 clock gates (and 12 SRAM macros)     synth_mac7_04
-routed, after the ECO       99,517        setup +6.9 ps and hold +9.3 ps in the flow's timing,   route_mac7_04
-                                          +4.9 ps (SS) and +7.2 ps (FF) in sign-off's timing
+routed, after the recovery  94,368        setup +20.0 ps and hold +4.6 ps in the flow's timing,  route_mac7_06
+                                          +20.4 ps (SS) and +4.6 ps (FF) in sign-off's timing
 ==========================  ============  =====================================================  ==============
 
 Both counts leave out the macros and fill cells, and the routed count includes 3,920 tap and end-cap cells. At 14
@@ -234,8 +234,27 @@ and the static drop that the grid is held to, are given in :doc:`integration`.
 Vt plan
 -------
 
-Flops and clock buffers are LVT. Logic is LVT and RVT, and SLVT is used only on paths that need it, at most 35% of
-cells. Synthesis sees all three flavours at the SS corner.
+Synthesis sees all three flavours at the SS corner and maps flops to LVT. SLVT is used only on paths that need it,
+at most 35% of cells. Clock buffers and clock gates are LVT and keep their flavour. After routing, every other cell
+whose setup slack leaves more than the margin below is swapped one flavour slower (SLVT to LVT, LVT to RVT), in
+rounds from the largest slack down, and a swap that brings any end under a margin is taken back. The flavours share
+their layout, so no wire changes. In route_mac7_06 the recovery made 28,563 swaps and left 5.21% of cells SLVT, and
+the block's power on the workload fell from 89.50 mW in release 1.0 to 88.20 mW, most of it from the recovery.
+
+Timing margins
+--------------
+
+The router's extraction after routing read up to 4.7 ps better than sign-off's on the worst paths of release 1.0, and
+32.5 ps better on one path that the threshold recovery had brought to its margin. The recovery therefore times the
+wires that OpenROAD extracts with the platform's via resistances, which gave sign-off's arrival on that path. Setup is
+kept at 15 ps on the global routes, where detailed routing has moved it by up to 12 ps either way, and at 20 ps in
+the ECO and the recovery, so that sign-off keeps 15 ps.
+
+Hold is padded before routing only at ends that miss it, to no margin, because the estimated wires read hold worse
+than the extracted ones: with 10 ps at both stages, the padded ends of route_mac7_04 kept 17 to 30 ps at FF. The ECO
+pads every end to 10 ps on the extraction, which covers the 4.7 ps to sign-off and the 4.9 ps that routing the repaired
+nets took from the SRAM write data. Hold padding uses the kit's hold delay cells (``HB1xp67`` to ``HB4xp67``), which
+are barred from every other repair.
 
 Test
 ----
