@@ -37,3 +37,4 @@ route_mac7_05,2026-12-24,7c20433,routed and recovered,0.0200,0.0000,0.0060,0,0,1
 signoff_mac7_02,2026-12-24,7c20433,stopped in sign-off (slew FAIL; setup +3.3 ps at sign-off),0.0033,0.0000,0.0045,0,0,n/a,n/a
 route_mac7_06,2026-12-24,efbcd1f,routed and recovered,0.0200,0.0000,0.0046,0,0,14655,94368
 signoff_mac7_03,2026-12-24,efbcd1f,signed off (SIGNOFF PASS),0.0204,0.0000,0.0046,0,0,14540,90448
+release_mac7_02,2026-12-24,efbcd1f,released (SIGNOFF PASS with --release),0.0204,0.0000,0.0046,0,0,14540,90448

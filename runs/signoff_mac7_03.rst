@@ -104,3 +104,16 @@ The DRC deck ran on 185 of the die's 925 windows and did not judge 85,304 marker
 too. The SRAM has no layout and a typical timing view only, so paths through it, its power (3 mW assumed for each of
 the twelve) and the drop near it are estimates. Power comes from a zero-delay gate-level run, so glitch power is not
 counted.
+
+Release run
+-----------
+
+On the same build, after the run above had recorded runs/signoff.csv, ``signoff run signoff/montargis_icp.toml
+--release -j 8 --out build/signoff_release`` (run release_mac7_02) took 54 minutes with a peak of 15.4 GB and ended
+with every bar of the release met::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS montargis_icp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The other 27 groups passed as in the run above, with the same figures.
