@@ -97,7 +97,8 @@ signoff-early: $(FLOW_DIR)/6_placed.def
 
 # Routed layout: no router violation and no negative slack that the pending list does not carry
 route-check: $(FLOW_DIR)/final.def
-	python3 scripts/check_route.py --drc $(FLOW_DIR)/reports/9_route.drc.rpt $(FLOW_DIR)/reports/11_eco.drc.rpt \
+	python3 scripts/check_route.py --drc $(FLOW_DIR)/reports/9_route.drc.rpt \
+	  $(wildcard $(FLOW_DIR)/reports/11_eco_round*.drc.rpt) \
 	  --timing $(FLOW_DIR)/reports/12_recover.timing.rpt
 
 # Continuous integration: each step runs even when an earlier one failed

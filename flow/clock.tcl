@@ -12,11 +12,22 @@ set tool_options [expr {[info exists ::env(FLOW_CTS_OPTIONS)] ? $::env(FLOW_CTS_
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 -apply_ndr none {*}$tool_options
 
+# Hold the spare flops now that the tree reaches them. The tree builder stops on a dont_touch register, so they
+# stay free until here.
+set block [ord::get_db_block]
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "clock: $spare_flops spare flops held"
+
 # Give the trunk, from each clock pin down to the gates and the leaf drivers, double spacing. The width stays
 # single, because M6 and M7 allow only the fixed widths of their tracks. The clock layers of the settings hold only
 # nets that reach no register.
 create_ndr -name clock_trunk -spacing *2
-set block [ord::get_db_block]
 set trunk_nets 0
 foreach clock {clk_core clk_ring} {
   set pending [list [$block findNet $clock]]

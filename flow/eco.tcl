@@ -2,47 +2,97 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] end_slacks.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 
-# Judge the routed design on the flow's own extraction
-read_extracted 11_eco_before
-
-# Give the reset pins the hold check that the shift mode puts on every port, from the mean arrival of their clock
-foreach {port clock} {rst_core_n clk_core rst_ring_n clk_ring} {
-  unset_path_exceptions -hold -from [get_ports $port]
-  set_input_delay -min 0 {*}[at_mean_arrival $clock] [get_ports $port]
-}
-
-# Judge slew and load with the scan enable free, since the constant of the functional mode hides its edges
-unset_case_analysis [get_ports scan_en]
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses [sta::max_capacitance_violation_count]
-set_case_analysis 0 [get_ports scan_en]
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-
-# Find the inputs that reach logic without a buffer
-set bare_inputs {}
-foreach port [all_inputs -no_clocks] {
-  set net [[$block findBTerm [get_full_name $port]] getNet]
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend bare_inputs [get_full_name $port]
-      break
-    }
+# Read an extraction that matches sign-off's, then the constraints after the parasitics, as sign-off reads them.
+# The reset pins get the hold check that the shift mode puts on every port, from the mean arrival of their clock.
+proc read_extraction {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(FLOW_SDC)
+  foreach {port clock} {rst_core_n clk_core rst_ring_n clk_ring} {
+    unset_path_exceptions -hold -from [get_ports $port]
+    set_input_delay -min 0 {*}[at_mean_arrival $clock] [get_ports $port]
   }
 }
-puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d bare inputs" \
-        [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $slew_misses $cap_misses [llength $bare_inputs]]
 
-# Keep 20 ps of setup and 10 ps of hold on the flow's extraction. Sign-off's extraction read up to 4.7 ps worse, and
-# routing the repaired nets took up to 4.9 ps more of hold from the SRAM write data, whose new wires the repair
-# only estimates.
+# Extract the layout as it stands with OpenROAD, as the flow's extraction stage does
+proc extract_layout {name} {
+  set def $::env(FLOW_DIR)/$name.def
+  set spef $::env(FLOW_DIR)/$name.spef
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -no_splash -exit -threads $::env(FLOW_THREADS) \
+    [file join $::env(FLOW_SCRIPTS) extract.tcl] > $::env(FLOW_DIR)/logs/$name.log 2>@1
+  return $spef
+}
+set ::env(FLOW_SCRIPTS) [file dirname [info script]]
+
+# Keep 20 ps of setup and 5 ps of hold, and 5 ps more of hold at the SRAMs. The extraction is sign-off's, but the
+# repaired nets are only estimated until they are routed. Routing them took up to 2.8 ps of hold from register ends
+# that the repair left near the margin, and up to 7.6 ps from the SRAM write data.
 set setup_margin 20e-12
-set hold_margin 10e-12
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $slew_misses > 0 || $cap_misses > 0 || [llength $bare_inputs]} {
+set hold_margin 5e-12
+
+# After the first round, repair only what the recovery's 17 ps of setup, hold or a limit would miss
+set setup_kept 17e-12
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_master"] \
+                       -filter "name == clk"]
+
+# Repair in rounds, each judged on a new extraction of the routed layout, until nothing is left to repair
+foreach file [glob -nocomplain $::env(FLOW_DIR)/reports/11_eco_round*] {
+  file delete $file
+}
+read_extraction $::env(FLOW_DIR)/11_extract.spef
+set rounds 3
+for {set round 1} {$round <= $rounds + 1} {incr round} {
+  # Judge slew and load with the scan enable free, since the constant of the functional mode hides its edges
+  unset_case_analysis [get_ports scan_en]
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  set setup_slack [sta::worst_slack_cmd max]
+  set hold_slack [sta::worst_slack_cmd min]
+
+  # Find the inputs that reach logic without a buffer
+  set bare_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare_inputs [get_full_name $port]
+        break
+      }
+    }
+  }
+  puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d bare inputs" \
+          $round [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $slew_misses $cap_misses \
+          [llength $bare_inputs]]
+
+  # Compare the ends with the estimate of the round before, to measure what routing its repairs changed
+  if {$round > 1} {
+    lassign [compare_end_slacks $::env(FLOW_DIR)/reports/11_eco_round[expr {$round - 1}].ends.tsv \
+               $::env(FLOW_DIR)/reports/11_eco_round[expr {$round - 1}].routed.tsv] compared loss
+    foreach delay {max min} {
+      lassign [dict get $loss $delay] worst name
+      puts [format "eco: routing round %d took up to %.1f ps of %s slack, at %s (%d ends compared)" \
+              [expr {$round - 1}] $worst [expr {$delay eq "max" ? "setup" : "hold"}] $name $compared]
+    }
+  }
+
+  if {$slew_misses == 0 && $cap_misses == 0 && [llength $bare_inputs] == 0 &&
+      ($round == 1 ? $setup_slack >= $setup_margin && $hold_slack >= $hold_margin
+                   : $setup_slack >= $setup_kept && $hold_slack >= 0)} {
+    puts "eco: nothing to repair"
+    break
+  }
+  if {$round > $rounds} {
+    report_check_types -max_slew -max_capacitance -violators
+    error "eco: limits or slack still broken after $rounds rounds"
+  }
   # Note each cell's master and place, and each net's pins, to find what the repair touches
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -57,7 +107,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $slew_misses >
   remove_fillers
   global_route -start_incremental
   foreach port $bare_inputs {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $port -buffer_name input_eco
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $port -buffer_name input_eco_$round
   }
   unset_case_analysis [get_ports scan_en]
   repair_design
@@ -66,9 +116,10 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $slew_misses >
 
   # Pad hold with delay cells. The earlier stages pad to no margin on estimated wires, which read hold worse than
   # these. A delay cell drives weakly, and one in front of an SRAM pin broke the slew limit, so slew is mended after
-  # each round of padding, and the last word goes to slew. The new wires are only estimated here, and one ended
-  # 1.4% over the limit once routed, so the slew repair keeps 10% in hand.
-  foreach round {1 2} {
+  # each pass of padding, and the last word goes to slew, with 10% in hand for the routes. The SRAMs' extra hold
+  # margin is clock uncertainty on their clock pins, over the specification's 8 ps.
+  set_clock_uncertainty -hold [expr {8 + 5}] $sram_clock_pins
+  foreach pass {1 2} {
     unset_dont_use [get_lib_cells */HB*xp67_*]
     repair_timing -hold -hold_margin [expr {$hold_margin * 1e12}] {*}$hold_options
     set_dont_use [get_lib_cells */HB*xp67_*]
@@ -76,6 +127,13 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $slew_misses >
     repair_design -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
   }
+
+  unset_clock_uncertainty -hold $sram_clock_pins
+  puts [format "eco: repaired, setup %.1f ps, hold %.1f ps, the repaired nets estimated" \
+          [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+  # Keep the slack of the ends near their margins, to measure what routing changes
+  write_end_slacks $::env(FLOW_DIR)/reports/11_eco_round$round.ends.tsv 50
 
   # Move only new and resized cells, the others held in place
   set locked {}
@@ -123,31 +181,19 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $slew_misses >
   puts "eco: [dict size $touched] nets touched, $destroyed wires taken up"
   global_route -end_incremental
 
-  # Route the touched nets, then fill and connect the supplies again
-  detailed_route -output_drc $::env(FLOW_DIR)/reports/11_eco.drc.rpt -verbose 1
+  # Place the decap again, which the fill's removal took, then route the touched nets, fill and connect the
+  # supplies again
+  source [file join [file dirname [info script]] decap.tcl]
+  insert_decap_cells 11_eco_round$round
+  detailed_route -output_drc $::env(FLOW_DIR)/reports/11_eco_round$round.drc.rpt -verbose 1
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-} else {
-  puts "eco: nothing to repair"
+
+  # Time the round's routes on their own extraction
+  read_extraction [extract_layout 11_eco_round$round]
 }
 
-# Save the design before extraction, and its DEF for the extraction of the recovery stage
+# Save the design, and the DEF that the recovery's extraction reads
 write_db $::env(FLOW_DIR)/11_eco.odb
 write_def $::env(FLOW_DIR)/11_eco.def
-
-read_extracted 11_eco
-report_stage 11_eco extracted
-
-# Stop where a slew or load limit is still broken, with the scan enable free
-unset_case_analysis [get_ports scan_en]
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses [sta::max_capacitance_violation_count]
-set_case_analysis 0 [get_ports scan_en]
-puts "eco: after, $slew_misses slew and $cap_misses capacitance misses"
-if {$slew_misses > 0 || $cap_misses > 0} {
-  report_check_types -max_slew -max_capacitance -violators
-  error "eco: limits broken after the repair"
-}
-report_final 11_eco
-report_clock_sinks 11_eco

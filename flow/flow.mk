@@ -22,11 +22,13 @@ FLOW_INPUTS_3_global = $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl
 FLOW_INPUTS_4_resize = $(FLOW_COMMON) flow/resize.tcl
 FLOW_INPUTS_5_timing = $(FLOW_COMMON) flow/repair_timing.tcl
 FLOW_INPUTS_6_placed = $(FLOW_COMMON) flow/detail_place.tcl
+FLOW_INPUTS_6_spares = $(FLOW_COMMON) flow/spares.tcl
 FLOW_INPUTS_7_cts = $(FLOW_COMMON) flow/clock.tcl
 FLOW_INPUTS_8_groute = $(FLOW_COMMON) flow/global_route.tcl
-FLOW_INPUTS_9_route = $(FLOW_COMMON) flow/detail_route.tcl
+FLOW_INPUTS_9_route = $(FLOW_COMMON) flow/detail_route.tcl flow/decap.tcl
 FLOW_INPUTS_10_final = $(FLOW_COMMON) flow/final.tcl
-FLOW_INPUTS_11_eco = $(FLOW_COMMON) flow/eco.tcl
+FLOW_INPUTS_11_eco = $(FLOW_COMMON) flow/eco.tcl flow/decap.tcl flow/end_slacks.tcl flow/extract.tcl \
+  $(FLOW_DIR)/11_extract.spef
 FLOW_INPUTS_12_recover = $(FLOW_COMMON) flow/recover.tcl $(FLOW_DIR)/12_extract.spef
 
 FLOW_SCRIPT_1_floorplan = flow/floorplan.tcl
@@ -35,6 +37,7 @@ FLOW_SCRIPT_3_global = flow/global_place.tcl
 FLOW_SCRIPT_4_resize = flow/resize.tcl
 FLOW_SCRIPT_5_timing = flow/repair_timing.tcl
 FLOW_SCRIPT_6_placed = flow/detail_place.tcl
+FLOW_SCRIPT_6_spares = flow/spares.tcl
 FLOW_SCRIPT_7_cts = flow/clock.tcl
 FLOW_SCRIPT_8_groute = flow/global_route.tcl
 FLOW_SCRIPT_9_route = flow/detail_route.tcl
@@ -42,11 +45,11 @@ FLOW_SCRIPT_10_final = flow/final.tcl
 FLOW_SCRIPT_11_eco = flow/eco.tcl
 FLOW_SCRIPT_12_recover = flow/recover.tcl
 
-FLOW_STAGES = 1_floorplan 2_slices 3_global 4_resize 5_timing 6_placed 7_cts 8_groute 9_route 10_final 11_eco \
-  12_recover
+FLOW_STAGES = 1_floorplan 2_slices 3_global 4_resize 5_timing 6_placed 6_spares 7_cts 8_groute 9_route 10_final \
+  11_eco 12_recover
 
-.PHONY: floorplan place-slices place-global place-resize place-timing place cts global-route route final eco gds \
-  views signoff clock-check slice-check check-floorplan picture hold-padding flow-clean FORCE
+.PHONY: floorplan place-slices place-global place-resize place-timing place place-spares cts global-route route final eco \
+  gds views signoff clock-check slice-check check-floorplan picture hold-padding spares flow-clean FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place-slices: $(FLOW_DIR)/2_slices.odb
@@ -54,6 +57,7 @@ place-global: $(FLOW_DIR)/3_global.odb
 place-resize: $(FLOW_DIR)/4_resize.odb
 place-timing: $(FLOW_DIR)/5_timing.odb
 place: $(FLOW_DIR)/6_placed.odb
+place-spares: $(FLOW_DIR)/6_spares.odb
 cts: $(FLOW_DIR)/7_cts.odb
 global-route: $(FLOW_DIR)/8_groute.odb
 route: $(FLOW_DIR)/9_route.odb
@@ -68,8 +72,10 @@ $(FLOW_DIR)/sums/%.md5: FORCE
 	@{ md5sum $(FLOW_INPUTS_$*); echo "$(FLOW_PNR) $(FLOW_CTS_OPTIONS) $(FLOW_HOLD_OPTIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The floorplan's sum takes in the netlist, so synthesis runs first, and the recovery's sum its extraction
+# The floorplan's sum takes in the netlist, so synthesis runs first, and the sums of the ECO and the recovery their
+# extractions
 $(FLOW_DIR)/sums/1_floorplan.md5: $(FLOW_NETLIST)
+$(FLOW_DIR)/sums/11_eco.md5: $(FLOW_DIR)/11_extract.spef
 $(FLOW_DIR)/sums/12_recover.md5: $(FLOW_DIR)/12_extract.spef
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/sums/1_floorplan.md5
@@ -85,7 +91,8 @@ $(eval $(call flow_stage,3_global,2_slices))
 $(eval $(call flow_stage,4_resize,3_global))
 $(eval $(call flow_stage,5_timing,4_resize))
 $(eval $(call flow_stage,6_placed,5_timing))
-$(eval $(call flow_stage,7_cts,6_placed))
+$(eval $(call flow_stage,6_spares,6_placed))
+$(eval $(call flow_stage,7_cts,6_spares))
 $(eval $(call flow_stage,8_groute,7_cts))
 $(eval $(call flow_stage,9_route,8_groute))
 $(eval $(call flow_stage,10_final,9_route))
@@ -93,14 +100,19 @@ $(eval $(call flow_stage,11_eco,10_final))
 $(eval $(call flow_stage,12_recover,11_eco))
 
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb ;
+$(FLOW_DIR)/10_final.def: $(FLOW_DIR)/10_final.odb ;
 $(FLOW_DIR)/11_eco.def: $(FLOW_DIR)/11_eco.odb ;
 
-# Extract the repaired design as sign-off does, for the threshold recovery
-$(FLOW_DIR)/12_extract.spef: $(FLOW_DIR)/11_eco.def flow/extract.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$(FLOW_DIR)/11_eco.def EXTRACT_SPEF=$(@:.spef=.part.spef) \
-	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/extract.tcl > $(FLOW_DIR)/logs/12_extract.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/12_extract.log; exit 1; }
-	mv $(@:.spef=.part.spef) $@
+# Extract the routed design as sign-off does, for the timing of the ECO and of the threshold recovery
+define flow_extract
+$(FLOW_DIR)/$(1).spef: $(FLOW_DIR)/$(2).def flow/extract.tcl
+	PLATFORM_DIR=$$(PLATFORM_DIR) EXTRACT_DEF=$(FLOW_DIR)/$(2).def EXTRACT_SPEF=$(FLOW_DIR)/$(1).part.spef \
+	  openroad -no_splash -exit -threads $$(FLOW_THREADS) flow/extract.tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	mv $(FLOW_DIR)/$(1).part.spef $$@
+endef
+$(eval $(call flow_extract,11_extract,10_final))
+$(eval $(call flow_extract,12_extract,11_eco))
 $(FLOW_DIR)/6_placed.def: $(FLOW_DIR)/6_placed.odb ;
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/12_recover.odb ;
 
@@ -125,15 +137,16 @@ check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/6_placed.def
 	  --chains $(FLOW_DIR)/reports/scan_chains.rpt --slice-plan $(FLOW_DIR)/reports/slice_plan.csv \
 	  --log $(FLOW_DIR)/reports/check_placed.log
 
-# Draw the routed design for the README, large enough for the viewer to show the cells, then shrink it
+# Draw the routed design for the README, large enough for the viewer to show the cells, box the spare islands,
+# then shrink it
 FLOW_PICTURE ?= flow/layout.png
 picture: $(FLOW_PICTURE)
 $(FLOW_PICTURE): $(FLOW_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_DIR)/final.def \
 	  PICTURE_PNG=$(abspath $(FLOW_DIR))/layout_large.png PICTURE_WIDTH=2400 \
-	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/picture.tcl
-	magick $(FLOW_DIR)/layout_large.png -resize 800x -colors 16 \
-	  -set comment "generated by make picture from flow/picture.tcl" $@
+	  PICTURE_MARKS=$(FLOW_DIR)/layout_islands.txt openroad -no_splash -exit -threads $(FLOW_THREADS) flow/picture.tcl
+	magick $(FLOW_DIR)/layout_large.png -fill none -stroke white -strokewidth 5 -draw "$$(cat $(FLOW_DIR)/layout_islands.txt)" \
+	  -resize 800x -colors 16 -set comment "generated by make picture from flow/picture.tcl" $@
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
@@ -153,10 +166,22 @@ slice-check: $(FLOW_DIR)/final.def
 	python3 scripts/check_floorplan.py --stage routed --def $(FLOW_DIR)/final.def \
 	  --slice-plan $(FLOW_DIR)/reports/slice_plan.csv --log $(FLOW_DIR)/reports/check_slices.log
 
+# List the spare islands of the routed layout, and hold each spare to its placement, its ties and open outputs
+SPARES_DEF ?= $(FLOW_DIR)/final.def
+SPARES_RECORD ?= $(FLOW_DIR)/reports/spares.csv
+spares: $(SPARES_DEF)
+	@mkdir -p $(FLOW_DIR)/reports
+	@PLATFORM_DIR=$(PLATFORM_DIR) SPARES_DEF=$(SPARES_DEF) SPARES_RECORD=$(SPARES_RECORD) SPARES_REACH_UM=55 \
+	  openroad -no_splash -exit -threads $(FLOW_THREADS) scripts/check_spares.tcl \
+	  > $(FLOW_DIR)/reports/check_spares.log 2>&1; status=$$?; \
+	  sed -n '/^spares:\|^PASS\|^FAIL\|^island /,$$p' $(FLOW_DIR)/reports/check_spares.log; \
+	  [ $$status -eq 0 ] && grep -q '^spares: PASS' $(FLOW_DIR)/reports/check_spares.log \
+	  || { echo "spares: FAIL"; exit 1; }
+
 # Tabulate the hold padding of the routed layout by path class, with setup at SS and hold at FF, each corner timed
 # in a session of its own on the flow's extraction. It reads the layout as it lies and starts no layout run.
 HOLD_NETLIST ?= $(FLOW_DIR)/final.v
-HOLD_SPEF ?= $(FLOW_DIR)/11_eco.spef
+HOLD_SPEF ?= $(FLOW_DIR)/12_extract.spef
 HOLD_NAME ?= $(FLOW_DIR)
 hold-padding:
 	@test -s $(HOLD_NETLIST) -a -s $(HOLD_SPEF) || { echo "hold-padding: FAIL, $(HOLD_NETLIST) or $(HOLD_SPEF) is missing"; exit 1; }
@@ -257,13 +282,13 @@ $(VIEW_DIR)/readback/timing.log: $(VIEW_TOP).v $(VIEW_TOP)_slow.spef $(VIEW_DIR)
 # Sign-off of the whole layout, then the project's own checks; every part runs, and any failure fails the target
 SIGNOFF_OUT ?= build/signoff_full
 SIGNOFF_JOBS ?= 4
-SIGNOFF_CHECKS = clock-check slice-check scan-shift gated-share slvt-share reset-x
+SIGNOFF_CHECKS = clock-check slice-check spares scan-shift gated-share slvt-share reset-x
 signoff: $(FLOW_DIR)/final.gds views
 	@failed=""; \
 	  signoff run signoff/montargis_icp.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed="signoff"; \
 	  for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_DEF=$(FLOW_DIR)/final.def || failed="$$failed $$check"; \
 	  done; \
-	  $(MAKE) --no-print-directory idle-power POWER_DEF=$(FLOW_DIR)/final.def POWER_SPEF=$(FLOW_DIR)/11_eco.spef \
+	  $(MAKE) --no-print-directory idle-power POWER_DEF=$(FLOW_DIR)/final.def POWER_SPEF=$(FLOW_DIR)/12_extract.spef \
 	    || failed="$$failed idle-power"; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every part passed"

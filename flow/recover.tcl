@@ -92,11 +92,12 @@ proc vt_failing_instances {setup_margin hold_margin} {
 
 proc vt_recover {setup_margin hold_margin steps} {
 
-  # Take the logic cells: no clock cell, macro, physical cell or tie cell
+  # Take the logic cells: no clock cell, macro, physical cell, tie cell or spare
   set candidates {}
   foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
-    if {[vt_slower $master] eq "" || [regexp {^(TIE|FILLER|TAPCELL|DECAP)} $master]} {
+    if {[vt_slower $master] eq "" || [regexp {^(TIE|FILLER|TAPCELL|DECAP)} $master]
+        || [string match spare_* [get_full_name $inst]]} {
       continue
     }
     set clock 0
@@ -209,8 +210,20 @@ foreach {port clock} {rst_core_n clk_core rst_ring_n clk_ring} {
 }
 report_stage 12_recover_before extracted
 
-# Keep 20 ps of setup and the ECO's 10 ps of hold, and swap in rounds from the largest slack down
-vt_recover 20 10 {200 100 60 40 25 15}
+# Stop where the ECO left a slew or load limit broken, with the scan enable free
+unset_case_analysis [get_ports scan_en]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+puts "vt_recovery: before, $slew_misses slew and $cap_misses capacitance misses"
+if {$slew_misses > 0 || $cap_misses > 0} {
+  report_check_types -max_slew -max_capacitance -violators
+  error "vt_recovery: the ECO left limits broken"
+}
+
+# Keep 17 ps of setup, the goal's 15 ps and 2 ps for sign-off, whose timing of the same extraction read 0.4 ps more
+# in release 1.1, and the ECO's 5 ps of hold. Swap in rounds from the largest slack down.
+vt_recover 17 5 {200 100 60 40 25 15}
 
 write_db $::env(FLOW_DIR)/12_recover.odb
 write_def $::env(FLOW_DIR)/final.def

@@ -1,0 +1,231 @@
+# Spare cell check on the routed layout
+
+set platform $::env(PLATFORM_DIR)
+set reach_um $::env(SPARES_REACH_UM)
+set failed 0
+proc result {name pass detail} {
+  global failed
+  puts "[expr {$pass ? "PASS" : "FAIL"}] $name: $detail"
+  if {!$pass} {
+    incr failed
+  }
+}
+
+# Read the cell views and the routed layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_2048x39.lef
+read_def $::env(SPARES_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "spares: read $::env(SPARES_DEF)"
+
+# Read the islands as the flow placed them
+set record [open $::env(SPARES_RECORD)]
+set header [gets $record]
+if {$header ne "island,unit,instance,master,x_um,y_um,orient"} {
+  error "spares: $::env(SPARES_RECORD) starts with '$header', not the expected header"
+}
+set placed [dict create]
+set islands [dict create]
+while {[gets $record line] >= 0} {
+  set fields [split $line ,]
+  if {[llength $fields] != 7} {
+    error "spares: unparsed line '$line' in $::env(SPARES_RECORD)"
+  }
+  lassign $fields island unit name master x y orient
+  dict set placed $name [list $island $unit $master $x $y $orient]
+  dict lappend islands $island $name
+}
+close $record
+if {[dict size $placed] == 0} {
+  error "spares: $::env(SPARES_RECORD) lists no spare cell"
+}
+puts "spares: [dict size $islands] islands of [dict size $placed] cells in $::env(SPARES_RECORD)"
+
+# Compare each spare with its placement: master, site and orientation
+set changed {}
+set missing {}
+dict for {name entry} $placed {
+  lassign $entry island unit master x y orient
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend missing $name
+    continue
+  }
+  lassign [$inst getLocation] ix iy
+  set now [list [[$inst getMaster] getName] [format %.3f [expr {$ix / double($dbu)}]] \
+             [format %.3f [expr {$iy / double($dbu)}]] [$inst getOrient]]
+  if {$now ne [list $master $x $y $orient]} {
+    lappend changed "$name ($master at $x $y $orient, now [join $now { }])"
+  }
+}
+result placement [expr {[llength $missing] == 0 && [llength $changed] == 0}] \
+  "[llength $missing] spares missing, [llength $changed] resized, swapped or moved[expr {[llength $changed] ? ": [lrange $changed 0 4]" : ""}][expr {[llength $missing] ? ", missing [lrange $missing 0 4]" : ""}]"
+
+# Find spares that the record does not list
+set unlisted {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![dict exists $placed [$inst getName]]} {
+    lappend unlisted [$inst getName]
+  }
+}
+result listed [expr {[llength $unlisted] == 0}] "[llength $unlisted] spare cells not in the record [lrange $unlisted 0 4]"
+
+# Check the pins: inputs on a tie cell of the same island, the flop clock on the clk_core tree, outputs open
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|INV)} [$master getName]]} {
+      return ""
+    }
+    set net ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+set untied {}
+set driving {}
+set off_tree {}
+set tie_misuse {}
+dict for {name entry} $placed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set island [lindex $entry 0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin "$name/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        # A tie may feed only spare inputs of its own island
+        if {$net ne "NULL"} {
+          foreach load [$net getITerms] {
+            set other [[$load getInst] getName]
+            if {$other ne $name && ![string match ${island}_* $other]} {
+              lappend tie_misuse "$pin feeds $other"
+            }
+          }
+          if {[llength [$net getBTerms]]} {
+            lappend tie_misuse "$pin feeds a port"
+          }
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend driving "$pin drives [$net getName]"
+      }
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      if {$net eq "NULL" || [clock_root $net] ne "clk_core"} {
+        lappend off_tree $pin
+      }
+      continue
+    }
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]
+            && [string match ${island}_* [[$other getInst] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      lappend untied $pin
+    }
+  }
+}
+result tied [expr {[llength $untied] == 0}] "[llength $untied] spare inputs not on a tie cell of their island [lrange $untied 0 4]"
+result open [expr {[llength $driving] == 0}] "[llength $driving] spare outputs drive a net [lrange $driving 0 4]"
+result ties [expr {[llength $tie_misuse] == 0}] "[llength $tie_misuse] tie outputs reach beyond their island [lrange $tie_misuse 0 4]"
+result clock [expr {[llength $off_tree] == 0}] "[llength $off_tree] spare flop clocks not on the clk_core tree [lrange $off_tree 0 4]"
+
+# Measure every register's distance to the nearest island
+set sites [dict create]
+dict for {island names} $islands {
+  set x0 1e18
+  set y0 1e18
+  set x1 -1e18
+  set y1 -1e18
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  if {$x1 > $x0} {
+    dict set sites $island [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $x0 $y0]
+  }
+}
+set far 0
+set far_name ""
+set registers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr registers
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set near 1e18
+  dict for {island site} $sites {
+    set near [expr {min($near, abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]))}]
+  }
+  if {$near > $far} {
+    set far $near
+    set far_name [$inst getName]
+  }
+}
+result reach [expr {$registers > 0 && $far <= $reach_um * $dbu}] \
+  [format "%d registers, farthest %.1f um from an island (%s), limit %s um" $registers [expr {$far / double($dbu)}] \
+     $far_name $reach_um]
+
+# List the islands
+puts [format "%-26s %-12s %18s  %s" island unit "site (um)" cells]
+dict for {island names} $islands {
+  set unit [lindex [dict get $placed [lindex $names 0]] 1]
+  set counts [dict create]
+  foreach name $names {
+    dict incr counts [lindex [dict get $placed $name] 2]
+  }
+  set cells {}
+  dict for {master count} $counts {
+    lappend cells "[regsub {_ASAP7_75t_[A-Z]+$} $master {}] $count"
+  }
+  set site [expr {[dict exists $sites $island] ? [format "(%.3f, %.3f)" [expr {[lindex [dict get $sites $island] 2] / double($dbu)}] [expr {[lindex [dict get $sites $island] 3] / double($dbu)}]] : "missing"}]
+  puts [format "%-26s %-12s %18s  %s" $island $unit $site [join $cells ", "]]
+}
+
+puts "spares: [expr {$failed ? "FAIL" : "PASS"}]"
+exit [expr {$failed ? 1 : 0}]
