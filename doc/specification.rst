@@ -231,6 +231,96 @@ macro, kept clear of the pin edge. The M8 straps are narrower than the M9 straps
 leaves an M6 pad as tall as the M8 strap, and M6 allows pads of at most 0.64 um. The widths, pitches and supply pins,
 and the static drop that the grid is held to, are given in :doc:`integration`.
 
+Spare cells
+-----------
+
+Spare cells let a later logic fix be made in the metal layers alone. They are placed in islands after detailed
+placement and before the clock tree, and none of them is in the synthesized netlist.
+
+An island holds the cells that late fixes of a block like this one usually need. Enables and control take the
+inverters, the buffer, NAND2, NAND3, NOR2, NOR3, AOI21, OAI21, AOI22 and OAI22. A wrong bit or sign in the datapath
+takes XOR2, XNOR2 and the 2-to-1 select, which is AO22 with one of the inverters, since the library has no mux cell.
+A missing pipeline stage or status bit takes the flop. All are RVT with x1 or x2 drive, to keep their leakage and
+area low.
+
+=====================  =====  ==============  ===========================================================
+cell                   count  area (um2)      use
+=====================  =====  ==============  ===========================================================
+``INVx2``              4      0.233           inversion, select complement
+``BUFx2``              1      0.073           buffering, delay
+``NAND2x1``            2      0.175           enables and control
+``NAND3x1``            1      0.160
+``NOR2x1``             2      0.175
+``NOR3x1``             1      0.160
+``AOI21x1``            1      0.117
+``OAI21x1``            1      0.117
+``AOI22x1``            1      0.146
+``OAI22x1``            1      0.146
+``XOR2x1``             1      0.175           bit and sign fixes
+``XNOR2x1``            1      0.175
+``AO22x1``             1      0.131           2-to-1 select
+``DFFHQNx1``           1      0.292           pipeline stage or status bit, in reach islands only
+``TIELOx1``            2      0.087           ties, one for each row of the island
+=====================  =====  ==============  ===========================================================
+
+An island with a flop takes 2.36 um2 and one without 2.07 um2, in two rows about 4.9 um wide.
+
+The reach is set by the wire that a metal fix can afford at 714 ps. A fix is taken to add one spare gate and two
+wires, from the logic it changes to the island and back, within a quarter of the period (178 ps) at SS. An x1 spare
+gate drives about 6.4 ps/fF at SS (``NAND2x1``, RVT), and an M2 to M7 wire has 0.173 fF and 32.3 Ohm per um, so a
+wire of length L takes about 1.11 L + 0.0028 L^2 ps. With about 30 ps for the gate, each wire may take 74 ps, which
+is 55 um. Every register therefore has an island within 55 um, measured as the wire runs (x plus y).
+
+The islands are shared out over the units. The flow first puts an island on the register that lies farthest from
+every island, for that register's unit, until each register is within 90% of the reach (the rest is kept for the
+search for free sites). Those islands hold a flop. Each unit then gets the rest of its share of 48 islands in
+proportion to its logic area, at least one, as islands without a flop, centred on its logic by k-means. Each island
+is placed on the nearest two rows that have a free span between taps and planned registers, and the cells that it
+covers move to free sites nearby.
+
+=================  ==================  ==========  =======  ==================
+unit               logic area (um2)    share       islands  of them for reach
+=================  ==================  ==========  =======  ==================
+``u_accumulator``  4,768.5             35.3%       17       8
+``u_jacobian``     3,061.2             22.7%       11       1
+``u_project``      1,683.0             12.5%       6        2
+``u_sampler``      1,429.7             10.6%       5        1
+``u_band_buffer``  923.4               6.8%        4        4
+``u_transform``    725.3               5.4%        2        1
+``u_ring_node``    423.5               3.1%        1        1
+``u_control``      255.4               1.9%        2        0
+``u_stream_in``    220.8               1.6%        2        2
+=================  ==================  ==========  =======  ==================
+
+That gives 50 islands, 20 of them with a flop, 1,020 cells and 109.3 um2, which is 0.75% of the standard-cell area of
+release 1.1. About 1% is usual. The power goal binds before the area goal does. A spare flop's clock and the tree
+buffers that reach it cost about 6 uW on the workload (50 flops raised the power estimate by 0.29 mW), so only the
+20 reach islands hold one. A fix that needs more flops takes them from neighbouring reach islands.
+
+Every spare input is tied low through a tie cell of its own island, so a metal change can lift it, and every output
+is left open. The spare gates and ties are ``dont_touch`` and fixed in place, so no repair resizes, moves or uses
+them, and the threshold recovery leaves them RVT. A spare flop takes its clock from ``clk_core`` at the root before
+the tree is built, so the tree builder balances it with the other registers, and it becomes ``dont_touch`` once the
+tree is built (the tree builder refuses a ``dont_touch`` register). The spare flops are not on the scan chains. A
+spare with its input tied tests nothing, and chain wiring would tie the flop to the chain's order, which a metal
+fix would have to keep. A fix that uses a spare flop leaves it unscanned, and the fix's own sign-off must accept
+that. The spare flops are ungated, which lowers the gated share only slightly.
+
+``make spares`` lists every island from the routed layout, with its unit, site and cells, and fails where a spare is
+missing, resized, swapped or moved since it was placed, where an input is not on a tie cell of its island, where an
+output drives a net, where a spare flop's clock does not come from the ``clk_core`` tree, or where a register lies
+beyond the reach.
+
+Decap
+-----
+
+Decap cells (``DECAPx1`` to ``DECAPx10``, RVT) are placed before detailed routing, in the gaps that lie near the
+cells that draw the most current: within 2 um of a clock gate or tree buffer, the first 2 um of a gap beside a cell
+of the accumulator array, and any gap within 10 um of an SRAM's signal pins. The largest cells go first. The ECO
+removes them with the fill and places them again once its own cells are placed, before its routing. Plain fill
+takes the other gaps at the end. Decap draws no current, so it does not change the static drop, and the library has
+no timing or power view of it, so the power figures leave it out.
+
 Vt plan
 -------
 
@@ -245,16 +335,20 @@ Timing margins
 --------------
 
 The router's extraction after routing read up to 4.7 ps better than sign-off's on the worst paths of release 1.0, and
-32.5 ps better on one path that the threshold recovery had brought to its margin. The recovery therefore times the
-wires that OpenROAD extracts with the platform's via resistances, which gave sign-off's arrival on that path. Setup is
-kept at 15 ps on the global routes, where detailed routing has moved it by up to 12 ps either way, and at 20 ps in
-the ECO and the recovery, so that sign-off keeps 15 ps.
+32.5 ps better on one path that the threshold recovery had brought to its margin. OpenROAD's extractor with the
+platform's via resistances gives sign-off's arrivals, so the ECO and the recovery both time the wires that it
+extracts. Setup is kept at 15 ps on the global routes, where detailed routing has moved it by up to 12 ps either way,
+at 20 ps in the ECO, and at 17 ps in the recovery, which leaves 2 ps over the goal for sign-off's own timing of the
+same extraction (0.4 ps in release 1.1).
 
 Hold is padded before routing only at ends that miss it, to no margin, because the estimated wires read hold worse
 than the extracted ones: with 10 ps at both stages, the padded ends of route_mac7_04 kept 17 to 30 ps at FF. The ECO
-pads every end to 10 ps on the extraction, which covers the 4.7 ps to sign-off and the 4.9 ps that routing the repaired
-nets took from the SRAM write data. Hold padding uses the kit's hold delay cells (``HB1xp67`` to ``HB4xp67``), which
-are barred from every other repair.
+works in rounds. Each round repairs on the extraction of the routed layout, routes the repaired nets, and extracts
+the layout again for the next round, which repairs only what is still broken. Only the repaired nets are estimated
+within a round, and routing them took up to 2.8 ps of hold from register ends that the repair had left near the
+margin, and up to 7.6 ps from SRAM write-data pins, whose nets run up the channels between the macros. The first
+round therefore pads register ends to 5 ps and SRAM pins to 10 ps. Hold padding uses the kit's hold delay cells
+(``HB1xp67`` to ``HB4xp67``), which are barred from every other repair.
 
 Test
 ----

@@ -226,3 +226,31 @@ The clock slew part of the clock check never runs, because the functional constr
 limit. The layout settings check was made to fail only through a copy of the scripts, since the check reads the
 settings beside itself and no make variable points elsewhere. The idle power check was not part of this run. With the
 reset fault the target stopped after the run from X, so its random-state runs were not seen on the faulty RTL.
+
+Spare cells
+-----------
+
+``make spares`` (release 1.2) was run on the routed layout of signoff_mac7_04 (commit 912d3d3), where every item
+passed, and on faulty copies of its inputs, run as ``openroad scripts/check_spares.tcl`` with the same variables
+that the target sets. Each copy failed (exit 1) on the items that its faults touch, and every item failed at least
+once. The first copy, of the layout of spares_mac7_01, moved one spare inverter by 0.216 um, took another's input off
+its tie net and put a third one's output on that net::
+
+    FAIL placement: 0 spares missing, 1 resized, swapped or moved: {spare_accumulator_01_invx2_19 (... at 188.190 4.860 R0, now ... 188.406 4.860 R0)}
+    FAIL tied: 1 spare inputs not on a tie cell of their island spare_accumulator_01_invx2_18/A
+    FAIL open: 1 spare outputs drive a net {spare_accumulator_01_invx2_17/Y drives spare_accumulator_01_tie_1}
+
+The second moved a spare flop's clock pin from its leaf net to its island's tie net, and a spare input to the tie net
+of the next island, with the reach lowered to 45 um::
+
+    FAIL tied: 1 spare inputs not on a tie cell of their island spare_accumulator_01_nand2x1_8/A
+    FAIL ties: 1 tie outputs reach beyond their island {spare_accumulator_02_tielox1_20/L feeds spare_accumulator_01_nand2x1_8}
+    FAIL clock: 1 spare flop clocks not on the clk_core tree spare_accumulator_01_dffhqnx1_0/CLK
+    FAIL flop_reach: 17914 sequential cells, farthest 49.9 um from an island with a flop (u_jacobian.big_gy\[31\]$_DFF_P_), limit 45 um
+
+The third gave the unchanged layout a record without two of its spares, with the reach lowered to 40 um::
+
+    FAIL listed: 2 spare cells not in the record spare_accumulator_03_nand2x1_8 spare_accumulator_03_nand2x1_9
+    FAIL reach: 17914 sequential cells, farthest 43.8 um from an island (u_band_buffer.d_data\[291\]$_DFF_P_), limit 40 um
+
+A lowered reach is a changed limit rather than a faulty layout. It shows only that the two reach items can fail.

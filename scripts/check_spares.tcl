@@ -187,29 +187,38 @@ dict for {island names} $islands {
     dict set sites $island [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $x0 $y0]
   }
 }
-set far 0
-set far_name ""
-set registers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} {
-    continue
-  }
-  incr registers
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set near 1e18
-  dict for {island site} $sites {
-    set near [expr {min($near, abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]))}]
-  }
-  if {$near > $far} {
-    set far $near
-    set far_name [$inst getName]
+set flop_sites [dict create]
+dict for {name entry} $placed {
+  set island [lindex $entry 0]
+  if {[string match DFF* [lindex $entry 2]] && [dict exists $sites $island]} {
+    dict set flop_sites $island [dict get $sites $island]
   }
 }
-result reach [expr {$registers > 0 && $far <= $reach_um * $dbu}] \
-  [format "%d registers, farthest %.1f um from an island (%s), limit %s um" $registers [expr {$far / double($dbu)}] \
-     $far_name $reach_um]
+foreach {item kind islands_of_kind} [list reach island $sites flop_reach "island with a flop" $flop_sites] {
+  set far 0
+  set far_name ""
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    incr registers
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set near 1e18
+    dict for {island site} $islands_of_kind {
+      set near [expr {min($near, abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]))}]
+    }
+    if {$near > $far} {
+      set far $near
+      set far_name [$inst getName]
+    }
+  }
+  result $item [expr {$registers > 0 && [dict size $islands_of_kind] > 0 && $far <= $reach_um * $dbu}] \
+    [format "%d sequential cells, farthest %.1f um from an %s (%s), limit %s um" $registers \
+       [expr {$far / double($dbu)}] $kind $far_name $reach_um]
+}
 
 # List the islands
 puts [format "%-26s %-12s %18s  %s" island unit "site (um)" cells]
