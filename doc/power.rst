@@ -31,7 +31,7 @@ The target takes its inputs from make variables:
 variable                 default                         use
 =======================  ==============================  ===============================================================
 ``POWER_DEF``            ``build/flow/final.def``        routed layout
-``POWER_SPEF``           ``build/flow/11_eco.spef``      extracted parasitics, estimated from placement when empty
+``POWER_SPEF``           ``build/flow/12_extract.spef``  extracted parasitics, estimated from placement when empty
 ``MAC_CELLS``            7                               size of the RTL and of the bench, which must match the netlist
 ``POWER_RUN``            ``idle-power``                  name of the run, printed in the report
 ``POWER_DIR``            ``build/verif/power``           folder of the run
@@ -44,7 +44,7 @@ variable                 default                         use
 
 To measure another layout, give its files and its size::
 
-    make idle-power MAC_CELLS=14 POWER_DEF=path/final.def POWER_SPEF=path/11_eco.spef POWER_RUN=name \
+    make idle-power MAC_CELLS=14 POWER_DEF=path/final.def POWER_SPEF=path/12_extract.spef POWER_RUN=name \
       POWER_DIR=build/verif/power_name
 
 A run takes about 6 minutes and 3 GB at 7 MAC cells, and 5 minutes and 4 GB at 14. The full-load window dumps

@@ -4,7 +4,7 @@ include tools/sim.mk
 
 POWER_DIR ?= build/verif/power
 POWER_DEF ?= build/flow/final.def
-POWER_SPEF ?= build/flow/11_eco.spef
+POWER_SPEF ?= build/flow/12_extract.spef
 POWER_SDC ?= constraints/func.sdc
 POWER_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 POWER_RUN ?= idle-power
