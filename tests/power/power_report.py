@@ -103,12 +103,20 @@ def main():
 
     # Check that extracted parasitics cover the nets
     unannotated_drivers = None
+    open_outputs = 0
     if args.parasitic_annotation:
         text = pathlib.Path(args.parasitic_annotation).read_text()
         match = re.search(r"Found (\d+) unannotated drivers", text)
         if not match:
             fail(f"{args.parasitic_annotation} gives no count of unannotated drivers")
-        unannotated_drivers = int(match.group(1))
+        open_match = re.search(r"Found (\d+) open outputs", text)
+        if not open_match:
+            fail(f"{args.parasitic_annotation} gives no count of open outputs")
+        open_outputs = int(open_match.group(1))
+        if open_outputs > int(match.group(1)):
+            fail(f"{args.parasitic_annotation} counts more open outputs than unannotated drivers")
+        # An output on no net has no wire to extract, so only the other drivers count against the nets
+        unannotated_drivers = int(match.group(1)) - open_outputs
         with open(args.name_map) as names:
             nets = sum(1 for line in names if line.startswith("net "))
         if unannotated_drivers > 0.01 * nets:
@@ -125,7 +133,8 @@ def main():
         f"run          {args.run}, commit {args.commit}",
         f"layout       {args.layout}",
         f"parasitics   {args.parasitics}" + ("" if unannotated_drivers is None
-                                               else f" ({unannotated_drivers} drivers without parasitics)"),
+                                               else f" ({unannotated_drivers} drivers without parasitics, "
+                                                     f"{open_outputs} open outputs apart)"),
         f"corner       TT, {corner['nom_voltage']:.2f} V, {corner['nom_temperature']:.0f} C (typical Liberty)",
         "activity     gate-level workload from a random start state, zero delay, toggles of every net over each "
         "whole window",

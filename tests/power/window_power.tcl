@@ -27,7 +27,20 @@ read_sdc $::env(POWER_SDC)
 if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
   report_parasitic_annotation > $out_dir/parasitics.txt
-  puts "power: parasitics from $::env(POWER_SPEF)"
+
+  # Count the outputs on no net, such as those of spare cells, which the timer counts among the unannotated drivers
+  set open_outputs 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        incr open_outputs
+      }
+    }
+  }
+  set annotation [open $out_dir/parasitics.txt a]
+  puts $annotation "Found $open_outputs open outputs."
+  close $annotation
+  puts "power: parasitics from $::env(POWER_SPEF), $open_outputs open outputs"
 }
 
 # Rename instances and nets as in the simulated netlist
