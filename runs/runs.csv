@@ -38,3 +38,9 @@ signoff_mac7_02,2026-12-24,7c20433,stopped in sign-off (slew FAIL; setup +3.3 ps
 route_mac7_06,2026-12-24,efbcd1f,routed and recovered,0.0200,0.0000,0.0046,0,0,14655,94368
 signoff_mac7_03,2026-12-24,efbcd1f,signed off (SIGNOFF PASS),0.0204,0.0000,0.0046,0,0,14540,90448
 release_mac7_02,2026-12-24,efbcd1f,released (SIGNOFF PASS with --release),0.0204,0.0000,0.0046,0,0,14540,90448
+spares_mac7_01,2026-12-24,27bd424,routed and recovered (hold -0.8 ps after the ECO),0.0201,0.0000,-0.0008,0,0,14735,94875
+spares_mac7_02,2026-12-24,27bd424,routed and recovered,0.0201,0.0000,0.0079,0,0,14778,95610
+spares_mac7_03,2026-12-24,27bd424,routed and recovered,0.0170,0.0000,0.0051,0,0,14739,94932
+spares_mac7_04,2026-12-24,27bd424,stopped in the recovery (slew miss left by the ECO),0.0242,0.0000,0.0008,0,0,14732,95076
+spares_mac7_05,2026-12-24,27bd424,routed and recovered,0.0171,0.0000,0.0050,0,0,14733,95091
+signoff_mac7_04,2026-12-25,912d3d3,signed off (SIGNOFF PASS; idle-power check failed on its own count),0.0172,0.0000,0.0050,0,0,14618,91171

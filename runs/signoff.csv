@@ -5,16 +5,16 @@ montargis_icp,bench_full_load_start_ns,3302
 montargis_icp,bench_idle_end_ns,65438
 montargis_icp,bench_idle_start_ns,62439
 montargis_icp,bench_points_per_kcycle,125
-montargis_icp,cell_area_um2,14540.4
+montargis_icp,cell_area_um2,14618.2
 montargis_icp,core_area_um2,85929.7
 montargis_icp,die_area_um2,88533.6
 montargis_icp,excepted_endpoints,1776
 montargis_icp,exceptions,14
-montargis_icp,hold_slack_ns,0.004606
+montargis_icp,hold_slack_ns,0.005006
 montargis_icp,max_delays_ns,9.714
 montargis_icp,period_ns,0.714
-montargis_icp,power_mw,88.2036
-montargis_icp,setup_slack_ns,0.020378
+montargis_icp,power_mw,88.2802
+montargis_icp,setup_slack_ns,0.017163
 montargis_icp,synth_cells,80604
 montargis_icp,timed_endpoints,71010
-montargis_icp,wire_length_um,895900
+montargis_icp,wire_length_um,898443
