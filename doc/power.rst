@@ -62,61 +62,66 @@ same times.
 Results
 -------
 
-The figures below are from the idle-power check of run signoff_mac7_03, which ``make signoff`` ran from a clean
-checkout of commit efbcd1f on the layout of release 1.1 (route_mac7_06, 90,448 cells without fill and taps), with its
-extracted parasitics. The windows were:
+The figures below are from the idle-power check of run signoff_mac7_04 on the layout of release 1.2 (commit
+912d3d3, 91,171 cells without fill, decap and taps, 1,020 of them spare cells), with its extracted parasitics. The
+check inside that run failed on its own count of parasitics, which took the spare cells' open outputs for nets
+without parasitics. It was fixed in commit 83e7f23 and run again on the same layout and build, and these are the
+figures of that run. The windows were:
 
 ===========  =========  =========  ==================
 window       from (ns)  to (ns)    annotated pins
 ===========  =========  =========  ==================
-full load    3,302      61,779     362,563 of 362,566
-idle         62,439     65,438     362,563 of 362,566
+full load    3,302      61,779     364,149 of 365,073
+idle         62,439     65,438     364,149 of 365,073
 ===========  =========  =========  ==================
+
+The 924 pins that carry no activity are open outputs, 920 of them on spare cells.
 
 Power at TT (0.70 V, 25 C), in mW:
 
 ==================  =========  =========
 part                full load  idle
 ==================  =========  =========
-clock network       8.479      2.229
-sequential          16.465     1.497
-combinational       20.239     0.000
-leakage             0.085      0.125
-standard cells      45.269     3.850
+clock network       8.535      2.444
+sequential          16.422     1.532
+combinational       19.764     0.000
+leakage             0.084      0.122
+standard cells      44.806     4.098
 SRAMs (12 x 3 mW)   36         36
 ==================  =========  =========
 
 Clock network, sequential and combinational are dynamic power, internal and switching. The clock network is the
 clock buffers and clock gates, and the flops' own clock pins count as sequential. Leakage is that of all standard
 cells. It depends on the state of each cell's inputs, which is why it is higher at idle. Idle standard-cell power is
-8.50% of full load, against the limit of 15%. The idle share is higher than at 14 cells (5.49% in run
+9.15% of full load, against the limit of 15%. The idle share is higher than at 14 cells (5.49% in run
 power_windows_mac14, on the routed layout of that size), because full load at 7 cells does half the work in each
-cycle while the clock trunk and the ungated port registers cost the same. Against release 1.0 (46.495 and 3.998 mW,
-run signoff_mac7_01), full load fell by 1.23 mW, mostly in combinational and sequential power, where the threshold
-recovery made cells slower and the hold cells went, and leakage fell by half.
+cycle while the clock trunk and the ungated registers cost the same. Against release 1.1 (45.269 and 3.850 mW, run
+signoff_mac7_03), idle rose by 0.25 mW, mostly in the clock network, where the 20 ungated spare flops and the tree
+buffers that reach them keep running, and full load fell by 0.46 mW, with the recovery keeping 17 ps of setup
+where it kept 20 ps.
 
 The report of the run reads::
 
-    run          idle-power, commit efbcd1f-dirty
+    run          idle-power, commit 83e7f23-dirty
     layout       build/flow/final.def
-    parasitics   build/flow/11_eco.spef (153 drivers without parasitics)
+    parasitics   build/flow/12_extract.spef (165 drivers without parasitics, 924 open outputs apart)
 
     window       from ns    to ns           annotated pins
-    full load       3302    61779    362563/362566 99.999%
-    idle           62439    65438    362563/362566 99.999%
+    full load       3302    61779    364149/365073 99.747%
+    idle           62439    65438    364149/365073 99.747%
 
     mW            clock network      sequential   combinational         leakage           total
-    full load             8.479          16.465          20.239           0.085          45.269
-    idle                  2.229           1.497           0.000           0.125           3.850
+    full load             8.535          16.422          19.764           0.084          44.806
+    idle                  2.444           1.532           0.000           0.122           4.098
 
-    idle / full load  8.50%  (limit 15%)
-    annotated pins    99.999%  (at least 95%)
+    idle / full load  9.15%  (limit 15%)
+    annotated pins    99.747%  (at least 95%)
 
     IDLE POWER PASS
 
-The run's checkout is marked dirty because sign-off's ``--record`` had rewritten runs/signoff.csv before this check
-ran. Sign-off's own power check of the same run read 88.20 mW for the whole block over the full-load window at TT, of
-which its figures give 43.9 mW to the macros, with 100% of pins annotated.
+The run's checkout is marked dirty because sign-off's ``--record`` had rewritten runs/signoff.csv in it. Sign-off's
+own power check of the same layout read 88.28 mW for the whole block over the full-load window at TT, of which its
+figures give 43.9 mW to the macros, with every connected pin annotated.
 
 To bring this section up to date, run ``make idle-power`` on the layout and take its figures from the lines of
 ``idle_power.rpt`` above, with the run, layout and commit from its first lines.

@@ -119,12 +119,14 @@ estimate made before the RTL, and synthesis and layout give the counts below. Th
 stage                       cells         notes                                                  run
 ==========================  ============  =====================================================  ==============
 synthesis                   80,604        17,703 flops, 211 clock gates (and 12 SRAM macros)     synth_mac7_04
-routed, after the recovery  94,368        setup +20.0 ps and hold +4.6 ps in the flow's timing,  route_mac7_06
-                                          +20.4 ps (SS) and +4.6 ps (FF) in sign-off's timing
+placed logic cells          90,151        after the ECO and the recovery, without the spares     signoff_mac7_04
+spare cells                 1,020         50 islands, 20 spare flops, 100 tie cells              signoff_mac7_04
+placed cells in all         91,171        setup +17.2 ps (SS) and hold +5.0 ps (FF) in           signoff_mac7_04
+                                          sign-off's timing
 ==========================  ============  =====================================================  ==============
 
-Both counts leave out the macros and fill cells, and the routed count includes 3,920 tap and end-cap cells. At 14
-cells the block would take 250 points per thousand cycles, but synthesis gives about 30,000 more cells there
+The placed counts are sign-off's, which leave out the macros and the fill, decap, tap and end-cap cells. At 14 cells
+the block would take 250 points per thousand cycles, but synthesis gives about 30,000 more cells there
 (synth_mac14_02).
 
 Floorplan
@@ -309,7 +311,8 @@ that. The spare flops are ungated, which lowers the gated share only slightly.
 ``make spares`` lists every island from the routed layout, with its unit, site and cells, and fails where a spare is
 missing, resized, swapped or moved since it was placed, where an input is not on a tie cell of its island, where an
 output drives a net, where a spare flop's clock does not come from the ``clk_core`` tree, or where a register lies
-beyond the reach.
+beyond the reach of every island or of every island with a flop. In signoff_mac7_04 the farthest register lay
+43.8 um from an island and 49.9 um from a spare flop.
 
 Decap
 -----
@@ -328,8 +331,9 @@ Synthesis sees all three flavours at the SS corner and maps flops to LVT. SLVT i
 at most 35% of cells. Clock buffers and clock gates are LVT and keep their flavour. After routing, every other cell
 whose setup slack leaves more than the margin below is swapped one flavour slower (SLVT to LVT, LVT to RVT), in
 rounds from the largest slack down, and a swap that brings any end under a margin is taken back. The flavours share
-their layout, so no wire changes. In route_mac7_06 the recovery made 28,563 swaps and left 5.21% of cells SLVT, and
-the block's power on the workload fell from 89.50 mW in release 1.0 to 88.20 mW, most of it from the recovery.
+their layout, so no wire changes. Spare cells are RVT and never swapped. In signoff_mac7_04 the recovery made 26,553
+swaps and left 5.21% of cells SLVT. In release 1.1 it took most of the fall in power on the workload from 89.50 mW in
+release 1.0 to 88.20 mW.
 
 Timing margins
 --------------

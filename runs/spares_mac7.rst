@@ -1,5 +1,5 @@
 Spare islands, decap and the ECO's extraction (release 1.2)
-==========================================================
+===========================================================
 
 Release 1.2 adds spare-cell islands and decap to the layout of release 1.1, on the same RTL and synthesized netlist,
 and moves the ECO's timing to the extraction that matches sign-off's. The runs below changed the flow from the
@@ -107,7 +107,8 @@ spares_mac7_01     50 islands with flops, ECO on OpenROAD's            +20.1 ps 
                    extraction, hold margin 5 ps
 spares_mac7_02     hold margin 10 ps                                   +20.1 ps   +7.9 ps   14,778.3
 spares_mac7_03     5 ps, 10 ps at SRAM pins, recovery at 17 ps         +17.0 ps   +5.1 ps   14,738.8         53.493 mW
-spares_mac7_04     flops in the 20 reach islands only                  stopped: slew miss after the ECO (367.7 ps)
+spares_mac7_04     flops in the 20 reach islands only, stopped by a    +24.2 ps   +0.8 ps   14,731.5
+                   slew miss after the ECO (367.7 ps)
 spares_mac7_05     ECO in rounds                                       +17.1 ps   +5.0 ps   14,732.5         53.344 mW
 =================  ==================================================  =========  ========  ===============  ==========
 
@@ -117,4 +118,6 @@ for spares_mac7_05 is 0.20 mW over release 1.1, or about 88.40 mW, of which 0.17
 that the builder made over the spare flops has 35 more leaf buffers (BUFx8) and 50 fewer BUFx12f, and its mean
 arrival at SS is 336.3 ps against 324.9 ps.
 
-Not checked in these runs: sign-off itself, DRC and LVS of the decks (the sign-off run below covers them).
+The setup and hold of spares_mac7_04 are those before the recovery, which stopped. The whole sign-off of the flow of
+spares_mac7_05 (runs/signoff_mac7_04.rst) read 88.28 mW, 0.12 mW under this estimate, with +17.2 ps of setup and
++5.0 ps of hold. Sign-off's DRC and LVS decks were not run on these working layouts.
