@@ -1,6 +1,106 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the third hand-off of ``montargis_icp`` to chip integration, and the base for changes made in metal
+alone. It has the RTL, the synthesized netlist, the constraints and the outline of release 1.1, and a layout that adds
+50 islands of spare cells and decap near the cells that draw the most current. The ECO now repairs on the extraction
+that matches sign-off's, in rounds. It is built from commit 912d3d3. Every figure below comes from the whole
+sign-off run signoff_mac7_04 on that commit, made by ``make signoff`` from a clean checkout, and from the release run
+of ``signoff run signoff/montargis_icp.toml --release`` on the same build.
+
+Verdict
+~~~~~~~
+
+``make signoff SIGNOFF_JOBS=8`` from a clean checkout of 912d3d3 (run signoff_mac7_04, 67 minutes) ended with
+``SIGNOFF PASS montargis_icp: 28 passed``, its goals check met all five goals, and every project check passed on its
+layout except the idle power check, which failed on its own count of parasitics: it took the 920 open outputs of the
+spare cells for nets without parasitics. Commit 83e7f23 fixes the count, and the check passed on the same layout and
+build (9.15% idle over full load). ``make spares`` passed on that layout, with the check of 912d3d3 and with the
+flop reach that commit 5bcdb2f adds. On the same build, ``signoff run signoff/montargis_icp.toml --release`` (run
+release_mac7_03, 49 minutes) ended with ``SIGNOFF PASS montargis_icp: 29 passed``, the release bars applied and
+nothing open; its record check found all 21 recorded figures within 2% of runs/signoff.csv. The pending list is empty.
+
+Commits after 912d3d3 change the spare check, the idle power check, run records, documents and the layout picture.
+None of them changes what ``make signoff`` builds.
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- Spare cells: 50 islands (20 with a flop), 1,020 cells and 109.3 um2, placed after detailed placement and before the
+  clock tree, with every register within 55 um of an island and of a spare flop (flow/spares.tcl). Inputs are tied
+  through the islands' tie cells, outputs are open, and the spares are fixed and ``dont_touch``. The spare flops are
+  clocked through the ``clk_core`` tree and are not on the scan chains. ``make spares`` checks them on the routed
+  layout.
+- Decap: 28,884 cells (4,532.9 um2) near clock gates and tree buffers, the accumulator array and the SRAM pins,
+  placed before detailed routing and again after each ECO placement (flow/decap.tcl).
+- The ECO times the routed wires that OpenROAD extracts, which match sign-off's, and works in rounds that route and
+  extract again. It pads register ends to 5 ps of hold and SRAM pins to 10 ps, the losses that routing a round's
+  repairs was measured to take (runs/spares_mac7.rst).
+- The threshold recovery keeps 17 ps of setup, where it kept 20 ps.
+
+The specification derives the spare mix, budget and reach, and gives the decap rule and the margins. The synthesized
+netlist and its proof against the RTL are those of release 1.1, and the routed netlist with the spares is proved
+equal to the synthesized one.
+
+Figures
+~~~~~~~
+
+========================================  =======================  ===================  ==================
+figure                                    limit or goal            release 1.2          release 1.1
+========================================  =======================  ===================  ==================
+setup at SS, TT and FF, both modes        0 ps; goal 15 ps         +17.2 ps (func, SS)  +20.4 ps
+hold at SS, TT and FF, both modes         0 ps                     +5.0 ps (func, FF)   +4.6 ps
+standard-cell area, spares included       goal 14,800 um2          14,618.2 um2         14,540.4 um2
+power on the workload at TT               goal 88.5 mW             88.28 mW             88.20 mW
+clk_core insertion delay at SS            380 ps                   306.1 to 339.9 ps    295.3 to 335.3 ps
+clk_core skew at SS                       60 ps                    33.8 ps              40.0 ps
+static IR drop, VDD and VSS               2.5%                     1.87%, 1.58%         1.93%, 1.63%
+idle over full-load standard-cell power   15%                      9.15%                8.50%
+flops behind clock gates                  92%                      94.74%               94.85%
+SLVT share of cells                       35%                      5.21%                5.21%
+slice-planned registers from their sites  2 um                     0.000 um             0.000 um
+register to nearest island, spare flop    55 um                    43.8 um, 49.9 um     no spares
+sustained throughput                      125 points per kcycle    125                  125
+die area                                  88,534 um2               88,533.6 um2         88,533.6 um2
+lines and branches covered                90%                      100%, 99.47%         100%, 99.47%
+mutants caught                            26 of 30, 14 of 20       29 of 30, 20 of 20   29 of 30, 20 of 20
+cells, synthesized                        about 85,000 (estimate)  80,604               80,604
+placed logic cells                                                 90,151               90,448
+spare cells                                                        1,020                none
+decap cells                                                        28,884               none
+========================================  =======================  ===================  ==================
+
+DRC, LVS, routing, the power grid, placement, equivalence, the RTL comparison and gate-level simulation passed in
+the same run, and the project's scan flush and reset-from-X checks passed on its layout.
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of release 1.1 below still hold, except that the ECO now repairs on the extraction that matches
+sign-off's. These apply as well:
+
+- The power goal is met with 0.22 mW to spare. The 20 spare flops and the tree that reaches them cost about 0.1 to
+  0.2 mW, and the clock network of this build takes 0.17 mW more than that of release 1.1 (runs/spares_mac7.rst).
+- The spare flops are not on the scan chains, so a fix that uses one leaves it unscanned.
+- The spare mix has no mux cell, since the library has none; a 2-to-1 select is an AO22 with a spare inverter.
+- Decap has no Liberty view, so its leakage is in no power figure, and no check judges the dynamic drop that it
+  serves.
+- The idle power check of the whole sign-off run failed on its own count and was run again after the fix, on the same
+  layout, rather than in a new ``make signoff``.
+
+Building release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 (commit 27bd424, design and flow of efbcd1f) stays buildable from its own commit, and its lock check
+still passes, since the locked limits have not changed since. In a clean clone of this repository, with build/ as
+empty as for any run::
+
+    git checkout 27bd424
+    make signoff SIGNOFF_JOBS=8
+
 Release 1.1
 -----------
 

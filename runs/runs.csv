@@ -44,3 +44,4 @@ spares_mac7_03,2026-12-24,27bd424,routed and recovered,0.0170,0.0000,0.0051,0,0,
 spares_mac7_04,2026-12-24,27bd424,stopped in the recovery (slew miss left by the ECO),0.0242,0.0000,0.0008,0,0,14732,95076
 spares_mac7_05,2026-12-24,27bd424,routed and recovered,0.0171,0.0000,0.0050,0,0,14733,95091
 signoff_mac7_04,2026-12-25,912d3d3,signed off (SIGNOFF PASS; idle-power check failed on its own count),0.0172,0.0000,0.0050,0,0,14618,91171
+release_mac7_03,2026-12-25,912d3d3,released (SIGNOFF PASS with --release),0.0172,0.0000,0.0050,0,0,14618,91171

@@ -198,3 +198,16 @@ too. The SRAM has no layout and a typical timing view only, so paths through it,
 the twelve) and the drop near it are estimates. Power comes from a zero-delay gate-level run, so glitch power is not
 counted. Decap has no Liberty view, so its leakage is in no power figure, and the static check says nothing of the
 dynamic drop that it is there for. ``make signoff`` itself was not run again after the idle power check was fixed.
+
+Release run
+-----------
+
+On the same build, after the run above had recorded runs/signoff.csv, ``signoff run signoff/montargis_icp.toml
+--release -j 8 --out build/signoff_release`` (run release_mac7_03) took 49 minutes and ended with every bar of the
+release met::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS montargis_icp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The other 27 groups passed as in the run above, with the same figures.
