@@ -206,7 +206,7 @@ index       name                     type  reset       content
 0x00        ``ID``                   RO    0x4D494350  block identifier
 0x01        ``CONTROL``              WO    0           bit 0 ``START``; reads 0
 0x02        ``STATUS``               RO    see below   bit 0 ``BUSY``, 1 ``RESULTS_VALID``, 2 ``CORE_RESET``,
-                                                       3 ``REFUSED``
+                                                       3 ``REFUSED``, 4 ``OVERFLOW`` (from release 1.3)
 0x03-0x0B   ``ROT_00``-``ROT_22``    RW    identity    rotation, row major, signed Q1.16 in bits 17:0
 0x0C-0x0E   ``TRANS_X``-``_Z``       RW    0           translation, signed 1/16 mm in bits 23:0
 0x0F        ``FX``                   RW    0x1000      focal length x, unsigned Q12.4 pixels in bits 15:0
@@ -242,10 +242,53 @@ Write rules:
 * A write of 1 to ``CONTROL.START`` is refused while ``BUSY`` is 1 or ``CORE_RESET`` is 1. Otherwise it sets
   ``BUSY``, clears ``RESULTS_VALID`` and starts an iteration. A write of 0 is accepted and does nothing.
 * A write to a read-only register is refused.
-* ``REFUSED`` is set by every refused write to this node and cleared by every accepted one.
+* ``REFUSED`` is set by every refused write to this node. See Status below for when it clears.
 
 ``CORE_RESET`` is 1 while the ring domain sees the core in reset. A core reset clears ``BUSY`` and
 ``RESULTS_VALID``, so an iteration that a core reset cut short never reports results.
+
+Status
+~~~~~~
+
+``STATUS`` is reset to 0 by a ring reset. Its bits, as of release 1.3:
+
+=====  =================  ==================================================================================
+bit    name               value
+=====  =================  ==================================================================================
+0      ``BUSY``           1 from an accepted START until the ring sees the iteration end or a core reset
+1      ``RESULTS_VALID``  1 from the end of an iteration until the next accepted START, core reset or ring reset
+2      ``CORE_RESET``     1 while the ring domain sees the core in reset
+3      ``REFUSED``        1 from a refused write to this node until the next read of ``STATUS`` at this node
+4      ``OVERFLOW``       ``RESULTS_VALID`` and at least one bit of the ``OVERFLOW`` register (0x23) set
+=====  =================  ==================================================================================
+
+From release 1.3, ``REFUSED`` holds until it is read. A read of ``STATUS`` at this node returns the value of every
+bit from before the read and then clears ``REFUSED``. An accepted write leaves ``REFUSED`` as it is, and so does a
+read of ``STATUS`` at another node or a read of any other register. You can therefore write the whole configuration
+and START and then read ``STATUS`` once: ``REFUSED`` is 1 if any of those writes was refused. Up to release 1.2,
+``REFUSED`` was set by every refused write and cleared by every accepted write, so it showed only the last write.
+
+From release 1.3, ``OVERFLOW`` tells from the same poll that an entry wrapped during the iteration, which must then
+be run again with a larger narrowing shift or a smaller weight. Read the ``OVERFLOW`` register for the entries.
+``OVERFLOW`` reads 0 while ``RESULTS_VALID`` is 0, so it is 0 while ``BUSY`` is 1 and in every read after an
+accepted START. Up to release 1.2, bit 4 read 0.
+
+Where requests meet on ``STATUS``:
+
+- Packets on the ring never share a cycle, so their order on the ring decides. A refused write followed by a read of
+  ``STATUS`` in the next packet returns ``REFUSED`` = 1 and leaves it 0. A read followed by a refused write returns
+  the value from before the read and leaves ``REFUSED`` = 1.
+- A refused write among accepted ones, in any order, leaves ``REFUSED`` = 1 until the next read of ``STATUS``.
+- A ring reset clears ``REFUSED``. A read of ``STATUS`` that a ring reset cuts (its header before the reset, its data
+  word after) returns no data word, and ``REFUSED`` is 0 after the reset. A read that arrives in the cycles in which
+  the reset is being synchronized is handled whole or dropped, as for any packet (see Resets), and leaves
+  ``REFUSED`` = 0 once the reset acts.
+- A core reset does not change ``REFUSED``. It clears ``RESULTS_VALID`` at most 5 ``clk_ring`` cycles after
+  ``rst_core_n`` falls, and ``OVERFLOW`` reads 0 from then on. The ``OVERFLOW`` register keeps its bits through a
+  core reset until the next START reaches the core, so a read before ``RESULTS_VALID`` falls returns the bits of the
+  last iteration.
+- START clears ``RESULTS_VALID`` in the cycle in which it is accepted, ahead of the core clearing the ``OVERFLOW``
+  register, so no read returns ``OVERFLOW`` = 1 for the new iteration before it ends.
 
 Done
 ~~~~

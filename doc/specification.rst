@@ -354,6 +354,40 @@ margin, and up to 7.6 ps from SRAM write-data pins, whose nets run up the channe
 round therefore pads register ends to 5 ps and SRAM pins to 10 ps. Hold padding uses the kit's hold delay cells
 (``HB1xp67`` to ``HB4xp67``), which are barred from every other repair.
 
+
+STATUS change of release 1.3
+----------------------------
+
+Release 1.3 changes two bits of ``STATUS`` (see the interface, Status) after tape-out, in metal alone. The layout of
+release 1.2 is the start, and its RTL, constraints and flow stay as they are so that ``make signoff`` still rebuilds
+it. The RTL change is a patch in eco/, which make applies to a copy, and the patched RTL is synthesized as the
+reference of the change's equivalence. The change is then made on the routed database of release 1.2 by a script
+that rewires spare cells (eco/status.tcl). No cell is added, removed, moved or resized.
+
+``REFUSED`` keeps its own ``clk_ring`` flop. Its next state becomes
+
+``refused_next = !ring_reset & (refused | write_refused) & !(packet_read & address == STATUS)``
+
+which the script builds from the flop's old next-state net, since
+``(old_next | (refused & !ring_reset)) & !status_read`` is the same function. The decode of the ``STATUS`` index and
+the read strobe are nets that the read of bit 3 already uses, so the clear takes only spare gates in the ring node's
+islands.
+
+``OVERFLOW`` is ``RESULTS_VALID`` and the OR of the 28 overflow bits of the accumulator, and enters the read of
+``STATUS`` bit 4 ahead of the ``ring_out_data[4]`` flop. The OR is a tree of spare gates: the four bits of each
+multiply-accumulate cell meet in an island next to that cell, and the seven results meet on the way to the ring
+node. The overflow bits are ``clk_core`` registers and the read flop is ``clk_ring``, so the OR crosses the clocks
+unregistered, as the ``OVERFLOW`` register's read already does. The bits are held while ``RESULTS_VALID`` is 1: they
+change only between START reaching the core and the end of the iteration, and ``RESULTS_VALID`` is 0 from the START
+write on, so the ``RESULTS_VALID`` term qualifies the crossing as the other result reads are qualified. The
+existing bound of one ``clk_ring`` period from ``clk_core`` to ``clk_ring`` covers the tree. A spare ``clk_core`` flop
+ahead of the crossing was not used. It would put the tree on a 714 ps path across the array, where spare cells of x1
+drive over 100 um of wire would need repeaters to meet setup, and it would add nothing to the qualification, since
+the OR of held bits is itself held.
+
+The change's nets are routed on the lowest layers that reach, with every other net held as it lies, so that the
+upper signal layers and the power grid stay as they are.
+
 Test
 ----
 
