@@ -105,13 +105,56 @@ proc clock_root {net} {
   }
   return ""
 }
+# Spares that a metal change put to use, from its mapping record: function, instance, master, site, input nets
+set used [dict create]
+if {[info exists ::env(SPARES_USED)]} {
+  set record [open $::env(SPARES_USED)]
+  gets $record header
+  if {![string match "function,instance,master,*" $header]} {
+    error "spares: $::env(SPARES_USED) starts with '$header', not the expected header"
+  }
+  while {[gets $record line] >= 0} {
+    set fields [split $line ,]
+    if {[llength $fields] != 6} {
+      error "spares: unparsed line '$line' in $::env(SPARES_USED)"
+    }
+    dict set used [lindex $fields 1] [list [lindex $fields 0] [lindex $fields 5]]
+  }
+  close $record
+  puts "spares: [dict size $used] spares in use by $::env(SPARES_USED)"
+}
+
+# A spare in use has each input on the net that its record names and its output on a net with a load
+set miswired {}
+dict for {name entry} $used {
+  lassign $entry function inputs
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $placed $name]} {
+    lappend miswired "$name is not a placed spare"
+    continue
+  }
+  foreach input $inputs {
+    lassign [split $input =] pin expected
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $expected} {
+      lappend miswired "$name/$pin is not on $expected"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] < 2)} {
+      lappend miswired "$name drives no load"
+    }
+  }
+}
+result used [expr {[llength $miswired] == 0}] "[llength $miswired] spares in use not wired as recorded [lrange $miswired 0 4]"
+
 set untied {}
 set driving {}
 set off_tree {}
 set tie_misuse {}
 dict for {name entry} $placed {
   set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
+  if {$inst eq "NULL" || [dict exists $used $name]} {
     continue
   }
   set island [lindex $entry 0]
@@ -234,6 +277,16 @@ dict for {island names} $islands {
   }
   set site [expr {[dict exists $sites $island] ? [format "(%.3f, %.3f)" [expr {[lindex [dict get $sites $island] 2] / double($dbu)}] [expr {[lindex [dict get $sites $island] 3] / double($dbu)}]] : "missing"}]
   puts [format "%-26s %-12s %18s  %s" $island $unit $site [join $cells ", "]]
+}
+
+# List the spares in use apart, with their function
+if {[dict size $used]} {
+  puts [format "%-24s %-34s %-10s %s" "in use" instance master inputs]
+  dict for {name entry} $used {
+    lassign $entry function inputs
+    puts [format "%-24s %-34s %-10s %s" $function $name [regsub {_ASAP7_75t_[A-Z]+$} [lindex [dict get $placed $name] 2] {}] $inputs]
+  }
+  puts "spares: [dict size $used] in use, [expr {[dict size $placed] - [dict size $used]}] free"
 }
 
 puts "spares: [expr {$failed ? "FAIL" : "PASS"}]"
