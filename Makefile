@@ -23,6 +23,7 @@ include tools/tools.mk
 -include model/model.mk
 -include $(wildcard tests/unit/*.mk)
 -include flow/flow.mk
+-include eco/eco.mk
 
 .PHONY: help ci route-check synth counts eqcheck signoff-bench signoff-early signoff-validate clean-synth FORCE
 
@@ -36,6 +37,9 @@ help:
 	@echo "make signoff-early          sign-off's constraint and tap checks on the placed layout"
 	@echo "make route-check             router violations and slack of the routed layout against the pending list"
 	@echo "make ci                     every continuous-integration step, with a summary"
+	@echo "make eco-bench              release 1.3: the patched testbench on the patched RTL, in sign-off"
+	@echo "make eco-layout             release 1.3: the STATUS change on release 1.2's routed layout"
+	@echo "make eco-signoff            release 1.3: views, sign-off and the project's checks of the changed layout"
 
 # Rewrite a stamp only when its content changes, so that make follows content and not dates
 define stamp
@@ -88,6 +92,7 @@ eqcheck-routed: $(EQCHECK_ROUTED_DIR)/passed
 signoff-validate:
 	signoff validate signoff/montargis_icp.limits.toml
 	signoff validate signoff/montargis_icp.toml
+	signoff validate signoff/montargis_icp_status.toml
 
 signoff-bench:
 	signoff run signoff/montargis_icp.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff_bench
