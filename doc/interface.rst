@@ -250,7 +250,7 @@ Write rules:
 Status
 ~~~~~~
 
-``STATUS`` is reset to 0 by a ring reset. Its bits, as of release 1.3:
+A ring reset clears every bit of ``STATUS`` but ``CORE_RESET``, which follows the core. Its bits, as of release 1.3:
 
 =====  =================  ==================================================================================
 bit    name               value
@@ -264,14 +264,17 @@ bit    name               value
 
 From release 1.3, ``REFUSED`` holds until it is read. A read of ``STATUS`` at this node returns the value of every
 bit from before the read and then clears ``REFUSED``. An accepted write leaves ``REFUSED`` as it is, and so does a
-read of ``STATUS`` at another node or a read of any other register. You can therefore write the whole configuration
-and START and then read ``STATUS`` once: ``REFUSED`` is 1 if any of those writes was refused. Up to release 1.2,
-``REFUSED`` was set by every refused write and cleared by every accepted write, so it showed only the last write.
+read of ``STATUS`` at another node or a read of any other register. You can therefore read ``STATUS`` once to clear
+an earlier ``REFUSED``, write the whole configuration and START, and then read ``STATUS`` once more: ``REFUSED`` is 1
+if any of those writes was refused. Because the read clears it, a reply that is lost on the ring loses ``REFUSED``
+too, so write the configuration again when a read of ``STATUS`` returns no data word, and let one agent alone read
+``STATUS``. Up to release 1.2, ``REFUSED`` was set by every refused write and cleared by every accepted write, so it
+showed only the last write.
 
 From release 1.3, ``OVERFLOW`` tells from the same poll that an entry wrapped during the iteration, which must then
 be run again with a larger narrowing shift or a smaller weight. Read the ``OVERFLOW`` register for the entries.
-``OVERFLOW`` reads 0 while ``RESULTS_VALID`` is 0, so it is 0 while ``BUSY`` is 1 and in every read after an
-accepted START. Up to release 1.2, bit 4 read 0.
+``OVERFLOW`` reads 0 while ``RESULTS_VALID`` is 0, so it is 0 while ``BUSY`` is 1 and from an accepted START until
+that iteration ends. Up to release 1.2, bit 4 read 0.
 
 Where requests meet on ``STATUS``:
 
@@ -281,10 +284,12 @@ Where requests meet on ``STATUS``:
 - A refused write among accepted ones, in any order, leaves ``REFUSED`` = 1 until the next read of ``STATUS``.
 - A ring reset clears ``REFUSED``. A read of ``STATUS`` that a ring reset cuts (its header before the reset, its data
   word after) returns no data word, and ``REFUSED`` is 0 after the reset. A read that arrives in the cycles in which
-  the reset is being synchronized is handled whole or dropped, as for any packet (see Resets), and leaves
-  ``REFUSED`` = 0 once the reset acts.
-- A core reset does not change ``REFUSED``. It clears ``RESULTS_VALID`` at most 5 ``clk_ring`` cycles after
-  ``rst_core_n`` falls, and ``OVERFLOW`` reads 0 from then on. The ``OVERFLOW`` register keeps its bits through a
+  the reset is being synchronized is handled whole, cut after its header or dropped. Only a read handled whole
+  returns a data word, and ``REFUSED`` is 0 once the reset acts.
+- A core reset does not change ``REFUSED``. It clears ``BUSY`` and ``RESULTS_VALID`` one ``clk_ring`` cycle after
+  ``CORE_RESET`` rises, so the first read that shows ``CORE_RESET`` = 1 may still show ``BUSY``, ``RESULTS_VALID``
+  and ``OVERFLOW`` with their earlier values. A read whose data word enters ``ring_in`` 5 or more ``clk_ring``
+  cycles after ``rst_core_n`` falls returns the three as 0. The ``OVERFLOW`` register keeps its bits through a
   core reset until the next START reaches the core, so a read before ``RESULTS_VALID`` falls returns the bits of the
   last iteration.
 - START clears ``RESULTS_VALID`` in the cycle in which it is accepted, ahead of the core clearing the ``OVERFLOW``
