@@ -35,12 +35,28 @@ def routing(block):
     return match.group(0).rstrip().rstrip(";").rstrip()
 
 
+def wire_length(routing, units):
+    """Return the length in um of the path segments of a routing statement."""
+    length = 0
+    for segment in re.split(r"\+ ROUTED|\bNEW\b", routing):
+        points = re.findall(r"\(\s*(\S+)\s+(\S+)\s*(?:\S+\s*)?\)", segment)
+        last = None
+        for x, y in points:
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            if last is not None:
+                length += abs(x - last[0]) + abs(y - last[1])
+            last = (x, y)
+    return length / units
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--edited", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--changed", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--lengths", help="write each changed net's new wire length here")
     args = parser.parse_args()
 
     # Read the changed nets and their kinds; a branch joins the routing of the net that it taps
@@ -55,6 +71,8 @@ def main():
     start, end, edited_blocks, order = net_blocks(edited)
     _, _, routed_blocks, _ = net_blocks(routed)
 
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "".join(edited[:200])).group(1))
+    lengths = []
     spliced = 0
     for name, (kind, *rest) in changed.items():
         source = rest[0] if kind == "tapped" and rest else name
@@ -63,6 +81,7 @@ def main():
         new_routing = routing(routed_blocks[source])
         if not new_routing:
             sys.exit(f"splice: {source} has no routing in {args.routed}")
+        lengths.append((name, kind, wire_length(new_routing, units)))
         block = edited_blocks[name]
         head = "".join(block).rstrip().rstrip(";").rstrip()
         if kind == "tapped":
@@ -85,7 +104,12 @@ def main():
         for name in order:
             out.writelines(edited_blocks[name])
         out.writelines(edited[end:])
-    print(f"splice: {spliced} nets spliced into {args.out}")
+    print(f"splice: {spliced} nets spliced into {args.out}, {sum(length for _, _, length in lengths):.1f} um of new wire")
+    if args.lengths:
+        with open(args.lengths, "w") as out:
+            out.write("net,kind,new_wire_um\n")
+            for name, kind, length in sorted(lengths):
+                out.write(f"{name},{kind},{length:.2f}\n")
 
 
 if __name__ == "__main__":

@@ -10,7 +10,8 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Take the strip along the south edge that holds the change, from its spares and new nets
+# Take the strip along the south edge that holds the change, from its spares and new nets, and draw its cells
+# without the wiring
 set x0 1e18
 set y0 1e18
 set x1 0
@@ -40,35 +41,39 @@ set width $::env(PICTURE_WIDTH)
 set scale [expr {double($width) / ($x1 - $x0)}]
 save_image -width $width -area [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
                                   [expr {$y1 / double($dbu)}]] \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/* false} $::env(PICTURE_PNG)
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} -display_option {Instances/Physical/* false} $::env(PICTURE_PNG)
 
 # Write the new nets' wires as lines and the spares in use as boxes, in pixels
 proc pixel {x y} {
   return [format "%d,%d" [expr {round(($x - $::x0) * $::scale)}] [expr {round(($::y1 - $y) * $::scale)}]]
 }
 set marks [open $::env(PICTURE_MARKS) w]
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 set lines 0
 foreach net [$block getNets] {
   if {![string match eco_status_* [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
-  $iterator begin [$net getWire]
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      continue
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set box [$shape getBox]
+      if {[$box dx] > [$box dy]} {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        puts $marks "line [pixel [$box xMin] $y] [pixel [$box xMax] $y]"
+      } else {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        puts $marks "line [pixel $x [$box yMin]] [pixel $x [$box yMax]]"
+      }
+      incr lines
     }
-    set box [$shape getBox]
-    if {[$box dx] > [$box dy]} {
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      puts $marks "line [pixel [$box xMin] $y] [pixel [$box xMax] $y]"
-    } else {
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      puts $marks "line [pixel $x [$box yMin]] [pixel $x [$box yMax]]"
-    }
-    incr lines
   }
 }
 close $marks
