@@ -374,9 +374,14 @@ the read strobe are nets that the read of bit 3 already uses, so the clear takes
 islands.
 
 ``OVERFLOW`` is ``RESULTS_VALID`` and the OR of the 28 overflow bits of the accumulator, and enters the read of
-``STATUS`` bit 4 ahead of the ``ring_out_data[4]`` flop. The OR is a tree of spare gates: the four bits of each
-multiply-accumulate cell meet in an island next to that cell, and the seven results meet on the way to the ring
-node. The overflow bits are ``clk_core`` registers and the read flop is ``clk_ring``, so the OR crosses the clocks
+``STATUS`` bit 4 ahead of the ``ring_out_data[4]`` flop. The OR is a tree of spare gates. The four bits of each
+multiply-accumulate cell meet in the island nearest the cell, as ``NOR2(NAND2, NAND2)`` of the flops' inverted
+outputs. Each of those outputs is an x1 flop that already drives its net to the result read, so its branch to the
+spare must stay short: a first mapping that met seven bits at a time, away from their cells, took two of them to
+342 ps of slew at SS, over the limit of 320 ps. Two ``NAND3`` gather cells 1 to 3 and 4 to 6, a ``NOR2`` joins
+them, and an ``AOI21`` with cell 0 and the inverted ``RESULTS_VALID`` gives ``OVERFLOW`` beside the ring node. Two
+spare ``BUFx2`` repeat the long spans toward the west, so that no x1 spare drives more than about 60 um.
+The overflow bits are ``clk_core`` registers and the read flop is ``clk_ring``, so the OR crosses the clocks
 unregistered, as the ``OVERFLOW`` register's read already does. The bits are held while ``RESULTS_VALID`` is 1: they
 change only between START reaching the core and the end of the iteration, and ``RESULTS_VALID`` is 0 from the START
 write on, so the ``RESULTS_VALID`` term qualifies the crossing as the other result reads are qualified. The
@@ -385,8 +390,15 @@ ahead of the crossing was not used. It would put the tree on a 714 ps path acros
 drive over 100 um of wire would need repeaters to meet setup, and it would add nothing to the qualification, since
 the OR of held bits is itself held.
 
-The change's nets are routed on the lowest layers that reach, with every other net held as it lies, so that the
-upper signal layers and the power grid stay as they are.
+The change takes 33 spare cells and changes 82 nets: the 33 spare outputs, 34 nets that gain a load (the 28
+overflow bits, the read strobe, the two index decodes, ``REFUSED``, the ring domain's active reset and the inverted
+``RESULTS_VALID``), the two next-state nets that now feed spares, and the 13 tie nets that the used spares leave.
+The nets are routed on M2 and M3 with pin access on M1, in a session of their own in which every other net is held
+as fixed wiring, so that no neighbour moves. A net that gains a load keeps its wiring. Its branch runs from the
+new load to the M2 pad of the via that the net's wiring already drops onto its nearest pin, so that the branch adds
+no second cut on that pin. The spare outputs, the two next-state nets and the ties are routed whole, and their old
+wiring lay on M1 to M3. M4 and every layer above, with their vias, therefore stay as they are, and only the M1 to M3
+and V1 and V2 masks change.
 
 Test
 ----

@@ -167,11 +167,10 @@ proc middle {points} {
   return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
 }
 
-# Wire a spare: lift each input off its tie and onto its net, and drive a new net from its output
+# Wire a spare: lift each input off its tie and onto its net, and drive a new net from its output.
+# The spares and their ties are dont_touch, so each is released for its own edit and held again after it.
 set changed_nets [dict create]
-set new_nets {}
 set gate_record {}
-# The spares and their ties are dont_touch, so each is released for its own edit and held again after it
 proc wire {inst name inputs} {
   $inst setDoNotTouch 0
   foreach {pin net} $inputs {
@@ -201,65 +200,46 @@ proc wire {inst name inputs} {
   return $output
 }
 
-# The overflow bits' inverted outputs already run to the result read beside the ring node. Tap each there, at its
-# load nearest the ring node, so that the OR is built from the ring node's islands and its wires stay short.
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-lassign [centre $read_flop] ring_x ring_y
-set taps {}
-foreach bits $overflow_flops {
-  foreach flop $bits {
-    set net [pin_net $flop QN]
-    set best 1e18
-    foreach iterm [$net getITerms] {
-      lassign [pin_centre $iterm] x y
-      set distance [expr {abs($x - $ring_x) + abs($y - $ring_y)}]
-      if {$distance < $best} {
-        set best $distance
-        set at [list $x $y]
-      }
-    }
-    lappend taps [list $net {*}$at]
-  }
-}
-
-# OR of seven bits at a time, from the inverted outputs: NOR3(NAND2(a, b), NAND2(c, d), NAND3(e, f, g)) is 1 when
-# none of the seven is set. The taps are taken from west to east, so each group lies together.
-set taps [lsort -integer -index 1 $taps]
+# OR of each multiply-accumulate cell's four overflow bits in the island nearest the cell, from the flops' inverted
+# outputs: none = NOR2(NAND2(qn0, qn1), NAND2(qn2, qn3)) is 1 when no bit of the cell is set. An island beside the
+# cell keeps the branch on each flop's net short, since an x1 flop already drives its net to the result read.
 set none {}
-for {set group 0} {$group < 4} {incr group} {
-  set members [lrange $taps [expr {7 * $group}] [expr {7 * $group + 6}]]
-  lassign [middle [lmap tap $members {lrange $tap 1 2}]] x y
-  set qn [lmap tap $members {lindex $tap 0}]
-  set gates {}
-  set first [take NAND2 $x $y]
-  set any_first [wire $first group${group}_first [list A [lindex $qn 0] B [lindex $qn 1]]]
-  set second [take NAND2 $x $y]
-  set any_second [wire $second group${group}_second [list A [lindex $qn 2] B [lindex $qn 3]]]
-  set third [take NAND3 $x $y]
-  set any_third [wire $third group${group}_third [list A [lindex $qn 4] B [lindex $qn 5] C [lindex $qn 6]]]
-  lassign [middle [list [centre $first] [centre $second] [centre $third]]] x y
-  lappend none [wire [take NOR3 $x $y] group${group}_none [list A $any_first B $any_second C $any_third]]
+set none_at {}
+for {set cell 0} {$cell < 7} {incr cell} {
+  set bits [lindex $overflow_flops $cell]
+  lassign [middle [lmap flop $bits {centre $flop}]] x y
+  set qn [lmap flop $bits {pin_net $flop QN}]
+  set low_gate [take NAND2 $x $y]
+  set low [wire $low_gate cell${cell}_low [list A [lindex $qn 0] B [lindex $qn 1]]]
+  set high_gate [take NAND2 $x $y]
+  set high [wire $high_gate cell${cell}_high [list A [lindex $qn 2] B [lindex $qn 3]]]
+  lassign [middle [list [centre $low_gate] [centre $high_gate]]] x y
+  set gate [take NOR2 $x $y]
+  lappend none [wire $gate cell${cell}_none [list A $low B $high]]
+  lappend none_at [centre $gate]
 }
 
-# overflow_seen = RESULTS_VALID & !(none of the four groups) = NOR2(!RESULTS_VALID, NOR2(NAND2, NAND2)).
-# The pairs meet between their groups, the two halves at the western pair, and RESULTS_VALID at the ring node.
-set none_at [lmap net $none {centre [driver $net]}]
-lassign [middle [lrange $none_at 0 1]] x y
-set west_gate [take NAND2 $x $y]
-set any_west [wire $west_gate west_any [list A [lindex $none 0] B [lindex $none 1]]]
-lassign [middle [lrange $none_at 2 3]] x y
-set east_gate [take NAND2 $x $y]
-set any_east [wire $east_gate east_any [list A [lindex $none 2] B [lindex $none 3]]]
+# Join the cells toward the ring node in the west: cells 4 to 6, then 1 to 3, then cell 0 with RESULTS_VALID.
+# overflow_seen = RESULTS_VALID & !(none of cells 1 to 6 & none of cell 0) = AOI21(rest_none, none_0, !RESULTS_VALID)
+lassign [middle [lrange $none_at 4 6]] x y
+set east_gate [take NAND3 $x $y]
+set east_any [wire $east_gate east_any [list A [lindex $none 4] B [lindex $none 5] C [lindex $none 6]]]
+lassign [middle [lrange $none_at 1 3]] x y
+set middle_gate [take NAND3 $x $y]
+set middle_any [wire $middle_gate middle_any [list A [lindex $none 1] B [lindex $none 2] C [lindex $none 3]]]
 
-# Repeat the eastern half halfway to the western pair: an x1 NAND2 over 130 um reached 374 ps of slew at SS
-lassign [middle [list [centre $east_gate] [centre $west_gate]]] x y
-set any_east [wire [take BUF $x $y] east_repeat [list A $any_east]]
-lassign [centre $west_gate] x y
-set none_all [wire [take NOR2 $x $y] none_set [list A $any_west B $any_east]]
-set overflow_seen [wire [take NOR2 $ring_x $ring_y] overflow_seen [list A $valid_n B $none_all]]
+# Repeat the eastern group halfway to the join, which lies with the middle group
+lassign [middle [list [centre $east_gate] [centre $middle_gate]]] x y
+set east_any [wire [take BUF $x $y] east_repeat [list A $east_any]]
+lassign [centre $middle_gate] x y
+set rest_gate [take NOR2 $x $y]
+set rest_none [wire $rest_gate rest_none [list A $east_any B $middle_any]]
+
+# Repeat the join halfway to cell 0, where RESULTS_VALID comes in
+lassign [middle [list [centre $rest_gate] [lindex $none_at 0]]] x y
+set rest_none [wire [take BUF $x $y] rest_repeat [list A $rest_none]]
+lassign [middle [list [lindex $none_at 0] [centre $valid_flop]]] x y
+set overflow_seen [wire [take AOI21 $x $y] overflow_seen [list A1 $rest_none A2 [lindex $none 0] B $valid_n]]
 
 # Read strobe of STATUS at this node: clear = packet_read & index 7:4 == 0 & index 3:0 == 2
 lassign [middle [list [centre $refused_flop] [centre $read_flop] [centre $status_gate]]] x y

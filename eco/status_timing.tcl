@@ -44,7 +44,38 @@ foreach net [lsort [lmap object [get_nets eco_status_*] {get_full_name $object}]
   }
   puts [format "status_timing: %-28s setup %14s ps  hold %14s ps  slew %6.1f ps" $net $setup $hold $slew]
 }
-puts [format "status_timing: worst setup %.1f ps, worst hold %.1f ps, worst slew %.1f ps" $worst_setup $worst_hold $worst_slew]
+# The slew at every pin of every net that a spare in use reads, since the change loads those nets more
+set read_nets [dict create]
+foreach cell [get_cells spare_*] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && ![string match *_tie_* [get_full_name $net]]} {
+      dict set read_nets [get_full_name $net] 1
+    }
+  }
+}
+set worst_read 0
+set worst_read_pin ""
+foreach name [lsort [dict keys $read_nets]] {
+  if {[string match eco_status_* $name]} {
+    continue
+  }
+  set net_worst 0
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $net_worst} {
+      set net_worst $slew
+      set net_pin [get_full_name $pin]
+    }
+  }
+  puts [format "status_timing: read net %-24s worst slew %6.1f ps at %s" $name $net_worst $net_pin]
+  if {$net_worst > $worst_read} {
+    set worst_read $net_worst
+    set worst_read_pin $net_pin
+  }
+}
+puts [format "status_timing: worst setup %.1f ps, worst hold %.1f ps, worst slew %.1f ps on the new nets and %.1f ps on\
+              the nets they read (%s)" $worst_setup $worst_hold $worst_slew $worst_read $worst_read_pin]
 
 # The registers that the change feeds
 foreach pin {u_ring_node.refused*/D u_ring_node.ring_out_data\[4\]*/D} {

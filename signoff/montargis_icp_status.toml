@@ -118,9 +118,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The change's nets alone: 27 spare outputs, 34 tapped nets that keep their wiring and gain a branch, the 2
-# next-state nets that the spares now feed and the 10 tie nets that the used spares leave. No neighbour is routed
+# The change's nets alone: 33 spare outputs, 34 tapped nets that keep their wiring and gain a branch, the 2
+# next-state nets that the spares now feed and the 13 tie nets that the used spares leave. No neighbour is routed
 # again, since every other net is held while they are routed.
 [[goal]]
 figure = "nets_rerouted"
-max = 73
+max = 82
