@@ -68,7 +68,8 @@ $(ECO_FLOW)/sums/3_final.md5: $(ECO_FLOW)/2_route.def
 
 ECO_INPUTS_1_edit = eco/status.tcl flow/settings.tcl $(FLOW_DIR)/12_recover.odb
 ECO_INPUTS_2_route = eco/status_route.tcl eco/route_violations.py $(ECO_FLOW)/1_edit.def $(ECO_FLOW)/changed_nets.txt
-ECO_INPUTS_3_final = eco/status_final.tcl eco/splice_def.py $(ECO_FLOW)/2_route.def $(ECO_FLOW)/2_route_nets.txt
+ECO_INPUTS_3_final = eco/status_final.tcl eco/splice_def.py $(ECO_FLOW)/2_route.def $(ECO_FLOW)/2_route_nets.txt \
+  $(ECO_FLOW)/2_route_joins.txt
 
 $(ECO_FLOW)/1_edit.def $(ECO_FLOW)/changed_nets.txt &: $(ECO_FLOW)/sums/1_edit.md5
 	$(ECO_ENV) ECO_IN_DB=$(FLOW_DIR)/12_recover.odb $(FLOW_PNR) -log $(ECO_FLOW)/logs/1_edit.log eco/status.tcl
@@ -86,7 +87,8 @@ $(ECO_FLOW)/2_route.def $(ECO_FLOW)/2_route_nets.txt $(ECO_FLOW)/2_route_joins.t
 
 $(ECO_FLOW)/final.def $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.v &: $(ECO_FLOW)/sums/3_final.md5
 	$(PYTHON) eco/splice_def.py --edited $(ECO_FLOW)/1_edit.def --routed $(ECO_FLOW)/2_route.def \
-	  --changed $(ECO_FLOW)/2_route_nets.txt --out $(ECO_FLOW)/final.def --lengths $(ECO_FLOW)/wire_lengths.csv
+	  --changed $(ECO_FLOW)/2_route_nets.txt --joins $(ECO_FLOW)/2_route_joins.txt --out $(ECO_FLOW)/final.def \
+	  --lengths $(ECO_FLOW)/wire_lengths.csv
 	$(ECO_ENV) $(FLOW_PNR) -log $(ECO_FLOW)/logs/3_final.log eco/status_final.tcl
 	@grep '^eco_final' $(ECO_FLOW)/logs/3_final.log
 

@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--changed", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--lengths", help="write each changed net's new wire length here")
+    parser.add_argument("--joins", help="the routing session's taps: each tapped net's pad and via")
     args = parser.parse_args()
 
     # Read the changed nets and their kinds; a branch joins the routing of the net that it taps
@@ -72,6 +73,16 @@ def main():
     _, _, routed_blocks, _ = net_blocks(routed)
 
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "".join(edited[:200])).group(1))
+
+    # Each tapped net's pad and old via, in database units
+    pads = {}
+    if args.joins:
+        for line in open(args.joins):
+            fields = line.split()
+            if fields[0] == "pad":
+                values = [round(float(value) * units) for value in fields[2:8]]
+                pads[fields[1]] = (values[0:4], (values[4], values[5]))
+    joined = 0
     lengths = []
     spliced = 0
     for name, (kind, *rest) in changed.items():
@@ -85,10 +96,27 @@ def main():
         block = edited_blocks[name]
         head = "".join(block).rstrip().rstrip(";").rstrip()
         if kind == "tapped":
-            # Keep the tapped net's wiring and add the branch as new paths
+            # Keep the tapped net's wiring and add the branch as new paths. Where the branch meets the pad at another
+            # point than the old via, a path from the via to that point joins the two in the wire graph, within the
+            # pad's metal.
             if "+ ROUTED" not in head:
                 sys.exit(f"splice: tapped net {name} has no routing of its own")
-            text = head + "\n      NEW " + new_routing[len("+ ROUTED "):] + " ;\n"
+            text = head + "\n      NEW " + new_routing[len("+ ROUTED "):]
+            if name in pads:
+                (x0, y0, x1, y1), (ox, oy) = pads[name]
+                ends = set()
+                for x, y in re.findall(r"M2 \(\s*(-?\d+)\s+(-?\d+)\s*\)", new_routing):
+                    if x0 <= int(x) <= x1 and y0 <= int(y) <= y1 and (int(x), int(y)) != (ox, oy):
+                        ends.add((int(x), int(y)))
+                for x, y in sorted(ends):
+                    if y == oy:
+                        text += f"\n      NEW M2 ( {ox} {oy} ) ( {x} * )"
+                    elif x == ox:
+                        text += f"\n      NEW M2 ( {ox} {oy} ) ( * {y} )"
+                    else:
+                        text += f"\n      NEW M2 ( {ox} {oy} ) ( {x} * ) ( * {y} )"
+                    joined += 1
+            text += " ;\n"
         else:
             # A net routed again whole loses its old wiring
             if "+ ROUTED" in head:
@@ -104,7 +132,8 @@ def main():
         for name in order:
             out.writelines(edited_blocks[name])
         out.writelines(edited[end:])
-    print(f"splice: {spliced} nets spliced into {args.out}, {sum(length for _, _, length in lengths):.1f} um of new wire")
+    print(f"splice: {spliced} nets spliced into {args.out}, {sum(length for _, _, length in lengths):.1f} um of new wire, "
+          f"{joined} branches joined to their old via by a path on its pad")
     if args.lengths:
         with open(args.lengths, "w") as out:
             out.write("net,kind,new_wire_um\n")

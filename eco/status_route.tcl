@@ -152,7 +152,7 @@ dict for {name kind} $changed {
   $bpin setPlacementStatus PLACED
   dict set tap_via $name $origin
   puts $routed "$name tapped $name $pin [format %.1f [expr {$distance / 1000.0}]]"
-  puts $joins "pad $name [um $pad]"
+  puts $joins "pad $name [um $pad] [um $origin]"
   foreach iterm $old {
     puts $joins "pin $name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
