@@ -50,6 +50,81 @@ def wire_length(routing, units):
     return length / units
 
 
+VIA_LAYERS = {"VIA12": ("M1", "M2"), "VIA23": ("M2", "M3"), "VIA34": ("M3", "M4"), "VIA45": ("M4", "M5"),
+              "VIA56": ("M5", "M6"), "VIA67": ("M6", "M7")}
+
+
+def statements(routing):
+    """Split a routing statement into its paths, each as its layer and its points or via or patch, '*' resolved."""
+    result = []
+    for text in re.split(r"\+ ROUTED|\bNEW\b", routing):
+        text = text.strip()
+        if not text:
+            continue
+        layer = text.split()[0]
+        points = []
+        last = None
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("RECT")[0]):
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            points.append((x, y))
+            last = (x, y)
+        via = re.search(r"\b(VIA\d\d)\w*", text)
+        result.append({"layer": layer, "points": points, "via": via.group(0) if via else None,
+                       "rect": "RECT" in text, "text": text})
+    return result
+
+
+def ordered_branch(routing, pad):
+    """Order a branch's paths so that each starts at a point known before it, from the old via on the pad."""
+    (x0, y0, x1, y1), (ox, oy) = pad
+    items = statements(routing)
+    known = {("M1", ox, oy), ("M2", ox, oy)}
+    paths = []
+    added = 0
+
+    # Join the pad's other points of the branch to the via
+    ends = sorted({point for item in items if item["layer"] == "M2" for point in item["points"]
+                   if x0 <= point[0] <= x1 and y0 <= point[1] <= y1 and point != (ox, oy)})
+    for x, y in ends:
+        corner = [] if x == ox or y == oy else [(x, oy)]
+        trail = [(ox, oy)] + corner + [(x, y)]
+        paths.append("M2 " + " ".join(f"( {px} {py} )" for px, py in trail))
+        known.add(("M2", x, y))
+        added += 1
+
+    # Take the paths in turn from the known points, reversing a wire where its far end is the known one
+    waiting = list(items)
+    while waiting:
+        progress = False
+        for item in list(waiting):
+            layer, points = item["layer"], item["points"]
+            if item["via"]:
+                bottom, top = VIA_LAYERS[item["via"][:5]]
+                x, y = points[0]
+                if (bottom, x, y) in known or (top, x, y) in known:
+                    paths.append(item["text"])
+                    known.update({(bottom, x, y), (top, x, y)})
+                    waiting.remove(item)
+                    progress = True
+            elif item["rect"]:
+                if (layer, *points[0]) in known:
+                    paths.append(item["text"])
+                    waiting.remove(item)
+                    progress = True
+            elif (layer, *points[0]) in known or (layer, *points[-1]) in known:
+                if (layer, *points[0]) not in known:
+                    points = points[::-1]
+                paths.append(layer + " " + " ".join(f"( {x} {y} )" for x, y in points))
+                known.update((layer, x, y) for x, y in points)
+                waiting.remove(item)
+                progress = True
+        if not progress:
+            sys.exit(f"splice: {len(waiting)} paths of a branch reach no point of its wiring: "
+                     f"{waiting[0]['text'][:60]}")
+    return paths, added
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--edited", required=True)
@@ -96,27 +171,17 @@ def main():
         block = edited_blocks[name]
         head = "".join(block).rstrip().rstrip(";").rstrip()
         if kind == "tapped":
-            # Keep the tapped net's wiring and add the branch as new paths. Where the branch meets the pad at another
-            # point than the old via, a path from the via to that point joins the two in the wire graph, within the
+            # Keep the tapped net's wiring and add the branch as new paths, each starting at a point that the wiring
+            # already has, as a reader of the layout joins paths only there. Where the branch meets the pad at
+            # another point than the old via, a path on M2 from the via to that point joins the two, within the
             # pad's metal.
             if "+ ROUTED" not in head:
                 sys.exit(f"splice: tapped net {name} has no routing of its own")
-            text = head + "\n      NEW " + new_routing[len("+ ROUTED "):]
-            if name in pads:
-                (x0, y0, x1, y1), (ox, oy) = pads[name]
-                ends = set()
-                for x, y in re.findall(r"M2 \(\s*(-?\d+)\s+(-?\d+)\s*\)", new_routing):
-                    if x0 <= int(x) <= x1 and y0 <= int(y) <= y1 and (int(x), int(y)) != (ox, oy):
-                        ends.add((int(x), int(y)))
-                for x, y in sorted(ends):
-                    if y == oy:
-                        text += f"\n      NEW M2 ( {ox} {oy} ) ( {x} * )"
-                    elif x == ox:
-                        text += f"\n      NEW M2 ( {ox} {oy} ) ( * {y} )"
-                    else:
-                        text += f"\n      NEW M2 ( {ox} {oy} ) ( {x} * ) ( * {y} )"
-                    joined += 1
-            text += " ;\n"
+            if name not in pads:
+                sys.exit(f"splice: tapped net {name} has no pad in {args.joins}")
+            paths, added = ordered_branch(new_routing, pads[name])
+            joined += added
+            text = head + "".join(f"\n      NEW {path}" for path in paths) + " ;\n"
         else:
             # A net routed again whole loses its old wiring
             if "+ ROUTED" in head:
