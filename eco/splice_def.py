@@ -75,11 +75,15 @@ def statements(routing):
     return result
 
 
-def ordered_branch(routing, pad):
-    """Order a branch's paths so that each starts at a point known before it, from the old via on the pad."""
+def ordered_branch(routing, pad, old_routing):
+    """Order a branch's paths so that each starts at a point known before it, from the old via on the pad, and
+    leave out a via that the old wiring already has at the same place."""
     (x0, y0, x1, y1), (ox, oy) = pad
-    items = statements(routing)
+    old_vias = {(item["via"], item["points"][0]) for item in statements(old_routing) if item["via"]}
+    items = [item for item in statements(routing) if not (item["via"] and (item["via"], item["points"][0]) in old_vias)]
     known = {("M1", ox, oy), ("M2", ox, oy)}
+    for via, (x, y) in old_vias:
+        known.update({(VIA_LAYERS[via[:5]][0], x, y), (VIA_LAYERS[via[:5]][1], x, y)})
     paths = []
     added = 0
 
@@ -179,7 +183,7 @@ def main():
                 sys.exit(f"splice: tapped net {name} has no routing of its own")
             if name not in pads:
                 sys.exit(f"splice: tapped net {name} has no pad in {args.joins}")
-            paths, added = ordered_branch(new_routing, pads[name])
+            paths, added = ordered_branch(new_routing, pads[name], routing(edited_blocks[name]))
             joined += added
             text = head + "".join(f"\n      NEW {path}" for path in paths) + " ;\n"
         else:
