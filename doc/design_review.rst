@@ -149,3 +149,82 @@ are the reference model's, in tests/cases/.
        :doc:`interface` states.
      - bench run ``resets`` (each reset at source row 100 of a tall frame, ready held at 0, both frames restarted,
        every result word compared)
+
+Release 1.3
+-----------
+
+The plan for release 1.3's change to ``STATUS`` (the specification, STATUS change of release 1.3) was reviewed in
+the same way, against the requirements and the interface, before the layout change was made. The review found no
+fault in the patched RTL. Its findings on the interface text and the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 30 8 22 14
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - A read can be cut inside the ring reset's synchronizer window, which the text called "handled whole or
+       dropped".
+     - A refused write, then a ``STATUS`` read whose header enters in cycle c and whose data word enters in c+1,
+       with the ring reset acting in c+2. The header leaves the block and the data word is dropped.
+     - medium
+     - The interface lists a cut read as the third outcome, and states that only a read handled whole returns a
+       data word and that ``REFUSED`` is 0 once the reset acts.
+     - bench run ``status`` (reset in the middle of a ``STATUS`` read packet, and a read in the reset's
+       synchronizer window at two timings)
+   * - R20
+     - ``CORE_RESET`` can read 1 together with ``RESULTS_VALID`` and ``OVERFLOW``.
+     - Results valid with an entry wrapped, then ``rst_core_n`` falls. The first read with ``CORE_RESET`` = 1
+       returns 0x16. A checker built on "``CORE_RESET`` implies ``RESULTS_VALID`` = 0" fails.
+     - medium
+     - The interface states that the first such read may show the earlier ``BUSY``, ``RESULTS_VALID`` and
+       ``OVERFLOW``, and that a read whose data word enters 5 or more ``clk_ring`` cycles after ``rst_core_n``
+       falls shows them as 0.
+     - bench run ``cases`` with ``wrap`` (reads across the core reset: 0x1A, 0x16, then 0x4)
+   * - R21
+     - A lost reply loses ``REFUSED``.
+     - A refused write, then a ``STATUS`` read whose reply a downstream reset cuts. The read has cleared
+       ``REFUSED``, and the next read returns 0.
+     - medium
+     - The interface tells the driver to write the configuration again when a ``STATUS`` read returns no data
+       word, and to let one agent alone read ``STATUS``.
+     - no bench case: the loss is outside the block; the clear on read is covered by run ``status``
+   * - R22
+     - The plan gave no figure for slew, load and the crossing of the new nets.
+     - An x1 spare driving over 100 um of the lowest layers may break the slew limit, and the 28-source OR in
+       front of a ``clk_ring`` flop needs a listed crossing scheme.
+     - medium
+     - Each cell's four overflow bits meet in the island beside the cell, so that the branch on each x1 flop's net
+       stays short, and two spare ``BUFx2`` repeat the long spans toward the ring node. A mapping that met seven
+       bits away from their cells failed sign-off at 342 ps of slew on two flop nets; this one gives at most
+       166 ps on the new nets and 259 ps on the nets they read, at SS. The crossing stays under the qualified
+       scheme of the result reads, with its reason extended, and sign-off's crossings check passed.
+     - make eco-timing (every new net at SS and FF, both modes); sign-off's crossings and electrical checks
+   * - R23
+     - "``STATUS`` is reset to 0 by a ring reset" was not exact.
+     - With ``rst_core_n`` held low, a ring reset pulse, then a ``STATUS`` read, returns 0x4.
+     - low
+     - The interface states that a ring reset clears every bit but ``CORE_RESET``.
+     - bench run ``status`` (ring reset with results valid)
+   * - R24
+     - The one-read flow could show an older refusal.
+     - A refused write that was never read, then an accepted configuration and START, then one read: ``REFUSED``
+       = 1.
+     - low
+     - The interface tells the driver to read ``STATUS`` once before the writes.
+     - bench run ``status`` (every order of refused and accepted writes, each followed by two reads)
+   * - R25
+     - "``OVERFLOW`` is 0 in every read after an accepted START" was false once that iteration ends.
+     - START, the iteration wraps an entry and ends; ``OVERFLOW`` then reads 1.
+     - low
+     - Reworded: 0 from an accepted START until that iteration ends.
+     - bench run ``cases`` with ``wrap`` (0 while ``BUSY`` after the wrap, 1 with the results)
+
+The review also traced the claim that the next state of ``REFUSED`` built from the old next-state net is the same
+function as the patched RTL's, over all 512 values of its primary inputs, and found it held. Sign-off's equivalence
+check proves the routed netlist of release 1.3 equal to the synthesized patched RTL.
