@@ -254,3 +254,28 @@ The third gave the unchanged layout a record without two of its spares, with the
     FAIL reach: 17914 sequential cells, farthest 43.8 um from an island (u_band_buffer.d_data\[291\]$_DFF_P_), limit 40 um
 
 A lowered reach is a changed limit rather than a faulty layout. It shows only that the two reach items can fail.
+
+Release 1.3 change
+------------------
+
+Each check that release 1.3 adds was run once on a faulty input, on the changed layout of this session's build.
+
+``make eco-spares`` (``SPARES_USED``): a copy of the mapping record that swaps the two input nets of one spare in
+use fails the new item, and the target exits 1::
+
+    FAIL used: 2 spares in use not wired as recorded {spare_accumulator_06_nand2x1_8/A is not on _5022_} {spare_accumulator_06_nand2x1_8/B is not on _5021_}
+    spares: FAIL
+
+eco/route_violations.py: the routing session's report with one short of a tapped net against a neighbour added, as
+sign-off's routing check had found it in one run, exits 1 and names the short::
+
+    route_violations: 334 in the session: 179 on pins taken off a tapped net, 0 within 0.5 um of a tap pin, 154 of minimum area on tapped nets, 1 left
+    route_violations: Short net:_5035_ net:u_ring_node._0183_ at (282.8470, 18.0000) on M2
+
+eco/status_final.tcl: a copy of the changed layout without the wiring of ``eco_status_bit4`` exits 1::
+
+    eco_final: eco_status_bit4 has no wiring
+    eco_final: FAIL, 1 nets without wiring
+
+The timing report of ``make eco-timing`` was seen to fail on a missing summary, when its script stopped on a net
+without a constrained path (``eco-timing: FAIL, no summary in build/eco/flow/reports/timing_SS_func.txt``).
