@@ -8,6 +8,21 @@ eco/status_route.tcl, eco/splice_def.py, eco/status_final.tcl), which starts fro
 flow of release 1.2 rebuilds it. The runs below were made in this session on the release 1.2 build; the last one
 is the flow of commit bb57d79 and later.
 
+Testbench
+---------
+
+eco/status_bench.patch adds the run ``+test=status +seed=7`` (16 us simulated) and checks ``OVERFLOW`` in every
+read of ``STATUS`` of the other runs. On the patched RTL all 12 runs pass (sign-off's bench check, 16 of 16 items).
+The patched testbench on release 1.2's RTL fails the runs ``status``, ``cases`` with ``wrap``, ``ring``,
+``resets``, ``reset_start`` and both runs with ``lead1``, for example::
+
+    writes RA, then STATUS twice: packet 3 (read of 02 at node 1) returns 00000000, expected 00000008
+    START: STATUS 00000001, expected BUSY and REFUSED from before
+    after iter_done: STATUS 00000002, expected 00000012
+
+Checks that the two releases pass alike (a ring reset clears ``REFUSED``, a read at another node leaves it) cannot
+fail there.
+
 Mapping onto spare cells
 ------------------------
 
