@@ -18,3 +18,22 @@ montargis_icp,setup_slack_ns,0.017163
 montargis_icp,synth_cells,80604
 montargis_icp,timed_endpoints,71010
 montargis_icp,wire_length_um,898443
+montargis_icp_status,bench_cycles,91676
+montargis_icp_status,bench_full_load_end_ns,61779
+montargis_icp_status,bench_full_load_start_ns,3302
+montargis_icp_status,bench_idle_end_ns,65438
+montargis_icp_status,bench_idle_start_ns,62439
+montargis_icp_status,bench_points_per_kcycle,125
+montargis_icp_status,cell_area_um2,14618.2
+montargis_icp_status,core_area_um2,85929.7
+montargis_icp_status,die_area_um2,88533.6
+montargis_icp_status,excepted_endpoints,1776
+montargis_icp_status,exceptions,14
+montargis_icp_status,hold_slack_ns,0.005006
+montargis_icp_status,max_delays_ns,9.714
+montargis_icp_status,period_ns,0.714
+montargis_icp_status,power_mw,88.2844
+montargis_icp_status,setup_slack_ns,0.017165
+montargis_icp_status,synth_cells,81712
+montargis_icp_status,timed_endpoints,71010
+montargis_icp_status,wire_length_um,899594
