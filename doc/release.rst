@@ -1,6 +1,103 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 changes two bits of ``STATUS`` after tape-out, in metal alone, on the layout of release 1.2.
+``REFUSED`` now holds until ``STATUS`` is read at this node, and the new bit 4, ``OVERFLOW``, tells from the same
+read that an entry wrapped (the interface, Status). The RTL, constraints, flow and testbench of release 1.2 stay
+as they are. The RTL and testbench changes are patches in eco/ that make applies to a copy, and the layout change is
+a script on release 1.2's routed database that rewires 33 spare cells and routes the 82 changed nets on M1 to M3
+with every other net held (runs/status_eco.rst). It is built from commit fb29f41 by ``make eco-signoff``, which
+first rebuilds release 1.2's layout. Every figure below comes from run ecosignoff_mac7_05 of that command from a clean checkout,
+and from the release run of ``signoff run signoff/montargis_icp_status.toml --release`` on the same build.
+
+Verdict
+~~~~~~~
+
+``make eco-signoff SIGNOFF_JOBS=8`` from a clean checkout of fb29f41 (run ecosignoff_mac7_05) rebuilt release
+1.2's layout, made the change, wrote and read back the views, and ended with ``SIGNOFF PASS montargis_icp_status:
+29 passed``, its goals check meeting the locked goals and the change's own (no cell added, removed, moved or
+resized, 82 nets rerouted), and ``eco-signoff: every part passed`` for the project's checks on the same layout.
+The release run, ``signoff run signoff/montargis_icp_status.toml --release`` on the same build, had not ended when this was written. The pending list is empty.
+
+Commits after fb29f41 change only run records and documents.
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``STATUS.REFUSED`` is set by a refused write and cleared only by a read of ``STATUS`` at this node, which returns
+  the value from before, and by a ring reset. ``STATUS.OVERFLOW`` (bit 4) is ``RESULTS_VALID`` and any bit of the
+  ``OVERFLOW`` register.
+- 33 spare gates are connected: an OR of each multiply-accumulate cell's four overflow bits beside the cell, a join
+  toward the ring node with two repeaters, and six gates for the read strobe, ``REFUSED`` and bit 4 near the ring
+  node. No cell is added, removed, moved or resized, fill and decap included, and no spare flop is used.
+- The masks of M1 to M3, V1 and V2 change. M4 and every layer above, with their vias, are those of release 1.2,
+  which sign-off's frozen check holds.
+- The testbench gains a run (``status``) over every order of refused and accepted writes, ``STATUS`` reads at this
+  and another node, back-to-back packets and each reset, and checks ``OVERFLOW`` in every read. The reference model
+  has no ``STATUS`` logic and is unchanged.
+- Release 1.3 has its own sign-off configuration, signoff/montargis_icp_status.toml, with the same locked limits
+  and a frozen table whose start is release 1.2's routed layout.
+
+Figures
+~~~~~~~
+
+========================================  =======================  ===================  ==================
+figure                                    limit or goal            release 1.3          release 1.2
+========================================  =======================  ===================  ==================
+setup at SS, TT and FF, both modes        0 ps; goal 15 ps         +17.2 ps (func, SS)  +17.2 ps
+hold at SS, TT and FF, both modes         0 ps                     +5.0 ps (func, FF)   +5.0 ps
+new paths, setup and hold (SS, FF)        0 ps                     +2,879 ps, +85.3 ps  none
+slew, new nets and the nets they read     320 ps                   166.4 ps, 259.0 ps   none
+cells added, removed, moved, resized      goal 0                   0                    none
+nets rerouted                             goal 82                  82                   none
+standard-cell area, spares included       goal 14,800 um2          14,618.2 um2         14,618.2 um2
+power on the workload at TT               goal 88.5 mW             88.28 mW             88.28 mW
+clk_core insertion delay at SS            380 ps                   306.1 to 339.9 ps    306.1 to 339.9 ps
+clk_core skew at SS                       60 ps                    33.8 ps              33.8 ps
+static IR drop, VDD and VSS               2.5%                     1.87%, 1.58%         1.87%, 1.58%
+idle over full-load standard-cell power   15%                      9.15%                9.15%
+flops behind clock gates                  92%                      94.74%               94.74%
+SLVT share of cells                       35%                      5.21%                5.21%
+slice-planned registers from their sites  2 um                     0.000 um             0.000 um
+register to nearest island, spare flop    55 um                    43.8 um, 49.9 um     43.8 um, 49.9 um
+spare gates in use                                                 33                   none
+new wire                                                           1,216 um             none
+sustained throughput                      125 points per kcycle    125                  125
+die area                                  88,534 um2               88,533.6 um2         88,533.6 um2
+lines and branches covered                90%                      100%, 99.47%         100%, 99.47%
+mutants caught                            26 of 30, 14 of 20       29 of 30, 20 of 20   29 of 30, 20 of 20
+cells, synthesized                        about 85,000 (estimate)  81,712               80,604
+========================================  =======================  ===================  ==================
+
+The synthesized count is that of the patched RTL, which is the change's reference for equivalence; the layout's
+cells are release 1.2's. DRC, LVS, routing, the power grid, placement, equivalence, the RTL comparison and
+gate-level simulation passed in the same run, and the scan flush and reset-from-X checks passed on its layout.
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of release 1.2 below still hold. These apply as well:
+
+- Sign-off's DRC deck checks 185 of the die's 925 windows of 10 um, and the run does not say which, so the windows
+  that the change crosses may not all have been checked.
+- The new paths from the overflow bits to ``ring_out_data[4]`` cross from ``clk_core`` to ``clk_ring``, bounded by
+  one ``clk_ring`` period; hold does not apply to them.
+- A reply to a ``STATUS`` read that is lost on the ring loses ``REFUSED`` with it, since the read clears it.
+
+Building releases 1.2 and 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both build from this repository. The layout of release 1.3 starts from release 1.2's, which its make command
+rebuilds first. In a clean clone, with build/ as empty as for any run::
+
+    make signoff SIGNOFF_JOBS=8        # release 1.2: its layout, views, sign-off and checks
+    make eco-signoff SIGNOFF_JOBS=8    # release 1.3: the change on that layout, its views, sign-off and checks
+
+Release 1.2 also builds from its own commit, 566385c, as ``git checkout 566385c`` and ``make signoff``.
+
 Release 1.2
 -----------
 
@@ -89,7 +186,8 @@ sign-off's. These apply as well:
 - Decap has no Liberty view, so its leakage is in no power figure, and no check judges the dynamic drop that it
   serves.
 - The idle power check of the whole sign-off run failed on its own count and was run again after the fix, on the same
-  layout, rather than in a new ``make signoff``.
+  layout. A later whole ``make signoff`` from a clean checkout of 566385c, the fix included, ended with
+  ``SIGNOFF PASS montargis_icp: 28 passed`` and ``signoff: every part passed``, with the figures above.
 
 Building release 1.1
 ~~~~~~~~~~~~~~~~~~~~

@@ -167,6 +167,46 @@ one, and the two cuts doubled. The splice now leaves out a branch via that the o
 place, and the branch's paths start from it. Its project checks passed on that layout (clock tree, slices, spares,
 timing of the new nets, scan flush, gated and SLVT shares, reset from X).
 
+ecosignoff_mac7_05, ``make eco-signoff SIGNOFF_JOBS=8`` from a clean checkout of fb29f41, is the run of release
+1.3. It rebuilt release 1.2's layout, made the change, wrote and read back the views, and signed off::
+
+    PASS  frozen       19 of 19 items passed
+            ports, clock_tree, placement, base_layers, pins, pin_order, outline: 0 changes
+            layer/M4 ... layer/M9, layer/V3 ... layer/V8: 0 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed, 403 s
+    PASS  slack        36 of 36 items passed, 408 s
+    PASS  routing      6 of 6 items passed, 1303 s
+    PASS  ir           2 of 2 items passed, 1780 s
+    PASS  gatesim      24 of 24 items passed, 2716 s
+    PASS  drc          3 of 3 items passed, 2800 s
+    PASS  mutants      2 of 2 items passed, 2863 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS montargis_icp_status: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals: setup +17.2 ps, 14,618.2 um2, 88.28 mW, 88,533.6 um2 of die, 125 points per kcycle, and 0 cells added,
+removed, moved and resized with 82 nets rerouted. Static drop is 1.87% on VDD and 1.58% on VSS. Against release
+1.2's run signoff_mac7_04, setup, hold (+5.0 ps), area and the clock tree are unchanged, power rose by 0.004 mW and
+the wire by 1,151 um.
+
+=============================================  ==================  ==================
+figure                                         ecosignoff_mac7_05  signoff_mac7_04
+=============================================  ==================  ==================
+setup slack, func SS                           +17.2 ps            +17.2 ps
+hold slack, func FF                            +5.0 ps             +5.0 ps
+new paths, worst setup and hold (SS, FF)       +2,879 ps, +85.3 ps none
+slew, new nets and the nets they read (SS)     166.4 ps, 259.0 ps  none
+power on the workload                          88.284 mW           88.280 mW
+wire                                           899,594 um          898,443 um
+cells, synthesized                             81,712              80,604
+placed cells                                   91,171              91,171
+=============================================  ==================  ==================
+
+The project's checks on the same layout (``make eco-checks``): clock insertion 306.1 to 339.9 ps and 33.8 ps of
+skew, slices 0.000 um, spares 33 in use and 987 free with 43.8 um and 49.9 um of reach, scan flush through 16
+chains, 94.74% of flops gated, 5.21% SLVT, reset from X, and idle power at 9.15% of full load (4.098 of 44.81 mW at TT). ``make eco-signoff`` ended with
+``eco-signoff: every part passed`` after 61 minutes.
+
 Hand-off views
 --------------
 

@@ -11,30 +11,32 @@ counts, which the SoC reads over a 32-bit register ring. It is hardened flat in 
 
 ## Status
 
-This is **release 1.2** (doc/release.rst). The block is **signed off**: `make signoff`, run from a clean checkout of
-commit 912d3d3, rebuilt synthesis, the layout, the GDS and the views, and gave `SIGNOFF PASS montargis_icp: 28
-passed` with the three goals met: setup slack +17.2 ps (at least 15 ps), 14,618.2 um2 of standard cells with the
-spares (at most 14,800 um2) and 88.28 mW on the workload (at most 88.5 mW). Every project check passed on the same
-layout but the idle power check, which failed on its own count of parasitics (it took the spare cells' open outputs
-for unextracted nets); after the fix in commit 83e7f23 it passed on the same layout and build, at 9.15% (run
-signoff_mac7_04, record in runs/signoff_mac7_04.rst, figures in runs/signoff.csv). On the same build, `signoff run
-signoff/montargis_icp.toml --release` gave `SIGNOFF PASS montargis_icp: 29 passed`, with the release bars, the
-record check (21 of 21 figures within 2% of runs/signoff.csv) and nothing open (run release_mac7_03). Commits after
-912d3d3 change checks that read the layout, run records, documents and the layout picture, none of which changes
-what `make signoff` builds.
+This is **release 1.3** (doc/release.rst), a change made in metal alone on the layout of release 1.2:
+`STATUS.REFUSED` now holds until `STATUS` is read, and the new bit `STATUS.OVERFLOW` says that an entry wrapped
+(doc/interface.rst, Status). The RTL, constraints, flow and testbench of release 1.2 stay as they are; the change is
+a set of patches in eco/ that make applies to a copy, and a script on release 1.2's routed database that rewires 33
+spare cells and routes the 82 changed nets on M1 to M3 while every other net is held (runs/status_eco.rst).
 
-Release 1.2 adds to the layout of release 1.1 50 islands of spare cells for fixes in metal alone (1,020 cells, 20 of
-them flops, every register within 55 um of an island and of a spare flop; `make spares` lists and checks them) and
-28,884 decap cells near the clock cells, the accumulator array and the SRAM pins. Its ECO repairs on the extraction
-that matches sign-off's, in rounds (runs/spares_mac7.rst). Release 1.1 (commit 27bd424, run signoff_mac7_03) signed
-off the same RTL at +20.4 ps of setup, 14,540.4 um2 and 88.20 mW, and release 1.0 (commit 8561b06) at +4.9 ps,
-15,002.1 um2 and 89.50 mW.
+Release 1.3 is **signed off**: `make eco-signoff` from a clean checkout of commit fb29f41 rebuilt release 1.2's
+layout, made the change, wrote and read back the views, and gave `SIGNOFF PASS montargis_icp_status: 29 passed`
+with every locked goal and the change's own goals met (no cell added, removed, moved or resized; 82 nets rerouted;
+M4 to M9 and their vias unchanged), and every project check passed on the same layout (run ecosignoff_mac7_05,
+runs/status_eco.rst, figures in runs/signoff.csv). The release run, ``signoff run signoff/montargis_icp_status.toml --release`` on the same build, had not ended when this was written. runs/status_eco.png shows the change.
+
+Release 1.2 (commit 566385c, design and flow of 912d3d3) is signed off: `make signoff` from a clean checkout gave
+`SIGNOFF PASS montargis_icp: 28 passed` and passed every project check (run signoff_mac7_04 and a later whole run of
+566385c), and its release run `SIGNOFF PASS montargis_icp: 29 passed` (release_mac7_03). It added to release 1.1 50
+islands of spare cells (1,020 cells, every register within 55 um of an island and of a spare flop) and 28,884 decap
+cells. Release 1.1 (commit 27bd424) signed off the same RTL at +20.4 ps of setup, 14,540.4 um2 and 88.20 mW, and
+release 1.0 (commit 8561b06) at +4.9 ps, 15,002.1 um2 and 89.50 mW. `make signoff` still builds and signs off
+release 1.2, and `make eco-signoff` builds release 1.3 on top of it.
 
 The size is `MAC_CELLS` = 7, the size nearest the plan's estimate of about 85,000 placed cells: 80,604 synthesized
-cells (synth_mac7_04), and 90,151 placed logic cells and 1,020 spare cells without fill, decap and taps. At that
-size the sustained rate is 125 points per kcycle. The outline was frozen with the RTL at this size: a core of
-359.208 x 239.220 um inside a die of 363.528 x 243.540 um (88,533.6 um2), which 63% utilization gave at the
-floorplan. Later RTL changes name a report, a review finding or a failing test in their commit messages.
+cells for release 1.2's RTL (synth_mac7_04), and 90,151 placed logic cells and 1,020 spare cells without fill,
+decap and taps. At that size the sustained rate is 125 points per kcycle. The outline was frozen with the RTL at
+this size: a core of 359.208 x 239.220 um inside a die of 363.528 x 243.540 um (88,533.6 um2), which 63%
+utilization gave at the floorplan. Later RTL changes name a report, a review finding or a failing test in their
+commit messages.
 
 Known limits, each written up in doc/release.rst and runs/:
 
@@ -42,48 +44,54 @@ Known limits, each written up in doc/release.rst and runs/:
   there.
 - The SRAM has only a typical timing view and no layout in the kit. Paths through it at SS and FF, its power and the
   IR drop near it are estimates, and the GDS holds it as a black box.
-- Sign-off's DRC deck samples 185 of the die's 925 windows.
-- One mutant survives (the reset term of the START edge detector), which changes no output (runs/bench_review_cases.rst).
+- Sign-off's DRC deck samples 185 of the die's 925 windows, and the windows that release 1.3's change crosses may
+  not all be among them.
+- One mutant of release 1.2's RTL survives (the reset term of the START edge detector), which changes no output
+  (runs/bench_review_cases.rst).
 - Placed setup misses by 39.0 ps (5.5% of the period) in first multiplier stages, a little over the 5% aimed at
   for the RTL; the repair after the clock tree and at global routing closes it (runs/route_mac7.rst).
-- The power goal is met with 0.22 mW to spare; the ungated spare flops and the tree that reaches them cost part of
-  it, and raise idle power from 8.50% to 9.15% of full load.
+- The power goal is met with little to spare; the ungated spare flops and the tree that reaches them cost part of
+  it.
 - The spare flops are not on the scan chains, and the library has no mux cell for the spare mix.
 - Decap has no Liberty view, so its leakage is in no power figure, and no check judges the dynamic drop.
+- Reading `STATUS` clears `REFUSED`, so a reply lost on the ring loses it (doc/interface.rst, Status).
 
 ## Targets and results
 
-Unless the last column says otherwise, figures come from the whole sign-off run signoff_mac7_04 (`make signoff`
-from a clean checkout of commit 912d3d3) and its project checks. runs/runs.csv lists every run, with a record of
-each deciding one beside it.
+Release 1.3's figures come from run ecosignoff_mac7_05 (`make eco-signoff` from a clean checkout of commit fb29f41) and its
+project checks; release 1.2's from signoff_mac7_04. runs/runs.csv lists every run, with a record of each deciding
+one beside it.
 
-| target | limit | result | source |
-|---|---|---|---|
-| clk_core setup, every mode and corner | 0 ps; goal: 15 ps | +17.2 ps (func, SS) | signoff_mac7_04 |
-| hold, every mode and corner | 0 ps | +5.0 ps (func, FF) | signoff_mac7_04 |
-| standard-cell area, spares included | goal: 14,800 um2 | 14,618.2 um2 | signoff_mac7_04 |
-| power on the workload at TT | goal: 88.5 mW | 88.28 mW | signoff_mac7_04 |
-| placed setup WNS at SS | about 5% of the period (36 ps) | -39.0 ps (5.5%) | spares_mac7_05, placed stage |
-| clk_core insertion delay at SS | 380 ps | 306.1 to 339.9 ps | `make clock-check` |
-| clk_core skew at SS | 60 ps | 33.8 ps | `make clock-check` |
-| port-register skew at SS, clk_core | 35.7 ps | 10.4 ps | sign-off clocks |
-| sustained throughput | 125 points/kcycle | 125 | bench run workload |
-| idle over full-load standard-cell power, TT | 15% | 9.15% (4.098 of 44.806 mW) | `make idle-power`, rerun after the fix |
-| flops behind clock gates | 92% | 94.74% | `make gated-share` |
-| SLVT share of cells | 35% | 5.21% | `make slvt-share` |
-| slice-planned registers from their sites | 2 um | 0.000 um (9,181 registers) | `make slice-check` |
-| register to nearest spare island, and spare flop | 55 um | 43.8 um, 49.9 um | `make spares` |
-| static IR drop per rail | 2.5% | 1.87% VDD, 1.58% VSS | sign-off ir |
-| die area | 88,534 um2 | 88,533.6 um2 | sign-off goals |
-| utilization at the floorplan | 63% at freeze | 63.06% | floorplan stage |
-| router DRC violations | 0 | 0 | signoff_mac7_04 |
-| kit DRC, LVS, routing, grid, placement | pass | pass | signoff_mac7_04 |
-| equivalence, RTL comparison, gate simulation | pass | pass | signoff_mac7_04 |
-| lines and branches covered | 90% | 100%, 99.47% | signoff_mac7_04 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff_mac7_04 |
-| scan flush, reset from X | pass | pass (16 chains) | `make scan-shift reset-x` |
-| cells: synthesized / placed logic / spare | about 85,000 (estimate) | 80,604 / 90,151 / 1,020 | synth_mac7_04; signoff_mac7_04 |
-| decap cells | none set | 28,884 (4,532.9 um2) | signoff_mac7_04 |
+| target | limit | release 1.3 | release 1.2 | source |
+|---|---|---|---|---|
+| clk_core setup, every mode and corner | 0 ps; goal: 15 ps | +17.2 ps (func, SS) | +17.2 ps | sign-off slack |
+| hold, every mode and corner | 0 ps | +5.0 ps (func, FF) | +5.0 ps | sign-off slack |
+| new paths of the change, setup and hold at SS and FF | 0 ps | +2,879 ps and +85.3 ps | none | `make eco-timing` |
+| slew of the new nets and of the nets they read, SS | 320 ps | 166.4 ps, 259.0 ps | none | `make eco-timing` |
+| cells added, removed, moved, resized | goal: 0 | 0, 0, 0, 0 | none | sign-off frozen |
+| nets rerouted | goal: 82, the change's nets | 82 | none | sign-off frozen |
+| layers M4 to M9 and V3 to V8 | unchanged from release 1.2 | unchanged | none | sign-off frozen |
+| standard-cell area, spares included | goal: 14,800 um2 | 14,618.2 um2 | 14,618.2 um2 | sign-off goals |
+| power on the workload at TT | goal: 88.5 mW | 88.28 mW | 88.28 mW | sign-off power |
+| clk_core insertion delay at SS | 380 ps | 306.1 to 339.9 ps | 306.1 to 339.9 ps | `make eco-clock-check` |
+| clk_core skew at SS | 60 ps | 33.8 ps | 33.8 ps | `make eco-clock-check` |
+| port-register skew at SS, clk_core | 35.7 ps | 10.7 ps | 10.4 ps | sign-off clocks |
+| sustained throughput | 125 points/kcycle | 125 | 125 | bench run workload |
+| idle over full-load standard-cell power, TT | 15% | 9.15% | 9.15% | `make idle-power` on the layout |
+| flops behind clock gates | 92% | 94.74% | 94.74% | `make gated-share` |
+| SLVT share of cells | 35% | 5.21% | 5.21% | `make slvt-share` |
+| slice-planned registers from their sites | 2 um | 0.000 um | 0.000 um | `make eco-slice-check` |
+| register to nearest spare island, and spare flop | 55 um | 43.8 um, 49.9 um | 43.8 um, 49.9 um | `make eco-spares` |
+| spare gates in use and free | none set | 33 in use, 987 free | 1,020 free | `make eco-spares` |
+| static IR drop per rail | 2.5% | 1.87% VDD, 1.58% VSS | 1.87%, 1.58% | sign-off ir |
+| die area | 88,534 um2 | 88,533.6 um2 | 88,533.6 um2 | sign-off goals |
+| router DRC violations | 0 | 0 | 0 | routing session; sign-off routing |
+| kit DRC, LVS, routing, grid, placement | pass | pass | pass | sign-off |
+| equivalence with the synthesized RTL, RTL comparison, gate simulation | pass | pass (patched RTL) | pass | sign-off |
+| lines and branches covered | 90% | 100%, 99.47% | 100%, 99.47% | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| scan flush, reset from X | pass | pass (16 chains) | pass | `make scan-shift reset-x` |
+| cells: synthesized / placed logic / spare | about 85,000 (estimate) | 81,712 (patched RTL) / 90,151 / 1,020 | 80,604 / 90,151 / 1,020 | sign-off size |
 
 ## Running it
 
@@ -115,6 +123,10 @@ It runs every step below that needs no sign-off layout, and ends with a line `N 
 | `make views` | hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in build/views, each read back |
 | `make picture` | the layout picture above |
 | `make signoff` | everything from a clean checkout, then the whole sign-off (recorded in runs/signoff.csv) and the project's own checks; `SIGNOFF_JOBS` sets sign-off's parallel jobs (4) |
+| `make eco-bench` | release 1.3: the patches applied to a copy, and sign-off's design and bench checks on the patched testbench and RTL |
+| `make eco-layout eco-timing eco-spares` | release 1.3: the change on release 1.2's routed layout, the timing and slew of every new net and of the nets it reads, and the spares in use listed apart |
+| `make eco-views eco-picture` | release 1.3: its hand-off views in build/eco/views, each read back, and the picture of the change in runs/ |
+| `make eco-signoff` | release 1.3 from a clean checkout: release 1.2's layout, the change, the views, sign-off with signoff/montargis_icp_status.toml and the project's checks |
 
 Stages are redone when the content of their inputs changes, and one make command rebuilds every result from the
 committed files. Build products go to build/, which may be a link to a folder elsewhere.
@@ -140,6 +152,7 @@ committed files. Build products go to build/, which may be a link to a folder el
 | flow/ | floorplan, power grid, scan, slice plan, placement, spare islands, clock tree, decap, routing, ECO, threshold recovery and view scripts |
 | scripts/ | the project's own layout checks, the hold padding table and the views' read-back steps |
 | tools/ | tool calls, synthesis script and tool notes |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| eco/ | release 1.3: the patches to the RTL and testbench, and the scripts of the change on the routed layout |
+| signoff/ | sign-off configurations of releases 1.2 and 1.3, locked limits and the pending list |
 | doc/ | specification, interface, arithmetic, design review, integration notes, power report and release notes |
 | runs/ | table of runs and a record of each run that decided something |
