@@ -204,7 +204,7 @@ placed cells                                   91,171              91,171
 
 The project's checks on the same layout (``make eco-checks``): clock insertion 306.1 to 339.9 ps and 33.8 ps of
 skew, slices 0.000 um, spares 33 in use and 987 free with 43.8 um and 49.9 um of reach, scan flush through 16
-chains, 94.74% of flops gated, 5.21% SLVT, reset from X, and idle power at 9.15% of full load (4.098 of 44.81 mW at TT). ``make eco-signoff`` ended with
+chains, 94.74% of flops gated, 5.21% SLVT, reset from X, and idle power at 9.15% of full load (4.099 of 44.810 mW at TT). ``make eco-signoff`` ended with
 ``eco-signoff: every part passed`` after 61 minutes.
 
 Hand-off views

@@ -21,15 +21,18 @@ Release 1.3 is **signed off**: `make eco-signoff` from a clean checkout of commi
 layout, made the change, wrote and read back the views, and gave `SIGNOFF PASS montargis_icp_status: 29 passed`
 with every locked goal and the change's own goals met (no cell added, removed, moved or resized; 82 nets rerouted;
 M4 to M9 and their vias unchanged), and every project check passed on the same layout (run ecosignoff_mac7_05,
-runs/status_eco.rst, figures in runs/signoff.csv). The release run, ``signoff run signoff/montargis_icp_status.toml --release`` on the same build, had not ended when this was written. runs/status_eco.png shows the change.
+runs/status_eco.rst, figures in runs/signoff.csv). The release run, `signoff run signoff/montargis_icp_status.toml --release` on the same build, had not ended when
+this was written. runs/status_eco.png shows the change.
 
 Release 1.2 (commit 566385c, design and flow of 912d3d3) is signed off: `make signoff` from a clean checkout gave
 `SIGNOFF PASS montargis_icp: 28 passed` and passed every project check (run signoff_mac7_04 and a later whole run of
 566385c), and its release run `SIGNOFF PASS montargis_icp: 29 passed` (release_mac7_03). It added to release 1.1 50
 islands of spare cells (1,020 cells, every register within 55 um of an island and of a spare flop) and 28,884 decap
 cells. Release 1.1 (commit 27bd424) signed off the same RTL at +20.4 ps of setup, 14,540.4 um2 and 88.20 mW, and
-release 1.0 (commit 8561b06) at +4.9 ps, 15,002.1 um2 and 89.50 mW. `make signoff` still builds and signs off
-release 1.2, and `make eco-signoff` builds release 1.3 on top of it.
+release 1.0 (commit 8561b06) at +4.9 ps, 15,002.1 um2 and 89.50 mW. `make signoff` still builds release 1.2,
+whose layout ecosignoff_mac7_05 rebuilt identically, and `make eco-signoff` builds release 1.3 on top of it. A whole
+`make signoff` of release 1.2 was last run at 566385c; the later commits leave its sources, flow and checks as they
+were, apart from an optional input of the spare check (`make spares` passed on the rebuilt layout).
 
 The size is `MAC_CELLS` = 7, the size nearest the plan's estimate of about 85,000 placed cells: 80,604 synthesized
 cells for release 1.2's RTL (synth_mac7_04), and 90,151 placed logic cells and 1,020 spare cells without fill,
