@@ -91,9 +91,9 @@ way                                    result                                   
 route each again whole                 routing PASS, 0 router violations            M1 to M7, V1 to V6: the old
                                                                                     wiring of the tapped nets ran up
                                                                                     to M7 and was taken up
-branch as a separate net from the      ``DRT-0073``, no access to the tap pin; with  not joined
-nearest pin                            the pin's wiring left out, 10 violations
-                                       left, among them branch against neighbour
+branch as a separate net from the      no access to the tap pin; with the pin's     not joined
+nearest pin                            wiring left out, 10 violations left, among
+                                       them branch against neighbour
 branch on the net itself, the pin's    router clean, sign-off routing FAIL:         M1 to M3, V1, V2
 wiring left out                        ``Cut Short/V1`` on 13 tap pins, a second
                                        cut beside the old one
@@ -194,7 +194,7 @@ figure                                         ecosignoff_mac7_05  signoff_mac7_
 =============================================  ==================  ==================
 setup slack, func SS                           +17.2 ps            +17.2 ps
 hold slack, func FF                            +5.0 ps             +5.0 ps
-new paths, worst setup and hold (SS, FF)       +2,879 ps, +85.3 ps none
+new paths, worst setup and hold (SS, FF)       +2,879, +85.3 ps    none
 slew, new nets and the nets they read (SS)     166.4 ps, 259.0 ps  none
 power on the workload                          88.284 mW           88.280 mW
 wire                                           899,594 um          898,443 um
@@ -204,8 +204,8 @@ placed cells                                   91,171              91,171
 
 The project's checks on the same layout (``make eco-checks``): clock insertion 306.1 to 339.9 ps and 33.8 ps of
 skew, slices 0.000 um, spares 33 in use and 987 free with 43.8 um and 49.9 um of reach, scan flush through 16
-chains, 94.74% of flops gated, 5.21% SLVT, reset from X, and idle power at 9.15% of full load (4.099 of 44.810 mW at TT). ``make eco-signoff`` ended with
-``eco-signoff: every part passed`` after 61 minutes.
+chains, 94.74% of flops gated, 5.21% SLVT, reset from X, and idle power at 9.15% of full load (4.099 of
+44.810 mW at TT). ``make eco-signoff`` ended with ``eco-signoff: every part passed`` after 61 minutes.
 
 Hand-off views
 --------------
