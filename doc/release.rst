@@ -20,7 +20,9 @@ Verdict
 1.2's layout, made the change, wrote and read back the views, and ended with ``SIGNOFF PASS montargis_icp_status:
 29 passed``, its goals check meeting the locked goals and the change's own (no cell added, removed, moved or
 resized, 82 nets rerouted), and ``eco-signoff: every part passed`` for the project's checks on the same layout.
-The release run, ``signoff run signoff/montargis_icp_status.toml --release`` on the same build, had not ended when this was written. The pending list is empty.
+On the same build, ``signoff run signoff/montargis_icp_status.toml --release`` (run ecorelease_mac7_01, 55 minutes)
+ended with ``SIGNOFF PASS montargis_icp_status: 30 passed``, the release bars applied and nothing open; its record
+check found all 21 recorded figures within 2% of runs/signoff.csv. The pending list is empty.
 
 Commits after fb29f41 change only run records and documents.
 

@@ -50,3 +50,4 @@ ecosignoff_mac7_02,2026-12-25,48e016a,release 1.3 sign-off run (SIGNOFF FAIL: on
 ecosignoff_mac7_03,2026-12-25,e1b211c,release 1.3 sign-off run (SIGNOFF FAIL: three branches open in the extraction; stopped),n/a,n/a,n/a,n/a,n/a,14618,91171
 ecosignoff_mac7_04,2026-12-25,67e7a64,release 1.3 sign-off run (SIGNOFF FAIL: one doubled V2 cut),0.0172,0.0000,0.0050,0,1,14618,91171
 ecosignoff_mac7_05,2026-12-25,fb29f41,release 1.3 signed off (SIGNOFF PASS),0.0172,0.0000,0.0050,0,0,14618,91171
+ecorelease_mac7_01,2026-12-25,fb29f41,release 1.3 released (SIGNOFF PASS with --release),0.0172,0.0000,0.0050,0,0,14618,91171

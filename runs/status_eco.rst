@@ -207,6 +207,16 @@ skew, slices 0.000 um, spares 33 in use and 987 free with 43.8 um and 49.9 um of
 chains, 94.74% of flops gated, 5.21% SLVT, reset from X, and idle power at 9.15% of full load (4.099 of
 44.810 mW at TT). ``make eco-signoff`` ended with ``eco-signoff: every part passed`` after 61 minutes.
 
+On the same build, ``signoff run signoff/montargis_icp_status.toml --release`` (ecorelease_mac7_01, 55 minutes)
+applied the release bars::
+
+    PASS  gatesim      24 of 24 items passed, 3223 s
+    PASS  mutants      2 of 2 items passed, 3283 s
+    PASS  drc          3 of 3 items passed, 3284 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS montargis_icp_status: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Hand-off views
 --------------
 

@@ -21,8 +21,9 @@ Release 1.3 is **signed off**: `make eco-signoff` from a clean checkout of commi
 layout, made the change, wrote and read back the views, and gave `SIGNOFF PASS montargis_icp_status: 29 passed`
 with every locked goal and the change's own goals met (no cell added, removed, moved or resized; 82 nets rerouted;
 M4 to M9 and their vias unchanged), and every project check passed on the same layout (run ecosignoff_mac7_05,
-runs/status_eco.rst, figures in runs/signoff.csv). The release run, `signoff run signoff/montargis_icp_status.toml --release` on the same build, had not ended when
-this was written. runs/status_eco.png shows the change.
+runs/status_eco.rst, figures in runs/signoff.csv). On the same build, `signoff run signoff/montargis_icp_status.toml --release` gave `SIGNOFF PASS
+montargis_icp_status: 30 passed`, with the release bars, the record check (21 of 21 figures within 2% of
+runs/signoff.csv) and nothing open (run ecorelease_mac7_01, 55 minutes). runs/status_eco.png shows the change.
 
 Release 1.2 (commit 566385c, design and flow of 912d3d3) is signed off: `make signoff` from a clean checkout gave
 `SIGNOFF PASS montargis_icp: 28 passed` and passed every project check (run signoff_mac7_04 and a later whole run of
