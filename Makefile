@@ -23,7 +23,6 @@ include tools/tools.mk
 -include model/model.mk
 -include $(wildcard tests/unit/*.mk)
 -include flow/flow.mk
--include eco/eco.mk
 
 .PHONY: help ci route-check synth counts eqcheck signoff-bench signoff-early signoff-validate clean-synth FORCE
 
@@ -37,9 +36,6 @@ help:
 	@echo "make signoff-early          sign-off's constraint and tap checks on the placed layout"
 	@echo "make route-check             router violations and slack of the routed layout against the pending list"
 	@echo "make ci                     every continuous-integration step, with a summary"
-	@echo "make eco-bench              release 1.3: the patched testbench on the patched RTL, in sign-off"
-	@echo "make eco-layout             release 1.3: the STATUS change on release 1.2's routed layout"
-	@echo "make eco-signoff            release 1.3: views, sign-off and the project's checks of the changed layout"
 
 # Rewrite a stamp only when its content changes, so that make follows content and not dates
 define stamp
@@ -91,18 +87,18 @@ eqcheck-routed: $(EQCHECK_ROUTED_DIR)/passed
 # Sign-off
 signoff-validate:
 	signoff validate signoff/montargis_icp.limits.toml
-	signoff validate signoff/montargis_icp.toml
-	signoff validate signoff/montargis_icp_status.toml
+	signoff validate signoff/montargis_icp_1600.limits.toml
+	signoff validate signoff/montargis_icp_1600.toml
 
 signoff-bench:
-	signoff run signoff/montargis_icp.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff_bench
+	signoff run signoff/montargis_icp_1600.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 signoff-early: $(FLOW_DIR)/6_placed.def
-	signoff run signoff/montargis_icp.toml --early $(FLOW_DIR)/6_placed.def
+	signoff run signoff/montargis_icp_1600.toml --early $(FLOW_DIR)/6_placed.def
 
 # Routed layout: no router violation and no negative slack that the pending list does not carry
 route-check: $(FLOW_DIR)/final.def
-	python3 scripts/check_route.py --drc $(FLOW_DIR)/reports/9_route.drc.rpt \
+	python3 scripts/check_route.py --top montargis_icp_1600 --drc $(FLOW_DIR)/reports/9_route.drc.rpt \
 	  $(wildcard $(FLOW_DIR)/reports/11_eco_round*.drc.rpt) \
 	  --timing $(FLOW_DIR)/reports/12_recover.timing.rpt
 

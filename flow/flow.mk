@@ -285,7 +285,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_CHECKS = clock-check slice-check spares scan-shift gated-share slvt-share reset-x
 signoff: $(FLOW_DIR)/final.gds views
 	@failed=""; \
-	  signoff run signoff/montargis_icp.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed="signoff"; \
+	  signoff run signoff/montargis_icp_1600.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed="signoff"; \
 	  for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_DEF=$(FLOW_DIR)/final.def || failed="$$failed $$check"; \
 	  done; \

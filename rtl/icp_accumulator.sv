@@ -19,6 +19,7 @@ module icp_accumulator #(
   input  logic [1:0]             frame_status,
   input  logic [6:0]             result_index,
   output logic [31:0]            result_data,
+  output logic                   result_overflow,
   output logic                   eof_done
 );
 
@@ -417,6 +418,7 @@ module icp_accumulator #(
 
   assign entries = cell_acc;
   assign overflow = cell_overflow;
+  assign result_overflow = |overflow;
 
   always_comb begin
     result_data = '0;

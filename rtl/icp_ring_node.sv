@@ -18,7 +18,8 @@ module icp_ring_node #(
   input  logic               done_toggle,
   output icp_pkg::icp_cfg_t  cfg,
   output logic [6:0]         result_index,
-  input  logic [31:0]        result_data
+  input  logic [31:0]        result_data,
+  input  logic               result_overflow
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4D49_4350;
@@ -110,6 +111,11 @@ module icp_ring_node #(
   logic busy;
   logic results_valid;
   logic refused;
+  logic status_read;
+  logic overflow_seen;
+
+  assign status_read = packet_read && header_address == ADDR_STATUS;
+  assign overflow_seen = results_valid && result_overflow;
 
   // Receive the done toggle, following it while either side is in reset
   logic done_sync;
@@ -165,8 +171,10 @@ module icp_ring_node #(
       refused <= 1'b0;
       start_toggle <= 1'b0;
     end else begin
-      if (packet_write) begin
-        refused <= write_refused;
+      if (write_refused) begin
+        refused <= 1'b1;
+      end else if (status_read) begin
+        refused <= 1'b0;
       end
       if (core_in_reset) begin
         busy <= 1'b0;
@@ -275,7 +283,7 @@ module icp_ring_node #(
     end else begin
       case (header_address)
         ADDR_ID: read_value = BLOCK_ID;
-        ADDR_STATUS: read_value = {28'd0, refused, core_in_reset, results_valid, busy};
+        ADDR_STATUS: read_value = {27'd0, overflow_seen, refused, core_in_reset, results_valid, busy};
         ADDR_FX: read_value = 32'(cfg.fx);
         ADDR_FY: read_value = 32'(cfg.fy);
         ADDR_CX: read_value = 32'(cfg.cx);

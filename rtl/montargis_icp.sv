@@ -48,6 +48,7 @@ module montargis_icp #(
   logic      begin_frame;
   logic [6:0]  result_index;
   logic [31:0] result_data;
+  logic        result_overflow;
 
   icp_ring_node #(.NODE_ID(NODE_ID)) u_ring_node (
     .clk(clk_ring),
@@ -65,7 +66,8 @@ module montargis_icp #(
     .done_toggle(done_toggle),
     .cfg(ring_cfg),
     .result_index(result_index),
-    .result_data(result_data)
+    .result_data(result_data),
+    .result_overflow(result_overflow)
   );
 
   // Stream inputs
@@ -341,6 +343,7 @@ module montargis_icp #(
     .frame_status(frame_status),
     .result_index(result_index),
     .result_data(result_data),
+    .result_overflow(result_overflow),
     .eof_done(eof_done)
   );
 

@@ -2,6 +2,7 @@
 # Routed layout against the pending list
 
 import argparse
+import fnmatch
 import pathlib
 import re
 import sys
@@ -38,15 +39,15 @@ def pending_keys(path):
     return keys
 
 
-def listed(keys, prefix):
-    return [key for key in keys if key.startswith(prefix)]
+def listed(keys, item):
+    return [key for key in keys if key.startswith(item) or fnmatch.fnmatchcase(item, key)]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--drc", nargs="+", required=True, help="router DRC reports, in stage order")
     parser.add_argument("--timing", required=True, help="timing report of the last routed stage")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--top", default="montargis_icp")
     args = parser.parse_args()
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
-  steps=(signoff-validate model-test cases unit-system unit-datapath bench-sim reset-x signoff-bench eco-bench
+  steps=(signoff-validate model-test cases unit-system unit-datapath bench-sim reset-x signoff-bench
          synth eqcheck place signoff-early check-floorplan final route-check spares eqcheck-routed gds
          "scan-shift CHECK_DEF=build/flow/final.def" "gated-share CHECK_DEF=build/flow/final.def"
          "slvt-share CHECK_DEF=build/flow/final.def")

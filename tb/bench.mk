@@ -3,7 +3,7 @@
 include tools/sim.mk
 
 BENCH_DIR     ?= build/tb
-BENCH_PERIOD  ?= 0.714
+BENCH_PERIOD  ?= 0.625
 BENCH_JOBS    ?= 2
 BENCH_TOP     := montargis_icp_tb
 BENCH_BIN     := $(BENCH_DIR)/obj/$(BENCH_TOP)
@@ -24,7 +24,8 @@ BENCH_RUNS := \
 	"+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4" \
 	"+test=reset_start +seed=5 +points=17" \
 	"+test=reset_done +seed=6 +points=20" \
-	"+test=cases +list=wrap,small"
+	"+test=cases +list=wrap,small" \
+	"+test=status +seed=7"
 
 .PHONY: bench bench-build bench-sim
 

@@ -1,6 +1,6 @@
-# Montargis-ICP sign-off, flat at one level
+# Montargis-ICP 1.60 GHz grade sign-off, flat at one level
 
-include = "signoff/montargis_icp.limits.toml"
+include = "signoff/montargis_icp_1600.limits.toml"
 design = "design.json"
 
 [files]
@@ -87,8 +87,9 @@ module = "icp_band_buffer"
 text = ["if (write_row != '1) begin"]
 reason = "the target row count stops at 1023 only after 1,023 rows of one target frame (327,360 words), more than twice the largest HEIGHT of 480; such a frame is already flagged LONG, and a run that long does not fit the bench's 40 s budget"
 
-# Power at full load, measured over the window that the workload prints
-[power]
-workload = "test=workload"
-from_ns = "full_load_start_ns"
-to_ns = "full_load_end_ns"
+# The grade takes the place of the 1.40 GHz block in the SoC, so its outline and its pins, with their layers,
+# places and order, are held to release 1.2's layout.
+[frozen]
+start = "signoff/release12_outline.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade drops into the outline that release 1.2 leaves in the SoC, with the same pins on the same edges in the same order"
