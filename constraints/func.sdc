@@ -25,10 +25,10 @@ proc chain_clock {port} {
   return clk_core
 }
 
-# clk_core, 1.40 GHz
-set core_period 714
+# clk_core, 1.60 GHz
+set core_period 625
 create_clock -name clk_core -period $core_period [named ports clk_core]
-set_clock_uncertainty -setup 21.4 [named clocks clk_core]
+set_clock_uncertainty -setup 18.75 [named clocks clk_core]
 set_clock_uncertainty -hold 8 [named clocks clk_core]
 
 # clk_ring, 250 MHz

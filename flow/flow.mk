@@ -49,7 +49,7 @@ FLOW_STAGES = 1_floorplan 2_slices 3_global 4_resize 5_timing 6_placed 6_spares 
   11_eco 12_recover
 
 .PHONY: floorplan place-slices place-global place-resize place-timing place place-spares cts global-route route final eco \
-  gds views signoff clock-check slice-check check-floorplan picture hold-padding spares flow-clean FORCE
+  gds views signoff path-classes clock-check slice-check check-floorplan picture hold-padding spares flow-clean FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place-slices: $(FLOW_DIR)/2_slices.odb
@@ -136,6 +136,15 @@ check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/6_placed.def
 	python3 scripts/check_floorplan.py --stage placed --def $(FLOW_DIR)/6_placed.def \
 	  --chains $(FLOW_DIR)/reports/scan_chains.rpt --slice-plan $(FLOW_DIR)/reports/slice_plan.csv \
 	  --log $(FLOW_DIR)/reports/check_placed.log
+
+# Placed setup slack by path class, every class under CLASS_LIMIT_PS
+CLASS_LIMIT_PS ?= -31
+path-classes: $(FLOW_DIR)/6_placed.odb flow/path_classes.tcl
+	$(FLOW_ENV) FLOW_IN_DB=$(FLOW_DIR)/6_placed.odb CLASS_REPORT=$(FLOW_DIR)/reports/6_placed.classes.rpt \
+	  CLASS_LIMIT_PS=$(CLASS_LIMIT_PS) $(FLOW_PNR) flow/path_classes.tcl > $(FLOW_DIR)/logs/path_classes.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/path_classes.log; exit 1; }
+	@grep '^path_classes:' $(FLOW_DIR)/logs/path_classes.log
+	@cat $(FLOW_DIR)/reports/6_placed.classes.rpt
 
 # Draw the routed design for the README, large enough for the viewer to show the cells, box the spare islands,
 # then shrink it

@@ -3,7 +3,7 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD = 0.714;
+  localparam real CORE_PERIOD = 0.625;
   localparam real RING_PERIOD = 4.0;
   localparam real RESET_MIN = 40.0;
   localparam logic [7:0] NODE = 8'd1;

@@ -10,11 +10,11 @@ POWER_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 POWER_RUN ?= idle-power
 POWER_LIMIT ?= 15
 POWER_MIN_ANNOTATED ?= 95
-POWER_SRAM_MW ?= 3
+POWER_SRAM_MW ?= 3.43
 POWER_SEED ?= 1
 POWER_THREADS ?= 4
 POWER_BENCH = $(abspath tb/models/fakeram7_2048x39.sv $(BENCH_SOURCES))
-POWER_WORDS = +test=workload +period_ns=0.714 +mac_cells=$(MAC_CELLS)
+POWER_WORDS = +test=workload +period_ns=0.625 +mac_cells=$(MAC_CELLS)
 
 .PHONY: idle-power
 
