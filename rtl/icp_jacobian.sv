@@ -54,21 +54,22 @@ module icp_jacobian #(
   localparam int CROSS_UNITS = (CROSS_OPS + P - 1) / P;
   localparam int CROSS_PHASES = (CROSS_OPS + CROSS_UNITS - 1) / CROSS_UNITS;
 
+  localparam int EARLY_LATENCY = 3;
+  localparam int LATE_LATENCY = 3;
+  localparam int H5_LATENCY = 3;
+  localparam int SELECT_DEPTH = 3;
+
   // Where the pools have a spare phase, t5 takes phase 0 alone and the cross products start a phase late, so
   // every narrowed entry that leaves the unit is still held when the output register loads, and the entries
-  // need no collection stage. h5 settles four cycles after the first narrowed entry.
+  // need no collection stage. h5 settles H5_LATENCY + 2 cycles after the first narrowed entry.
+  localparam int H5_SETTLE = H5_LATENCY + 2;
   localparam int SPREAD_PHASES = (LATE_OPS + 2 * LATE_UNITS - 2) / LATE_UNITS;
   localparam int SPREAD_END = (SPREAD_PHASES > CROSS_PHASES + 1) ? SPREAD_PHASES : CROSS_PHASES + 1;
-  localparam bit SPREAD = (SPREAD_END > 4 ? SPREAD_END : 4) <= P;
+  localparam bit SPREAD = (SPREAD_END > H5_SETTLE ? SPREAD_END : H5_SETTLE) <= P;
   localparam int LATE_PHASES = SPREAD ? SPREAD_PHASES : (LATE_OPS + LATE_UNITS - 1) / LATE_UNITS;
   localparam int CROSS_START = SPREAD ? 1 : 0;
   localparam int COLLECT_PHASES = (LATE_PHASES > CROSS_START + CROSS_PHASES) ? LATE_PHASES
                                                                            : CROSS_START + CROSS_PHASES;
-  localparam int EARLY_LATENCY = 2;
-  localparam int LATE_LATENCY = 3;
-  localparam int H5_LATENCY = 2;
-  localparam int SELECT_DEPTH = 3;
-
   // Count two gate levels ahead of the late unit's Booth step for the buffering of its operand bits and of each
   // Booth select over 33 partial-product bits, which placed the first register one adder level too late
   localparam int LATE_FANOUT_DEPTH = 2;

@@ -57,7 +57,7 @@ module icp_mul_sum #(
   // Pipeline plan: the Booth step, each adder level and the carry-propagate add are steps with a
   // depth in gate levels. LATENCY registers are placed after steps so that no stage exceeds
   // DEPTH_LIMIT and the registered bits are fewest. Adds wider than 32 bits are split in two halves.
-  localparam int DEPTH_LIMIT = 13;
+  localparam int DEPTH_LIMIT = icp_pkg::STAGE_DEPTH;
   localparam bit SPLIT_ADD = OUT_W > 32;
   localparam int STEPS = 1 + LEVELS + (SPLIT_ADD ? 2 : 1);
 

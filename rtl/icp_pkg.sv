@@ -9,6 +9,10 @@ package icp_pkg;
   localparam int PIXEL_W = 117;
   localparam int ENTRIES = 28;
 
+  // Gate levels between the registers of a multiply-add tree. Eleven close 625 ps at SS once the layout has
+  // repaired them, as thirteen closed 714 ps.
+  localparam int STAGE_DEPTH = 11;
+
   // slot context carried alongside the band read
   localparam int CTX_W = 225;
 

@@ -30,7 +30,7 @@ module icp_project #(
 
   // Schedule, in cycles after in_stb; each multiplier takes LATENCY cycles from operand to sum. The transform
   // holds its outputs until the next strobe, so the slot is read where it is and carried from cycle P - 1.
-  localparam int LATENCY = 2;
+  localparam int LATENCY = 3;
   localparam int RANGE_CYCLE = 0;
   localparam int SHIFT_CYCLE = 1;
   localparam int SEED_CYCLE = 2;

@@ -44,7 +44,7 @@ module icp_sampler #(
   localparam int UNITS = (CHANNELS + P - 1) / P;
   localparam int PHASES = (CHANNELS + UNITS - 1) / UNITS;
   localparam int ROW_LATENCY = 1;
-  localparam int COLUMN_LATENCY = 2;
+  localparam int COLUMN_LATENCY = 3;
   localparam int DOT_LATENCY = 3;
 
   // Channel numbers, normals first so that the normal test can start early
