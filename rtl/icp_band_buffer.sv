@@ -243,8 +243,7 @@ module icp_band_buffer #(
   logic                         m_v_odd;
   logic                         d_valid;
   logic                         d_read;
-  logic                         d_u_odd;
-  logic                         d_v_odd;
+  logic [3:0]                   d_select;
   logic                         d_clock;
   logic [1:0][1:0][PIXEL_W-1:0] d_data;
 
@@ -265,8 +264,14 @@ module icp_band_buffer #(
   always_ff @(posedge clk) begin
     m_u_odd <= c_u_odd;
     m_v_odd <= c_v_odd;
-    d_u_odd <= m_u_odd;
-    d_v_odd <= m_v_odd;
+  end
+
+  // Decode the bank of pixel (u0, v0) one cycle early. A one-hot select per bank drives the window mux straight
+  // from its register, without the inverter and buffer tree that a shared parity bit needs over 448 loads.
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      d_select[bank] <= {m_v_odd, m_u_odd} == 2'(bank);
+    end
   end
 
   icp_clock_gate u_d_gate (.clk(clk), .en(m_read), .scan_en(scan_en), .gclk(d_clock));
@@ -308,7 +313,18 @@ module icp_band_buffer #(
   end
 
   // Put the window in pixel order and deliver it
-  logic out_clock;
+  logic                         out_clock;
+  logic [3:0][PIXEL_W-1:0]      window;
+
+  // Take window position p, with p = 2 (v - v0) + (u - u0), from bank p ^ s for the one-hot bank s of (u0, v0)
+  always_comb begin
+    window = '0;
+    for (int position = 0; position < 4; position++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        window[position] = window[position] | ({PIXEL_W{d_select[bank ^ position]}} & d_data[bank / 2][bank % 2]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -323,10 +339,10 @@ module icp_band_buffer #(
   icp_clock_gate u_out_gate (.clk(clk), .en(d_valid), .scan_en(scan_en), .gclk(out_clock));
 
   always_ff @(posedge out_clock) begin
-    out_pix00 <= d_data[d_v_odd][d_u_odd];
-    out_pix10 <= d_data[d_v_odd][!d_u_odd];
-    out_pix01 <= d_data[!d_v_odd][d_u_odd];
-    out_pix11 <= d_data[!d_v_odd][!d_u_odd];
+    out_pix00 <= window[0];
+    out_pix10 <= window[1];
+    out_pix01 <= window[2];
+    out_pix11 <= window[3];
     out_ctx <= ctx_store[ctx_read_pointer];
   end
 
