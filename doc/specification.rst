@@ -267,52 +267,67 @@ cell                   count  area (um2)      use
 
 An island with a flop takes 2.36 um2 and one without 2.07 um2, in two rows about 4.9 um wide.
 
-The reach is set by the wire that a metal fix can afford at 714 ps. A fix is taken to add one spare gate and two
-wires, from the logic it changes to the island and back, within a quarter of the period (178 ps) at SS. An x1 spare
-gate drives about 6.4 ps/fF at SS (``NAND2x1``, RVT), and an M2 to M7 wire has 0.173 fF and 32.3 Ohm per um, so a
-wire of length L takes about 1.11 L + 0.0028 L^2 ps. With about 30 ps for the gate, each wire may take 74 ps, which
-is 55 um. Every register therefore has an island within 55 um, measured as the wire runs (x plus y).
+The reach is set by the wire that a metal fix can afford at 625 ps (1.60 GHz). A fix is taken to add one spare gate
+and two wires, from the logic it changes to the island and back, within a quarter of the period (156 ps) at SS. An
+x1 spare gate drives about 6.4 ps/fF at SS (``NAND2x1``, RVT), and an M2 to M7 wire has 0.173 fF and 32.3 Ohm per
+um, so a wire of length L takes about 1.11 L + 0.0028 L^2 ps. With about 30 ps for the gate, each wire may take
+63 ps, which this estimate reaches at 50.4 um. The reach is kept about 5% shorter, at 48 um, which is the margin that
+the 714 ps grade kept as well (its 74 ps wire gives 58 um, and its reach was 55 um). Every register therefore has an
+island within 48 um, measured as the wire runs (x plus y).
 
-The islands are shared out over the units. The flow first puts an island on the register that lies farthest from
-every island, for that register's unit, until each register is within 90% of the reach (the rest is kept for the
-search for free sites). Those islands hold a flop. Each unit then gets the rest of its share of 48 islands in
-proportion to its logic area, at least one, as islands without a flop, centred on its logic by k-means. Each island
-is placed on the nearest two rows that have a free span between taps and planned registers, and the cells that it
-covers move to free sites nearby.
+A fix can only use a spare flop on the clock of the logic that it changes. Every register therefore has a spare flop
+on its own clock within the reach as well. The ``clk_ring`` registers are all in the ring node, so their spare flops
+are in the ring node's islands.
 
-=================  ==================  ==========  =======  ==================
-unit               logic area (um2)    share       islands  of them for reach
-=================  ==================  ==========  =======  ==================
-``u_accumulator``  4,768.5             35.3%       17       8
-``u_jacobian``     3,061.2             22.7%       11       1
-``u_project``      1,683.0             12.5%       6        2
-``u_sampler``      1,429.7             10.6%       5        1
-``u_band_buffer``  923.4               6.8%        4        4
-``u_transform``    725.3               5.4%        2        1
-``u_ring_node``    423.5               3.1%        1        1
-``u_control``      255.4               1.9%        2        0
-``u_stream_in``    220.8               1.6%        2        2
-=================  ==================  ==========  =======  ==================
+The islands are shared out over the units. The flow first covers the registers of ``clk_core`` and then those of
+``clk_ring``. It takes the register that lies farthest from every island with a flop on that clock and tries the
+points of a grid within 90% of the reach of it, in order of how many registers each would bring into reach. The
+island goes to the first free site that keeps the register within 90%, for that register's unit, with a flop on that
+clock. This is repeated until every register of the clock is within 90% of the reach of such an island. The rest of
+the reach is kept for the cells that the clock tree, the repairs and the ECO move later. Each unit then gets the rest
+of its share of 48 islands in proportion to its logic area, at least one, as islands without a flop, centred on its
+logic by k-means. An island is placed on the nearest two rows that have a free span between taps and planned
+registers, and the cells that it covers move to free sites nearby.
 
-That gives 50 islands, 20 of them with a flop, 1,020 cells and 109.3 um2, which is 0.75% of the standard-cell area of
-release 1.1. About 1% is usual. The power goal binds before the area goal does. A spare flop's clock and the tree
-buffers that reach it cost about 6 uW on the workload (50 flops raised the power estimate by 0.29 mW), so only the
-20 reach islands hold one. A fix that needs more flops takes them from neighbouring reach islands.
+=================  ==================  ==========  =======  ==================  ========================
+unit               logic area (um2)    share       islands  of them for reach   spare flops
+=================  ==================  ==========  =======  ==================  ========================
+``u_accumulator``  4,899.2             35.5%       17       5                   5 on ``clk_core``
+``u_jacobian``     3,134.2             22.7%       11       2                   2 on ``clk_core``
+``u_project``      1,732.7             12.6%       6        1                   1 on ``clk_core``
+``u_sampler``      1,467.3             10.6%       5        3                   3 on ``clk_core``
+``u_band_buffer``  932.2               6.8%        6        6                   6 on ``clk_core``
+``u_transform``    737.8               5.3%        2        0                   0
+``u_ring_node``    423.2               3.1%        3        3                   3 on ``clk_ring``
+``u_control``      254.5               1.8%        2        0                   0
+``u_stream_in``    222.8               1.6%        5        5                   5 on ``clk_core``
+=================  ==================  ==========  =======  ==================  ========================
+
+That gives 57 islands, 25 of them with a flop (22 on ``clk_core`` and 3 on ``clk_ring``), 1,165 cells and
+125.3 um2, which is about 0.8% of the standard-cell area of the routed layout. About 1% is usual. The power goal binds
+before the area goal does. A spare flop's clock and the tree buffers that reach it were measured at about 6 uW on the
+workload at 714 ps (50 flops raised the power estimate by 0.29 mW). Scaled with the clock, that is about 7 uW for a
+``clk_core`` flop at 625 ps and about 1 uW for a ``clk_ring`` flop, or about 0.15 mW for all 25, so only the reach
+islands hold one. A fix that needs more flops takes them from neighbouring reach islands of the same clock.
 
 Every spare input is tied low through a tie cell of its own island, so a metal change can lift it, and every output
 is left open. The spare gates and ties are ``dont_touch`` and fixed in place, so no repair resizes, moves or uses
-them, and the threshold recovery leaves them RVT. A spare flop takes its clock from ``clk_core`` at the root before
-the tree is built, so the tree builder balances it with the other registers, and it becomes ``dont_touch`` once the
-tree is built (the tree builder refuses a ``dont_touch`` register). The spare flops are not on the scan chains. A
-spare with its input tied tests nothing, and chain wiring would tie the flop to the chain's order, which a metal
-fix would have to keep. A fix that uses a spare flop leaves it unscanned, and the fix's own sign-off must accept
-that. The spare flops are ungated, which lowers the gated share only slightly.
+them, and the threshold recovery leaves them RVT. A spare flop takes its clock at the root before the tree is built,
+from ``clk_core``, or from ``clk_ring`` in the ring node's islands. The tree builder then balances it with the other
+registers of its clock, and it becomes ``dont_touch`` once the tree is built (the tree builder refuses a
+``dont_touch`` register). The spare flops are not on the scan chains. A spare with its input tied tests nothing, and
+chain wiring would tie the flop to the chain's order, which a metal fix would have to keep. A fix that uses a spare
+flop leaves it unscanned, and the fix's own sign-off must accept that. The spare flops are ungated and count in the
+gated share, as 25 of the 17,728 flops of the routed layout (0.14%).
 
-``make spares`` lists every island from the routed layout, with its unit, site and cells, and fails where a spare is
+``make spares`` lists every island from the routed layout, with its unit, site and cells. It fails where a spare is
 missing, resized, swapped or moved since it was placed, where an input is not on a tie cell of its island, where an
-output drives a net, where a spare flop's clock does not come from the ``clk_core`` tree, or where a register lies
-beyond the reach of every island or of every island with a flop. In signoff_mac7_04 the farthest register lay
-43.8 um from an island and 49.9 um from a spare flop.
+output drives a net, or where a spare flop's clock comes neither from the ``clk_core`` tree nor, in a ring-node
+island, from the ``clk_ring`` tree. It also fails where a register lies beyond the reach of every island, or beyond
+the reach of every spare flop on its own clock. A register's clock is traced through its clock gate to the port. On
+the first routed layout at 625 ps the farthest register lay 42.7 um from an island, the farthest ``clk_core``
+register 43.1 um from a ``clk_core`` spare flop, and the farthest ``clk_ring`` register 41.7 um from a ``clk_ring``
+spare flop.
 
 Decap
 -----

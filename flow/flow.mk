@@ -178,9 +178,10 @@ slice-check: $(FLOW_DIR)/final.def
 # List the spare islands of the routed layout, and hold each spare to its placement, its ties and open outputs
 SPARES_DEF ?= $(FLOW_DIR)/final.def
 SPARES_RECORD ?= $(FLOW_DIR)/reports/spares.csv
+SPARES_REACH_UM ?= 48
 spares: $(SPARES_DEF)
 	@mkdir -p $(FLOW_DIR)/reports
-	@PLATFORM_DIR=$(PLATFORM_DIR) SPARES_DEF=$(SPARES_DEF) SPARES_RECORD=$(SPARES_RECORD) SPARES_REACH_UM=55 \
+	@PLATFORM_DIR=$(PLATFORM_DIR) SPARES_DEF=$(SPARES_DEF) SPARES_RECORD=$(SPARES_RECORD) SPARES_REACH_UM=$(SPARES_REACH_UM) \
 	  openroad -no_splash -exit -threads $(FLOW_THREADS) scripts/check_spares.tcl \
 	  > $(FLOW_DIR)/reports/check_spares.log 2>&1; status=$$?; \
 	  sed -n '/^spares:\|^PASS\|^FAIL\|^island /,$$p' $(FLOW_DIR)/reports/check_spares.log; \

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Island contents, in the two rows of an island. RVT keeps their leakage low, and x1 drives keep them small. Only the
-# islands that give every register its reach hold a flop, since a spare flop's clock costs about 6 uW.
+# islands that give every register its reach hold a flop, since a spare flop's clock costs about 7 uW.
 set island_rows {
   {DFFHQNx1_ASAP7_75t_R XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R
    OAI22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
@@ -18,12 +18,45 @@ set island_rows {
 # Every register keeps an island within this Manhattan distance, and the islands are shared out over the units
 # by their logic area
 set island_count 48
-set island_reach [expr {round(55.0 * $dbu)}]
+set island_reach [expr {round(48.0 * $dbu)}]
+
+# Trace a clock net back through clock gates, buffers and inverters to its port
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[regexp {^(BUF|INV)} $master] || [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
 
 # Collect each unit's cells and registers as they lie after detailed placement
 set unit_area [dict create]
 set unit_cells [dict create]
 set registers {}
+set clock_registers [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} {
@@ -43,8 +76,17 @@ foreach inst [$block getInsts] {
   dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
   dict lappend unit_cells $unit [list $x $y $area]
   if {[$master isSequential]} {
-    lappend registers [list $x $y $unit $name]
+    set clock_pin [$inst findITerm CLK]
+    set clock ""
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      set clock [clock_root [$clock_pin getNet]]
+    }
+    lappend registers [list $x $y $unit $name $clock]
+    dict incr clock_registers $clock
   }
+}
+dict for {clock count} $clock_registers {
+  puts "spares: $count registers on [expr {$clock eq "" ? "no traced clock" : $clock}]"
 }
 set total_area 0.0
 dict for {unit area} $unit_area {
@@ -67,98 +109,6 @@ foreach entry [lsort -real -decreasing -index 1 $shares] {
   }
   dict incr unit_islands [lindex $entry 0]
   incr given
-}
-
-# Cover the registers first: put an island on the register farthest from every island, for that register's unit,
-# until each register lies within the reach with a tenth to spare for the site search
-proc nearest_centre {x y centres} {
-  set near 1e18
-  foreach centre $centres {
-    set near [expr {min($near, abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2]))}]
-  }
-  return $near
-}
-set centres {}
-while 1 {
-  set far -1
-  set far_register {}
-  foreach register $registers {
-    lassign $register x y
-    set near [nearest_centre $x $y $centres]
-    if {$near > $far} {
-      set far $near
-      set far_register $register
-    }
-  }
-  if {$far <= $island_reach * 0.9} {
-    break
-  }
-  lassign $far_register x y unit name
-  lappend centres [list $unit $x $y 1]
-}
-set covering [llength $centres]
-puts "spares: $covering islands reach every register"
-
-# Give each unit the rest of its share, centred on its logic by k-means that moves only the new islands
-foreach unit [lsort [dict keys $unit_islands]] {
-  set cells [dict get $unit_cells $unit]
-  set fixed [lsearch -all -inline -index 0 $centres $unit]
-  set extra [expr {[dict get $unit_islands $unit] - [llength $fixed]}]
-  if {$extra <= 0} {
-    continue
-  }
-  set seeds {}
-  for {set index 0} {$index < $extra} {incr index} {
-    set far -1
-    set far_cell {}
-    foreach cell $cells {
-      lassign $cell x y
-      set near [nearest_centre $x $y [concat $fixed $seeds]]
-      if {$near > $far} {
-        set far $near
-        set far_cell [list $unit $x $y 0]
-      }
-    }
-    lappend seeds $far_cell
-  }
-  for {set pass 0} {$pass < 12} {incr pass} {
-    set all [concat $seeds $fixed]
-    set sums [lrepeat $extra {0.0 0.0 0.0}]
-    foreach cell $cells {
-      lassign $cell x y area
-      set best -1
-      set best_distance 1e18
-      set index 0
-      foreach centre $all {
-        set distance [expr {abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2])}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best $index
-        }
-        incr index
-      }
-      if {$best < $extra} {
-        lassign [lindex $sums $best] sx sy sa
-        lset sums $best [list [expr {$sx + $x * $area}] [expr {$sy + $y * $area}] [expr {$sa + $area}]]
-      }
-    }
-    set index 0
-    foreach entry $sums {
-      lassign $entry sx sy sa
-      if {$sa > 0} {
-        lset seeds $index [list $unit [expr {$sx / $sa}] [expr {$sy / $sa}] 0]
-      }
-      incr index
-    }
-  }
-  lappend centres {*}$seeds
-}
-puts "spares: [expr {[llength $centres] - $covering}] islands more by logic area"
-foreach unit [lsort [dict keys $unit_islands]] {
-  puts [format "spares: %-12s %8.1f um2 of logic, %4.1f%%, share %2d, islands %2d, of them %2d for reach" $unit \
-          [expr {[dict get $unit_area $unit] / $dbu / $dbu}] [expr {100.0 * [dict get $unit_area $unit] / $total_area}] \
-          [dict get $unit_islands $unit] [llength [lsearch -all -index 0 $centres $unit]] \
-          [llength [lsearch -all -inline -index 3 [lsearch -all -inline -index 0 $centres $unit] 1]]]
 }
 
 # Note what is fixed in each row: taps, end caps, planned registers and macros. Other cells make way.
@@ -240,8 +190,7 @@ proc island_site {x y width} {
   return $best
 }
 
-# Place each island, tie its inputs low and clock its flop from the root of clk_core
-set clock_net [$block findNet clk_core]
+# Size an island by its wider row
 set width 0
 foreach cells $island_rows {
   set row_width 0
@@ -250,16 +199,180 @@ foreach cells $island_rows {
   }
   set width [expr {max($width, $row_width)}]
 }
+
+# Cover the registers first, one clock at a time. Each island serves the register that lies farthest from every
+# island with a flop on its clock, and goes to the unit of that register. Grid points within 90% of the reach of
+# that register are tried in the order of how many registers they bring into reach, and the island takes the first
+# free site that still holds the register within 90%. The tenth is kept for the cells that later stages move.
+# A register without a traced clock counts as clk_core.
+proc nearest_centre {x y centres} {
+  set near 1e18
+  foreach centre $centres {
+    set near [expr {min($near, abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2]))}]
+  }
+  return $near
+}
+set cover [expr {$island_reach * 0.9}]
+set step [expr {$cover / 10.0}]
+set centres {}
+foreach clock {clk_core clk_ring} {
+  set clocked {}
+  foreach register $registers {
+    set register_clock [lindex $register 4]
+    if {$register_clock eq $clock || $register_clock eq "" && $clock eq "clk_core"} {
+      lappend clocked $register
+    }
+  }
+
+  while 1 {
+    # Find the farthest register, and count the registers out of reach by grid square
+    set clock_centres [lsearch -all -inline -exact -index 3 $centres $clock]
+    set far -1
+    set far_register {}
+    set squares [dict create]
+    foreach register $clocked {
+      lassign $register x y
+      set near [nearest_centre $x $y $clock_centres]
+      if {$near > $far} {
+        set far $near
+        set far_register $register
+      }
+      if {$near > $cover} {
+        dict incr squares "[expr {int(floor($x / $step))}],[expr {int(floor($y / $step))}]"
+      }
+    }
+    if {$far_register eq "" || $far <= $cover} {
+      break
+    }
+
+    # Rank the grid points around it by the registers that they would bring into reach
+    lassign $far_register x y unit name
+    set candidates {}
+    for {set dx -10} {$dx <= 10} {incr dx} {
+      for {set dy [expr {abs($dx) - 10}]} {$dy <= 10 - abs($dx)} {incr dy} {
+        set cx [expr {$x + $dx * $step}]
+        set cy [expr {$y + $dy * $step}]
+        set sx [expr {int(floor($cx / $step))}]
+        set sy [expr {int(floor($cy / $step))}]
+        set count 0
+        for {set ix [expr {$sx - 10}]} {$ix <= $sx + 10} {incr ix} {
+          for {set iy [expr {$sy - 10}]} {$iy <= $sy + 10} {incr iy} {
+            if {[dict exists $squares $ix,$iy]
+                && abs(($ix + 0.5) * $step - $cx) + abs(($iy + 0.5) * $step - $cy) <= $cover} {
+              incr count [dict get $squares $ix,$iy]
+            }
+          }
+        }
+        lappend candidates [list $count [expr {abs($dx) + abs($dy)}] $cx $cy]
+      }
+    }
+    set candidates [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $candidates]]
+
+    # Take the first free site that keeps the register within reach, and hold it for the island
+    set found 0
+    foreach candidate $candidates {
+      set site [island_site [expr {round([lindex $candidate 2])}] [expr {round([lindex $candidate 3])}] $width]
+      if {$site eq ""} {
+        continue
+      }
+      lassign $site lower upper left
+      set site_x [expr {$left + $width / 2}]
+      set site_y [expr {[lindex [$lower getOrigin] 1] + $row_height}]
+      if {abs($site_x - $x) + abs($site_y - $y) <= $cover} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "spares: no free site within reach of $name"
+    }
+    foreach level [list [expr {$site_y - $row_height}] $site_y] {
+      dict lappend taken $level [list $left [expr {$left + $width}]]
+    }
+    lappend centres [list $unit $site_x $site_y $clock $site]
+  }
+  puts "spares: [llength [lsearch -all -exact -index 3 $centres $clock]] islands with a $clock flop reach its registers"
+}
+set covering [llength $centres]
+
+# Give each unit the rest of its share, centred on its logic by k-means that moves only the new islands
+foreach unit [lsort [dict keys $unit_islands]] {
+  set cells [dict get $unit_cells $unit]
+  set fixed [lsearch -all -inline -index 0 $centres $unit]
+  set extra [expr {[dict get $unit_islands $unit] - [llength $fixed]}]
+  if {$extra <= 0} {
+    continue
+  }
+  set seeds {}
+  for {set index 0} {$index < $extra} {incr index} {
+    set far -1
+    set far_cell {}
+    foreach cell $cells {
+      lassign $cell x y
+      set near [nearest_centre $x $y [concat $fixed $seeds]]
+      if {$near > $far} {
+        set far $near
+        set far_cell [list $unit $x $y ""]
+      }
+    }
+    lappend seeds $far_cell
+  }
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set all [concat $seeds $fixed]
+    set sums [lrepeat $extra {0.0 0.0 0.0}]
+    foreach cell $cells {
+      lassign $cell x y area
+      set best -1
+      set best_distance 1e18
+      set index 0
+      foreach centre $all {
+        set distance [expr {abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2])}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $index
+        }
+        incr index
+      }
+      if {$best < $extra} {
+        lassign [lindex $sums $best] sx sy sa
+        lset sums $best [list [expr {$sx + $x * $area}] [expr {$sy + $y * $area}] [expr {$sa + $area}]]
+      }
+    }
+    set index 0
+    foreach entry $sums {
+      lassign $entry sx sy sa
+      if {$sa > 0} {
+        lset seeds $index [list $unit [expr {$sx / $sa}] [expr {$sy / $sa}] ""]
+      }
+      incr index
+    }
+  }
+  lappend centres {*}$seeds
+}
+puts "spares: [expr {[llength $centres] - $covering}] islands more by logic area"
+foreach unit [lsort [dict keys $unit_islands]] {
+  set own [lsearch -all -inline -exact -index 0 $centres $unit]
+  set core_flops [llength [lsearch -all -exact -index 3 $own clk_core]]
+  set ring_flops [llength [lsearch -all -exact -index 3 $own clk_ring]]
+  puts [format "spares: %-12s %8.1f um2 of logic, %4.1f%%, share %2d, islands %2d, of them %2d for reach (%d clk_core,\
+ %d clk_ring)" $unit [expr {[dict get $unit_area $unit] / $dbu / $dbu}] \
+          [expr {100.0 * [dict get $unit_area $unit] / $total_area}] [dict get $unit_islands $unit] [llength $own] \
+          [expr {$core_flops + $ring_flops}] $core_flops $ring_flops]
+}
+
+# Place each island, tie its inputs low and clock its flop from the root of its clock
 set record [open $::env(FLOW_DIR)/reports/spares.csv w]
 puts $record "island,unit,instance,master,x_um,y_um,orient"
 set numbers [dict create]
 set placed_area 0.0
 set placed_cells 0
 foreach centre [lsort -index 0 $centres] {
-  lassign $centre unit x y with_flop
+  lassign $centre unit x y flop_clock site
   dict incr numbers $unit
   set island [format "spare_%s_%02d" $unit [dict get $numbers $unit]]
-  set site [island_site [expr {round($x)}] [expr {round($y)}] $width]
+  if {$site eq ""} {
+    set site [island_site [expr {round($x)}] [expr {round($y)}] $width]
+  }
   if {$site eq ""} {
     error "spares: no free site for $island"
   }
@@ -271,7 +384,7 @@ foreach centre [lsort -index 0 $centres] {
     $tie_net setSigType SIGNAL
     set cursor $left
     foreach name $cells {
-      if {!$with_flop && [string match DFF* $name]} {
+      if {$flop_clock eq "" && [string match DFF* $name]} {
         continue
       }
       set master [[ord::get_db] findMaster $name]
@@ -291,7 +404,7 @@ foreach centre [lsort -index 0 $centres] {
             $pin connect $tie_net
           }
         } elseif {[$mterm getName] eq "CLK"} {
-          $pin connect $clock_net
+          $pin connect [$block findNet $flop_clock]
         } else {
           $pin connect $tie_net
         }

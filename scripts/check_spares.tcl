@@ -74,8 +74,10 @@ foreach inst [$block getInsts] {
 }
 result listed [expr {[llength $unlisted] == 0}] "[llength $unlisted] spare cells not in the record [lrange $unlisted 0 4]"
 
-# Check the pins: inputs on a tie cell of the same island, the flop clock on the clk_core tree, outputs open
-proc clock_root {net} {
+# Check the pins: inputs on a tie cell of the same island, the flop clock on the clk_core tree or, in a ring-node
+# island, on the clk_ring tree, outputs open. A register's clock is traced through its clock gate as well, but a
+# spare flop's clock never is, because spare flops are ungated.
+proc clock_root {net {through_gates 0}} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
@@ -90,12 +92,13 @@ proc clock_root {net} {
       return ""
     }
     set master [[$driver getInst] getMaster]
-    if {![regexp {^(BUF|INV)} [$master getName]]} {
+    set gate [expr {$through_gates && [string match ICG* [$master getName]]}]
+    if {!$gate && ![regexp {^(BUF|INV)} [$master getName]]} {
       return ""
     }
     set net ""
     foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && (!$gate || [[$iterm getMTerm] getName] eq "CLK")} {
         set net [$iterm getNet]
       }
     }
@@ -157,7 +160,7 @@ dict for {name entry} $placed {
   if {$inst eq "NULL" || [dict exists $used $name]} {
     continue
   }
-  set island [lindex $entry 0]
+  lassign $entry island unit
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
@@ -184,7 +187,8 @@ dict for {name entry} $placed {
       continue
     }
     if {[[$iterm getMTerm] getName] eq "CLK"} {
-      if {$net eq "NULL" || [clock_root $net] ne "clk_core"} {
+      set root [expr {$net eq "NULL" ? "" : [clock_root $net]}]
+      if {$root ne "clk_core" && !($root eq "clk_ring" && $unit eq "ring_node")} {
         lappend off_tree $pin
       }
       continue
@@ -206,9 +210,11 @@ dict for {name entry} $placed {
 result tied [expr {[llength $untied] == 0}] "[llength $untied] spare inputs not on a tie cell of their island [lrange $untied 0 4]"
 result open [expr {[llength $driving] == 0}] "[llength $driving] spare outputs drive a net [lrange $driving 0 4]"
 result ties [expr {[llength $tie_misuse] == 0}] "[llength $tie_misuse] tie outputs reach beyond their island [lrange $tie_misuse 0 4]"
-result clock [expr {[llength $off_tree] == 0}] "[llength $off_tree] spare flop clocks not on the clk_core tree [lrange $off_tree 0 4]"
+result clock [expr {[llength $off_tree] == 0}] \
+  "[llength $off_tree] spare flop clocks neither on the clk_core tree nor, in a ring-node island, on the clk_ring tree\
+ [lrange $off_tree 0 4]"
 
-# Measure every register's distance to the nearest island
+# Find each island's site from its cells
 set sites [dict create]
 dict for {island names} $islands {
   set x0 1e18
@@ -230,37 +236,62 @@ dict for {island names} $islands {
     dict set sites $island [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $x0 $y0]
   }
 }
-set flop_sites [dict create]
+
+# Sort the spare flops by the tree that clocks them
+set flop_sites [dict create clk_core {} clk_ring {}]
 dict for {name entry} $placed {
+  set inst [$block findInst $name]
   set island [lindex $entry 0]
-  if {[string match DFF* [lindex $entry 2]] && [dict exists $sites $island]} {
-    dict set flop_sites $island [dict get $sites $island]
+  if {$inst eq "NULL" || ![string match DFF* [lindex $entry 2]] || ![dict exists $sites $island]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set root [expr {$net eq "NULL" ? "" : [clock_root $net]}]
+  if {[dict exists $flop_sites $root]} {
+    dict set flop_sites $root $island [dict get $sites $island]
   }
 }
-foreach {item kind islands_of_kind} [list reach island $sites flop_reach "island with a flop" $flop_sites] {
+
+# Sort the registers by clock, taking a register without a traced clock as clk_core
+set clocked [dict create clk_core {} clk_ring {}]
+set all {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set register [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
+  set clock_pin [$inst findITerm CLK]
+  set root ""
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    set root [clock_root [$clock_pin getNet] 1]
+  }
+  dict lappend clocked [expr {$root eq "clk_ring" ? "clk_ring" : "clk_core"}] $register
+  lappend all $register
+}
+
+# Measure each register's distance to the nearest island, to the nearest spare flop on its clock
+set items [list reach island "" $sites \
+             flop_reach "island with a clk_core flop" clk_core [dict get $flop_sites clk_core] \
+             ring_flop_reach "island with a clk_ring flop" clk_ring [dict get $flop_sites clk_ring]]
+foreach {item kind group islands_of_kind} $items {
   set far 0
   set far_name ""
-  set registers 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} {
-      continue
-    }
-    incr registers
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set registers [expr {$group eq "" ? $all : [dict get $clocked $group]}]
+  foreach register $registers {
+    lassign $register x y
     set near 1e18
     dict for {island site} $islands_of_kind {
       set near [expr {min($near, abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]))}]
     }
     if {$near > $far} {
       set far $near
-      set far_name [$inst getName]
+      set far_name [lindex $register 2]
     }
   }
-  result $item [expr {$registers > 0 && [dict size $islands_of_kind] > 0 && $far <= $reach_um * $dbu}] \
-    [format "%d sequential cells, farthest %.1f um from an %s (%s), limit %s um" $registers \
-       [expr {$far / double($dbu)}] $kind $far_name $reach_um]
+  result $item [expr {[llength $registers] > 0 && [dict size $islands_of_kind] > 0 && $far <= $reach_um * $dbu}] \
+    [format "%d sequential cells%s, farthest %.1f um from an %s (%s), limit %s um" [llength $registers] \
+       [expr {$group eq "" ? "" : " on $group"}] [expr {$far / double($dbu)}] $kind $far_name $reach_um]
 }
 
 # List the islands
