@@ -89,9 +89,15 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     puts "eco: nothing to repair"
     break
   }
+  # Stop on a broken limit. Slack left short goes on to the route check, which holds it to the pending list.
   if {$round > $rounds} {
-    report_check_types -max_slew -max_capacitance -violators
-    error "eco: limits or slack still broken after $rounds rounds"
+    if {$slew_misses > 0 || $cap_misses > 0 || [llength $bare_inputs] > 0} {
+      report_check_types -max_slew -max_capacitance -violators
+      error "eco: limits still broken after $rounds rounds"
+    }
+    puts [format "eco: slack still short after %d rounds, setup %.1f ps, hold %.1f ps" $rounds \
+            [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+    break
   }
   # Note each cell's master and place, and each net's pins, to find what the repair touches
   set before [dict create]
@@ -127,6 +133,21 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     repair_design -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
   }
+
+  # Pad the register ends that hold repair leaves short with a delay cell at the pin, where setup has room. The
+  # repair passes them over when the cell would sit on a net that also feeds ends short of setup.
+  set padded 0
+  foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold eq "INF" || $setup eq "INF" || $hold >= $hold_margin || $setup < $setup_margin + 40e-12} {
+      continue
+    }
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name hold_pad_$round \
+      -net_name hold_pad_$round
+    incr padded
+  }
+  puts "eco: $padded register ends padded with a delay cell at the pin"
 
   unset_clock_uncertainty -hold $sram_clock_pins
   puts [format "eco: repaired, setup %.1f ps, hold %.1f ps, the repaired nets estimated" \
