@@ -87,9 +87,100 @@ module icp_mul_sum #(
     return 4 + log2_ceiling(HI_W);
   endfunction
 
+  // Sign constants of the rows, folded with the bias
+  function automatic logic [OUT_W-1:0] row_constant();
+    logic [OUT_W-1:0] constant;
+    constant = BIAS;
+    for (int term = 0; term < TERMS; term++) begin
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        if (PP_W - 1 + 2 * digit < OUT_W) begin
+          constant = constant - (OUT_W'(1) << (PP_W - 1 + 2 * digit));
+        end
+      end
+    end
+    return constant;
+  endfunction
+
+  // Known bits of each level's rows, and their values. A bit that is the same in every case, such as the zeros
+  // around a Booth row or the sign constant, is kept out of the stage registers and the planner's count.
+  function automatic logic [ROWS-1:0][OUT_W-1:0] known_bits(input int level, input bit values);
+    logic [ROWS-1:0][OUT_W-1:0] known;
+    logic [ROWS-1:0][OUT_W-1:0] value;
+    logic [ROWS-1:0][OUT_W-1:0] next_known;
+    logic [ROWS-1:0][OUT_W-1:0] next_value;
+    int count;
+    known = '1;
+    value = '0;
+    for (int term = 0; term < TERMS; term++) begin
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        for (int bit_index = 0; bit_index < PP_W; bit_index++) begin
+          if (2 * digit + bit_index < OUT_W) begin
+            known[term * DIGITS + digit][2 * digit + bit_index] = 1'b0;
+          end
+        end
+        if (digit > 0) begin
+          known[term * DIGITS + digit][2 * digit - 2] = 1'b0;
+        end
+      end
+      known[TERMS * DIGITS + term][2 * DIGITS - 2] = 1'b0;
+    end
+    value[ROWS-2] = row_constant();
+    known[ROWS-1] = '0;
+    count = ROWS;
+    for (int step = 0; step < level; step++) begin
+      next_known = '1;
+      next_value = '0;
+      for (int group = 0; group < count / 3; group++) begin
+        for (int bit_index = 0; bit_index < OUT_W; bit_index++) begin
+          logic [2:0] k;
+          logic [2:0] v;
+          for (int input_index = 0; input_index < 3; input_index++) begin
+            k[input_index] = known[3 * group + input_index][bit_index];
+            v[input_index] = value[3 * group + input_index][bit_index];
+          end
+          next_known[2 * group][bit_index] = &k;
+          next_value[2 * group][bit_index] = ^v;
+          if (bit_index < OUT_W - 1) begin
+            next_known[2 * group + 1][bit_index + 1] = (k[0] & k[1] & v[0] == v[1]) | (k[0] & k[2] & v[0] == v[2])
+                                                     | (k[1] & k[2] & v[1] == v[2]);
+            next_value[2 * group + 1][bit_index + 1] = (v[0] & v[1]) | (v[0] & v[2]) | (v[1] & v[2]);
+          end
+        end
+      end
+      for (int row = 0; row < count % 3; row++) begin
+        next_known[2 * (count / 3) + row] = known[3 * (count / 3) + row];
+        next_value[2 * (count / 3) + row] = value[3 * (count / 3) + row];
+      end
+      count = 2 * (count / 3) + count % 3;
+      known = next_known;
+      value = next_value & next_known;
+    end
+    return values ? value : known;
+  endfunction
+
+  // Bits that can change at each level, counted in one pass
+  function automatic logic [31:0][15:0] unknown_counts();
+    logic [31:0][15:0] counts;
+    logic [ROWS-1:0][OUT_W-1:0] known;
+    counts = '0;
+    for (int level = 0; level <= LEVELS; level++) begin
+      known = known_bits(level, 1'b0);
+      for (int row = 0; row < rows_after(ROWS, level); row++) begin
+        for (int bit_index = 0; bit_index < OUT_W; bit_index++) begin
+          if (!known[row][bit_index]) begin
+            counts[level] = counts[level] + 16'd1;
+          end
+        end
+      end
+    end
+    return counts;
+  endfunction
+
+  localparam logic [31:0][15:0] UNKNOWN_COUNTS = unknown_counts();
+
   function automatic int step_bits(input int step);
     if (step <= LEVELS) begin
-      return rows_after(ROWS, step) * OUT_W;
+      return int'(UNKNOWN_COUNTS[step]);
     end
     return LO_W + 1 + 2 * HI_W;
   endfunction
@@ -145,20 +236,6 @@ module icp_mul_sum #(
   if (PLAN == '1) begin : latency_not_feasible
     icp_mul_sum_latency_not_feasible u_stop ();
   end
-
-  // Sign constants of the rows, folded with the bias
-  function automatic logic [OUT_W-1:0] row_constant();
-    logic [OUT_W-1:0] constant;
-    constant = BIAS;
-    for (int term = 0; term < TERMS; term++) begin
-      for (int digit = 0; digit < DIGITS; digit++) begin
-        if (PP_W - 1 + 2 * digit < OUT_W) begin
-          constant = constant - (OUT_W'(1) << (PP_W - 1 + 2 * digit));
-        end
-      end
-    end
-    return constant;
-  endfunction
 
   // Stage valid bits
   logic [LATENCY-1:0] stage_valid;
@@ -281,9 +358,20 @@ module icp_mul_sum #(
 
     if (PLAN[level]) begin : stage_register
       localparam int STAGE = stage_of(level);
+      localparam logic [ROWS-1:0][OUT_W-1:0] KNOWN = known_bits(level, 1'b0);
+      localparam logic [ROWS-1:0][OUT_W-1:0] VALUE = known_bits(level, 1'b1);
 
-      always_ff @(posedge stage_clk[STAGE]) begin
-        level_out <= level_in;
+      // Register the bits that can change, and tie the known ones
+      for (genvar row = 0; row < COUNT; row++) begin : row_bits
+        for (genvar bit_index = 0; bit_index < OUT_W; bit_index++) begin : bits
+          if (KNOWN[row][bit_index]) begin : known
+            assign level_out[row][bit_index] = VALUE[row][bit_index];
+          end else begin : kept
+            always_ff @(posedge stage_clk[STAGE]) begin
+              level_out[row][bit_index] <= level_in[row][bit_index];
+            end
+          end
+        end
       end
     end else begin : wire_rows
       assign level_out = level_in;
