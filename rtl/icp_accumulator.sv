@@ -66,15 +66,17 @@ module icp_accumulator #(
     return 1'b0;
   endfunction
 
-  // Recode both weights into Booth digits
-  logic [1:0][8:0] weight_one;
-  logic [1:0][8:0] weight_two;
-  logic [1:0][7:0] weight_negate;
+  // Recode both weights into Booth digits, one select for each of +1, -1, +2 and -2. The top digit of the unsigned
+  // weight is 0 or +1.
+  logic [1:0][8:0] weight_plus_one;
+  logic [1:0][7:0] weight_minus_one;
+  logic [1:0][7:0] weight_plus_two;
+  logic [1:0][7:0] weight_minus_two;
 
   for (genvar r = 0; r < 2; r++) begin : g_weight_recode
-    logic [17:0] weight;
-    assign weight = {2'b00, (r == 0) ? in_w_geo : in_w_pho};
-    for (genvar k = 0; k < 9; k++) begin : g_digit
+    logic [15:0] weight;
+    assign weight = (r == 0) ? in_w_geo : in_w_pho;
+    for (genvar k = 0; k < 8; k++) begin : g_digit
       logic bit_high;
       logic bit_mid;
       logic bit_low;
@@ -85,12 +87,12 @@ module icp_accumulator #(
       end else begin : g_next
         assign bit_low = weight[2*k-1];
       end
-      assign weight_one[r][k] = bit_mid ^ bit_low;
-      assign weight_two[r][k] = (bit_high & ~bit_mid & ~bit_low) | (~bit_high & bit_mid & bit_low);
-      if (k < 8) begin : g_negate
-        assign weight_negate[r][k] = bit_high;
-      end
+      assign weight_plus_one[r][k] = ~bit_high & (bit_mid ^ bit_low);
+      assign weight_minus_one[r][k] = bit_high & (bit_mid ^ bit_low);
+      assign weight_plus_two[r][k] = ~bit_high & bit_mid & bit_low;
+      assign weight_minus_two[r][k] = bit_high & ~bit_mid & ~bit_low;
     end
+    assign weight_plus_one[r][8] = weight[15];
   end
 
   // Register the row flags
@@ -163,37 +165,111 @@ module icp_accumulator #(
     end
   end
 
-  // Weigh each entry: partial products and compression
-  logic                               weigh_valid_1;
-  logic [PHASE_W-1:0]                 weigh_step_1;
-  logic [WEIGHERS-1:0][32:0]          weighed;
+  // Follow the bits that can be 1 through the weighers' adders, so that their stage registers leave out the bits
+  // that are always 0
+  function automatic logic [31:0] row_reach(input int k);
+    if (k == 0) begin
+      return 32'h7_FFFF;
+    end
+    return (32'h3_FFFF << (2 * k)) | (32'd1 << (2 * k - 2));
+  endfunction
+
+  function automatic logic [1:0][31:0] add_reach(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
+    return {((x & y) | (x & z) | (y & z)) << 1, x | y | z};
+  endfunction
+
+  function automatic logic [3:0][31:0] level_reach(input int level);
+    logic [8:0][31:0] reach_0;
+    logic [5:0][31:0] reach_1;
+    logic [3:0][31:0] reach_2;
+    logic [2:0][31:0] reach_3;
+    for (int k = 0; k < 9; k++) begin
+      reach_0[k] = row_reach(k);
+    end
+    for (int g = 0; g < 3; g++) begin
+      {reach_1[2*g+1], reach_1[2*g]} = add_reach(reach_0[3*g], reach_0[3*g+1], reach_0[3*g+2]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      {reach_2[2*g+1], reach_2[2*g]} = add_reach(reach_1[3*g], reach_1[3*g+1], reach_1[3*g+2]);
+    end
+    if (level == 2) begin
+      return reach_2;
+    end
+    {reach_3[1], reach_3[0]} = add_reach(reach_2[0], reach_2[1], reach_2[2]);
+    reach_3[2] = reach_2[3];
+    return {64'd0, add_reach(reach_3[0], reach_3[1], reach_3[2])};
+  endfunction
+
+  function automatic int lowest_one(input logic [31:0] mask);
+    for (int i = 0; i < 32; i++) begin
+      if (mask[i]) begin
+        return i;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int highest_one(input logic [31:0] mask);
+    for (int i = 31; i >= 0; i--) begin
+      if (mask[i]) begin
+        return i;
+      end
+    end
+    return 0;
+  endfunction
+
+  localparam logic [3:0][31:0] REACH_2 = level_reach(2);
+  localparam logic [3:0][31:0] REACH_4 = level_reach(4);
+  localparam int CARRY_LOW = lowest_one(REACH_4[1]);
+
+  // Delay the step with the weighers' two stages
+  logic               weigh_valid_1;
+  logic [PHASE_W-1:0] weigh_step_1;
+  logic               weigh_valid_2;
+  logic [PHASE_W-1:0] weigh_step_2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       weigh_valid_1 <= 1'b0;
+      weigh_valid_2 <= 1'b0;
     end else begin
       weigh_valid_1 <= weigh_now;
+      weigh_valid_2 <= weigh_valid_1;
     end
   end
 
   always_ff @(posedge clk) begin
     weigh_step_1 <= weigh_step;
+    weigh_step_2 <= weigh_step_1;
   end
+
+  // Weigh each entry: partial products and two levels of compression, two more levels, then the resolving add.
+  // A weighted value lies within +-2^31 (65,535 x 32,768 < 2^31), so the weighers, the store and the copies keep
+  // 32 bits and the cells take it sign-extended.
+  logic [WEIGHERS-1:0][31:0] weighed;
 
   for (genvar m = 0; m < WEIGHERS; m++) begin : g_weigher
     logic [PHASES-1:0][15:0] choice_value;
     logic [PHASES-1:0]       choice_row;
     logic [15:0]             value;
-    logic [8:0]              digit_one;
-    logic [8:0]              digit_two;
-    logic [7:0]              digit_negate;
+    logic [8:0]              plus_one;
+    logic [7:0]              minus_one;
+    logic [7:0]              plus_two;
+    logic [7:0]              minus_two;
+    logic [7:0]              negate;
     logic                    value_clock;
-    logic [8:0][32:0]        rows;
-    logic [32:0]             row_sum;
-    logic [32:0]             row_carry;
-    logic                    weigher_clock;
-    logic [32:0]             sum_1;
-    logic [32:0]             carry_1;
+    logic [8:0][31:0]        rows;
+    logic [5:0][31:0]        level_1;
+    logic [3:0][31:0]        level_2;
+    logic                    rows_clock;
+    logic [3:0][31:0]        rows_1;
+    logic [31:0]             row_sum;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0]             row_carry;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic                    sum_clock;
+    logic [31:0]             sum_2;
+    logic [31:CARRY_LOW]     carry_2;
 
     for (genvar c = 0; c < PHASES; c++) begin : g_step
       localparam int Q = c * WEIGHERS + m;
@@ -211,54 +287,92 @@ module icp_accumulator #(
 
     always_ff @(posedge value_clock) begin
       value <= choice_value[weigh_step_next];
-      digit_one <= weight_one[choice_row[weigh_step_next]];
-      digit_two <= weight_two[choice_row[weigh_step_next]];
-      digit_negate <= weight_negate[choice_row[weigh_step_next]];
+      plus_one <= weight_plus_one[choice_row[weigh_step_next]];
+      minus_one <= weight_minus_one[choice_row[weigh_step_next]];
+      plus_two <= weight_plus_two[choice_row[weigh_step_next]];
+      minus_two <= weight_minus_two[choice_row[weigh_step_next]];
     end
 
-    // Select the partial products of the weight's digits, negations carried in the next row
+    // Select the partial products of the weight's digits, negations carried in the next row. Each row's sign is
+    // extended by a constant pattern instead of copies: s s ~s on the first row and 1 ~s on the others.
     for (genvar k = 0; k < 9; k++) begin : g_partial
-      logic [16:0] magnitude;
-      logic        negate;
-      logic [32:0] extended;
-      assign magnitude = digit_one[k] ? {value[15], value} : (digit_two[k] ? {value, 1'b0} : 17'd0);
+      logic [16:0] single;
+      logic [16:0] partial;
+      logic        sign;
+      assign single = {value[15], value};
       if (k < 8) begin : g_signed
-        assign negate = digit_negate[k];
+        logic [16:0] double;
+        assign double = {value, 1'b0};
+        assign partial = ({17{plus_one[k]}} & single) | ({17{minus_one[k]}} & ~single) |
+                         ({17{plus_two[k]}} & double) | ({17{minus_two[k]}} & ~double);
+        assign negate[k] = minus_one[k] | minus_two[k];
       end else begin : g_positive
-        assign negate = 1'b0;
+        assign partial = {17{plus_one[k]}} & single;
       end
-      assign extended = {{16{magnitude[16] ^ negate}}, magnitude ^ {17{negate}}};
+      assign sign = partial[16];
       if (k == 0) begin : g_first_row
-        assign rows[k] = extended;
+        assign rows[k] = 32'({~sign, sign, sign, partial[15:0]});
       end else begin : g_next_row
-        assign rows[k] = (extended << (2 * k)) | (33'(digit_negate[k-1]) << (2 * k - 2));
+        assign rows[k] = (32'({1'b1, ~sign, partial[15:0]}) << (2 * k)) | (32'(negate[k-1]) << (2 * k - 2));
       end
     end
 
-    icp_csa_tree #(.ROWS(9), .WIDTH(33)) u_tree (
-      .rows(rows),
+    // Reduce the nine rows to four in two levels of 3:2 adders
+    for (genvar g = 0; g < 3; g++) begin : g_level_1
+      icp_csa_tree #(.ROWS(3), .WIDTH(32)) u_adder (
+        .rows(rows[3*g+2:3*g]),
+        .sum(level_1[2*g]),
+        .carry(level_1[2*g+1])
+      );
+    end
+
+    for (genvar g = 0; g < 2; g++) begin : g_level_2
+      icp_csa_tree #(.ROWS(3), .WIDTH(32)) u_adder (
+        .rows(level_1[3*g+2:3*g]),
+        .sum(level_2[2*g]),
+        .carry(level_2[2*g+1])
+      );
+    end
+
+    icp_clock_gate u_rows_gate (.clk(clk), .en(weigh_now), .scan_en(scan_en), .gclk(rows_clock));
+
+    for (genvar r = 0; r < 4; r++) begin : g_row_1
+      localparam int LOW = lowest_one(REACH_2[r]);
+      localparam int HIGH = highest_one(REACH_2[r]);
+      logic [HIGH:LOW] kept;
+
+      always_ff @(posedge rows_clock) begin
+        kept <= level_2[r][HIGH:LOW];
+      end
+
+      assign rows_1[r] = 32'(kept) << LOW;
+    end
+
+    // Reduce the four rows to two. The carry's low bits are always 0 and stay out of the register.
+    icp_csa_tree #(.ROWS(4), .WIDTH(32)) u_tree (
+      .rows(rows_1),
       .sum(row_sum),
       .carry(row_carry)
     );
 
-    icp_clock_gate u_gate (.clk(clk), .en(weigh_now), .scan_en(scan_en), .gclk(weigher_clock));
+    icp_clock_gate u_sum_gate (.clk(clk), .en(weigh_valid_1), .scan_en(scan_en), .gclk(sum_clock));
 
-    always_ff @(posedge weigher_clock) begin
-      sum_1 <= row_sum;
-      carry_1 <= row_carry;
+    always_ff @(posedge sum_clock) begin
+      sum_2 <= row_sum;
+      carry_2 <= row_carry[31:CARRY_LOW];
     end
 
-    assign weighed[m] = sum_1 + carry_1;
+    assign weighed[m] = sum_2 + (32'(carry_2) << CARRY_LOW);
   end
 
   // Store each weighted entry, resolved, in its own register
-  logic [PRODUCTS-1:0][32:0] weight_store;
+  logic [PRODUCTS-1:0][31:0] weight_store;
 
   for (genvar q = 0; q < PRODUCTS; q++) begin : g_store
     logic        store_clock;
-    logic [32:0] stored;
+    logic [31:0] stored;
 
-    icp_clock_gate u_gate (.clk(clk), .en(weigh_valid_1 && 32'(weigh_step_1) == q / WEIGHERS), .scan_en(scan_en),
+    icp_clock_gate u_gate (.clk(clk), .en(weigh_valid_2 && 32'(weigh_step_2) == q / WEIGHERS), .scan_en(scan_en),
                            .gclk(store_clock));
 
     always_ff @(posedge store_clock) begin
@@ -269,8 +383,8 @@ module icp_accumulator #(
   end
 
   // Hold the row values for the cells until the weighted entries are stored. With four phases or more the hold
-  // takes them in the slot's last cycle; with fewer, the next slot would replace it before the fan-out, so the
-  // row register in front of it keeps them for one slot more.
+  // takes them in the slot's last cycle. With fewer, the next slot would replace the hold before the fan-out, so
+  // two registers in front of it keep them for two slots more.
   logic                  hold_clock;
   logic [1:0][6:0][15:0] hold_value;
   logic                  hold_eof;
@@ -288,22 +402,35 @@ module icp_accumulator #(
       hold_eof <= in_eof;
     end
   end else begin : g_hold_row
+    logic                  late_load;
+    logic                  late_clock;
     logic                  hold_load;
     logic [1:0][6:0][15:0] row_value;
     logic                  row_eof;
+    logic [1:0][6:0][15:0] late_value;
+    logic                  late_eof;
 
     always_ff @(posedge row_clock) begin
       row_value <= {in_b, in_a};
       row_eof <= in_eof;
     end
 
-    assign hold_load = weigh_now && 32'(weigh_step) == PHASES - 1;
+    assign late_load = weigh_now && 32'(weigh_step) == PHASES - 1;
+
+    icp_clock_gate u_late_gate (.clk(clk), .en(late_load), .scan_en(scan_en), .gclk(late_clock));
+
+    always_ff @(posedge late_clock) begin
+      late_value <= row_value;
+      late_eof <= row_eof;
+    end
+
+    assign hold_load = weigh_valid_1 && 32'(weigh_step_1) == PHASES - 1;
 
     icp_clock_gate u_hold_gate (.clk(clk), .en(hold_load), .scan_en(scan_en), .gclk(hold_clock));
 
     always_ff @(posedge hold_clock) begin
-      hold_value <= row_value;
-      hold_eof <= row_eof;
+      hold_value <= late_value;
+      hold_eof <= late_eof;
     end
   end
 
@@ -311,7 +438,7 @@ module icp_accumulator #(
     if (rst) begin
       weights_ready <= 1'b0;
     end else begin
-      weights_ready <= weigh_valid_1 && 32'(weigh_step_1) == PHASES - 1;
+      weights_ready <= weigh_valid_2 && 32'(weigh_step_2) == PHASES - 1;
     end
   end
 
@@ -351,7 +478,7 @@ module icp_accumulator #(
     for (genvar r = 0; r < 2; r++) begin : g_row
       for (genvar i = 0; i < 7; i++) begin : g_index
         if (group_uses(g, i, 1'b1)) begin : g_weighed
-          logic [32:0] copy;
+          logic [31:0] copy;
           always_ff @(posedge group_clock) begin
             copy <= weight_store[7 * r + i];
           end
@@ -373,8 +500,9 @@ module icp_accumulator #(
 
   for (genvar k = 0; k < MAC_CELLS; k++) begin : g_cell
     localparam int G = k * GROUPS / MAC_CELLS;
-    logic [PHASES-1:0][32:0] choice_x;
+    logic [PHASES-1:0][31:0] choice_x;
     logic [PHASES-1:0][15:0] choice_y;
+    logic [31:0]             cell_x;
     logic                    last_phase;
 
     for (genvar p = 0; p < PHASES; p++) begin : g_phase
@@ -385,6 +513,7 @@ module icp_accumulator #(
       assign choice_y[p] = g_group[G].g_row[p % 2].g_index[J].g_plain.copy;
     end
 
+    assign cell_x = choice_x[group_phase[G]];
     assign last_phase = 32'(group_phase[G]) == PHASES - 1;
 
     icp_mac_cell #(.MAC_CELLS(MAC_CELLS)) u_cell (
@@ -395,7 +524,7 @@ module icp_accumulator #(
       .in_valid(group_active[G]),
       .in_phase(group_phase[G]),
       .in_mark(group_active[G] & group_eof[G] & last_phase),
-      .in_x(choice_x[group_phase[G]]),
+      .in_x({cell_x[31], cell_x}),
       .in_y(choice_y[group_phase[G]]),
       .out_acc(cell_acc[k]),
       .out_overflow(cell_overflow[k]),

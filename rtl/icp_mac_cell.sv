@@ -166,14 +166,15 @@ module icp_mac_cell #(
     product_2 <= sum_1 + carry_1;
   end
 
-  // Accumulate into the selected entry: a 48-bit add and a carry-selected increment or decrement above it
+  // Accumulate into the selected entry. The product enters sign-extended to one 64-bit prefix add, which is as
+  // deep as a 48-bit add with an increment or decrement chosen above it and has no select after the carry.
+  logic [63:0] addend;
+
+  assign addend = {{16{product_2[47]}}, product_2};
+
   for (genvar j = 0; j < ENTRY_COUNT; j++) begin : g_entry
     logic [63:0] entry;
-    logic [47:0] low_sum;
-    logic        low_carry;
-    logic [15:0] high_up;
-    logic [15:0] high_down;
-    logic [15:0] high_sum;
+    logic [63:0] entry_sum;
     logic        entry_clock;
     logic        entry_clear;
 
@@ -186,21 +187,20 @@ module icp_mac_cell #(
       end
     end
 
-    icp_prefix_adder #(.WIDTH(48)) u_adder (
-      .a(entry[47:0]),
-      .b(product_2),
-      .sum(low_sum),
-      .carry_out(low_carry)
+    // The carry out of bit 63 is not used
+    /* verilator lint_off PINCONNECTEMPTY */
+    icp_prefix_adder #(.WIDTH(64)) u_adder (
+      .a(entry),
+      .b(addend),
+      .sum(entry_sum),
+      .carry_out()
     );
-
-    assign high_up = entry[63:48] + 16'd1;
-    assign high_down = entry[63:48] - 16'd1;
-    assign high_sum = (low_carry == product_2[47]) ? entry[63:48] : (low_carry ? high_up : high_down);
+    /* verilator lint_on PINCONNECTEMPTY */
 
     icp_clock_gate u_gate (.clk(clk), .en(select_2[j] | entry_clear), .scan_en(scan_en), .gclk(entry_clock));
 
     always_ff @(posedge entry_clock) begin
-      entry <= {high_sum, low_sum} & {64{~entry_clear}};
+      entry <= entry_sum & {64{~entry_clear}};
     end
 
     assign out_acc[j] = entry;
