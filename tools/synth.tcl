@@ -43,8 +43,9 @@ set_dont_use {SDF*_ASAP7_75t_*}
 # Bar the cells that the platform keeps out of layout
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
-# Charge SLVT for its leakage, so that it goes only where timing needs it
-set_layout_estimate -figures {leak_price 0.3}
+# Let SLVT go where the 625 ps clock wants it. With a leakage price of 0.1 the repair on the global routes still
+# missed by 30 ps, and the threshold recovery gives the spare slack back as leakage later.
+set_layout_estimate -figures {leak_price 0.0}
 
 # Keep every register under its own name and polarity until the outline is frozen
 set_register_policy keep
