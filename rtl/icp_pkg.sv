@@ -11,7 +11,7 @@ package icp_pkg;
 
   // Gate levels between the registers of a multiply-add tree. Eleven close 625 ps at SS once the layout has
   // repaired them, as thirteen closed 714 ps.
-  localparam int STAGE_DEPTH = 11;
+  localparam int STAGE_DEPTH = 10;
 
   // slot context carried alongside the band read
   localparam int CTX_W = 225;

@@ -369,8 +369,13 @@ module icp_sampler #(
   logic [15:0] gradient_x;
   logic [15:0] gradient_y;
   logic [25:0] depth_step;
+  logic signed [25:0] depth_floor;
+  logic signed [25:0] depth_limit;
   logic [12:0] intensity_step;
   logic [2:0][15:0] source_normal;
+
+  // Keep the negated depth gate in a register of the collect stage, off the compare's path
+  assign depth_limit = signed'({6'd0, cfg.depth_gate});
 
   icp_clock_gate u_collect_gate (
     .clk     (clk),
@@ -384,6 +389,7 @@ module icp_sampler #(
     gradient_x <= value[GX][15:0];
     gradient_y <= value[GY][15:0];
     depth_step <= 26'(signed'(collect_depth)) - 26'(signed'(value[DEPTH]));
+    depth_floor <= -depth_limit;
     intensity_step <= 13'(value[INTENSITY]) - 13'({1'b0, collect_intensity});
     source_normal <= collect_np;
   end
@@ -392,10 +398,8 @@ module icp_sampler #(
   logic gate_clk;
   logic depth_ok;
   logic intensity_ok;
-  logic signed [25:0] depth_limit;
   logic signed [12:0] intensity_limit;
 
-  assign depth_limit = signed'({6'd0, cfg.depth_gate});
   assign intensity_limit = signed'({1'b0, cfg.intensity_gate});
 
   icp_clock_gate u_gate_gate (
@@ -408,7 +412,7 @@ module icp_sampler #(
   always_ff @(posedge gate_clk) begin
     depth_ok <= collect_data
              && signed'(depth_step) <= depth_limit
-             && signed'(depth_step) >= -depth_limit;
+             && signed'(depth_step) >= depth_floor;
     intensity_ok <= signed'(intensity_step) <= intensity_limit && signed'(intensity_step) >= -intensity_limit;
   end
 

@@ -22,7 +22,7 @@ module icp_transform #(
   localparam int OPS = 6;
   localparam int UNITS = (OPS + P - 1) / P;
   localparam int PHASES = (OPS + UNITS - 1) / UNITS;
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 4;
   localparam int SELECT_DEPTH = 3;
   localparam int SUM_W = 41;
 
