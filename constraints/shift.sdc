@@ -47,9 +47,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, which every corner uses, so its own delays get 10% each way.
-set_timing_derate -early 0.90 -cell_delay [named lib_cells */fakeram7_2048x39]
-set_timing_derate -late 1.10 -cell_delay [named lib_cells */fakeram7_2048x39]
+# The SRAM has a typical view only, which every corner uses, so its own delays get 10% each way on top of the
+# variation above. A derate on a library cell replaces the design's, so the two are multiplied here. Its setup
+# requirement gets the 10% as well.
+set_timing_derate -early [expr {0.95 * 0.90}] -cell_delay [named lib_cells */fakeram7_2048x39]
+set_timing_derate -late [expr {1.05 * 1.10}] -cell_delay [named lib_cells */fakeram7_2048x39]
+set_timing_derate -late 1.10 -cell_check [named lib_cells */fakeram7_2048x39]
 
 # The tester holds scan_en high while it shifts, so every scan flop takes its scan input and every clock gate
 # stays open.
