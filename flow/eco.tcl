@@ -118,7 +118,13 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   unset_case_analysis [get_ports scan_en]
   repair_design
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin [expr {$setup_margin * 1e12}]
+  # After the first round only a few ps are left to win, so repair them by sizing. Buffering for them took 3,613
+  # buffers and rewired 16,710 nets to gain 7 ps at 31 ends.
+  if {$round == 1} {
+    repair_timing -setup -setup_margin [expr {$setup_margin * 1e12}]
+  } else {
+    repair_timing -setup -setup_margin [expr {$setup_margin * 1e12}] -skip_buffering -skip_gate_cloning
+  }
 
   # Pad hold with delay cells. The earlier stages pad to no margin on estimated wires, which read hold worse than
   # these. A delay cell drives weakly, and one in front of an SRAM pin broke the slew limit, so slew is mended after

@@ -69,7 +69,7 @@ gds: $(FLOW_DIR)/final.gds
 # whose date moves only with its content.
 $(FLOW_DIR)/sums/%.md5: FORCE
 	@mkdir -p $(@D) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	@{ md5sum $(FLOW_INPUTS_$*); echo "$(FLOW_PNR) $(FLOW_CTS_OPTIONS) $(FLOW_HOLD_OPTIONS)"; } > $@.new
+	@{ md5sum $(FLOW_INPUTS_$*); echo "$(FLOW_PNR) $(FLOW_CTS_OPTIONS) $(FLOW_HOLD_OPTIONS) $(FLOW_REPAIR_CONFIG)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The floorplan's sum takes in the netlist, so synthesis runs first, and the sums of the ECO and the recovery their

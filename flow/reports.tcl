@@ -42,6 +42,9 @@ proc report_unit_slack {file} {
   set worst {}
   foreach pin [all_registers -data_pins] {
     set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack > 1e6} {
+      continue
+    }
     set name [get_full_name $pin]
     set unit [lindex [split $name .] 0]
     if {[regexp {^u_accumulator\.[^.]*\[[0-9]+\]\.} $name]} {

@@ -45,3 +45,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* SDFL* DHL* DLL*
 
 # Hold repair options that the tool make include gives
 set hold_options [expr {[info exists ::env(FLOW_HOLD_OPTIONS)] ? $::env(FLOW_HOLD_OPTIONS) : ""}]
+
+# Repair settings that the tool make include gives
+if {[info exists ::env(FLOW_REPAIR_CONFIG)] && $::env(FLOW_REPAIR_CONFIG) ne ""} {
+  set_opt_config {*}$::env(FLOW_REPAIR_CONFIG)
+}
