@@ -11,3 +11,7 @@ export FLOW_CTS_OPTIONS = -max_skew 50
 # Pad hold only at the ends that miss the margin. By default the tool also keeps slack in hand at ends that meet it,
 # which padded about twenty cells for each failing end on the global routes.
 export FLOW_HOLD_OPTIONS = -hold_missed_only
+
+# Let setup repair go on past a worst end that it takes to be out of reach. Without it, one path 111 ps short on the
+# global routes stopped the repair early, with 1,045 ends that it could have closed left missing.
+export FLOW_REPAIR_CONFIG = -close_reachable 1
