@@ -15,6 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 TARGETS = {
     "CHECK_UTILIZATION": "63.0",
     "CHECK_TOLERANCE": "1.0",
+    "CHECK_MAX_UTILIZATION": "70.0",
     "CHECK_ASPECT": "1.5",
     "CHECK_CHAINS": "16",
     "CHECK_CHANNEL": "10.0",
@@ -55,7 +56,7 @@ def main():
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
     env = dict(os.environ)
-    env.update(TARGETS)
+    env.update({key: os.environ.get(key, value) for key, value in TARGETS.items()})
     env.update({
         "PLATFORM_DIR": env.get("PLATFORM_DIR", env.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7"),
         "CHECK_STAGE": args.stage,

@@ -118,7 +118,16 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-if {$stage eq "floorplan"} {
+# The outline was derived at 63% and frozen with the RTL, so a later netlist fills the same core, up to a bound
+# that keeps routing open
+if {$stage eq "floorplan" && [info exists fp_frozen_core]} {
+  lassign $fp_frozen_core frozen_width frozen_height
+  set frozen [expr {abs([um [$core dx]] - $frozen_width) < 1e-3 && abs([um [$core dy]] - $frozen_height) < 1e-3}]
+  set max_utilization $::env(CHECK_MAX_UTILIZATION)
+  result utilization [expr {$frozen && $utilization <= $max_utilization}] \
+    [format "%.2f%% of the frozen core of %.3f x %.3f um (%s, at most %.1f%%)" $utilization [um [$core dx]] \
+       [um [$core dy]] [expr {$frozen ? "as frozen" : "not the frozen core"}] $max_utilization]
+} elseif {$stage eq "floorplan"} {
   result utilization [expr {abs($utilization - $target_utilization) <= $tolerance}] \
     [format "%.2f%% of %.1f um2 (target %.1f%% +- %.1f)" $utilization $core_area $target_utilization $tolerance]
 } else {
