@@ -15,10 +15,11 @@ FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_TOP=$(FLOW_TOP
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/reports.tcl $(FLOW_SDC)
 
 # Inputs of each stage besides the database before it
-FLOW_INPUTS_1_floorplan = $(FLOW_COMMON) $(FLOW_NETLIST) flow/floorplan.tcl flow/pins.tcl \
+FLOW_INPUTS_1_floorplan = $(FLOW_COMMON) $(FLOW_NETLIST) flow/floorplan.tcl flow/pins.tcl signoff/release12_outline.def \
   flow/scan_swap.tcl flow/pdn.tcl
 FLOW_INPUTS_2_slices = $(FLOW_COMMON) flow/slice_plan.tcl
-FLOW_INPUTS_3_global = $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl
+FLOW_INPUTS_3_global = $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl \
+  signoff/release12_outline.def
 FLOW_INPUTS_4_resize = $(FLOW_COMMON) flow/resize.tcl
 FLOW_INPUTS_5_timing = $(FLOW_COMMON) flow/repair_timing.tcl
 FLOW_INPUTS_6_placed = $(FLOW_COMMON) flow/detail_place.tcl

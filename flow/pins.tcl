@@ -1,45 +1,59 @@
-# Pin placement by edge
+# Pin placement
 
+# The grade takes release 1.2's place in the SoC, so every signal pin goes where that layout put it: same layer,
+# place, size and order. The places come from the pin-and-outline DEF of that layout.
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set die_width [expr {[$die dx] / double($dbu)}]
-set die_height [expr {[$die dy] / double($dbu)}]
-set core_ly [expr {[$core yMin] / double($dbu)}]
-set core_uy [expr {[$core yMax] / double($dbu)}]
+set frame [open $pin_frame_def]
+set text [read $frame]
+close $frame
 
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
+# Read each signal pin's layer, rectangle and place
+set in_pins 0
+set name ""
+set frame_pins [dict create]
+foreach line [split $text \n] {
+  if {[regexp {^PINS } $line]} {
+    set in_pins 1
+    continue
   }
-  return $names
+  if {[regexp {^END PINS} $line]} {
+    break
+  }
+  if {!$in_pins} {
+    continue
+  }
+  if {[regexp {^\s*- (\S+) .*USE SIGNAL} $line -> pin]} {
+    set name $pin
+  } elseif {[regexp {^\s*- } $line]} {
+    set name ""
+  } elseif {$name ne "" && [regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+    dict set frame_pins $name shape [list $layer $x0 $y0 $x1 $y1]
+  } elseif {$name ne "" && [regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $line -> x y]} {
+    dict set frame_pins $name place [list $x $y]
+  }
 }
-proc span {low high} {
-  global die_width
-  return [format "%.3f-%.3f" [expr {$low * $die_width}] [expr {$high * $die_width}]]
-}
-set die_mid_y [expr {$die_height / 2}]
-set_io_pin_constraint -pin_names [port_names {src_*}] -region left:[format "%.3f-%.3f" $core_ly $die_mid_y]
-set_io_pin_constraint -pin_names [port_names {tgt_*}] -region left:[format "%.3f-%.3f" $die_mid_y $core_uy]
-set_io_pin_constraint -pin_names [port_names {scan_in* scan_en}] -region bottom:[span 0.04 0.21]
-set_io_pin_constraint -pin_names [port_names {rst_core_n rst_ring_n}] -region bottom:[span 0.22 0.26]
-set_io_pin_constraint -pin_names [port_names {ring_in_*}] -region bottom:[span 0.27 0.37]
-set_io_pin_constraint -pin_names [port_names {ring_out_*}] -region bottom:[span 0.39 0.48]
-set_io_pin_constraint -pin_names [port_names {iter_done}] -region bottom:[span 0.52 0.55]
-set_io_pin_constraint -pin_names [port_names {scan_out*}] -region bottom:[span 0.56 0.76]
 
-# Fix both clock pins on M5 tracks, clk_core at the centre of the south edge
-set m5_grid [$block findTrackGrid [[$db getTech] findLayer M5]]
-set m5_origin [lindex [$m5_grid getGridX] 0]
-set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
-foreach {clock fraction} {clk_core 0.5 clk_ring 0.38} {
-  set x [expr {(round(($fraction * $die_width * $dbu - $m5_origin) / $m5_pitch) * $m5_pitch + $m5_origin) / double($dbu)}]
-  place_pin -pin_name $clock -layer M5 -location [list $x 0.102] -pin_size {0.024 0.204}
+# Place every port of the design at its frame pin, and stop on a port that the frame lacks or a frame pin that
+# the design lacks
+set placed 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {SIGNAL CLOCK RESET SCAN}} {
+    continue
+  }
+  set pin [$bterm getName]
+  if {![dict exists $frame_pins $pin place]} {
+    error "pins: port $pin has no pin in $pin_frame_def"
+  }
+  lassign [dict get $frame_pins $pin shape] layer x0 y0 x1 y1
+  lassign [dict get $frame_pins $pin place] x y
+  set centre [list [expr {($x + ($x0 + $x1) / 2.0) / $dbu}] [expr {($y + ($y0 + $y1) / 2.0) / $dbu}]]
+  set size [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+  place_pin -pin_name $pin -layer $layer -location $centre -pin_size $size
+  incr placed
+  dict unset frame_pins $pin
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
-
+if {[dict size $frame_pins] > 0} {
+  error "pins: [dict size $frame_pins] pins of $pin_frame_def are not ports: [lrange [dict keys $frame_pins] 0 4]"
+}
+puts "pins: $placed pins placed as in [file tail $pin_frame_def]"

@@ -9,6 +9,9 @@ set fp_core_margin 2.16
 # it, and the floorplan prints the utilization they reach.
 set fp_frozen_core {359.208 239.220}
 
+# Pins as release 1.2 placed them
+set pin_frame_def [file join [file dirname [info script]] .. signoff release12_outline.def]
+
 # Macro row
 set macro_master fakeram7_2048x39
 set macro_channel 10.8
