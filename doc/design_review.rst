@@ -228,3 +228,89 @@ fault in the patched RTL. Its findings on the interface text and the plan:
 The review also traced the claim that the next state of ``REFUSED`` built from the old next-state net is the same
 function as the patched RTL's, over all 512 values of its primary inputs, and found it held. Sign-off's equivalence
 check proves the routed netlist of release 1.3 equal to the synthesized patched RTL.
+
+Release 2.0, the 1.60 GHz grade
+-------------------------------
+
+The plan of the grade was reviewed before its limits were locked, against the requirements and the limits (R26 to
+R30), and the re-planned design was reviewed again, against the requirements, the interface and the specification's
+section on the grade, with the clocking, power grid and spare sections it relies on (R31 to R34).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 30 8 22 14
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - The outline and pins of the grade were not held.
+     - A die of 380 x 232.9 um (88,502 um2), a smaller die, or release 1.2's die with pins moved or reordered all
+       passed an upper bound on die area, yet the grade must drop into release 1.2's place.
+     - serious
+     - The die area is locked between 88,533 and 88,534 um2, and sign-off's frozen check holds ports, pins, pin
+       order and outline to a pin-and-outline DEF of release 1.2's layout (signoff/release12_outline.def).
+     - sign-off frozen: passed on release 1.2's own DEF, and failed on a copy with ``src_data[0]`` moved (pins and
+       pin order); every sign-off run of the grade
+   * - R27
+     - The spare reach was kept at 55 um.
+     - The reach came from a quarter of 714 ps (74 ps a wire). At 625 ps a wire may take 63 ps, and a fix at 55 um
+       takes 169 ps against a 156 ps quarter period.
+     - serious
+     - Reach derived again at 625 ps by the same rule, 48 um, with islands and spare flops added until every
+       register is within it, and a ``clk_ring`` spare flop in the ring node's islands.
+     - ``make spares`` (reach, flop reach on each clock; failed on a copy with a ring spare flop's clock cut)
+   * - R28
+     - The setup margin goal scaled with the period would be 13 ps.
+     - The errors that the margin covers are absolute: flow against sign-off extraction 2 to 4.7 ps (32.5 ps on
+       one path), detailed routing up to 12 ps, a typical-only SRAM view.
+     - serious
+     - The goal stays at 15 ps.
+     - sign-off goals, ``setup_slack_ns``
+   * - R29
+     - The power window was left to the configuration.
+     - The 106 mW goal is a mean over the full-load window, and a window that took in the drain or idle time
+       would lower it.
+     - moderate
+     - The locked limits set the workload and its window; the configuration does not repeat them.
+     - sign-off power
+   * - R30
+     - The cell ceiling could be read as a target.
+     - Sign-off allows 1.5 times the setting, 255,000 cells at 170,000.
+     - noted
+     - No change; the grade's cell counts are recorded against release 1.3 (specification, Size).
+     - sign-off size
+   * - R31
+     - The first stage of the MAC cells' multiplier was left to repair.
+     - It placed about 50 ps short (8% of the period), more than the 5% rule that re-planned every other class.
+     - serious
+     - A fourth stage was built and measured: 1,120 more flops and 350 um2 more on the global routes, which took
+       the routed cell area to about 16,190 um2 against the 16,000 um2 goal. The cell keeps three stages, and the
+       stage is closed by the repair after the clock tree; its routed slack is in the sign-off run.
+     - runs/trial_1600.rst (both variants); sign-off slack
+   * - R32
+     - The SRAM's derate replaced the on-chip variation instead of adding to it, and its checks were not derated.
+     - OpenSTA takes the most specific derate, so the SRAM's 218 ps clock-to-output got 1.10 where 1.155 was owed,
+       12 ps short, and its 50 ps setup requirement was taken as typical.
+     - moderate
+     - The constraints multiply the two derates on the SRAM (0.855 and 1.155) and derate its setup requirement by
+       10%, in both modes.
+     - sign-off sdc and slack (the SRAM's read and write paths)
+   * - R33
+     - The power-grid notes and power figures were those of 1.40 GHz.
+     - Scaled to 1.60 GHz every current grows by 1.14: an integrator who kept the notes' 13.1 mV for the block would
+       leave 4.4 mV for the SoC grid, 19.4 mV (2.77%) in all.
+     - moderate
+     - The static drop and the power are measured again on the grade's layout with 3.43 mW per SRAM, and the
+       integration notes and power report quote that run. The idle-power report takes 3.43 mW per SRAM.
+     - sign-off ir and power; ``make idle-power``
+   * - R34
+     - Some figures of the plan were left from 714 ps.
+     - The clock-gate argument at the port still read 714 - 320 - ... = -29 ps (at 625 ps it is -116 ps), and the
+       gated-share count of the spare flops used release 1.2's flop count.
+     - minor
+     - Both figures are stated at 625 ps.
+     - the specification; ``make gated-share``

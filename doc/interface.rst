@@ -23,7 +23,7 @@ Ports
 =====================  ===  =====  ==========  ==============================================
 port                   dir  width  clock       function
 =====================  ===  =====  ==========  ==============================================
-``clk_core``           in   1                  core clock, 1.40 GHz
+``clk_core``           in   1                  core clock, 1.60 GHz
 ``clk_ring``           in   1                  ring clock, 250 MHz, asynchronous to ``clk_core``
 ``rst_core_n``         in   1      async       core reset, active low
 ``rst_ring_n``         in   1      async       ring reset, active low

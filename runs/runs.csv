@@ -51,3 +51,14 @@ ecosignoff_mac7_03,2026-12-25,e1b211c,release 1.3 sign-off run (SIGNOFF FAIL: th
 ecosignoff_mac7_04,2026-12-25,67e7a64,release 1.3 sign-off run (SIGNOFF FAIL: one doubled V2 cut),0.0172,0.0000,0.0050,0,1,14618,91171
 ecosignoff_mac7_05,2026-12-25,fb29f41,release 1.3 signed off (SIGNOFF PASS),0.0172,0.0000,0.0050,0,0,14618,91171
 ecorelease_mac7_01,2026-12-25,fb29f41,release 1.3 released (SIGNOFF PASS with --release),0.0172,0.0000,0.0050,0,0,14618,91171
+trial_1600_01,2026-12-25,e5ed384,placement (release 1.3 RTL at 625 ps),-0.1142,-22.918,0.0020,n/a,n/a,14502,94949
+trial_1600_02,2026-12-25,e5ed384,placement (variant: 10 gate levels and a fourth transform stage),-0.0864,-9.976,0.0023,n/a,n/a,15790,99539
+trial_1600_03,2026-12-25,e5ed384,placement (variant: 11 gate levels),-0.0743,-7.702,0.0021,n/a,n/a,15324,96965
+trial_1600_04,2026-12-25,c5a886c,recovery (11 gate levels; no SLVT leakage price),0.0172,0.0000,0.0050,n/a,0,16032,102146
+trial_1600_05,2026-12-25,e4ccbdb,recovery (with the band buffer change and 48 um spares),0.0170,0.0000,0.0051,n/a,0,16100,102713
+trial_1600_06,2026-12-25,e4ccbdb,ECO (variant: synthesis at high effort; rejected),-0.0453,-10.242,0.0034,n/a,0,15660,97680
+trial_1600_07,2026-12-25,de8b185,ECO (constant bits out of the stage registers; weigher stage),-0.0203,-0.207,0.0051,n/a,0,15465,100177
+trial_1600_08,2026-12-25,de8b185,ECO (variant: 10 gate levels),-0.0328,n/a,0.0051,n/a,0,15668,101341
+trial_1600_09,2026-12-25,de8b185,ECO (variant: 10 gate levels and four MAC multiplier stages),-0.0103,n/a,0.0050,n/a,0,16019,101438
+trial_1600_10,2026-12-25,de8b185,recovery (variant: as 09 with the window band and repair settings),0.0170,0.0000,0.0051,n/a,0,16302,104608
+trial_1600_11,2026-12-25,c2f491a,recovery (10 gate levels; three MAC stages; window band; sizing-only late ECO),0.0171,0.0000,0.0051,n/a,0,15630,101182
