@@ -5,7 +5,7 @@ Power
 little once the frame is done, because every pipeline stage stops its own clock when no valid data enters it (see
 :doc:`specification`, Clocks and resets). The requirement is that standard-cell power at idle, with the clock
 running and no points, is at most 15% of standard-cell power at full load. Both figures are taken at TT from the
-gate-level activity of the workload test. The twelve SRAMs are counted apart at 3 mW each, the figure that the
+gate-level activity of the workload test at 625 ps. The twelve SRAMs are counted apart at 3.43 mW each, the figure that the
 power grid is sized for in :doc:`specification`, Power grid.
 
 Measuring power
@@ -37,7 +37,7 @@ variable                 default                         use
 ``POWER_DIR``            ``build/verif/power``           folder of the run
 ``POWER_LIMIT``          15                              largest idle share of full load in %
 ``POWER_MIN_ANNOTATED``  95                              smallest share of pins with annotated activity in %, each window
-``POWER_SRAM_MW``        3                               power of one SRAM in mW
+``POWER_SRAM_MW``        3.43                            power of one SRAM in mW, 3 mW at 1.40 GHz scaled with the clock
 ``POWER_SEED``           1                               seed of the random start state
 ``POWER_THREADS``        4                               threads of the layout and power steps
 =======================  ==============================  ===============================================================
@@ -62,66 +62,63 @@ same times.
 Results
 -------
 
-The figures below are from the idle-power check of run signoff_mac7_04 on the layout of release 1.2 (commit
-912d3d3, 91,171 cells without fill, decap and taps, 1,020 of them spare cells), with its extracted parasitics. The
-check inside that run failed on its own count of parasitics, which took the spare cells' open outputs for nets
-without parasitics. It was fixed in commit 83e7f23 and run again on the same layout and build, and these are the
-figures of that run. The windows were:
+The figures below are from ``make idle-power`` on the layout of run signoff_1600_02 (commit 74c453c, the
+1.60 GHz grade, 1,189 spare cells among its cells), with its extracted parasitics, at 625 ps. The windows were:
 
 ===========  =========  =========  ==================
 window       from (ns)  to (ns)    annotated pins
 ===========  =========  =========  ==================
-full load    3,302      61,779     364,149 of 365,073
-idle         62,439     65,438     364,149 of 365,073
+full load    2,963      54,232     382,100 of 383,186
+idle         54,887     57,886     382,100 of 383,186
 ===========  =========  =========  ==================
 
-The 924 pins that carry no activity are open outputs, 920 of them on spare cells.
+The 1,086 pins that carry no activity are open outputs, most of them on spare cells.
 
 Power at TT (0.70 V, 25 C), in mW:
 
-==================  =========  =========
-part                full load  idle
-==================  =========  =========
-clock network       8.535      2.444
-sequential          16.422     1.532
-combinational       19.764     0.000
-leakage             0.084      0.122
-standard cells      44.806     4.098
-SRAMs (12 x 3 mW)   36         36
-==================  =========  =========
+=====================  =========  =========  ====================
+part                   full load  idle       1.40 GHz, full load
+=====================  =========  =========  ====================
+clock network          10.696     2.714      8.535
+sequential             21.680     1.823      16.422
+combinational          25.291     0.000      19.764
+leakage                0.090      0.137      0.084
+standard cells         57.758     4.674      44.806
+SRAMs                  41.16      41.16      36 (12 x 3 mW)
+=====================  =========  =========  ====================
 
 Clock network, sequential and combinational are dynamic power, internal and switching. The clock network is the
 clock buffers and clock gates, and the flops' own clock pins count as sequential. Leakage is that of all standard
 cells. It depends on the state of each cell's inputs, which is why it is higher at idle. Idle standard-cell power is
-9.15% of full load, against the limit of 15%. The idle share is higher than at 14 cells (5.49% in run
-power_windows_mac14, on the routed layout of that size), because full load at 7 cells does half the work in each
-cycle while the clock trunk and the ungated registers cost the same. Against release 1.1 (45.269 and 3.850 mW, run
-signoff_mac7_03), idle rose by 0.25 mW, mostly in the clock network, where the 20 ungated spare flops and the tree
-buffers that reach them keep running, and full load fell by 0.46 mW, with the recovery keeping 17 ps of setup
-where it kept 20 ps.
+8.09% of full load, against the limit of 15%. Against release 1.2 at 714 ps (run signoff_mac7_04), full load rose
+by 12.95 mW, 29%: 14% from the clock alone and the rest from the 1,635 added flops of the deeper pipeline, the
+clock tree that reaches them and the faster cells. Idle rose by 0.58 mW, mostly in the clock network.
 
 The report of the run reads::
 
-    run          idle-power, commit 83e7f23-dirty
+    run          idle-power, commit 74c453c-dirty
     layout       build/flow/final.def
-    parasitics   build/flow/12_extract.spef (165 drivers without parasitics, 924 open outputs apart)
+    parasitics   build/flow/12_extract.spef (157 drivers without parasitics, 1086 open outputs apart)
 
     window       from ns    to ns           annotated pins
-    full load       3302    61779    364149/365073 99.747%
-    idle           62439    65438    364149/365073 99.747%
+    full load       2963    54232    382100/383186 99.717%
+    idle           54887    57886    382100/383186 99.717%
 
     mW            clock network      sequential   combinational         leakage           total
-    full load             8.535          16.422          19.764           0.084          44.806
-    idle                  2.444           1.532           0.000           0.122           4.098
+    full load            10.696          21.680          25.291           0.090          57.758
+    idle                  2.714           1.823           0.000           0.137           4.674
 
-    idle / full load  9.15%  (limit 15%)
-    annotated pins    99.747%  (at least 95%)
+    SRAMs        12 x 3.43 mW = 41.16 mW, apart from the standard cells
+
+    idle / full load  8.09%  (limit 15%)
+    annotated pins    99.717%  (at least 95%)
 
     IDLE POWER PASS
 
-The run's checkout is marked dirty because sign-off's ``--record`` had rewritten runs/signoff.csv in it. Sign-off's
-own power check of the same layout read 88.28 mW for the whole block over the full-load window at TT, of which its
-figures give 43.9 mW to the macros, with every connected pin annotated.
+The checkout is marked dirty because sign-off's ``--record`` had rewritten runs/signoff.csv in it. With the SRAMs
+the block draws 98.9 mW over the full-load window by this count, against the goal of 106 mW. Sign-off's own power
+check does not run on the grade (its locked workload name matches no run, see :doc:`release`); run ir_1600_01
+measured it under a scratch configuration that names the workload, as recorded in runs/signoff_1600_02.rst.
 
 To bring this section up to date, run ``make idle-power`` on the layout and take its figures from the lines of
 ``idle_power.rpt`` above, with the run, layout and commit from its first lines.

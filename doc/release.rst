@@ -1,6 +1,74 @@
 Releases
 ========
 
+Release 2.0, in progress
+------------------------
+
+Release 2.0 is the 1.60 GHz speed grade of ``montargis_icp``: ``clk_core`` at 625 ps, the function of release 1.3,
+and release 1.2's outline and pins, so that it drops into the place that the 1.40 GHz block leaves. It is a new
+implementation from the RTL, signed off with signoff/montargis_icp_1600.toml, which includes the grade's locked
+limits. ``make signoff`` at the head of main builds and signs off this grade. It is not signed off yet.
+
+Verdict so far
+~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=6`` on the build of commit 74c453c (run signoff_1600_02) ended with ``SIGNOFF OPEN montargis_icp_1600 (not signed off): 26 passed; open: power, ir, goals``.
+Every check but power, the static drop and the power goal passed, and every project check passed on the same
+layout. Those three stand open in tb/pending for one reason: the locked limits name the workload run
+``test=workload``, but every bench run of the grade carries ``+period_ns=0.625``, so the workload's run is named
+``test=workload,period_ns=0.625`` and sign-off's power check finds no run of the locked name. The configuration may
+not name another workload. Sign-off's own power and drop checks, run on the same layout under a scratch
+configuration outside the repository whose only difference is that name (run ir_1600_01), read 107.1 mW, 1.1 mW
+over the 106 mW goal, and a static drop of 1.99% on VDD and 1.87% on VSS. The power goal is therefore missed as
+well, after one attempt.
+
+The first full pass (signoff_1600_01, commit c2f491a) failed the frozen pins as well: the flow placed the pins by
+edge constraints, and 323 of them moved. Commit 74c453c places every pin from release 1.2's pin-and-outline DEF.
+Neither the release run nor a ``make signoff`` from a clean checkout has been made for 2.0.
+
+What changed from 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``clk_core`` at 625 ps with 18.75 ps of setup uncertainty; port delays, ring, scan and the 16 chains as before.
+- The RTL carries release 1.3's ``STATUS`` change, and the testbench is release 1.3's patched testbench, with every
+  run at ``+period_ns=0.625``.
+- The multiply-add trees are cut at 10 gate levels. The projection (24 to 30 cycles), sampler (18 to 19),
+  Jacobian (25 to 26), transform (11 to 12) and the accumulator's weight multiply take one more stage where their
+  trees needed it, bits that never change stay out of the stage registers, the window's bank selects are decoded a
+  stage early, and the stream ports' ready is kept off the control logic (runs/trial_1600.rst).
+- The layout holds the window registers at the mouths of the macro channels, places the pins from release 1.2's
+  layout, spreads the spare islands for a 48 um reach with ``clk_ring`` spare flops in the ring node, and repairs the
+  late ECO rounds by sizing alone.
+
+Figures
+~~~~~~~
+
+The figures come from run signoff_1600_02 and the project checks of the same ``make signoff``, and power and drop
+from run ir_1600_01 on the same layout.
+
+========================================  =======================  ===================  ==================
+figure                                    limit or goal            release 2.0          release 1.3
+========================================  =======================  ===================  ==================
+setup at SS, TT and FF, both modes        0 ps; goal 15 ps         +17.0 ps (func, SS)  +17.2 ps
+hold at SS, TT and FF, both modes         0 ps                     +5.2 ps              +5.0 ps
+standard-cell area, spares included       goal 16,000 um2          15,462.7 um2         14,618.2 um2
+power on the workload at TT               goal 106 mW              107.1 mW (open)      88.28 mW
+static IR drop, VDD and VSS               2.5%                     1.99%, 1.87% (open)  1.87%, 1.58%
+clk_core insertion delay at SS            380 ps                   303.2 to 335.7 ps    306.1 to 339.9 ps
+clk_core skew at SS                       60 ps                    32.5 ps              33.8 ps
+idle over full-load standard-cell power   15%                      8.09%                9.15%
+flops behind clock gates                  92%                      94.97%               94.74%
+SLVT share of cells                       35%                      5.87%                5.21%
+register to nearest island, spare flop    48 um (1.3: 55 um)       43.1 um, 43.1 um     43.8 um, 49.9 um
+ring register to a clk_ring spare flop    48 um                    36.9 um              none
+slice-planned registers from their sites  2 um                     0.000 um             0.000 um
+sustained throughput                      125 points per kcycle    125                  125
+die area                                  88,533 to 88,534 um2     88,533.6 um2         88,533.6 um2
+lines and branches covered                90%                      100%, 99.47%         100%, 99.47%
+mutants caught                            26 of 30, 14 of 20       29 of 30, 20 of 20   29 of 30, 20 of 20
+cells, synthesized and placed             about 85,000 (estimate)  86,153, 96,248       81,712, 91,171
+========================================  =======================  ===================  ==================
+
 Release 1.3
 -----------
 
@@ -92,13 +160,20 @@ The known limits of release 1.2 below still hold. These apply as well:
 Building releases 1.2 and 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both build from this repository. The layout of release 1.3 starts from release 1.2's, which its make command
-rebuilds first. In a clean clone, with build/ as empty as for any run::
+The head of main builds release 2.0, the 1.60 GHz grade, so each earlier release builds from its own commit. In a
+clean clone, with build/ as empty as for any run::
 
+    git checkout 566385c
     make signoff SIGNOFF_JOBS=8        # release 1.2: its layout, views, sign-off and checks
-    make eco-signoff SIGNOFF_JOBS=8    # release 1.3: the change on that layout, its views, sign-off and checks
 
-Release 1.2 also builds from its own commit, 566385c, as ``git checkout 566385c`` and ``make signoff``.
+    git checkout 88f7db0
+    make eco-signoff SIGNOFF_JOBS=8    # release 1.3: release 1.2's layout, the change, its views, sign-off and checks
+
+Release 1.3's design, patches and ECO flow are those of fb29f41, and 88f7db0 adds only records and documents.
+Sign-off's lock item compares the project with the locked files of the current release, and these now hold the
+testbench of release 2.0, which is release 1.3's testbench with its STATUS patch applied. At 566385c and 88f7db0
+``signoff lock`` therefore reports ``LOCK FAIL``, with tb/montargis_icp_tb.sv changed (by that patch) and
+signoff/montargis_icp_1600.limits.toml missing. Their sign-off runs stand as recorded in runs/signoff.csv.
 
 Release 1.2
 -----------

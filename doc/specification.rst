@@ -4,8 +4,9 @@ Montargis-ICP specification
 Montargis-ICP accumulates the normal equations of one iteration of symmetric point-to-plane and color ICP for the
 handheld 3-D scanner processor. The SoC streams a source frame of points and a target frame of pixels into it and
 reads back the 6 x 6 system, its right-hand side, the weighted squared residual and two inlier counts over a 32-bit
-register ring. The block is hardened flat in ASAP7 as one level, ``montargis_icp``, and is closed at 1.40 GHz at the
-SS corner (0.63 V, 100 C).
+register ring. The block is hardened flat in ASAP7 as one level, ``montargis_icp``, and is closed at 1.60 GHz at the
+SS corner (0.63 V, 100 C). This is release 2.0, the 1.60 GHz grade. Releases 1.0 to 1.3 were the same block at
+1.40 GHz, and the section on the grade below says what changed.
 
 What you see at the ports and registers is in :doc:`interface`, and every rounding is defined in :doc:`arithmetic`.
 What you need to place the block in the SoC is in :doc:`integration`.
@@ -52,6 +53,69 @@ operands by phase from a constant table. Cell k holds entries k E to k E + E - 1
 7 cells), and in phase f it works on entry k E + f / 2 with the geometric row when f is even and the photometric
 row when it is odd.
 
+The 1.60 GHz grade
+------------------
+
+The SoC that takes release 2.0 streams its frames from an LPDDR5-6400 interface, whose command clock is 800 MHz, so
+``clk_core`` runs at twice that, 1.60 GHz (625 ps). The block keeps its place in the SoC: the outline, the pins and
+their order are those of release 1.2, and sign-off holds them to a pin-and-outline DEF of that layout
+(signoff/release12_outline.def, written by scripts/outline_def.py). The function is that of release 1.3. The ring
+clock, scan shift, the 16 chains, ``MAC_CELLS`` = 7 and the throughput of 125 points per thousand cycles are
+unchanged, so the block takes 200 million points a second.
+
+======================================  ======================  ===================
+item                                    1.40 GHz (1.2 and 1.3)  1.60 GHz (2.0)
+======================================  ======================  ===================
+``clk_core`` period, setup uncertainty  714 ps, 21.4 ps         625 ps, 18.75 ps
+hold uncertainty                        8 ps                    8 ps
+west-edge inputs, ready output          285, 320 and 285 ps     the same
+block's share at the west edge          429, 394 and 429 ps     340, 305 and 340 ps
+``iter_done`` output, block's share     360 ps, 354 ps          360 ps, 265 ps
+gate levels in a multiply-add stage     13                      10
+SRAM power for the static drop          3 mW                    3.43 mW
+spare reach                             55 um                   48 um
+======================================  ======================  ===================
+
+The external delays stay in picoseconds, because they are set by the SoC's wires and registers, so the block
+keeps less of each period at its edges. Every input is still registered at the port and every output comes from a
+register, and the port registers stay on an ungated clock.
+
+The pipeline was planned again from the placed timing of the release 1.3 RTL at 625 ps (runs/trial_1600.rst). Where
+a register class missed by more than about 5% of the period after placement, its stage was cut again, and the
+added latency is matched by the valid alignment of its unit. The throughput does not change, because every unit
+still takes one slot of P cycles for each point.
+
+===================  =========  =========  =============================================================
+unit                 latency    latency    change, and the path that asked for it
+                     1.40 GHz   1.60 GHz
+===================  =========  =========  =============================================================
+``icp_transform``    11         12         dot products 4 stages, was 3, as 10 levels need (-44 ps)
+``icp_project``      24         30         each of its six multiplies 3 stages, was 2 (Newton -88 ps,
+                                           scale -87 ps, pixel -78 ps)
+``icp_sampler``      18         19         column step 3 stages, was 2 (-84 ps)
+``icp_jacobian``     25         26         early pool and h5 3 stages, were 2 (-99 and -100 ps); late
+                                           pool and cross products cut again (-66 and -114 ps)
+``icp_accumulator``  weigher 2  weigher 3  weight multiply in two compression stages (-87.6 ps); the
+                                           accumulate loop is one 64-bit prefix add (-16.2 ps)
+``icp_band_buffer``  6          6          bank selects decoded a stage early (window reorder, -75.7 ps)
+``icp_stream_in``    same       same       ready for the control kept off the port paths (-25.7 ps)
+===================  =========  =========  =============================================================
+
+Every tree is cut at 10 gate levels, where 13 served at 714 ps. At 11 the first registers of the trees (a Booth step
+and three carry-save levels of full adders) still missed by 5 to 14 ps after the ECO. The MAC cells keep their
+three-stage multiplier. Its first stage places about 50 ps short (8% of the period) and is closed by the repair after
+the clock tree. A fourth stage was built and measured: it cost 1,120 flops over the seven cells and 350 um2 on the
+global routes, and took the routed standard-cell area to about 16,190 um2, past the goal. Bits of a stage register
+that cannot change (the zeros around a Booth row, the sign constant row and the low bit of a carry row) are no
+longer stored, which saved 1,274 flops. Synthesis gives 19,338 flops, against 17,703 for the 1.40 GHz RTL.
+
+Synthesis puts no leakage price on SLVT, so the multiply-add stages take SLVT where the clock needs it, and the
+threshold recovery after the ECO gives the spare slack back as slower cells. SLVT must stay under 35% of cells.
+
+The floorplan, the macro row, the slice plan and the power grid are those of release 1.2. The twelve SRAMs draw
+3.43 mW each (3 mW scaled with the clock), 41.2 mW in all, and the grid is judged with that figure. The spare
+reach is derived again from a quarter of the period (see Spare cells).
+
 Band buffer
 -----------
 
@@ -76,7 +140,7 @@ Clocks and resets
 =============  ========  ========================================================
 clock          period    sinks
 =============  ========  ========================================================
-``clk_core``   714 ps    pipeline, band buffer SRAMs, accumulators, core control
+``clk_core``   625 ps    pipeline, band buffer SRAMs, accumulators, core control
 ``clk_ring``   4.0 ns    ring node and register file
 =============  ========  ========================================================
 
@@ -106,7 +170,7 @@ Clock gates sit close to the root, one for each pipeline stage, each accumulator
 and the shadow registers, with the test enable on ``scan_en``. At least 92% of flops are behind a gate. A data
 stage's gate is enabled by its input valid, so an idle pipeline stops its own clocks and the idle power is mostly
 the ungated trunk. The port registers stay on an ungated clock, because a gate enabled from a port's valid would not
-meet the 320 ps input budget (714 - 320 - 217 - 140 - 45 - 21 leaves -29 ps).
+meet the 320 ps input budget (625 - 320 - 217 - 140 - 45 - 19 leaves -116 ps).
 
 Size
 ----
@@ -115,19 +179,19 @@ Size
 estimate made before the RTL, and synthesis and layout give the counts below. The specification's ceiling is
 170,000 cells, twice the estimate.
 
-==========================  ============  =====================================================  ==============
-stage                       cells         notes                                                  run
-==========================  ============  =====================================================  ==============
-synthesis                   80,604        17,703 flops, 211 clock gates (and 12 SRAM macros)     synth_mac7_04
-placed logic cells          90,151        after the ECO and the recovery, without the spares     signoff_mac7_04
-spare cells                 1,020         50 islands, 20 spare flops, 100 tie cells              signoff_mac7_04
-placed cells in all         91,171        setup +17.2 ps (SS) and hold +5.0 ps (FF) in           signoff_mac7_04
-                                          sign-off's timing
-==========================  ============  =====================================================  ==============
+===================  ======  ==================================================  ===============
+stage                cells   notes                                               run
+===================  ======  ==================================================  ===============
+synthesis            86,153  19,338 flops, 227 clock gates (and 12 SRAM macros)  signoff_1600_02
+placed logic cells   95,059  after the ECO and the recovery, without the spares  signoff_1600_02
+spare cells          1,189   58 islands, 29 spare flops                          signoff_1600_02
+placed cells in all  96,248  setup +17.0 ps (SS) and hold +5.2 ps (FF) in        signoff_1600_02
+                             sign-off's timing
+===================  ======  ==================================================  ===============
 
-The placed counts are sign-off's, which leave out the macros and the fill, decap, tap and end-cap cells. At 14 cells
-the block would take 250 points per thousand cycles, but synthesis gives about 30,000 more cells there
-(synth_mac14_02).
+The placed counts are sign-off's, which leave out the macros and the fill, decap, tap and end-cap cells. Release 1.3
+synthesized to 81,712 cells with 17,703 flops and placed 91,171. At 14 cells the block would take 250 points per
+thousand cycles, but synthesis gives about 30,000 more cells there (synth_mac14_02).
 
 Floorplan
 ---------
@@ -289,26 +353,27 @@ of its share of 48 islands in proportion to its logic area, at least one, as isl
 logic by k-means. An island is placed on the nearest two rows that have a free span between taps and planned
 registers, and the cells that it covers move to free sites nearby.
 
-=================  ==================  ==========  =======  ==================  ========================
-unit               logic area (um2)    share       islands  of them for reach   spare flops
-=================  ==================  ==========  =======  ==================  ========================
-``u_accumulator``  4,899.2             35.5%       17       5                   5 on ``clk_core``
-``u_jacobian``     3,134.2             22.7%       11       2                   2 on ``clk_core``
-``u_project``      1,732.7             12.6%       6        1                   1 on ``clk_core``
-``u_sampler``      1,467.3             10.6%       5        3                   3 on ``clk_core``
-``u_band_buffer``  932.2               6.8%        6        6                   6 on ``clk_core``
-``u_transform``    737.8               5.3%        2        0                   0
-``u_ring_node``    423.2               3.1%        3        3                   3 on ``clk_ring``
-``u_control``      254.5               1.8%        2        0                   0
-``u_stream_in``    222.8               1.6%        5        5                   5 on ``clk_core``
-=================  ==================  ==========  =======  ==================  ========================
+=================  ================  =====  =======  =================  =================
+unit               logic area (um2)  share  islands  of them for reach  spare flops
+=================  ================  =====  =======  =================  =================
+``u_accumulator``  4,962.4           34.6%  16       6                  6 on ``clk_core``
+``u_jacobian``     3,161.3           22.1%  10       2                  2 on ``clk_core``
+``u_project``      2,001.2           14.0%  7        3                  3 on ``clk_core``
+``u_sampler``      1,539.9           10.7%  5        2                  2 on ``clk_core``
+``u_band_buffer``  960.0             6.7%   8        8                  8 on ``clk_core``
+``u_transform``    797.6             5.6%   2        0                  0
+``u_ring_node``    430.7             3.0%   5        5                  5 on ``clk_ring``
+``u_control``      254.8             1.8%   2        0                  0
+``u_stream_in``    225.3             1.6%   3        3                  3 on ``clk_core``
+=================  ================  =====  =======  =================  =================
 
-That gives 57 islands, 25 of them with a flop (22 on ``clk_core`` and 3 on ``clk_ring``), 1,165 cells and
-125.3 um2, which is about 0.8% of the standard-cell area of the routed layout. About 1% is usual. The power goal binds
-before the area goal does. A spare flop's clock and the tree buffers that reach it were measured at about 6 uW on the
-workload at 714 ps (50 flops raised the power estimate by 0.29 mW). Scaled with the clock, that is about 7 uW for a
-``clk_core`` flop at 625 ps and about 1 uW for a ``clk_ring`` flop, or about 0.15 mW for all 25, so only the reach
-islands hold one. A fix that needs more flops takes them from neighbouring reach islands of the same clock.
+That gives 58 islands, 29 of them with a flop (24 on ``clk_core`` and 5 on ``clk_ring``), 1,189 cells and
+128.5 um2, which is about 0.8% of the standard-cell area of the routed layout. About 1% is usual. The power goal
+binds before the area goal does. A spare flop's clock and the tree buffers that reach it were measured at about
+6 uW on the workload at 714 ps (50 flops raised the power estimate by 0.29 mW). Scaled with the clock, that is about
+7 uW for a ``clk_core`` flop at 625 ps and about 1 uW for a ``clk_ring`` flop, or about 0.17 mW for all 29, so only
+the reach islands hold one. A fix that needs more flops takes them from neighbouring reach islands of the same
+clock.
 
 Every spare input is tied low through a tie cell of its own island, so a metal change can lift it, and every output
 is left open. The spare gates and ties are ``dont_touch`` and fixed in place, so no repair resizes, moves or uses
@@ -318,16 +383,15 @@ registers of its clock, and it becomes ``dont_touch`` once the tree is built (th
 ``dont_touch`` register). The spare flops are not on the scan chains. A spare with its input tied tests nothing, and
 chain wiring would tie the flop to the chain's order, which a metal fix would have to keep. A fix that uses a spare
 flop leaves it unscanned, and the fix's own sign-off must accept that. The spare flops are ungated and count in the
-gated share, as 25 of the 17,728 flops of the routed layout (0.14%).
+gated share, as 29 of the 19,367 flops of the routed layout (0.15%).
 
 ``make spares`` lists every island from the routed layout, with its unit, site and cells. It fails where a spare is
 missing, resized, swapped or moved since it was placed, where an input is not on a tie cell of its island, where an
 output drives a net, or where a spare flop's clock comes neither from the ``clk_core`` tree nor, in a ring-node
 island, from the ``clk_ring`` tree. It also fails where a register lies beyond the reach of every island, or beyond
 the reach of every spare flop on its own clock. A register's clock is traced through its clock gate to the port. On
-the first routed layout at 625 ps the farthest register lay 42.7 um from an island, the farthest ``clk_core``
-register 43.1 um from a ``clk_core`` spare flop, and the farthest ``clk_ring`` register 41.7 um from a ``clk_ring``
-spare flop.
+the layout of run signoff_1600_02 the farthest register lay 43.1 um from an island and from a ``clk_core`` spare
+flop, and the farthest ``clk_ring`` register 36.9 um from a ``clk_ring`` spare flop.
 
 Decap
 -----

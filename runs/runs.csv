@@ -62,3 +62,6 @@ trial_1600_08,2026-12-25,de8b185,ECO (variant: 10 gate levels),-0.0328,n/a,0.005
 trial_1600_09,2026-12-25,de8b185,ECO (variant: 10 gate levels and four MAC multiplier stages),-0.0103,n/a,0.0050,n/a,0,16019,101438
 trial_1600_10,2026-12-25,de8b185,recovery (variant: as 09 with the window band and repair settings),0.0170,0.0000,0.0051,n/a,0,16302,104608
 trial_1600_11,2026-12-25,c2f491a,recovery (10 gate levels; three MAC stages; window band; sizing-only late ECO),0.0171,0.0000,0.0051,n/a,0,15630,101182
+signoff_1600_01,2026-12-25,c2f491a,1.60 GHz sign-off run (SIGNOFF FAIL: frozen pins; power and ir find no workload),0.0170,0.0000,0.0051,0,0,15516,97262
+signoff_1600_02,2026-12-25,74c453c,1.60 GHz sign-off run (SIGNOFF OPEN: power and ir find no workload; goal power_mw open),0.0170,0.0000,0.0052,0,0,15463,96248
+ir_1600_01,2026-12-25,74c453c,power and ir of signoff_1600_02's layout under a scratch configuration (107.1 mW; 1.99% and 1.87%),n/a,n/a,n/a,n/a,n/a,15463,96248

@@ -4,98 +4,83 @@ Montargis-ICP is the ICP accumulator of the handheld 3-D scanner processor. It t
 target frame of pixels as two 128-bit streams, and accumulates the 6 x 6 normal equations of one iteration of
 symmetric point-to-plane and color ICP, with their right-hand side, the weighted squared residual and two inlier
 counts, which the SoC reads over a 32-bit register ring. It is hardened flat in ASAP7 as one level,
-`montargis_icp`, for 1.40 GHz at the SS corner, with seven multiply-accumulate cells (`MAC_CELLS` = 7) and twelve
+`montargis_icp`, for 1.60 GHz at the SS corner, with seven multiply-accumulate cells (`MAC_CELLS` = 7) and twelve
 2048 x 39 SRAMs as its band buffer.
 
-![Routed layout of run signoff_mac7_04, spare islands boxed in white](flow/layout.png)
+![Routed layout of run signoff_1600_02, spare islands boxed in white](flow/layout.png)
 
 ## Status
 
-This is **release 1.3** (doc/release.rst), a change made in metal alone on the layout of release 1.2:
-`STATUS.REFUSED` now holds until `STATUS` is read, and the new bit `STATUS.OVERFLOW` says that an entry wrapped
-(doc/interface.rst, Status). The RTL, constraints, flow and testbench of release 1.2 stay as they are; the change is
-a set of patches in eco/ that make applies to a copy, and a script on release 1.2's routed database that rewires 33
-spare cells and routes the 82 changed nets on M1 to M3 while every other net is held (runs/status_eco.rst).
+The head of main is **release 2.0 in progress**, the 1.60 GHz speed grade (625 ps): the function of release 1.3 in
+a new implementation from the RTL, in release 1.2's outline and pins. It is **not signed off**. Commit 74c453c
+gave, from `make signoff SIGNOFF_JOBS=6` on its build (run signoff_1600_02), `SIGNOFF OPEN montargis_icp_1600 (not signed off): 26 passed; open: power, ir, goals`. Every check but the power
+items passed, the frozen pins and outline among them, and every project check passed on the same layout. What is
+open stands in tb/pending:
 
-Release 1.3 is **signed off**: `make eco-signoff` from a clean checkout of commit fb29f41 rebuilt release 1.2's
-layout, made the change, wrote and read back the views, and gave `SIGNOFF PASS montargis_icp_status: 29 passed`
-with every locked goal and the change's own goals met (no cell added, removed, moved or resized; 82 nets rerouted;
-M4 to M9 and their vias unchanged), and every project check passed on the same layout (run ecosignoff_mac7_05,
-runs/status_eco.rst, figures in runs/signoff.csv). On the same build, `signoff run signoff/montargis_icp_status.toml --release` gave `SIGNOFF PASS
-montargis_icp_status: 30 passed`, with the release bars, the record check (21 of 21 figures within 2% of
-runs/signoff.csv) and nothing open (run ecorelease_mac7_01, 55 minutes). runs/status_eco.png shows the change.
+- Sign-off's power and static-drop checks find no workload. The locked limits name the run `test=workload`, but
+  every bench run of the grade carries `+period_ns=0.625`, so the workload's run is `test=workload,period_ns=0.625`.
+  The configuration may not name another workload. The same checks under a scratch configuration that names that
+  run (ir_1600_01, runs/signoff_1600_02.rst) read 107.1 mW and a drop of 1.99% on VDD and 1.87% on VSS.
+- The power goal (106 mW) is therefore missed by 1.1 mW by that measurement. The 1,635 flops that 625 ps asked
+  for, and their clock, draw more than the 5% that the goal allows for them. One attempt, no further.
+- The release run (`--release`) and a `make signoff` from a clean checkout have not been made for 2.0.
 
-Release 1.2 (commit 566385c, design and flow of 912d3d3) is signed off: `make signoff` from a clean checkout gave
-`SIGNOFF PASS montargis_icp: 28 passed` and passed every project check (run signoff_mac7_04 and a later whole run of
-566385c), and its release run `SIGNOFF PASS montargis_icp: 29 passed` (release_mac7_03). It added to release 1.1 50
-islands of spare cells (1,020 cells, every register within 55 um of an island and of a spare flop) and 28,884 decap
-cells. Release 1.1 (commit 27bd424) signed off the same RTL at +20.4 ps of setup, 14,540.4 um2 and 88.20 mW, and
-release 1.0 (commit 8561b06) at +4.9 ps, 15,002.1 um2 and 89.50 mW. `make signoff` still builds release 1.2,
-whose layout ecosignoff_mac7_05 rebuilt identically, and `make eco-signoff` builds release 1.3 on top of it. A whole
-`make signoff` of release 1.2 was last run at 566385c; the later commits leave its sources, flow and checks as they
-were, apart from an optional input of the spare check (`make spares` passed on the rebuilt layout).
+Releases 1.3 (commit 88f7db0, built from fb29f41) and 1.2 (commit 566385c) are signed off at 1.40 GHz and build from
+their own commits (doc/release.rst). Their figures are in doc/release.rst and runs/signoff.csv.
 
-The size is `MAC_CELLS` = 7, the size nearest the plan's estimate of about 85,000 placed cells: 80,604 synthesized
-cells for release 1.2's RTL (synth_mac7_04), and 90,151 placed logic cells and 1,020 spare cells without fill,
-decap and taps. At that size the sustained rate is 125 points per kcycle. The outline was frozen with the RTL at
-this size: a core of 359.208 x 239.220 um inside a die of 363.528 x 243.540 um (88,533.6 um2), which 63%
-utilization gave at the floorplan. Later RTL changes name a report, a review finding or a failing test in their
-commit messages.
+The pipeline was planned again for 625 ps from the placed timing of the release 1.3 RTL (runs/trial_1600.rst): the
+multiply-add trees are cut at 10 gate levels (13 at 714 ps), the projection, sampler, Jacobian, transform and the
+accumulator's weight multiply take one more stage each where their trees needed it, bits that never change are kept
+out of the stage registers, the window's bank selects are decoded a stage early, and the window registers are held
+at the mouths of the macro channels. Synthesis gives 86,153 cells with 19,338 flops (release 1.3:
+81,712 and 17,703). The outline and pins are those of release 1.2: a core of 359.208 x 239.220 um inside a die of
+363.528 x 243.540 um (88,533.6 um2), now at 65.4% utilization.
 
-Known limits, each written up in doc/release.rst and runs/:
+Known limits, each written up in doc/ and runs/:
 
-- The clock trunk runs on M6 and M7 at double spacing but single width, because ASAP7 allows only fixed wire widths
-  there.
+- The MAC cells keep a three-stage multiplier whose first stage places about 50 ps short and is closed by the repair
+  after the clock tree; a fourth stage would take the area past its goal (doc/design_review.rst, R31).
 - The SRAM has only a typical timing view and no layout in the kit. Paths through it at SS and FF, its power and the
   IR drop near it are estimates, and the GDS holds it as a black box.
-- Sign-off's DRC deck samples 185 of the die's 925 windows, and the windows that release 1.3's change crosses may
-  not all be among them.
-- One mutant of release 1.2's RTL survives (the reset term of the START edge detector), which changes no output
+- The clock trunk runs on M6 and M7 at double spacing but single width, because ASAP7 allows only fixed wire widths
+  there.
+- One mutant survives (the reset term of the START edge detector), which changes no output
   (runs/bench_review_cases.rst).
-- Placed setup misses by 39.0 ps (5.5% of the period) in first multiplier stages, a little over the 5% aimed at
-  for the RTL; the repair after the clock tree and at global routing closes it (runs/route_mac7.rst).
-- The power goal is met with little to spare; the ungated spare flops and the tree that reaches them cost part of
-  it.
 - The spare flops are not on the scan chains, and the library has no mux cell for the spare mix.
 - Decap has no Liberty view, so its leakage is in no power figure, and no check judges the dynamic drop.
 - Reading `STATUS` clears `REFUSED`, so a reply lost on the ring loses it (doc/interface.rst, Status).
 
 ## Targets and results
 
-Release 1.3's figures come from run ecosignoff_mac7_05 (`make eco-signoff` from a clean checkout of commit fb29f41) and its
-project checks; release 1.2's from signoff_mac7_04. runs/runs.csv lists every run, with a record of each deciding
-one beside it.
+Release 2.0's figures come from run signoff_1600_02 (`make signoff` on the build of commit 74c453c) and its project
+checks, and the power and drop from ir_1600_01 on the same layout; release 1.3's from ecosignoff_mac7_05. runs/runs.csv
+lists every run, with a record of each deciding one beside it.
 
-| target | limit | release 1.3 | release 1.2 | source |
+| target | limit | release 2.0 (1.60 GHz) | release 1.3 (1.40 GHz) | source |
 |---|---|---|---|---|
-| clk_core setup, every mode and corner | 0 ps; goal: 15 ps | +17.2 ps (func, SS) | +17.2 ps | sign-off slack |
-| hold, every mode and corner | 0 ps | +5.0 ps (func, FF) | +5.0 ps | sign-off slack |
-| new paths of the change, setup and hold at SS and FF | 0 ps | +2,879 ps and +85.3 ps | none | `make eco-timing` |
-| slew of the new nets and of the nets they read, SS | 320 ps | 166.4 ps, 259.0 ps | none | `make eco-timing` |
-| cells added, removed, moved, resized | goal: 0 | 0, 0, 0, 0 | none | sign-off frozen |
-| nets rerouted | goal: 82, the change's nets | 82 | none | sign-off frozen |
-| layers M4 to M9 and V3 to V8 | unchanged from release 1.2 | unchanged | none | sign-off frozen |
-| standard-cell area, spares included | goal: 14,800 um2 | 14,618.2 um2 | 14,618.2 um2 | sign-off goals |
-| power on the workload at TT | goal: 88.5 mW | 88.28 mW | 88.28 mW | sign-off power |
-| clk_core insertion delay at SS | 380 ps | 306.1 to 339.9 ps | 306.1 to 339.9 ps | `make eco-clock-check` |
-| clk_core skew at SS | 60 ps | 33.8 ps | 33.8 ps | `make eco-clock-check` |
-| port-register skew at SS, clk_core | 35.7 ps | 10.7 ps | 10.4 ps | sign-off clocks |
+| clk_core setup, every mode and corner | 0 ps; goal: 15 ps | +17.0 ps (func, SS) | +17.2 ps | sign-off slack |
+| hold, every mode and corner | 0 ps | +5.2 ps | +5.0 ps | sign-off slack |
+| standard-cell area, spares included | goal: 16,000 um2 (1.3: 14,800) | 15,462.7 um2 | 14,618.2 um2 | sign-off goals |
+| power on the workload at TT | goal: 106 mW (1.3: 88.5) | 107.1 mW, open | 88.28 mW | sign-off power (ir_1600_01) |
+| static IR drop per rail | 2.5% | 1.99% VDD, 1.87% VSS, open | 1.87%, 1.58% | sign-off ir (ir_1600_01) |
+| clk_core insertion delay at SS | 380 ps | 303.2 to 335.7 ps | 306.1 to 339.9 ps | `make clock-check` |
+| clk_core skew at SS | 60 ps | 32.5 ps | 33.8 ps | `make clock-check` |
+| port-register skew at SS, clk_core | sign-off's limit | 10.6 ps | 10.7 ps | sign-off clocks |
 | sustained throughput | 125 points/kcycle | 125 | 125 | bench run workload |
-| idle over full-load standard-cell power, TT | 15% | 9.15% | 9.15% | `make idle-power` on the layout |
-| flops behind clock gates | 92% | 94.74% | 94.74% | `make gated-share` |
-| SLVT share of cells | 35% | 5.21% | 5.21% | `make slvt-share` |
-| slice-planned registers from their sites | 2 um | 0.000 um | 0.000 um | `make eco-slice-check` |
-| register to nearest spare island, and spare flop | 55 um | 43.8 um, 49.9 um | 43.8 um, 49.9 um | `make eco-spares` |
-| spare gates in use and free | none set | 33 in use, 987 free | 1,020 free | `make eco-spares` |
-| static IR drop per rail | 2.5% | 1.87% VDD, 1.58% VSS | 1.87%, 1.58% | sign-off ir |
-| die area | 88,534 um2 | 88,533.6 um2 | 88,533.6 um2 | sign-off goals |
-| router DRC violations | 0 | 0 | 0 | routing session; sign-off routing |
+| idle over full-load standard-cell power, TT | 15% | 8.09% | 9.15% | `make idle-power` |
+| flops behind clock gates | 92% | 94.97% | 94.74% | `make gated-share` |
+| SLVT share of cells | 35% | 5.87% | 5.21% | `make slvt-share` |
+| slice-planned registers from their sites | 2 um | 0.000 um | 0.000 um | `make slice-check` |
+| register to nearest spare island, and spare flop on its clock | 48 um (1.3: 55) | 43.1 um, 43.1 um (clk_core), 36.9 um (clk_ring) | 43.8 um, 49.9 um | `make spares` |
+| pins, pin order, outline against release 1.2 | unchanged | unchanged | unchanged | sign-off frozen |
+| die area | 88,533 to 88,534 um2 | 88,533.6 um2 | 88,533.6 um2 | sign-off goals |
 | kit DRC, LVS, routing, grid, placement | pass | pass | pass | sign-off |
-| equivalence with the synthesized RTL, RTL comparison, gate simulation | pass | pass (patched RTL) | pass | sign-off |
+| equivalence, RTL comparison, gate simulation | pass | pass | pass | sign-off |
 | lines and branches covered | 90% | 100%, 99.47% | 100%, 99.47% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 | scan flush, reset from X | pass | pass (16 chains) | pass | `make scan-shift reset-x` |
-| cells: synthesized / placed logic / spare | about 85,000 (estimate) | 81,712 (patched RTL) / 90,151 / 1,020 | 80,604 / 90,151 / 1,020 | sign-off size |
+| cells: synthesized / placed | about 85,000 (estimate) | 86,153 / 96,248 | 81,712 / 91,171 | sign-off size |
+
 
 ## Running it
 
@@ -114,11 +99,12 @@ It runs every step below that needs no sign-off layout, and ends with a line `N 
 | `make bench` | the top-level testbench, all runs, in Verilator, as sign-off builds it |
 | `make reset-x` | four-state simulation from X: no control output unknown after reset |
 | `make signoff-bench` | sign-off's lock, design, bench, mutants and coverage checks |
-| `make synth counts` | synthesis at 714 ps and cell counts by unit |
+| `make synth counts` | synthesis at 625 ps and cell counts by unit |
 | `make eqcheck` | equivalence of the synthesized netlist with the RTL |
 | `make place` | floorplan, power grid, scan, slice plan and placement |
 | `make signoff-early` | sign-off's constraint and tap checks on the placed layout |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
+| `make path-classes` | placed setup slack by register class, under `CLASS_LIMIT_PS` |
 | `make final gds route-check eqcheck-routed` | spare islands, clock tree, routing, decap, ECO, threshold recovery and GDS, router violations and slack against the pending list, equivalence of the routed netlist with the synthesized one |
 | `make spares` | the spare islands of the routed layout, each spare held to its placement, ties, open outputs and reach |
 | `make scan-shift gated-share slvt-share` | scan flush, clock-gated flop share and SLVT share on the layout's netlist |
@@ -127,10 +113,6 @@ It runs every step below that needs no sign-off layout, and ends with a line `N 
 | `make views` | hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in build/views, each read back |
 | `make picture` | the layout picture above |
 | `make signoff` | everything from a clean checkout, then the whole sign-off (recorded in runs/signoff.csv) and the project's own checks; `SIGNOFF_JOBS` sets sign-off's parallel jobs (4) |
-| `make eco-bench` | release 1.3: the patches applied to a copy, and sign-off's design and bench checks on the patched testbench and RTL |
-| `make eco-layout eco-timing eco-spares` | release 1.3: the change on release 1.2's routed layout, the timing and slew of every new net and of the nets it reads, and the spares in use listed apart |
-| `make eco-views eco-picture` | release 1.3: its hand-off views in build/eco/views, each read back, and the picture of the change in runs/ |
-| `make eco-signoff` | release 1.3 from a clean checkout: release 1.2's layout, the change, the views, sign-off with signoff/montargis_icp_status.toml and the project's checks |
 
 Stages are redone when the content of their inputs changes, and one make command rebuilds every result from the
 committed files. Build products go to build/, which may be a link to a folder elsewhere.
@@ -149,14 +131,13 @@ committed files. Build products go to build/, which may be a link to a folder el
 | folder | content |
 |---|---|
 | rtl/ | the SystemVerilog RTL, one module per file |
-| tb/ | the self-checking top-level testbench, a second ring node, and the models of the SRAM and the clock gate |
+| tb/ | the self-checking top-level testbench, a second ring node, the models of the SRAM and the clock gate, and the list of open items |
 | model/ | the bit-exact reference model and the case generator |
 | tests/ | generated cases, unit tests, reset, netlist and power checks |
 | constraints/ | SDC of the `func` and `shift` modes |
 | flow/ | floorplan, power grid, scan, slice plan, placement, spare islands, clock tree, decap, routing, ECO, threshold recovery and view scripts |
 | scripts/ | the project's own layout checks, the hold padding table and the views' read-back steps |
 | tools/ | tool calls, synthesis script and tool notes |
-| eco/ | release 1.3: the patches to the RTL and testbench, and the scripts of the change on the routed layout |
-| signoff/ | sign-off configurations of releases 1.2 and 1.3, locked limits and the pending list |
+| signoff/ | sign-off configuration of the 1.60 GHz grade, the locked limits of both grades, and release 1.2's pins and outline |
 | doc/ | specification, interface, arithmetic, design review, integration notes, power report and release notes |
 | runs/ | table of runs and a record of each run that decided something |
