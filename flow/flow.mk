@@ -50,7 +50,7 @@ FLOW_STAGES = 1_floorplan 2_slices 3_global 4_resize 5_timing 6_placed 6_spares 
   11_eco 12_recover
 
 .PHONY: floorplan place-slices place-global place-resize place-timing place place-spares cts global-route route final eco \
-  gds views signoff path-classes clock-check slice-check check-floorplan picture hold-padding spares flow-clean FORCE
+  gds views signoff path-classes vt-classes clock-check slice-check check-floorplan picture hold-padding spares flow-clean FORCE
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place-slices: $(FLOW_DIR)/2_slices.odb
@@ -137,6 +137,15 @@ check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/6_placed.def
 	python3 scripts/check_floorplan.py --stage placed --def $(FLOW_DIR)/6_placed.def \
 	  --chains $(FLOW_DIR)/reports/scan_chains.rpt --slice-plan $(FLOW_DIR)/reports/slice_plan.csv \
 	  --log $(FLOW_DIR)/reports/check_placed.log
+
+# Threshold flavours on the worst routed path of each class, and by unit, on the recovered design
+VT_CLASSES ?= 40
+vt-classes: $(FLOW_DIR)/12_recover.odb $(FLOW_DIR)/12_extract.spef flow/vt_classes.tcl
+	$(FLOW_ENV) FLOW_IN_DB=$(FLOW_DIR)/12_recover.odb VT_SPEF=$(FLOW_DIR)/12_extract.spef VT_CLASSES=$(VT_CLASSES) \
+	  VT_REPORT=$(FLOW_DIR)/reports/vt_classes.rpt $(FLOW_PNR) flow/vt_classes.tcl > $(FLOW_DIR)/logs/vt_classes.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/vt_classes.log; exit 1; }
+	@grep '^vt_classes:' $(FLOW_DIR)/logs/vt_classes.log
+	@cat $(FLOW_DIR)/reports/vt_classes.rpt
 
 # Placed setup slack by path class, every class under CLASS_LIMIT_PS
 CLASS_LIMIT_PS ?= -31
