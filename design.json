@@ -39,18 +39,18 @@
     "data": ["tests/cases"],
     "seconds": 30,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +period_ns=0.625",
-                 "+test=stalls +seed=1 +list=small,markers,edges,rows +period_ns=0.625",
-                 "+test=stalls +seed=2 +list=gates,short,long,lead1 +period_ns=0.625",
-                 "+test=cases +list=edges,lead1,lead11,lead21,markers +period_ns=0.625",
-                 "+test=cases +list=gates,gates_exact,saturate,saturate_swap,ties,range +period_ns=0.625",
-                 "+test=cases +list=short,short_row,long,trickle +period_ns=0.625",
-                 "+test=ring +seed=3 +points=16 +period_ns=0.625",
-                 "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4 +period_ns=0.625",
-                 "+test=reset_start +seed=5 +points=17 +period_ns=0.625",
-                 "+test=reset_done +seed=6 +points=20 +period_ns=0.625",
-                 "+test=cases +list=wrap,small +period_ns=0.625",
-                 "+test=status +seed=7 +period_ns=0.625"]
+    "plusargs": ["+test=workload",
+                 "+test=stalls +seed=1 +list=small,markers,edges,rows",
+                 "+test=stalls +seed=2 +list=gates,short,long,lead1",
+                 "+test=cases +list=edges,lead1,lead11,lead21,markers",
+                 "+test=cases +list=gates,gates_exact,saturate,saturate_swap,ties,range",
+                 "+test=cases +list=short,short_row,long,trickle",
+                 "+test=ring +seed=3 +points=16",
+                 "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+                 "+test=reset_start +seed=5 +points=17",
+                 "+test=reset_done +seed=6 +points=20",
+                 "+test=cases +list=wrap,small",
+                 "+test=status +seed=7"]
   },
   "spec": "doc/interface.rst",
   "model": "model/",
