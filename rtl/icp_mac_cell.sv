@@ -146,14 +146,23 @@ module icp_mac_cell #(
   logic                   clear_1;
   logic                   clear_2;
 
+  // Copies of the entry selects, one for each 16-bit quarter of the addend, that hold the adders of the entries not
+  // written this cycle at a zero addend. Only the selected entry's adder then follows the product, where all of them
+  // did, and each copy drives sixteen gates, so the select reaches the adders as early as the product does.
+  logic [ENTRY_COUNT-1:0][3:0] isolate_2;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       select_2 <= '0;
+      isolate_2 <= '0;
       mark_2 <= 1'b0;
       clear_1 <= 1'b0;
       clear_2 <= 1'b0;
     end else begin
       select_2 <= select_1;
+      for (int j = 0; j < ENTRY_COUNT; j++) begin
+        isolate_2[j] <= {4{select_1[j]}};
+      end
       mark_2 <= mark_1;
       clear_1 <= clear;
       clear_2 <= clear_1;
@@ -174,9 +183,15 @@ module icp_mac_cell #(
 
   for (genvar j = 0; j < ENTRY_COUNT; j++) begin : g_entry
     logic [63:0] entry;
+    logic [63:0] entry_addend;
     logic [63:0] entry_sum;
     logic        entry_clock;
     logic        entry_clear;
+
+    // An entry that is not selected adds zero, and its register does not load the sum
+    for (genvar q = 0; q < 4; q++) begin : g_isolate
+      assign entry_addend[16*q +: 16] = addend[16*q +: 16] & {16{isolate_2[j][q]}};
+    end
 
     // Give each entry its own clear register to keep the clear's fan-out off the adder's path
     always_ff @(posedge clk) begin
@@ -191,7 +206,7 @@ module icp_mac_cell #(
     /* verilator lint_off PINCONNECTEMPTY */
     icp_prefix_adder #(.WIDTH(64)) u_adder (
       .a(entry),
-      .b(addend),
+      .b(entry_addend),
       .sum(entry_sum),
       .carry_out()
     );
