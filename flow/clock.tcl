@@ -6,10 +6,15 @@ source [file join [file dirname [info script]] reports.tcl]
 # Build both trees from strong LVT buffers. Leaf wires are priced as M3, where most of them are routed, since
 # the M5 estimate of the other stages left 30 ps of skew to routing. The tool's own options, such as a skew
 # bound, come from the tool make include.
+# Each clock net behind a gate gets a root cell of its own. With BUFx24 alone offered there, 199 of the 227 gated
+# nets had one, however few registers they reached, and drew 1.9 mW; offered from BUFx4f up, the roots are sized by
+# their load and the clock network drew 0.74 mW less (power_1600_02). BUFx4f offered to the leaves as well slowed
+# their edges and cost as much in setup repair as the tree saved (power_1600_01), so the leaves start at BUFx8.
 set_wire_rc -clock -layer M3
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set root_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tool_options [expr {[info exists ::env(FLOW_CTS_OPTIONS)] ? $::env(FLOW_CTS_OPTIONS) : ""}]
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_size 24 \
+clock_tree_synthesis -root_buf $root_buffers -buf_list $tree_buffers -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 -apply_ndr none {*}$tool_options
 
 # Hold the spare flops now that the tree reaches them. The tree builder stops on a dont_touch register, so they
