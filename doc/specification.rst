@@ -42,7 +42,10 @@ with the data through every stage (Pipelining for Speed, section "Valid bits").
 The accumulate loop is the one path that cannot be pipelined. Each cell adds a product every cycle, the geometric
 row's and then the photometric row's into the same register, so the 64-bit add, its enable and the register stay in
 one cycle. The product comes from a register and the entry select is a registered one-hot enable, so nothing else is
-in the loop. The multiplier in front of it has three stages, with partial products and compression in the first two
+in the loop. In the 1.60 GHz grade the product reaches each entry's adder through AND gates, driven by four
+registered copies of that entry's select (one for each 16 bits of the addend), so that the three entries that are
+not loaded in a cycle hold their adders still. The AND gate adds one cell to the path from the product register and
+none to the loop from the entry register back to itself (power probe power_1600_03: 2.9 mW less on the workload). The multiplier in front of it has three stages, with partial products and compression in the first two
 and the final carry-propagate add in the third, as in a pipelined multiply-add tree (Low-Latency Digital Filters
 in VHDL, section "Benutzerdefiniertes Pipelining des Adderbaums", on pipelining the adder tree). A two-stage
 multiplier was estimated at about 1.6 ns for two cycles at SS in LVT, which does not close.
@@ -167,7 +170,9 @@ margin                            40 ps
 ================================  ======
 
 Clock gates sit close to the root, one for each pipeline stage, each accumulator entry group, each bank's macros
-and the shadow registers, with the test enable on ``scan_en``. At least 92% of flops are behind a gate. A data
+and the shadow registers, with the test enable on ``scan_en``. The net behind each gate has a root buffer of its own, sized by its load
+(BUFx4f to BUFx24); the 1.60 GHz grade's first layouts gave each a BUFx24, which drew 0.74 mW more
+(power_1600_02). At least 92% of flops are behind a gate. A data
 stage's gate is enabled by its input valid, so an idle pipeline stops its own clocks and the idle power is mostly
 the ungated trunk. The port registers stay on an ungated clock, because a gate enabled from a port's valid would not
 meet the 320 ps input budget (625 - 320 - 217 - 140 - 45 - 19 leaves -116 ps).

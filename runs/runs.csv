@@ -65,3 +65,6 @@ trial_1600_11,2026-12-25,c2f491a,recovery (10 gate levels; three MAC stages; win
 signoff_1600_01,2026-12-25,c2f491a,1.60 GHz sign-off run (SIGNOFF FAIL: frozen pins; power and ir find no workload),0.0170,0.0000,0.0051,0,0,15516,97262
 signoff_1600_02,2026-12-25,74c453c,1.60 GHz sign-off run (SIGNOFF OPEN: power and ir find no workload; goal power_mw open),0.0170,0.0000,0.0052,0,0,15463,96248
 ir_1600_01,2026-12-25,74c453c,power and ir of signoff_1600_02's layout under a scratch configuration (107.1 mW; 1.99% and 1.87%),n/a,n/a,n/a,n/a,n/a,15463,96248
+power_1600_01,2026-12-25,5291f57,power probe (variant: BUFx4f for tree leaves and roots; not kept; 107.16 mW),0.0170,0.0000,0.0050,n/a,n/a,15607,100294
+power_1600_02,2026-12-25,5291f57,power probe (variant: gated-net roots sized by load as in b03a51c; 105.92 mW),0.0170,0.0000,0.0051,n/a,n/a,15503,100085
+power_1600_03,2026-12-25,b03a51c,power probe (entry adders isolated in the MAC cells and roots sized by load; 103.29 mW),0.0170,0.0000,0.0052,n/a,n/a,15603,101104
