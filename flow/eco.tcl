@@ -48,6 +48,42 @@ foreach file [glob -nocomplain $::env(FLOW_DIR)/reports/11_eco_round*] {
 }
 read_extraction $::env(FLOW_DIR)/11_extract.spef
 set rounds 3
+# Route again, with their wires taken up, the nets that the router left with a violation, and stop if any is left
+proc reroute_violations {report} {
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set names [dict create]
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        foreach source [regexp -all -inline {\S+} $sources] {
+          if {[string match net:* $source]} {
+            dict set names [string range $source 4 end] 1
+          }
+        }
+      }
+    }
+    close $file
+    if {[dict size $names] == 0} {
+      return
+    }
+    puts "eco: [dict size $names] nets with router violations routed again, pass $pass: [dict keys $names]"
+    global_route -start_incremental
+    dict for {name unused} $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: the router's report names net $name, which the design does not have"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1
+  }
+  error "eco: router violations left in $report after three passes"
+}
+
 for {set round 1} {$round <= $rounds + 1} {incr round} {
   # Judge slew and load with the scan enable free, since the constant of the functional mode hides its edges
   unset_case_analysis [get_ports scan_en]
@@ -213,6 +249,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   source [file join [file dirname [info script]] decap.tcl]
   insert_decap_cells 11_eco_round$round
   detailed_route -output_drc $::env(FLOW_DIR)/reports/11_eco_round$round.drc.rpt -verbose 1
+  reroute_violations $::env(FLOW_DIR)/reports/11_eco_round$round.drc.rpt
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
