@@ -234,7 +234,9 @@ Release 2.0, the 1.60 GHz grade
 
 The plan of the grade was reviewed before its limits were locked, against the requirements and the limits (R26 to
 R30), and the re-planned design was reviewed again, against the requirements, the interface and the specification's
-section on the grade, with the clocking, power grid and spare sections it relies on (R31 to R34).
+section on the grade, with the clocking, power grid and spare sections it relies on (R31 to R34). A third review,
+by a reviewer new to the design, read the power plan that met the goal (the isolated entry adders, the gated-net
+roots sized by load and the workload's name) against the requirements and the interface (R35 to R39).
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +316,44 @@ section on the grade, with the clocking, power grid and spare sections it relies
      - minor
      - Both figures are stated at 625 ps.
      - the specification; ``make gated-share``
+   * - R35
+     - The select copies might sit far from the adder bits that they gate.
+     - The 112 copies are accumulator registers, so the slice plan places them, and a copy planned by its index
+       lies in the lowest 16 bands of its cell's column while it gates 16 adder bits that may lie up to 70 um
+       higher, which would cost time on a path that carries the AND and the 64-bit add.
+     - moderate
+     - No change: the plan holds all 112 copies in their cell's column, and the copies' worst routed path keeps
+       17.0 ps of setup at SS by the flow's timing, the same as the loop.
+     - ``make slice-check`` (every planned register within 2 um); sign-off slack of signoff_1600_04
+   * - R36
+     - The layout with the power changes had not been timed by sign-off.
+     - The probes ran the power check alone, the global-route repair of the probe's layout left -56.3 ps that only
+       the ECO closed, and the smaller gated-net roots change the tree's spread between corners.
+     - serious
+     - The whole sign-off and the project's checks were run on the layout from a clean checkout.
+     - signoff_1600_04: slack at every corner in both modes, ``make clock-check``
+   * - R37
+     - Mutants of the isolation gates cannot be caught.
+     - Removing an AND gate or holding a select copy at 1 changes no loaded value, because an entry loads only
+       when selected or cleared, so such a mutant survives any bench and only costs power.
+     - moderate
+     - No change to the design. Such mutants are equivalent in function. No isolation mutant was drawn in
+       signoff_1600_03 or 04; should one be drawn, it survives and is listed as equivalent, as the START
+       reset term is.
+     - sign-off mutants
+   * - R38
+     - The idle-power report might run the workload at the bench's default period.
+     - The bench runs' entries no longer name the period, so a runner that builds its command from them alone
+       would run at 714 ps and read every figure 12.5% low.
+     - moderate
+     - ``make idle-power`` gives the workload its own plusargs with ``+period_ns=0.625``, and sign-off appends the
+       first clock's period to every run. The full-load window of both runs from 2,963 to 54,232 ns, as at 625 ps.
+     - ``make idle-power`` (window in its report); sign-off bench figures
+   * - R39
+     - The copies are clocked every cycle and lengthen the chains.
+     - 112 ungated flops lower the gated share by about 0.6 points and add to idle power, and the chain lengths
+       and flop counts in the integration notes and the specification were those of 19,338 flops.
+     - minor
+     - The gated share, the idle share and the chains are measured on the final layout, and the documents quote
+       them.
+     - ``make gated-share``, ``make idle-power``, ``make scan-shift`` in signoff_1600_04
