@@ -62,63 +62,66 @@ same times.
 Results
 -------
 
-The figures below are from ``make idle-power`` on the layout of run signoff_1600_02 (commit 74c453c, the
-1.60 GHz grade, 1,189 spare cells among its cells), with its extracted parasitics, at 625 ps. The windows were:
+The figures below are from ``make idle-power`` on the layout of run signoff_1600_04 (commit 48948cb, the
+1.60 GHz grade, 1,167 spare cells among its cells), with its extracted parasitics, at 625 ps. The windows were:
 
 ===========  =========  =========  ==================
 window       from (ns)  to (ns)    annotated pins
 ===========  =========  =========  ==================
-full load    2,963      54,232     382,100 of 383,186
-idle         54,887     57,886     382,100 of 383,186
+full load    2,963      54,232     384,458 of 385,512
+idle         54,887     57,886     384,458 of 385,512
 ===========  =========  =========  ==================
 
-The 1,086 pins that carry no activity are open outputs, most of them on spare cells.
+The 1,054 pins that carry no activity are open outputs, most of them on spare cells.
 
 Power at TT (0.70 V, 25 C), in mW:
 
 =====================  =========  =========  ====================
 part                   full load  idle       1.40 GHz, full load
 =====================  =========  =========  ====================
-clock network          10.696     2.714      8.535
-sequential             21.680     1.823      16.422
-combinational          25.291     0.000      19.764
-leakage                0.090      0.137      0.084
-standard cells         57.758     4.674      44.806
+clock network          9.523      2.800      8.535
+sequential             21.935     2.048      16.422
+combinational          22.377     0.000      19.764
+leakage                0.103      0.150      0.084
+standard cells         53.938     4.998      44.806
 SRAMs                  41.16      41.16      36 (12 x 3 mW)
 =====================  =========  =========  ====================
 
 Clock network, sequential and combinational are dynamic power, internal and switching. The clock network is the
 clock buffers and clock gates, and the flops' own clock pins count as sequential. Leakage is that of all standard
 cells. It depends on the state of each cell's inputs, which is why it is higher at idle. Idle standard-cell power is
-8.09% of full load, against the limit of 15%. Against release 1.2 at 714 ps (run signoff_mac7_04), full load rose
-by 12.95 mW, 29%: 14% from the clock alone and the rest from the 1,635 added flops of the deeper pipeline, the
-clock tree that reaches them and the faster cells. Idle rose by 0.58 mW, mostly in the clock network.
+9.27% of full load, against the limit of 15%. Against release 1.2 at 714 ps (run signoff_mac7_04), full load rose
+by 9.13 mW, 20%: 14% from the clock alone, and the rest from the 1,747 added flops of the deeper pipeline and the
+clock tree that reaches them, less what the isolated entry adders of the MAC cells and the smaller roots of the
+gated clock nets save (runs/power_1600.rst). Idle rose by 0.90 mW, mostly in the clock network and in the 112
+entry-select copies, which are clocked on every cycle.
 
 The report of the run reads::
 
-    run          idle-power, commit 74c453c-dirty
+    run          idle-power, commit 48948cb-dirty
     layout       build/flow/final.def
-    parasitics   build/flow/12_extract.spef (157 drivers without parasitics, 1086 open outputs apart)
+    parasitics   build/flow/12_extract.spef (173 drivers without parasitics, 1054 open outputs apart)
 
     window       from ns    to ns           annotated pins
-    full load       2963    54232    382100/383186 99.717%
-    idle           54887    57886    382100/383186 99.717%
+    full load       2963    54232    384458/385512 99.727%
+    idle           54887    57886    384458/385512 99.727%
 
     mW            clock network      sequential   combinational         leakage           total
-    full load            10.696          21.680          25.291           0.090          57.758
-    idle                  2.714           1.823           0.000           0.137           4.674
+    full load             9.523          21.935          22.377           0.103          53.938
+    idle                  2.800           2.048           0.000           0.150           4.998
 
     SRAMs        12 x 3.43 mW = 41.16 mW, apart from the standard cells
 
-    idle / full load  8.09%  (limit 15%)
-    annotated pins    99.717%  (at least 95%)
+    idle / full load  9.27%  (limit 15%)
+    annotated pins    99.727%  (at least 95%)
 
     IDLE POWER PASS
 
 The checkout is marked dirty because sign-off's ``--record`` had rewritten runs/signoff.csv in it. With the SRAMs
-the block draws 98.9 mW over the full-load window by this count, against the goal of 106 mW. Sign-off's own power
-check does not run on the grade (its locked workload name matches no run, see :doc:`release`); run ir_1600_01
-measured it under a scratch configuration that names the workload, as recorded in runs/signoff_1600_02.rst.
+the block draws 95.1 mW over the full-load window by this count. Sign-off's own power check on the same layout
+reads 103.3 mW against the goal of 106 mW: it adds the SRAMs' Liberty pin power (8.75 mW) to their 41.16 mW and
+counts the clock network, sequential and combinational parts as 9.52, 21.51 and 22.36 mW. Its static drop is
+2.01% on VDD and 1.84% on VSS.
 
 To bring this section up to date, run ``make idle-power`` on the layout and take its figures from the lines of
 ``idle_power.rpt`` above, with the run, layout and commit from its first lines.

@@ -110,7 +110,8 @@ three-stage multiplier. Its first stage places about 50 ps short (8% of the peri
 the clock tree. A fourth stage was built and measured: it cost 1,120 flops over the seven cells and 350 um2 on the
 global routes, and took the routed standard-cell area to about 16,190 um2, past the goal. Bits of a stage register
 that cannot change (the zeros around a Booth row, the sign constant row and the low bit of a carry row) are no
-longer stored, which saved 1,274 flops. Synthesis gives 19,338 flops, against 17,703 for the 1.40 GHz RTL.
+longer stored, which saved 1,274 flops. Synthesis gives 19,450 flops, 112 of them the entry-select copies of the
+MAC cells (see the accumulate loop above), against 17,703 for the 1.40 GHz RTL.
 
 Synthesis puts no leakage price on SLVT, so the multiply-add stages take SLVT where the clock needs it, and the
 threshold recovery after the ECO gives the spare slack back as slower cells. SLVT must stay under 35% of cells.
@@ -187,10 +188,10 @@ estimate made before the RTL, and synthesis and layout give the counts below. Th
 ===================  ======  ==================================================  ===============
 stage                cells   notes                                               run
 ===================  ======  ==================================================  ===============
-synthesis            86,153  19,338 flops, 227 clock gates (and 12 SRAM macros)  signoff_1600_02
-placed logic cells   95,059  after the ECO and the recovery, without the spares  signoff_1600_02
-spare cells          1,189   58 islands, 29 spare flops                          signoff_1600_02
-placed cells in all  96,248  setup +17.0 ps (SS) and hold +5.2 ps (FF) in        signoff_1600_02
+synthesis            86,513  19,450 flops, 227 clock gates (and 12 SRAM macros)  signoff_1600_04
+placed logic cells   96,017  after the ECO and the recovery, without the spares  signoff_1600_04
+spare cells          1,167   57 islands, 27 spare flops                          signoff_1600_04
+placed cells in all  97,184  setup +17.0 ps (SS) and hold +5.2 ps (FF) in        signoff_1600_04
                              sign-off's timing
 ===================  ======  ==================================================  ===============
 
@@ -361,22 +362,23 @@ registers, and the cells that it covers move to free sites nearby.
 =================  ================  =====  =======  =================  =================
 unit               logic area (um2)  share  islands  of them for reach  spare flops
 =================  ================  =====  =======  =================  =================
-``u_accumulator``  4,962.4           34.6%  16       6                  6 on ``clk_core``
-``u_jacobian``     3,161.3           22.1%  10       2                  2 on ``clk_core``
-``u_project``      2,001.2           14.0%  7        3                  3 on ``clk_core``
-``u_sampler``      1,539.9           10.7%  5        2                  2 on ``clk_core``
-``u_band_buffer``  960.0             6.7%   8        8                  8 on ``clk_core``
-``u_transform``    797.6             5.6%   2        0                  0
-``u_ring_node``    430.7             3.0%   5        5                  5 on ``clk_ring``
-``u_control``      254.8             1.8%   2        0                  0
-``u_stream_in``    225.3             1.6%   3        3                  3 on ``clk_core``
+``u_accumulator``  5,083.2           35.4%  17       6                  6 on ``clk_core``
+``u_jacobian``     3,130.9           21.8%  10       1                  1 on ``clk_core``
+``u_project``      1,986.1           13.8%  6        2                  2 on ``clk_core``
+``u_sampler``      1,515.4           10.5%  5        1                  1 on ``clk_core``
+``u_band_buffer``  963.4             6.7%   8        8                  8 on ``clk_core``
+``u_transform``    789.3             5.5%   2        0                  0
+``u_ring_node``    430.1             3.0%   4        4                  4 on ``clk_ring``
+``u_control``      254.0             1.8%   2        2                  2 on ``clk_core``
+``u_stream_in``    225.1             1.6%   3        3                  3 on ``clk_core``
 =================  ================  =====  =======  =================  =================
 
-That gives 58 islands, 29 of them with a flop (24 on ``clk_core`` and 5 on ``clk_ring``), 1,189 cells and
-128.5 um2, which is about 0.8% of the standard-cell area of the routed layout. About 1% is usual. The power goal
+On the layout of run signoff_1600_04 that gives 57 islands, 27 of them with a flop (23 on ``clk_core`` and 4 on
+``clk_ring``), 1,167 cells and 125.9 um2, which is about 0.8% of the standard-cell area of the routed layout. The
+islands for reach follow the placement, so their number moves a little from one layout to the next. About 1% is usual. The power goal
 binds before the area goal does. A spare flop's clock and the tree buffers that reach it were measured at about
 6 uW on the workload at 714 ps (50 flops raised the power estimate by 0.29 mW). Scaled with the clock, that is about
-7 uW for a ``clk_core`` flop at 625 ps and about 1 uW for a ``clk_ring`` flop, or about 0.17 mW for all 29, so only
+7 uW for a ``clk_core`` flop at 625 ps and about 1 uW for a ``clk_ring`` flop, or about 0.17 mW for all 27, so only
 the reach islands hold one. A fix that needs more flops takes them from neighbouring reach islands of the same
 clock.
 
@@ -395,8 +397,8 @@ missing, resized, swapped or moved since it was placed, where an input is not on
 output drives a net, or where a spare flop's clock comes neither from the ``clk_core`` tree nor, in a ring-node
 island, from the ``clk_ring`` tree. It also fails where a register lies beyond the reach of every island, or beyond
 the reach of every spare flop on its own clock. A register's clock is traced through its clock gate to the port. On
-the layout of run signoff_1600_02 the farthest register lay 43.1 um from an island and from a ``clk_core`` spare
-flop, and the farthest ``clk_ring`` register 36.9 um from a ``clk_ring`` spare flop.
+the layout of run signoff_1600_04 the farthest register lay 43.1 um from an island and from a ``clk_core`` spare
+flop, and the farthest ``clk_ring`` register 41.5 um from a ``clk_ring`` spare flop.
 
 Decap
 -----
