@@ -68,6 +68,16 @@ check                        result
 ``make idle-power``          idle 4.998 mW over full load 53.938 mW, 9.27% (limit 15%)
 ===========================  ==================================================================
 
+The hand-off views were written in the same run, each Liberty corner in a session of its own, and read back::
+
+    views: PASS netlists, 97196 cells without and 590287 with physical cells, which differ in exactly the 493091 physical cells
+    views: PASS GDS against the abstract, outline 363.528 x 243.54 um, 368 pins with metal, pin shapes and labels at their 421 shapes
+    views: PASS timing at slow, 104265 nets, 1212 drivers without parasitics (158 on nets without a load, 1054 unconnected), 0 unconstrained endpoints and 2 more held by path delay exceptions alone
+    views: PASS abstract at slow, 366 signal pins (260 west, 106 south), VDD on M8 and M9, VSS on M8 and M9, 1396 arcs in 698 edges
+    views: PASS abstract at typical, ...
+    views: PASS abstract at fast, ...
+    views: every view written and read back in build/views
+
 The final DEF of this build is byte-identical to that of the worktree in which the ECO's reroute was tried, so
 runs/vt_1600.rst and the layout picture describe this layout. The lock item passed here and was not applicable in
 signoff_1600_03, whose clone lay outside the project's folder.
