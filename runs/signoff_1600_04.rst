@@ -68,6 +68,18 @@ check                        result
 ``make idle-power``          idle 4.998 mW over full load 53.938 mW, 9.27% (limit 15%)
 ===========================  ==================================================================
 
+``make hold-padding`` on the same layout (the flow's netlist and extraction, each corner in a session of its own)
+counts the hold cells by the class of the loads that they pad::
+
+    class       loads  cells  area um2  by kind                                          setup SS min/median  hold SS min/median  hold FF min/median
+    port          234    249      17.1  BUFx2 7 HB1xp67 85 HB2xp67 147 HB3xp67 9 HB4xp67 1        17.3 / 108.8        29.2 / 62.8          6.2 / 15.1
+    register      114    119       8.0  BUFx2 3 BUFx4 2 HB1xp67 62 HB2xp67 44 HB3xp67 5 ...     19.3 / 398.7        36.8 / 83.7          9.5 / 22.4
+    sram          247    298      20.4  BUFx2 125 BUFx4 18 HB1xp67 131 HB2xp67 19 ...         109.7 / 218.7        99.3 / 146.1        10.3 / 33.0
+    all           595    666      45.5
+
+666 hold cells of 45.5 um2, against 1,172 cells of 82 um2 in release 1.1's layout (runs/hold_mac7.rst). Hold
+binds at FF only, and no padded end keeps less than 6.2 ps there.
+
 The hand-off views were written in the same run, each Liberty corner in a session of its own, and read back::
 
     views: PASS netlists, 97196 cells without and 590287 with physical cells, which differ in exactly the 493091 physical cells
