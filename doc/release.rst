@@ -1,73 +1,106 @@
 Releases
 ========
 
-Release 2.0, in progress
-------------------------
+Release 2.0
+-----------
 
 Release 2.0 is the 1.60 GHz speed grade of ``montargis_icp``: ``clk_core`` at 625 ps, the function of release 1.3,
 and release 1.2's outline and pins, so that it drops into the place that the 1.40 GHz block leaves. It is a new
 implementation from the RTL, signed off with signoff/montargis_icp_1600.toml, which includes the grade's locked
-limits. ``make signoff`` at the head of main builds and signs off this grade. It is not signed off yet.
+limits. It is built from commit 48948cb, and ``make signoff`` at the head of main builds and signs it off.
 
-Verdict so far
-~~~~~~~~~~~~~~
+Verdict
+~~~~~~~
 
-``make signoff SIGNOFF_JOBS=6`` on the build of commit 74c453c (run signoff_1600_02) ended with ``SIGNOFF OPEN montargis_icp_1600 (not signed off): 26 passed; open: power, ir, goals``.
-Every check but power, the static drop and the power goal passed, and every project check passed on the same
-layout. Those three stand open in tb/pending for one reason: the locked limits name the workload run
-``test=workload``, but every bench run of the grade carries ``+period_ns=0.625``, so the workload's run is named
-``test=workload,period_ns=0.625`` and sign-off's power check finds no run of the locked name. The configuration may
-not name another workload. Sign-off's own power and drop checks, run on the same layout under a scratch
-configuration outside the repository whose only difference is that name (run ir_1600_01), read 107.1 mW, 1.1 mW
-over the 106 mW goal, and a static drop of 1.99% on VDD and 1.87% on VSS. The power goal is therefore missed as
-well, after one attempt.
+``make signoff SIGNOFF_JOBS=6`` from a clean checkout of 48948cb (run signoff_1600_04, 91 minutes) synthesized and
+laid out the block, wrote and read back the views, and ended with ``SIGNOFF PASS montargis_icp_1600: 29 passed``,
+its goals check meeting all six goals (setup margin, cell area, power, throughput and the die area's two bounds),
+and ``signoff: every part passed`` for the project's checks on the same layout. On the same build,
+``signoff run signoff/montargis_icp_1600.toml --release`` (run release_1600_01, 64 minutes) ended with ``SIGNOFF PASS montargis_icp_1600: 30 passed``, the release bars
+applied and nothing open; its record check found all 21 recorded figures within 2% of runs/signoff.csv.
+The pending list (tb/pending) holds only the locked row.
 
-The first full pass (signoff_1600_01, commit c2f491a) failed the frozen pins as well: the flow placed the pins by
-edge constraints, and 323 of them moved. Commit 74c453c places every pin from release 1.2's pin-and-outline DEF.
-Neither the release run nor a ``make signoff`` from a clean checkout has been made for 2.0.
+Commits after 48948cb change only run records and documents.
+
+How it got there
+~~~~~~~~~~~~~~~~
+
+- The first full pass (signoff_1600_01, commit c2f491a) failed the frozen pins: the flow placed the pins by edge
+  constraints, and 323 of them moved. Commit 74c453c places every pin from release 1.2's pin-and-outline DEF.
+- signoff_1600_02 (74c453c) passed every item but power, the static drop and the power goal, which found no
+  workload: the bench entries carried ``+period_ns=0.625``, so the workload's run was not named ``test=workload``
+  as the locked power window asks. Sign-off appends the first clock's period to every run itself, and commit
+  3945647 takes the period out of the entries. Measured under a scratch configuration, that layout drew 107.1 mW.
+- The power goal was met by two changes, each measured (runs/power_1600.rst): the root buffer of each gated clock
+  net sized by its load (105.92 mW), and the three unselected entry adders of each MAC cell held at a zero addend
+  (103.29 mW).
+- signoff_1600_03 (b03a51c) failed routing on one M2 spacing that the ECO's router had left beside an SRAM. Commit
+  48948cb routes such nets again and stops the ECO if a violation is left (runs/signoff_1600_03.rst).
 
 What changed from 1.3
 ~~~~~~~~~~~~~~~~~~~~~
 
 - ``clk_core`` at 625 ps with 18.75 ps of setup uncertainty; port delays, ring, scan and the 16 chains as before.
 - The RTL carries release 1.3's ``STATUS`` change, and the testbench is release 1.3's patched testbench, with every
-  run at ``+period_ns=0.625``.
+  run at 625 ps.
 - The multiply-add trees are cut at 10 gate levels. The projection (24 to 30 cycles), sampler (18 to 19),
   Jacobian (25 to 26), transform (11 to 12) and the accumulator's weight multiply take one more stage where their
   trees needed it, bits that never change stay out of the stage registers, the window's bank selects are decoded a
   stage early, and the stream ports' ready is kept off the control logic (runs/trial_1600.rst).
+- Each MAC cell feeds the product to an entry's adder through AND gates driven by registered copies of the entry's
+  select, so only the selected entry's adder switches.
 - The layout holds the window registers at the mouths of the macro channels, places the pins from release 1.2's
-  layout, spreads the spare islands for a 48 um reach with ``clk_ring`` spare flops in the ring node, and repairs the
-  late ECO rounds by sizing alone.
+  layout, spreads the spare islands for a 48 um reach with ``clk_ring`` spare flops in the ring node, sizes the
+  roots of the gated clock nets by their load, repairs the late ECO rounds by sizing alone, and routes again any net
+  that the ECO's router leaves with a violation.
 
 Figures
 ~~~~~~~
 
-The figures come from run signoff_1600_02 and the project checks of the same ``make signoff``, and power and drop
-from run ir_1600_01 on the same layout.
+The figures come from run signoff_1600_04 and the project checks of the same ``make signoff``.
 
 ========================================  =======================  ===================  ==================
 figure                                    limit or goal            release 2.0          release 1.3
 ========================================  =======================  ===================  ==================
 setup at SS, TT and FF, both modes        0 ps; goal 15 ps         +17.0 ps (func, SS)  +17.2 ps
-hold at SS, TT and FF, both modes         0 ps                     +5.2 ps              +5.0 ps
-standard-cell area, spares included       goal 16,000 um2          15,462.7 um2         14,618.2 um2
-power on the workload at TT               goal 106 mW              107.1 mW (open)      88.28 mW
-static IR drop, VDD and VSS               2.5%                     1.99%, 1.87% (open)  1.87%, 1.58%
-clk_core insertion delay at SS            380 ps                   303.2 to 335.7 ps    306.1 to 339.9 ps
-clk_core skew at SS                       60 ps                    32.5 ps              33.8 ps
-idle over full-load standard-cell power   15%                      8.09%                9.15%
-flops behind clock gates                  92%                      94.97%               94.74%
-SLVT share of cells                       35%                      5.87%                5.21%
+hold at SS, TT and FF, both modes         0 ps                     +5.2 ps (func, FF)   +5.0 ps
+standard-cell area, spares included       goal 16,000 um2          15,488.2 um2         14,618.2 um2
+power on the workload at TT               goal 106 mW              103.3 mW             88.28 mW
+static IR drop, VDD and VSS               2.5%                     2.01%, 1.84%         1.87%, 1.58%
+clk_core insertion delay at SS            380 ps                   287.2 to 326.7 ps    306.1 to 339.9 ps
+clk_core skew at SS                       60 ps                    39.5 ps              33.8 ps
+idle over full-load standard-cell power   15%                      9.27%                9.15%
+flops behind clock gates                  92%                      94.43%               94.74%
+SLVT share of cells                       35%                      6.87%                5.21%
 register to nearest island, spare flop    48 um (1.3: 55 um)       43.1 um, 43.1 um     43.8 um, 49.9 um
-ring register to a clk_ring spare flop    48 um                    36.9 um              none
+ring register to a clk_ring spare flop    48 um                    41.5 um              none
 slice-planned registers from their sites  2 um                     0.000 um             0.000 um
 sustained throughput                      125 points per kcycle    125                  125
 die area                                  88,533 to 88,534 um2     88,533.6 um2         88,533.6 um2
 lines and branches covered                90%                      100%, 99.47%         100%, 99.47%
 mutants caught                            26 of 30, 14 of 20       29 of 30, 20 of 20   29 of 30, 20 of 20
-cells, synthesized and placed             about 85,000 (estimate)  86,153, 96,248       81,712, 91,171
+cells, synthesized and placed             about 85,000 (estimate)  86,513, 97,184       81,712, 91,171
 ========================================  =======================  ===================  ==================
+
+Release 1.2's figures are release 1.3's in every row but the cell count (80,604 synthesized), because release 1.3
+changed only metal on release 1.2's layout. Against release 1.3, the power rose by 15.0 mW (17%), less than the clock's 14% and the 5% allowed for the added
+registers together. DRC, LVS, routing, the power grid, placement, equivalence, the RTL comparison, gate-level
+simulation, crossings and the frozen pins and outline passed in the same run.
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of release 1.2 below still hold, except that the setup margin, the power and the spare reach are
+those above. These apply as well:
+
+- The MAC cells keep a three-stage multiplier whose first stage places about 50 ps short, closed by the repair
+  after the clock tree (:doc:`design_review`, R31).
+- A mutant of the entry isolation (an AND gate removed, a select copy held at 1) changes no result and only costs
+  power, so no bench can catch it. None was drawn in signoff_1600_03 or 04 (:doc:`design_review`, R37).
+- The 112 entry-select copies are clocked on every cycle, which lowers the gated share to 94.43% and adds to the idle
+  power.
+- The islands for reach follow the placement, so the count of islands and spare flops moves with each layout
+  (57 and 27 here, 58 and 29 in signoff_1600_02).
 
 Release 1.3
 -----------

@@ -70,3 +70,4 @@ power_1600_02,2026-12-25,5291f57,power probe (variant: gated-net roots sized by 
 power_1600_03,2026-12-25,b03a51c,power probe (entry adders isolated in the MAC cells and roots sized by load; 103.29 mW),0.0170,0.0000,0.0052,n/a,n/a,15603,101104
 signoff_1600_03,2026-12-25,b03a51c,1.60 GHz sign-off from a clean checkout (SIGNOFF FAIL: one router violation left by the ECO; power 103.29 mW),0.0170,0.0000,0.0052,0,1,15488,97184
 signoff_1600_04,2026-12-26,48948cb,1.60 GHz sign-off from a clean checkout (SIGNOFF PASS; every project check passed; power 103.30 mW),0.0170,0.0000,0.0052,0,0,15488,97184
+release_1600_01,2026-12-26,48948cb,release run of signoff_1600_04's build (SIGNOFF PASS: 30 passed; record 21 of 21),0.0170,0.0000,0.0052,0,0,15488,97184

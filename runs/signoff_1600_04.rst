@@ -93,3 +93,13 @@ The hand-off views were written in the same run, each Liberty corner in a sessio
 The final DEF of this build is byte-identical to that of the worktree in which the ECO's reroute was tried, so
 runs/vt_1600.rst and the layout picture describe this layout. The lock item passed here and was not applicable in
 signoff_1600_03, whose clone lay outside the project's folder.
+
+On the same build, ``signoff run signoff/montargis_icp_1600.toml --release -j 6`` (run release_1600_01, 64 minutes)
+applied the release bars::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 3824 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS montargis_icp_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+

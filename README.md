@@ -7,23 +7,17 @@ counts, which the SoC reads over a 32-bit register ring. It is hardened flat in 
 `montargis_icp`, for 1.60 GHz at the SS corner, with seven multiply-accumulate cells (`MAC_CELLS` = 7) and twelve
 2048 x 39 SRAMs as its band buffer.
 
-![Routed layout of run signoff_1600_02, spare islands boxed in white](flow/layout.png)
+![Routed layout of run signoff_1600_04, spare islands boxed in white](flow/layout.png)
 
 ## Status
 
-The head of main is **release 2.0 in progress**, the 1.60 GHz speed grade (625 ps): the function of release 1.3 in
-a new implementation from the RTL, in release 1.2's outline and pins. It is **not signed off**. Commit 74c453c
-gave, from `make signoff SIGNOFF_JOBS=6` on its build (run signoff_1600_02), `SIGNOFF OPEN montargis_icp_1600 (not signed off): 26 passed; open: power, ir, goals`. Every check but the power
-items passed, the frozen pins and outline among them, and every project check passed on the same layout. What is
-open stands in tb/pending:
-
-- Sign-off's power and static-drop checks find no workload. The locked limits name the run `test=workload`, but
-  every bench run of the grade carries `+period_ns=0.625`, so the workload's run is `test=workload,period_ns=0.625`.
-  The configuration may not name another workload. The same checks under a scratch configuration that names that
-  run (ir_1600_01, runs/signoff_1600_02.rst) read 107.1 mW and a drop of 1.99% on VDD and 1.87% on VSS.
-- The power goal (106 mW) is therefore missed by 1.1 mW by that measurement. The 1,635 flops that 625 ps asked
-  for, and their clock, draw more than the 5% that the goal allows for them. One attempt, no further.
-- The release run (`--release`) and a `make signoff` from a clean checkout have not been made for 2.0.
+The head of main is **release 2.0**, the 1.60 GHz speed grade (625 ps): the function of release 1.3 in a new
+implementation from the RTL, in release 1.2's outline and pins. It is **signed off**. From a clean checkout of commit
+48948cb, `make signoff SIGNOFF_JOBS=6` (run signoff_1600_04) gave `SIGNOFF PASS montargis_icp_1600: 29 passed`,
+every goal met, and `signoff: every part passed` for the project's checks on the same layout. On the same build,
+`signoff run signoff/montargis_icp_1600.toml --release` (run release_1600_01) gave `SIGNOFF PASS montargis_icp_1600: 30 passed`, the
+release bars applied, its record check finding all 21 recorded figures within 2% of runs/signoff.csv.
+Nothing is open in tb/pending beyond its locked row. Later commits change only records and documents.
 
 Releases 1.3 (commit 88f7db0, built from fb29f41) and 1.2 (commit 566385c) are signed off at 1.40 GHz and build from
 their own commits (doc/release.rst). Their figures are in doc/release.rst and runs/signoff.csv.
@@ -32,9 +26,11 @@ The pipeline was planned again for 625 ps from the placed timing of the release 
 multiply-add trees are cut at 10 gate levels (13 at 714 ps), the projection, sampler, Jacobian, transform and the
 accumulator's weight multiply take one more stage each where their trees needed it, bits that never change are kept
 out of the stage registers, the window's bank selects are decoded a stage early, and the window registers are held
-at the mouths of the macro channels. Synthesis gives 86,153 cells with 19,338 flops (release 1.3:
-81,712 and 17,703). The outline and pins are those of release 1.2: a core of 359.208 x 239.220 um inside a die of
-363.528 x 243.540 um (88,533.6 um2), now at 65.4% utilization.
+at the mouths of the macro channels. To meet the power goal, each MAC cell holds the adders of the entries that it
+does not load at a zero addend, and the root buffer of each gated clock net is sized by its load
+(runs/power_1600.rst). Synthesis gives 86,513 cells with 19,450 flops (release 1.3: 81,712 and 17,703). The outline
+and pins are those of release 1.2: a core of 359.208 x 239.220 um inside a die of 363.528 x 243.540 um
+(88,533.6 um2), now at 65.5% utilization.
 
 Known limits, each written up in doc/ and runs/:
 
@@ -45,33 +41,34 @@ Known limits, each written up in doc/ and runs/:
 - The clock trunk runs on M6 and M7 at double spacing but single width, because ASAP7 allows only fixed wire widths
   there.
 - One mutant survives (the reset term of the START edge detector), which changes no output
-  (runs/bench_review_cases.rst).
+  (runs/bench_review_cases.rst). Mutants of the MAC cells' entry isolation would change no output either, and none
+  has been drawn (doc/design_review.rst, R37).
 - The spare flops are not on the scan chains, and the library has no mux cell for the spare mix.
 - Decap has no Liberty view, so its leakage is in no power figure, and no check judges the dynamic drop.
 - Reading `STATUS` clears `REFUSED`, so a reply lost on the ring loses it (doc/interface.rst, Status).
 
 ## Targets and results
 
-Release 2.0's figures come from run signoff_1600_02 (`make signoff` on the build of commit 74c453c) and its project
-checks, and the power and drop from ir_1600_01 on the same layout; release 1.3's from ecosignoff_mac7_05. runs/runs.csv
-lists every run, with a record of each deciding one beside it.
+Release 2.0's figures come from run signoff_1600_04 (`make signoff` from a clean checkout of commit 48948cb) and its
+project checks; release 1.3's from ecosignoff_mac7_05. runs/runs.csv lists every run, with a record of each deciding
+one beside it.
 
 | target | limit | release 2.0 (1.60 GHz) | release 1.3 (1.40 GHz) | source |
 |---|---|---|---|---|
 | clk_core setup, every mode and corner | 0 ps; goal: 15 ps | +17.0 ps (func, SS) | +17.2 ps | sign-off slack |
 | hold, every mode and corner | 0 ps | +5.2 ps | +5.0 ps | sign-off slack |
-| standard-cell area, spares included | goal: 16,000 um2 (1.3: 14,800) | 15,462.7 um2 | 14,618.2 um2 | sign-off goals |
-| power on the workload at TT | goal: 106 mW (1.3: 88.5) | 107.1 mW, open | 88.28 mW | sign-off power (ir_1600_01) |
-| static IR drop per rail | 2.5% | 1.99% VDD, 1.87% VSS, open | 1.87%, 1.58% | sign-off ir (ir_1600_01) |
-| clk_core insertion delay at SS | 380 ps | 303.2 to 335.7 ps | 306.1 to 339.9 ps | `make clock-check` |
-| clk_core skew at SS | 60 ps | 32.5 ps | 33.8 ps | `make clock-check` |
-| port-register skew at SS, clk_core | sign-off's limit | 10.6 ps | 10.7 ps | sign-off clocks |
+| standard-cell area, spares included | goal: 16,000 um2 (1.3: 14,800) | 15,488.2 um2 | 14,618.2 um2 | sign-off goals |
+| power on the workload at TT | goal: 106 mW (1.3: 88.5) | 103.3 mW | 88.28 mW | sign-off power |
+| static IR drop per rail | 2.5% | 2.01% VDD, 1.84% VSS | 1.87%, 1.58% | sign-off ir |
+| clk_core insertion delay at SS | 380 ps | 287.2 to 326.7 ps | 306.1 to 339.9 ps | `make clock-check` |
+| clk_core skew at SS | 60 ps | 39.5 ps | 33.8 ps | `make clock-check` |
+| port-register skew at SS, clk_core | sign-off's limit | 16.8 ps | 10.7 ps | sign-off clocks |
 | sustained throughput | 125 points/kcycle | 125 | 125 | bench run workload |
-| idle over full-load standard-cell power, TT | 15% | 8.09% | 9.15% | `make idle-power` |
-| flops behind clock gates | 92% | 94.97% | 94.74% | `make gated-share` |
-| SLVT share of cells | 35% | 5.87% | 5.21% | `make slvt-share` |
+| idle over full-load standard-cell power, TT | 15% | 9.27% | 9.15% | `make idle-power` |
+| flops behind clock gates | 92% | 94.43% | 94.74% | `make gated-share` |
+| SLVT share of cells | 35% | 6.87% | 5.21% | `make slvt-share` |
 | slice-planned registers from their sites | 2 um | 0.000 um | 0.000 um | `make slice-check` |
-| register to nearest spare island, and spare flop on its clock | 48 um (1.3: 55) | 43.1 um, 43.1 um (clk_core), 36.9 um (clk_ring) | 43.8 um, 49.9 um | `make spares` |
+| register to nearest spare island, and spare flop on its clock | 48 um (1.3: 55) | 43.1 um, 43.1 um (clk_core), 41.5 um (clk_ring) | 43.8 um, 49.9 um | `make spares` |
 | pins, pin order, outline against release 1.2 | unchanged | unchanged | unchanged | sign-off frozen |
 | die area | 88,533 to 88,534 um2 | 88,533.6 um2 | 88,533.6 um2 | sign-off goals |
 | kit DRC, LVS, routing, grid, placement | pass | pass | pass | sign-off |
@@ -79,7 +76,7 @@ lists every run, with a record of each deciding one beside it.
 | lines and branches covered | 90% | 100%, 99.47% | 100%, 99.47% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 | scan flush, reset from X | pass | pass (16 chains) | pass | `make scan-shift reset-x` |
-| cells: synthesized / placed | about 85,000 (estimate) | 86,153 / 96,248 | 81,712 / 91,171 | sign-off size |
+| cells: synthesized / placed | about 85,000 (estimate) | 86,513 / 97,184 | 81,712 / 91,171 | sign-off size |
 
 
 ## Running it
@@ -105,6 +102,7 @@ It runs every step below that needs no sign-off layout, and ends with a line `N 
 | `make signoff-early` | sign-off's constraint and tap checks on the placed layout |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make path-classes` | placed setup slack by register class, under `CLASS_LIMIT_PS` |
+| `make vt-classes` | threshold flavours on the worst routed path of each register class, and by unit |
 | `make final gds route-check eqcheck-routed` | spare islands, clock tree, routing, decap, ECO, threshold recovery and GDS, router violations and slack against the pending list, equivalence of the routed netlist with the synthesized one |
 | `make spares` | the spare islands of the routed layout, each spare held to its placement, ties, open outputs and reach |
 | `make scan-shift gated-share slvt-share` | scan flush, clock-gated flop share and SLVT share on the layout's netlist |
