@@ -3,9 +3,9 @@ Sign-off run signoff_1600_03: one router violation left by the ECO
 
 ``make signoff SIGNOFF_JOBS=6`` from a clean checkout of commit b03a51c, the first with the entry isolation of the
 MAC cells and the gated-net roots sized by load (runs/power_1600.rst). The clone lay outside the project's usual
-folder, so sign-off found no locked files beside it and reported the lock item as not applicable::
+folder, so sign-off found no locked files beside it and reported the lock item as not applicable (N/A, nothing
+compared)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  power        4 of 4 items passed, 1576 s
     PASS  ir           2 of 2 items passed, 2327 s
     FAIL  routing      5 of 6 items passed, 2691 s
