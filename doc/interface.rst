@@ -120,8 +120,9 @@ Sustained rate
 ~~~~~~~~~~~~~~
 
 Every source word takes one slot of P cycles, whether its point is valid, accepted or rejected. When the first
-LEAD + 1 target rows are sent before the first source word and both streams then stay valid, the source stream
-takes one word every P cycles with no bubble, row and frame boundaries included. The first two words can be taken
+LEAD + 1 target rows are sent before the first source word, both streams then stay valid and every source row has
+at least 368 / P words (46 at 7 cells), the source stream takes one word every P cycles with no bubble, row and
+frame boundaries included. The first two words can be taken
 in consecutive cycles because of the skid buffer.
 
 Band rules
@@ -132,11 +133,12 @@ The rules below make every result depend only on the data, never on when words a
 
 * LEAD is the ``LEAD`` register (1 to 21). H is the ``HEIGHT`` register.
 * A target row is complete when all 320 of its words have been taken, the end-of-frame word included, and its row
-  number is below H. Words of rows at or beyond H are taken and discarded.
+  number is below H. Words of rows at or beyond H are taken at once and discarded.
 * Source row s starts (its first word enters the pipeline) only when target rows 0 to min(s + LEAD, H - 1) are
   complete, or when the target end-of-frame word has been taken.
 * Target row t is written only after the end-of-row markers of source rows 0 to t - LEAD - 2 have passed the band
-  read. Until then ``tgt_ready`` holds the row's words back.
+  read. Until then ``tgt_ready`` holds the row's words back, after at most two of them have been taken into the input
+  buffer.
 * Once the source end-of-frame marker has passed the band read, target words are taken and discarded up to and
   including the target end-of-frame word.
 * A valid point of source row s whose window is (u0, v0) to (u0 + 1, v0 + 1) is accepted when its depth lies in the
@@ -289,16 +291,17 @@ Where requests meet on ``STATUS``:
 - A core reset does not change ``REFUSED``. It clears ``BUSY`` and ``RESULTS_VALID`` one ``clk_ring`` cycle after
   ``CORE_RESET`` rises, so the first read that shows ``CORE_RESET`` = 1 may still show ``BUSY``, ``RESULTS_VALID``
   and ``OVERFLOW`` with their earlier values. A read whose data word enters ``ring_in`` 5 or more ``clk_ring``
-  cycles after ``rst_core_n`` falls returns the three as 0. The ``OVERFLOW`` register keeps its bits through a
-  core reset until the next START reaches the core, so a read before ``RESULTS_VALID`` falls returns the bits of the
-  last iteration.
+  cycles after ``rst_core_n`` falls returns the three as 0. A read whose data word enters ``ring_in`` 5 or more
+  ``clk_ring`` cycles after ``rst_core_n`` rises returns ``CORE_RESET`` = 0. Every result register, the ``OVERFLOW``
+  register included, keeps its value through a core reset until the next START reaches the core, so a read before
+  ``RESULTS_VALID`` falls returns the values of the last iteration.
 - START clears ``RESULTS_VALID`` in the cycle in which it is accepted, ahead of the core clearing the ``OVERFLOW``
   register, so no read returns ``OVERFLOW`` = 1 for the new iteration before it ends.
 
 Done
 ~~~~
 
-``iter_done`` is a level. It rises in the cycle after the iteration ends and falls when the next START reaches the
+``iter_done`` is a level. It rises at the second ``clk_core`` edge after the iteration ends and falls when the next START reaches the
 core, or when either domain is reset. The ring domain sets ``RESULTS_VALID`` at most 5 ``clk_ring`` cycles after
 ``iter_done`` rises.
 
@@ -323,7 +326,8 @@ three ``clk_ring`` cycles. A shorter pulse may be missed.
 
 Ready outputs fall at most 4 ``clk_core`` cycles after ``rst_core_n`` falls, and in any case one cycle before the
 logic behind them enters reset. They rise no earlier than the cycle after that logic has left reset, so no transfer
-is taken while it is in reset. ``ring_out_valid`` is 0 from at most 4 ``clk_ring`` cycles after ``rst_ring_n`` falls
+is taken while it is in reset. Ready outputs and ``iter_done`` are 0 from at most 4 ``clk_ring`` cycles after
+``rst_ring_n`` falls until the next START reaches the core. ``ring_out_valid`` is 0 from at most 4 ``clk_ring`` cycles after ``rst_ring_n`` falls
 until at most 4 cycles after it rises. A ring word that arrives in that time is dropped or handled whole. From the
 fifth cycle after the release on, the words before the first header are dropped and every word from that header on
 is handled, as described in Register ring.
