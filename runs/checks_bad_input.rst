@@ -279,3 +279,26 @@ eco/status_final.tcl: a copy of the changed layout without the wiring of ``eco_s
 
 The timing report of ``make eco-timing`` was seen to fail on a missing summary, when its script stopped on a net
 without a constrained path (``eco-timing: FAIL, no summary in build/eco/flow/reports/timing_SS_func.txt``).
+
+Route check and the pending list
+--------------------------------
+
+Run routecheck_1600_01 held two faulty reports to the route check: a router report with two ``violation type``
+entries and a timing report with ``worst slack max -42.0`` and ``worst slack min -7.5``. With the check and the
+pending list of commit e66f451, whose only row is the key ``*``, both counted as listed::
+
+    check_route: 2 router violations in bad.drc
+    check_route: worst setup slack -42.0 ps, worst hold slack -7.5 ps
+    check_route: PASS
+
+The pending list now holds no row, and the check counts a row only where its key is the item itself
+(``montargis_icp_1600:routing`` or ``montargis_icp_1600:slack``), a part of it, or ``montargis_icp_1600:*``. Against
+the new list the same reports fail, and the target exits 1::
+
+    check_route: FAIL 2 router violations, and no montargis_icp_1600:routing row is pending
+    check_route: FAIL setup slack -42.0 ps, and no montargis_icp_1600:slack row is pending
+    check_route: FAIL hold slack -7.5 ps, and no montargis_icp_1600:slack row is pending
+
+Each fault alone fails its own item, clean reports (no violation, +17.0 and +5.2 ps) pass, and a list with rows
+``montargis_icp_1600:routing`` and ``montargis_icp_1600:slack``, or the single row ``montargis_icp_1600:*``, lets the
+faulty reports pass.

@@ -2,7 +2,6 @@
 # Routed layout against the pending list
 
 import argparse
-import fnmatch
 import pathlib
 import re
 import sys
@@ -40,7 +39,9 @@ def pending_keys(path):
 
 
 def listed(keys, item):
-    return [key for key in keys if key.startswith(item) or fnmatch.fnmatchcase(item, key)]
+    """Rows that name the item itself, one of its parts, or every item of its grade."""
+    grade = item.split(":")[0]
+    return [key for key in keys if key == item or key.startswith(item + ":") or key == f"{grade}:*"]
 
 
 def main():
