@@ -146,7 +146,7 @@ module icp_band_buffer #(
   logic [PIXEL_W-1:0]  pair_odd;
   logic                pair_clock;
   logic                discard_mode;
-  logic [16:0]         write_limit;
+  logic [9:0]          write_limit;
   logic                pair_issue;
 
   // Issue a read or a waiting pair write to the macros
@@ -346,13 +346,14 @@ module icp_band_buffer #(
     out_ctx <= ctx_store[ctx_read_pointer];
   end
 
-  // Raise the last writable row as source row ends pass the band read
+  // Raise the last writable row as source row ends pass the band read, up to H, from where every target row that
+  // is kept may be written
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      write_limit <= 17'(lead) + 17'd1;
+      write_limit <= 10'(lead) + 10'd1;
       discard_mode <= 1'b0;
     end else begin
-      if (c_valid && c_eor) begin
+      if (c_valid && c_eor && write_limit < 10'(height)) begin
         write_limit <= write_limit + 1'b1;
       end
       if (c_valid && c_eof) begin
@@ -373,7 +374,7 @@ module icp_band_buffer #(
 
   always_ff @(posedge clk) begin
     row_beyond <= write_row >= 10'(height);
-    permitted <= 17'(write_row) <= write_limit;
+    permitted <= write_row <= write_limit;
   end
 
   always_ff @(posedge clk) begin
@@ -406,7 +407,7 @@ module icp_band_buffer #(
   assign keep_even = take & !discard_mode & !row_beyond & !column_odd;
   assign keep_pair = take & !discard_mode & !row_beyond & column_odd;
 
-  // Advance the row and column of the next target word
+  // Advance the row and column of the next target word. The row stops at H, the first row that is discarded.
   always_ff @(posedge clk) begin
     if (rst || start) begin
       write_row <= '0;
@@ -416,7 +417,7 @@ module icp_band_buffer #(
     end else if (take) begin
       if (32'(write_column) == icp_pkg::COLS - 1) begin
         write_column <= '0;
-        if (write_row != '1) begin
+        if (!row_beyond) begin
           write_row <= write_row + 1'b1;
         end
         if (write_row[0]) begin
@@ -469,18 +470,25 @@ module icp_band_buffer #(
       rows_complete <= '0;
       rows_ended <= 1'b0;
       tgt_done <= 1'b0;
-      frame_status <= '0;
     end else begin
       if (c_row_end) begin
         rows_complete <= rows_complete + 1'b1;
       end
       if (take && pixel_last) begin
         tgt_done <= 1'b1;
-        frame_status[0] <= (10'(write_row) + 10'd1 < 10'(height)) ||
-                           (10'(write_row) + 10'd1 == 10'(height) && 32'(write_column) < icp_pkg::COLS - 1);
-        frame_status[1] <= row_beyond;
       end
       rows_ended <= tgt_done & !pair_valid & !c_write & !c_row_end;
+    end
+  end
+
+  // Record the frame's length. Like every result, it keeps its value through a core reset until the next START.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      frame_status <= '0;
+    end else if (take && pixel_last) begin
+      frame_status[0] <= (10'(write_row) + 10'd1 < 10'(height)) ||
+                         (10'(write_row) + 10'd1 == 10'(height) && 32'(write_column) < icp_pkg::COLS - 1);
+      frame_status[1] <= row_beyond;
     end
   end
 

@@ -58,11 +58,12 @@ module icp_stream_in (
     .out_pop(tgt_pop)
   );
 
-  // Count source rows from the end-of-row and end-of-frame flags
+  // Count source rows from the end-of-row and end-of-frame flags. The count holds at its top value, since no
+  // point of a row past H + 21 - LEAD is accepted.
   always_ff @(posedge clk) begin
     if (rst || open) begin
       src_row <= '0;
-    end else if (src_pop && src_head_ends_row) begin
+    end else if (src_pop && src_head_ends_row && src_row != '1) begin
       src_row <= src_row + 1'b1;
     end
   end

@@ -82,11 +82,6 @@ module = "icp_control"
 text = ["default: begin"]
 reason = "the state register holds one of its five enumerated codes from reset on, so no input leads to the three unused codes that the default arm returns to IDLE"
 
-[[coverage.exclude]]
-module = "icp_band_buffer"
-text = ["if (write_row != '1) begin"]
-reason = "the target row count stops at 1023 only after 1,023 rows of one target frame (327,360 words), more than twice the largest HEIGHT of 480; such a frame is already flagged LONG, and a run that long does not fit the bench's 40 s budget"
-
 # The grade takes the place of the 1.40 GHz block in the SoC, so its outline and its pins, with their layers,
 # places and order, are held to release 1.2's layout.
 [frozen]
