@@ -104,7 +104,7 @@ $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb ;
 $(FLOW_DIR)/10_final.def: $(FLOW_DIR)/10_final.odb ;
 $(FLOW_DIR)/11_eco.def: $(FLOW_DIR)/11_eco.odb ;
 
-# Extract the routed design as sign-off does, for the timing of the ECO and of the threshold recovery
+# Extract the routed design as sign-off does, for the timing of the ECO, the threshold recovery and the clock check
 define flow_extract
 $(FLOW_DIR)/$(1).spef: $(FLOW_DIR)/$(2).def flow/extract.tcl
 	PLATFORM_DIR=$$(PLATFORM_DIR) EXTRACT_DEF=$(FLOW_DIR)/$(2).def EXTRACT_SPEF=$(FLOW_DIR)/$(1).part.spef \
@@ -114,6 +114,7 @@ $(FLOW_DIR)/$(1).spef: $(FLOW_DIR)/$(2).def flow/extract.tcl
 endef
 $(eval $(call flow_extract,11_extract,10_final))
 $(eval $(call flow_extract,12_extract,11_eco))
+$(eval $(call flow_extract,final_extract,final))
 $(FLOW_DIR)/6_placed.def: $(FLOW_DIR)/6_placed.odb ;
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/12_recover.odb ;
 
@@ -171,10 +172,10 @@ flow-clean:
 	rm -rf $(FLOW_DIR)
 
 # Hold the routed clock tree to the insertion and skew limits at the slow corner, on extracted wires
-clock-check: $(FLOW_DIR)/final.def
+clock-check: $(FLOW_DIR)/final.def $(FLOW_DIR)/final_extract.spef
 	@echo "clock-check: clk_core on $(FLOW_DIR)/final.def"
 	@PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SDC=$(FLOW_SDC) CHECK_CLOCK=clk_core \
-	  CHECK_SPEF=$(FLOW_DIR)/check_clock.spef CHECK_LATENCY_PS=380 CHECK_SKEW_PS=60 openroad -no_splash -exit -threads $(FLOW_THREADS) scripts/check_clock.tcl \
+	  CHECK_SPEF=$(FLOW_DIR)/final_extract.spef CHECK_LATENCY_PS=380 CHECK_SKEW_PS=60 openroad -no_splash -exit -threads $(FLOW_THREADS) scripts/check_clock.tcl \
 	  > $(FLOW_DIR)/reports/check_clock.log 2>&1; status=$$?; \
 	  grep '^PASS\|^FAIL\|^check_clock' $(FLOW_DIR)/reports/check_clock.log; \
 	  [ $$status -eq 0 ] && grep -q '^check_clock: PASS' $(FLOW_DIR)/reports/check_clock.log \

@@ -30,14 +30,11 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 puts "check_clock: read $::env(CHECK_DEF)"
 
-# Time the built tree on wires extracted with the kit's rules
+# Time the built tree on the extraction that matches sign-off's, with the platform's via resistances
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(CHECK_SPEF)
 read_spef $::env(CHECK_SPEF)
-puts "check_clock: extracted into $::env(CHECK_SPEF)"
+puts "check_clock: read $::env(CHECK_SPEF)"
 
 # Walk the clock network from its port, gathering the pins of the tree and its sinks
 set tree_pins {}
