@@ -50,6 +50,7 @@
                  "+test=reset_start +seed=5 +points=17",
                  "+test=reset_done +seed=6 +points=20",
                  "+test=cases +list=wrap,small",
+                 "+test=cases +list=row_limit",
                  "+test=status +seed=7"]
   },
   "spec": "doc/interface.rst",

@@ -553,6 +553,25 @@ def case_range():
                 "accepted points are gated out by depth.", config, end_rows(rows), target)
 
 
+@case
+def case_row_limit():
+    rows = 65560
+    first_valid = 1 << 16
+    config = Config(fx=0, fy=0, cx=100 * 256, cy=256 + 128, height=4, lead=2,
+                    depth_gate=(1 << 20) - 1, normal_gate=-32768).check()
+    target = flat_target(4, depth=20000)
+    source = [SourcePoint(0, 0, 20000, 0, 0, 0, 2000, pvalid=int(k >= first_valid), eor=1) for k in range(rows)]
+    source[-1] = source[-1]._replace(eof=1)
+    return Case(f"Source row index past 16 bits: {rows} source rows of one word each on a target of 4 rows, "
+                f"with LEAD 2. Only the words of rows {first_valid} to {rows - 1} are valid, and every one "
+                f"projects onto the window at (100, 1), far above the band of its row, so all "
+                f"{rows - first_valid} are rejected. A row count that wraps at 2^16 takes them for rows 0 to "
+                f"{rows - first_valid - 1} and accepts 22.",
+                config, source, target,
+                expect={"source_rows": rows, "rejects": rows - first_valid, "inliers_geo": 0, "inliers_pho": 0,
+                        "entries": [0] * 28, "frame_status": 0})
+
+
 # Output
 
 def hex_lines(values, digits):

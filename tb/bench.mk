@@ -25,6 +25,7 @@ BENCH_RUNS := \
 	"+test=reset_start +seed=5 +points=17" \
 	"+test=reset_done +seed=6 +points=20" \
 	"+test=cases +list=wrap,small" \
+	"+test=cases +list=row_limit" \
 	"+test=status +seed=7"
 
 .PHONY: bench bench-build bench-sim

@@ -38,13 +38,15 @@ module tb_band_buffer #(
   logic               rows_ended;
   logic               tgt_done;
   logic [1:0]         frame_status;
+  logic [8:0]         height = 9'(HEIGHT);
+  logic [4:0]         lead = 5'(LEAD);
 
   icp_band_buffer #(.MAC_CELLS(MAC_CELLS), .CTX_W(CTX_W)) dut (
     .clk(clk),
     .rst(rst),
     .scan_en(1'b0),
-    .height(9'(HEIGHT)),
-    .lead(5'(LEAD)),
+    .height(height),
+    .lead(lead),
     .start(start),
     .rd_stb(rd_stb),
     .rd_accept(rd_accept),
@@ -78,17 +80,22 @@ module tb_band_buffer #(
     return {3'(row + column), {6{tag}}};
   endfunction
 
-  // Feed the target frame with random stalls
+  // Feed the target frame with random stalls, or without them for the long frames
   int          target_index = 0;
+  int          target_words = TARGET_WORDS;
   logic [15:0] stall_lfsr = 16'hACE1;
   bit          target_enable = 1'b0;
+  bit          target_steady = 1'b0;
+  bit          target_rewind = 1'b0;
 
-  assign tgt_head_valid = target_enable && target_index < TARGET_WORDS && stall_lfsr[0];
-  assign tgt_head = {target_index == TARGET_WORDS - 1, pixel(target_index / COLS, target_index % COLS)};
+  assign tgt_head_valid = target_enable && target_index < target_words && (target_steady || stall_lfsr[0]);
+  assign tgt_head = {target_index == target_words - 1, pixel(target_index / COLS, target_index % COLS)};
 
   always @(posedge clk) begin
     stall_lfsr <= {stall_lfsr[14:0], stall_lfsr[15] ^ stall_lfsr[13] ^ stall_lfsr[12] ^ stall_lfsr[10]};
-    if (tgt_pop) begin
+    if (target_rewind) begin
+      target_index <= 0;
+    end else if (tgt_pop) begin
       target_index <= target_index + 1;
     end
   end
@@ -157,6 +164,84 @@ module tb_band_buffer #(
       end
     end
   end
+
+  // Report one check of the frame length or the reset
+  function automatic void check(input bit ok, input string what);
+    $display("%s: %s", what, ok ? "pass" : "FAIL");
+    if (!ok) begin
+      errors++;
+    end
+  endfunction
+
+  function automatic string status_name(input logic [1:0] status);
+    case (status)
+      2'b00: return "none";
+      2'b01: return "SHORT";
+      2'b10: return "LONG";
+      2'b11: return "SHORT and LONG";
+      default: return $sformatf("%b", status);
+    endcase
+  endfunction
+
+  // Pulse start with the target stream held back, and rewind the stream to its first word
+  task automatic restart(input int rows, input int words);
+    target_enable = 1'b0;
+    height = 9'(rows);
+    lead = 5'd1;
+    target_words = words;
+    target_rewind = 1'b1;
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+    target_rewind = 1'b0;
+  endtask
+
+  // Send a target frame alone, ending at word last_word, and check FRAME_STATUS against the rule
+  task automatic frame_length(input int rows, input int last_word);
+    logic [1:0] expected;
+    longint     begin_cycle;
+    expected = {last_word > COLS * rows - 1, last_word < COLS * rows - 1};
+    restart(rows, last_word + 1);
+    target_steady = 1'b1;
+    target_enable = 1'b1;
+    begin_cycle = cycle;
+    while (!tgt_done && cycle - begin_cycle < 2 * longint'(last_word) + 1000) begin
+      @(negedge clk);
+    end
+    check(tgt_done && target_index == last_word + 1 && frame_status === expected,
+          $sformatf("frame ending at word %0d (row %0d, column %0d): %0d words taken in %0d cycles, status %s, %s",
+                    last_word, last_word / COLS, last_word % COLS, target_index, cycle - begin_cycle,
+                    status_name(frame_status), {"expected ", status_name(expected)}));
+    target_steady = 1'b0;
+  endtask
+
+  // Check that a reset leaves FRAME_STATUS alone and that the next start clears it
+  task automatic reset_hold(input int last_word);
+    logic [1:0] held;
+    bit         kept;
+    frame_length(1, last_word);
+    held = frame_status;
+    kept = 1'b1;
+    rst = 1'b1;
+    repeat (8) begin
+      @(negedge clk);
+      kept &= frame_status === held;
+    end
+    check(kept, $sformatf("status %s before the reset, %s after 8 cycles in it", status_name(held),
+                          status_name(frame_status)));
+    rst = 1'b0;
+    kept = 1'b1;
+    repeat (8) begin
+      @(negedge clk);
+      kept &= frame_status === held;
+    end
+    check(kept, $sformatf("status %s before the reset, %s 8 cycles after its release", status_name(held),
+                          status_name(frame_status)));
+    restart(1, last_word + 1);
+    @(negedge clk);
+    check(frame_status === 2'b00, $sformatf("status %s after the next start, expected none",
+                                            status_name(frame_status)));
+  endtask
 
   // Issue one slot, driving on the falling edge
   task automatic issue(input bit accept, input int u0, input int v0, input bit eor, input bit eof, input int id);
@@ -242,6 +327,20 @@ module tb_band_buffer #(
       mismatch($sformatf("%0d slots never delivered", pending.size()));
     end
     $display("%0d slots, %0d windows read, %0d errors", id, reads, errors);
+
+    // Check the length flags at H 1, from row 0 to far past a 10-bit row count
+    $display("frame length: H 1, LEAD 1, no source rows");
+    frame_length(1, 99);
+    frame_length(1, COLS - 1);
+    frame_length(1, COLS);
+    frame_length(1, 1023 * COLS - 1);
+    frame_length(1, 1023 * COLS);
+    frame_length(1, 1100 * COLS);
+
+    // Check that FRAME_STATUS outlasts a reset until the next start
+    $display("frame status through a reset");
+    reset_hold(99);
+    reset_hold(COLS);
 
     if (errors == 0) begin
       $display("PASS band buffer at MAC_CELLS %0d", MAC_CELLS);
