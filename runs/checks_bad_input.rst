@@ -302,3 +302,23 @@ the new list the same reports fail, and the target exits 1::
 Each fault alone fails its own item, clean reports (no violation, +17.0 and +5.2 ps) pass, and a list with rows
 ``montargis_icp_1600:routing`` and ``montargis_icp_1600:slack``, or the single row ``montargis_icp_1600:*``, lets the
 faulty reports pass.
+
+Clock check on the sign-off-matched extraction
+----------------------------------------------
+
+The clock check now times the tree on the extraction of ``flow/extract.tcl``, with the platform's via resistances,
+which matches sign-off's. Run clockcheck_1600_01 (commit 15d4de7, four threads) held it to the layout of
+repair_1600_01 and to a copy of that layout's DEF in which every ``clkbuf_`` cell was swapped from LVT to RVT on its
+own footprint (1,394 cells), each extracted by the target itself::
+
+    make clock-check
+    make clock-check FLOW_DIR=build/h_checks/rt_clock_rvt -o build/h_checks/rt_clock_rvt/final.def
+
+The good layout passed (insertion 297.8 to 336.0 ps, skew 38.1 ps). The faulty copy failed, exit 2::
+
+    FAIL insertion: latest 419.6 ps at u_jacobian.timeline\[26\]$_DFF_P_/CLK (limit 380)
+    PASS skew: 55.4 ps, earliest 364.1 ps at u_sampler.u_fraction_delay.chain\[0\].value\[3\]$_DFF_P_/CLK (limit 60)
+    check_clock: FAIL
+    clock-check: FAIL
+
+The skew part was not shown failing on this extraction; it was shown failing in run checks_mac7_01 above.

@@ -71,3 +71,5 @@ power_1600_03,2026-12-25,b03a51c,power probe (entry adders isolated in the MAC c
 signoff_1600_03,2026-12-25,b03a51c,1.60 GHz sign-off from a clean checkout (SIGNOFF FAIL: one router violation left by the ECO; power 103.29 mW),0.0170,0.0000,0.0052,0,1,15488,97184
 signoff_1600_04,2026-12-26,48948cb,1.60 GHz sign-off from a clean checkout (SIGNOFF PASS; every project check passed; power 103.30 mW),0.0170,0.0000,0.0052,0,0,15488,97184
 release_1600_01,2026-12-26,48948cb,release run of signoff_1600_04's build (SIGNOFF PASS: 30 passed; record 21 of 21),0.0170,0.0000,0.0052,0,0,15488,97184
+routecheck_1600_01,2026-12-26,e1b43e1,route check on faulty reports (old list PASS on 2 violations and -42.0/-7.5 ps; new list FAIL),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+clockcheck_1600_01,2026-12-26,15d4de7,clock check on the sign-off-matched extraction (repair_1600_01 PASS; clock buffers at RVT FAIL at 419.6 ps),n/a,n/a,n/a,n/a,n/a,n/a,n/a
