@@ -44,13 +44,12 @@
                  "+test=stalls +seed=2 +list=gates,short,long,lead1",
                  "+test=cases +list=edges,lead1,lead11,lead21,markers",
                  "+test=cases +list=gates,gates_exact,saturate,saturate_swap,ties,range",
-                 "+test=cases +list=short,short_row,long,trickle",
+                 "+test=cases +list=short,short_row,long,trickle,row_limit",
                  "+test=ring +seed=3 +points=16",
                  "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
                  "+test=reset_start +seed=5 +points=17",
                  "+test=reset_done +seed=6 +points=20",
                  "+test=cases +list=wrap,small",
-                 "+test=cases +list=row_limit",
                  "+test=status +seed=7"]
   },
   "spec": "doc/interface.rst",
