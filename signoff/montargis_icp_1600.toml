@@ -29,6 +29,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
 
+[[retimed]]
+registers = ["u_project.u_pixel.split_add.high_x[17]", "u_project.u_pixel.split_add.high_x[18]",
+             "u_project.u_pixel.split_add.high_y[18]"]
+reason = "synthesis keeps level_out[0][35], level_out[0][36] and level_out[1][36] of u_pixel's last tree level as flops of their own, which the RTL as read for this check does not hold, so the next states of the three high-half bits that they feed have no partner; make eqcheck proves the synthesized netlist equal to the RTL"
+
 # Reset pins, each synchronized in its own domain before it acts synchronously
 [[crossing]]
 scheme = "synchroniser"
