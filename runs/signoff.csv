@@ -24,19 +24,19 @@ montargis_icp_1600,bench_full_load_start_ns,2963
 montargis_icp_1600,bench_idle_end_ns,57886
 montargis_icp_1600,bench_idle_start_ns,54887
 montargis_icp_1600,bench_points_per_kcycle,125
-montargis_icp_1600,cell_area_um2,15488.2
+montargis_icp_1600,cell_area_um2,15645.8
 montargis_icp_1600,core_area_um2,85929.7
 montargis_icp_1600,die_area_um2,88533.6
 montargis_icp_1600,excepted_endpoints,1776
 montargis_icp_1600,exceptions,14
-montargis_icp_1600,hold_slack_ns,0.005166
+montargis_icp_1600,hold_slack_ns,0.005128
 montargis_icp_1600,max_delays_ns,9.625
 montargis_icp_1600,period_ns,0.625
-montargis_icp_1600,power_mw,103.295
-montargis_icp_1600,setup_slack_ns,0.016968
-montargis_icp_1600,synth_cells,86513
-montargis_icp_1600,timed_endpoints,78958
-montargis_icp_1600,wire_length_um,962334
+montargis_icp_1600,power_mw,104.247
+montargis_icp_1600,setup_slack_ns,0.016567
+montargis_icp_1600,synth_cells,86818
+montargis_icp_1600,timed_endpoints,78930
+montargis_icp_1600,wire_length_um,931285
 montargis_icp_status,bench_cycles,91676
 montargis_icp_status,bench_full_load_end_ns,61779
 montargis_icp_status,bench_full_load_start_ns,3302
