@@ -62,66 +62,67 @@ same times.
 Results
 -------
 
-The figures below are from ``make idle-power`` on the layout of run signoff_1600_04 (commit 48948cb, the
-1.60 GHz grade, 1,167 spare cells among its cells), with its extracted parasitics, at 625 ps. The windows were:
+The figures below are from ``make idle-power`` on the layout of run signoff_1600_05 (commit 5014b4b, release 2.1,
+1,127 spare cells among its cells), with its extracted parasitics, at 625 ps. The windows were:
 
 ===========  =========  =========  ==================
 window       from (ns)  to (ns)    annotated pins
 ===========  =========  =========  ==================
-full load    2,963      54,232     384,458 of 385,512
-idle         54,887     57,886     384,458 of 385,512
+full load    2,963      54,232     383,123 of 384,145
+idle         54,887     57,886     383,123 of 384,145
 ===========  =========  =========  ==================
 
-The 1,054 pins that carry no activity are open outputs, most of them on spare cells.
+The 1,022 pins that carry no activity are open outputs, most of them on spare cells.
 
 Power at TT (0.70 V, 25 C), in mW:
 
 =====================  =========  =========  ====================
 part                   full load  idle       1.40 GHz, full load
 =====================  =========  =========  ====================
-clock network          9.523      2.800      8.535
-sequential             21.935     2.048      16.422
-combinational          22.377     0.000      19.764
-leakage                0.103      0.150      0.084
-standard cells         53.938     4.998      44.806
+clock network          9.723      3.060      8.535
+sequential             22.100     2.059      16.422
+combinational          22.919     0.000      19.764
+leakage                0.130      0.195      0.084
+standard cells         54.872     5.315      44.806
 SRAMs                  41.16      41.16      36 (12 x 3 mW)
 =====================  =========  =========  ====================
 
 Clock network, sequential and combinational are dynamic power, internal and switching. The clock network is the
 clock buffers and clock gates, and the flops' own clock pins count as sequential. Leakage is that of all standard
 cells. It depends on the state of each cell's inputs, which is why it is higher at idle. Idle standard-cell power is
-9.27% of full load, against the limit of 15%. Against release 1.2 at 714 ps (run signoff_mac7_04), full load rose
-by 9.13 mW, 20%: 14% from the clock alone, and the rest from the 1,747 added flops of the deeper pipeline and the
+9.69% of full load, against the limit of 15%. Against release 1.2 at 714 ps (run signoff_mac7_04), full load rose
+by 10.07 mW, 22%: 14% from the clock alone, and the rest from the 1,747 added flops of the deeper pipeline and the
 clock tree that reaches them, less what the isolated entry adders of the MAC cells and the smaller roots of the
-gated clock nets save (runs/power_1600.rst). Idle rose by 0.90 mW, mostly in the clock network and in the 112
+gated clock nets save (runs/power_1600.rst). Idle rose by 1.22 mW, mostly in the clock network and in the 112
 entry-select copies, which are clocked on every cycle.
 
 The report of the run reads::
 
-    run          idle-power, commit 48948cb-dirty
+    run          idle-power, commit b1ca5f5
     layout       build/flow/final.def
-    parasitics   build/flow/12_extract.spef (173 drivers without parasitics, 1054 open outputs apart)
+    parasitics   build/flow/12_extract.spef (156 drivers without parasitics, 1022 open outputs apart)
 
     window       from ns    to ns           annotated pins
-    full load       2963    54232    384458/385512 99.727%
-    idle           54887    57886    384458/385512 99.727%
+    full load       2963    54232    383123/384145 99.734%
+    idle           54887    57886    383123/384145 99.734%
 
     mW            clock network      sequential   combinational         leakage           total
-    full load             9.523          21.935          22.377           0.103          53.938
-    idle                  2.800           2.048           0.000           0.150           4.998
+    full load             9.723          22.100          22.919           0.130          54.872
+    idle                  3.060           2.059           0.000           0.195           5.315
 
     SRAMs        12 x 3.43 mW = 41.16 mW, apart from the standard cells
 
-    idle / full load  9.27%  (limit 15%)
-    annotated pins    99.727%  (at least 95%)
+    idle / full load  9.69%  (limit 15%)
+    annotated pins    99.734%  (at least 95%)
 
     IDLE POWER PASS
 
-The checkout is marked dirty because sign-off's ``--record`` had rewritten runs/signoff.csv in it. With the SRAMs
-the block draws 95.1 mW over the full-load window by this count. Sign-off's own power check on the same layout
-reads 103.3 mW against the goal of 106 mW: it adds the SRAMs' Liberty pin power (8.75 mW) to their 41.16 mW and
-counts the clock network, sequential and combinational parts as 9.52, 21.51 and 22.36 mW. Its static drop is
-2.01% on VDD and 1.84% on VSS.
+The report names commit b1ca5f5 because the clone was moved on to it while the check ran. The commits after 5014b4b
+change only the sign-off configuration, the tool notes and runs/signoff.csv, none of them an input of the check. With
+the SRAMs the block draws 96.0 mW over the full-load window by this count. Sign-off's own power check on the same
+layout reads 104.2 mW against the goal of 106 mW: it adds the SRAMs' Liberty pin power (8.75 mW) to their 41.16 mW
+and counts the clock network, sequential and combinational parts as 9.73, 21.68 and 22.92 mW. Its static drop is
+2.02% on VDD and 2.07% on VSS.
 
 To bring this section up to date, run ``make idle-power`` on the layout and take its figures from the lines of
 ``idle_power.rpt`` above, with the run, layout and commit from its first lines.

@@ -1,13 +1,101 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with three faults of its RTL repaired, laid out again from the repaired RTL with the
+flow, constraints, outline and pins of release 2.0. It is built from commit 5014b4b and signed off with
+signoff/montargis_icp_1600.toml as commit caa6334 has it, and ``make signoff`` at the head of main builds and signs
+it off. The run records are in runs/signoff_1600_05.rst.
+
+Verdict
+~~~~~~~
+
+``make signoff SIGNOFF_JOBS=6`` from a clean checkout of 5014b4b (run signoff_1600_05, 116 minutes) synthesized and
+laid out the block, wrote and read back the views, and passed every check but sign-off's RTL comparison, which found
+three bits of the projection's pixel adder without a partner: synthesis keeps three flops of the tree level before
+them that the check's reading of the RTL lacks. Every project check passed on that layout. Commit caa6334 lists the
+three bits under ``[[retimed]]``, and on the same build the RTL comparison then passed (run rtlcheck_1600_01).
+
+On the same build, after caa6334, ``signoff run signoff/montargis_icp_1600.toml --release -j 6`` (run
+release_1600_02, 87 minutes) ran the whole sign-off again and ended with ``SIGNOFF PASS montargis_icp_1600: 30
+passed``, the release bars applied and nothing open; its record check found all 21 recorded figures within 2% of
+runs/signoff.csv, which holds signoff_1600_05's figures.
+
+The pending list (tb/pending) holds no row. Commits after caa6334 change only run records and documents.
+
+What changed from 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- The source row count holds at 0xFFFF instead of wrapping at 2^16, so the valid points of a source row past
+  65,535 are rejected as the band rules ask.
+- The target row count stops at H, so a target frame that ends in row 1023 or later reads ``FRAME_STATUS`` = 2
+  (``LONG``) instead of 3; the count of writable rows stops at H as well.
+- ``FRAME_STATUS`` is cleared at START alone and keeps its value through a core reset, as every result register
+  does (:doc:`interface`, Status).
+- The testbench gains case ``row_limit`` in the short-frame cases run, and the band-buffer unit test checks the
+  frame's length flags up to row 1100 and ``FRAME_STATUS`` through a core reset.
+- The route check of continuous integration counts only pending rows that name its own items, and the pending list
+  no longer holds the locked ``*`` row. The clock check times the tree on the extraction that matches sign-off's.
+  The coverage exclusion of the band buffer's row-count saturation is gone with the branch.
+
+For integration only the timing views and the figures below change. The ports, the outline, the pins, the clocks
+and the function at the ports for every input that release 2.0 handled are those of release 2.0.
+
+Figures
+~~~~~~~
+
+The figures come from run signoff_1600_05 and the project checks of the same ``make signoff``.
+
+========================================  =======================  ===================  ==================
+figure                                    limit or goal            release 2.1          release 2.0
+========================================  =======================  ===================  ==================
+setup at SS, TT and FF, both modes        0 ps; goal 15 ps         +16.6 ps (func, SS)  +17.0 ps
+hold at SS, TT and FF, both modes         0 ps                     +5.1 ps (func, FF)   +5.2 ps
+standard-cell area, spares included       goal 16,000 um2          15,645.8 um2         15,488.2 um2
+power on the workload at TT               goal 106 mW              104.2 mW             103.3 mW
+static IR drop, VDD and VSS               2.5%                     2.02%, 2.07%         2.01%, 1.84%
+clk_core insertion delay at SS            380 ps                   297.8 to 336.0 ps    287.2 to 326.7 ps
+clk_core skew at SS                       60 ps                    38.1 ps              39.5 ps
+idle over full-load standard-cell power   15%                      9.69%                9.27%
+flops behind clock gates                  92%                      94.47%               94.43%
+SLVT share of cells                       35%                      9.08%                6.87%
+register to nearest island, spare flop    48 um                    43.1 um, 43.1 um     43.1 um, 43.1 um
+ring register to a clk_ring spare flop    48 um                    41.7 um              41.5 um
+slice-planned registers from their sites  2 um                     0.000 um             0.000 um
+sustained throughput                      125 points per kcycle    125                  125
+die area                                  88,533 to 88,534 um2     88,533.6 um2         88,533.6 um2
+lines and branches covered                90%                      100%, 99.47%         100%, 99.47%
+mutants caught                            26 of 30, 14 of 20       29 of 30, 20 of 20   29 of 30, 20 of 20
+cells, synthesized and placed             about 85,000 (estimate)  86,818, 96,659       86,513, 97,184
+========================================  =======================  ===================  ==================
+
+The clock check of release 2.1 times the tree on the sign-off-matched extraction. Release 2.0's clock figures
+came from the kit's extraction rules alone; on the matched extraction that layout gave 295.5 to 342.0 ps and
+46.5 ps. Release 2.0's branch figure left out one more branch, the row-count saturation that the repair removed.
+DRC, LVS, routing, the power grid, placement, equivalence, gate-level simulation, crossings and the frozen pins and
+outline passed in signoff_1600_05.
+
+Known limits
+~~~~~~~~~~~~
+
+Release 2.0's known limits below still hold, with the figures above. These apply as well:
+
+- Sign-off's RTL comparison takes the three listed bits, and what they feed, on its random runs. ``make eqcheck``
+  proves the synthesized netlist equal to the RTL, and sign-off's comparison of the final netlist with the
+  synthesized one passed.
+- The twelve bench runs take 69 s together in sign-off, above the 40 s that sign-off's help advises.
+- The layout holds 55 spare islands with 27 spare flops (24 on ``clk_core``, 3 on ``clk_ring``), 1,127 cells.
+- ``INLIERS_GEO``, ``INLIERS_PHO`` and ``REJECTS`` are 32-bit counts and wrap after 2^32 points.
+
 Release 2.0
 -----------
 
 Release 2.0 is the 1.60 GHz speed grade of ``montargis_icp``: ``clk_core`` at 625 ps, the function of release 1.3,
 and release 1.2's outline and pins, so that it drops into the place that the 1.40 GHz block leaves. It is a new
 implementation from the RTL, signed off with signoff/montargis_icp_1600.toml, which includes the grade's locked
-limits. It is built from commit 48948cb, and ``make signoff`` at the head of main builds and signs it off.
+limits. It is built from commit 48948cb, where ``make signoff`` builds and signs it off.
 
 Verdict
 ~~~~~~~
@@ -20,7 +108,7 @@ and ``signoff: every part passed`` for the project's checks on the same layout. 
 applied and nothing open; its record check found all 21 recorded figures within 2% of runs/signoff.csv.
 The pending list (tb/pending) holds only the locked row.
 
-Commits after 48948cb change only run records and documents.
+Commits after 48948cb up to b65b4b0 change only run records and documents.
 
 How it got there
 ~~~~~~~~~~~~~~~~
@@ -190,11 +278,14 @@ The known limits of release 1.2 below still hold. These apply as well:
   one ``clk_ring`` period; hold does not apply to them.
 - A reply to a ``STATUS`` read that is lost on the ring loses ``REFUSED`` with it, since the read clears it.
 
-Building releases 1.2 and 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Building earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The head of main builds release 2.0, the 1.60 GHz grade, so each earlier release builds from its own commit. In a
-clean clone, with build/ as empty as for any run::
+The head of main builds release 2.1, so each earlier release builds from its own commit. In a clean clone, with
+build/ as empty as for any run::
+
+    git checkout 48948cb
+    make signoff SIGNOFF_JOBS=6        # release 2.0: its layout, views, sign-off and checks
 
     git checkout 566385c
     make signoff SIGNOFF_JOBS=8        # release 1.2: its layout, views, sign-off and checks
@@ -202,7 +293,9 @@ clean clone, with build/ as empty as for any run::
     git checkout 88f7db0
     make eco-signoff SIGNOFF_JOBS=8    # release 1.3: release 1.2's layout, the change, its views, sign-off and checks
 
-Release 1.3's design, patches and ECO flow are those of fb29f41, and 88f7db0 adds only records and documents.
+Release 1.3's design, patches and ECO flow are those of fb29f41, and 88f7db0 adds only records and documents. Its
+eco/ scripts and signoff/montargis_icp_status.toml are kept at the head of main outside the build and CI, and run at
+fb29f41.
 Sign-off's lock item compares the project with the locked files of the current release, and these now hold the
 testbench of release 2.0, which is release 1.3's testbench with its STATUS patch applied. At 566385c and 88f7db0
 ``signoff lock`` therefore reports ``LOCK FAIL``, with tb/montargis_icp_tb.sv changed (by that patch) and

@@ -5,8 +5,8 @@ Montargis-ICP accumulates the normal equations of one iteration of symmetric poi
 handheld 3-D scanner processor. The SoC streams a source frame of points and a target frame of pixels into it and
 reads back the 6 x 6 system, its right-hand side, the weighted squared residual and two inlier counts over a 32-bit
 register ring. The block is hardened flat in ASAP7 as one level, ``montargis_icp``, and is closed at 1.60 GHz at the
-SS corner (0.63 V, 100 C). This is release 2.0, the 1.60 GHz grade. Releases 1.0 to 1.3 were the same block at
-1.40 GHz, and the section on the grade below says what changed.
+SS corner (0.63 V, 100 C). This is release 2.1, the 1.60 GHz grade, which repairs three faults of release 2.0's RTL.
+Releases 1.0 to 1.3 were the same block at 1.40 GHz, and the section on the grade below says what changed.
 
 What you see at the ports and registers is in :doc:`interface`, and every rounding is defined in :doc:`arithmetic`.
 What you need to place the block in the SoC is in :doc:`integration`.
@@ -59,7 +59,7 @@ row when it is odd.
 The 1.60 GHz grade
 ------------------
 
-The SoC that takes release 2.0 streams its frames from an LPDDR5-6400 interface, whose command clock is 800 MHz, so
+The SoC that takes the 1.60 GHz grade streams its frames from an LPDDR5-6400 interface, whose command clock is 800 MHz, so
 ``clk_core`` runs at twice that, 1.60 GHz (625 ps). The block keeps its place in the SoC: the outline, the pins and
 their order are those of release 1.2, and sign-off holds them to a pin-and-outline DEF of that layout
 (signoff/release12_outline.def, written by scripts/outline_def.py). The function is that of release 1.3. The ring
@@ -110,7 +110,7 @@ three-stage multiplier. Its first stage places about 50 ps short (8% of the peri
 the clock tree. A fourth stage was built and measured: it cost 1,120 flops over the seven cells and 350 um2 on the
 global routes, and took the routed standard-cell area to about 16,190 um2, past the goal. Bits of a stage register
 that cannot change (the zeros around a Booth row, the sign constant row and the low bit of a carry row) are no
-longer stored, which saved 1,274 flops. Synthesis gives 19,450 flops, 112 of them the entry-select copies of the
+longer stored, which saved 1,274 flops. Synthesis gives 19,443 flops, 112 of them the entry-select copies of the
 MAC cells (see the accumulate loop above), against 17,703 for the 1.40 GHz RTL.
 
 Synthesis puts no leakage price on SLVT, so the multiply-add stages take SLVT where the clock needs it, and the
@@ -188,10 +188,10 @@ estimate made before the RTL, and synthesis and layout give the counts below. Th
 ===================  ======  ==================================================  ===============
 stage                cells   notes                                               run
 ===================  ======  ==================================================  ===============
-synthesis            86,513  19,450 flops, 227 clock gates (and 12 SRAM macros)  signoff_1600_04
-placed logic cells   96,017  after the ECO and the recovery, without the spares  signoff_1600_04
-spare cells          1,167   57 islands, 27 spare flops                          signoff_1600_04
-placed cells in all  97,184  setup +17.0 ps (SS) and hold +5.2 ps (FF) in        signoff_1600_04
+synthesis            86,818  19,443 flops, 227 clock gates (and 12 SRAM macros)  signoff_1600_05
+placed logic cells   95,532  after the ECO and the recovery, without the spares  signoff_1600_05
+spare cells          1,127   55 islands, 27 spare flops                          signoff_1600_05
+placed cells in all  96,659  setup +16.6 ps (SS) and hold +5.1 ps (FF) in        signoff_1600_05
                              sign-off's timing
 ===================  ======  ==================================================  ===============
 
@@ -362,19 +362,19 @@ registers, and the cells that it covers move to free sites nearby.
 =================  ================  =====  =======  =================  =================
 unit               logic area (um2)  share  islands  of them for reach  spare flops
 =================  ================  =====  =======  =================  =================
-``u_accumulator``  5,083.2           35.4%  17       6                  6 on ``clk_core``
-``u_jacobian``     3,130.9           21.8%  10       1                  1 on ``clk_core``
-``u_project``      1,986.1           13.8%  6        2                  2 on ``clk_core``
-``u_sampler``      1,515.4           10.5%  5        1                  1 on ``clk_core``
-``u_band_buffer``  963.4             6.7%   8        8                  8 on ``clk_core``
-``u_transform``    789.3             5.5%   2        0                  0
-``u_ring_node``    430.1             3.0%   4        4                  4 on ``clk_ring``
-``u_control``      254.0             1.8%   2        2                  2 on ``clk_core``
-``u_stream_in``    225.1             1.6%   3        3                  3 on ``clk_core``
+``u_accumulator``  5,092.9           35.3%  17       6                  6 on ``clk_core``
+``u_jacobian``     3,150.1           21.9%  10       2                  2 on ``clk_core``
+``u_project``      1,983.0           13.8%  6        3                  3 on ``clk_core``
+``u_sampler``      1,521.5           10.6%  5        1                  1 on ``clk_core``
+``u_band_buffer``  962.7             6.7%   8        8                  8 on ``clk_core``
+``u_transform``    791.5             5.5%   2        0                  0
+``u_ring_node``    428.5             3.0%   3        3                  3 on ``clk_ring``
+``u_control``      253.4             1.8%   2        2                  2 on ``clk_core``
+``u_stream_in``    224.5             1.6%   2        2                  2 on ``clk_core``
 =================  ================  =====  =======  =================  =================
 
-On the layout of run signoff_1600_04 that gives 57 islands, 27 of them with a flop (23 on ``clk_core`` and 4 on
-``clk_ring``), 1,167 cells and 125.9 um2, which is about 0.8% of the standard-cell area of the routed layout. The
+On the layout of run signoff_1600_05 that gives 55 islands, 27 of them with a flop (24 on ``clk_core`` and 3 on
+``clk_ring``), 1,127 cells and 121.7 um2, which is about 0.8% of the standard-cell area of the routed layout. The
 islands for reach follow the placement, so their number moves a little from one layout to the next. About 1% is usual. The power goal
 binds before the area goal does. A spare flop's clock and the tree buffers that reach it were measured at about
 6 uW on the workload at 714 ps (50 flops raised the power estimate by 0.29 mW). Scaled with the clock, that is about
@@ -390,15 +390,15 @@ registers of its clock, and it becomes ``dont_touch`` once the tree is built (th
 ``dont_touch`` register). The spare flops are not on the scan chains. A spare with its input tied tests nothing, and
 chain wiring would tie the flop to the chain's order, which a metal fix would have to keep. A fix that uses a spare
 flop leaves it unscanned, and the fix's own sign-off must accept that. The spare flops are ungated and count in the
-gated share, as 29 of the 19,367 flops of the routed layout (0.15%).
+gated share, as 27 of the 19,470 flops of the routed layout (0.14%).
 
 ``make spares`` lists every island from the routed layout, with its unit, site and cells. It fails where a spare is
 missing, resized, swapped or moved since it was placed, where an input is not on a tie cell of its island, where an
 output drives a net, or where a spare flop's clock comes neither from the ``clk_core`` tree nor, in a ring-node
 island, from the ``clk_ring`` tree. It also fails where a register lies beyond the reach of every island, or beyond
 the reach of every spare flop on its own clock. A register's clock is traced through its clock gate to the port. On
-the layout of run signoff_1600_04 the farthest register lay 43.1 um from an island and from a ``clk_core`` spare
-flop, and the farthest ``clk_ring`` register 41.5 um from a ``clk_ring`` spare flop.
+the layout of run signoff_1600_05 the farthest register lay 43.1 um from an island and from a ``clk_core`` spare
+flop, and the farthest ``clk_ring`` register 41.7 um from a ``clk_ring`` spare flop.
 
 Decap
 -----

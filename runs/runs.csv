@@ -73,3 +73,8 @@ signoff_1600_04,2026-12-26,48948cb,1.60 GHz sign-off from a clean checkout (SIGN
 release_1600_01,2026-12-26,48948cb,release run of signoff_1600_04's build (SIGNOFF PASS: 30 passed; record 21 of 21),0.0170,0.0000,0.0052,0,0,15488,97184
 routecheck_1600_01,2026-12-26,e1b43e1,route check on faulty reports (old list PASS on 2 violations and -42.0/-7.5 ps; new list FAIL),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 clockcheck_1600_01,2026-12-26,15d4de7,clock check on the sign-off-matched extraction (repair_1600_01 PASS; clock buffers at RVT FAIL at 419.6 ps),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+repair_1600_01,2026-12-26,2b3eace,layout from the repaired RTL (make final gds views; ECO in 3 rounds; final DEF identical to signoff_1600_05's; area and cells from that run),0.0165,0.0000,0.0051,0,0,15646,96659
+stopped_1600_01,2026-12-26,15d4de7,1.60 GHz sign-off from a clean checkout stopped after its design check failed (13 bench runs; at most 12),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+signoff_1600_05,2026-12-26,5014b4b,1.60 GHz sign-off from a clean checkout (SIGNOFF FAIL: RTL comparison found three u_pixel bits without a partner; every project check passed; power 104.25 mW),0.0166,0.0000,0.0051,0,0,15646,96659
+rtlcheck_1600_01,2026-12-26,caa6334,sign-off's RTL comparison alone on signoff_1600_05's build with the three bits under [[retimed]] (PASS: 7 of 7),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+release_1600_02,2026-12-26,caa6334,release run of signoff_1600_05's build with the three bits under [[retimed]] (SIGNOFF PASS: 30 passed; record 21 of 21),0.0166,0.0000,0.0051,0,0,15646,96659
